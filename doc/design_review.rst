@@ -1,0 +1,186 @@
+Franeker-ALN design review
+==========================
+
+The plan of Franeker-ALN was reviewed before design work began, against the
+requirements alone. Each read hunted one kind of failure: ordinary
+operation, limits together with errors and mode changes, and the budgets.
+A finding was kept only when it came with a case that fails, worked through
+the plan step by step, and the plan was corrected for every finding below.
+A second read of the corrected plan found four more cases (S1 to S4). These
+were found by reading, and nothing was run for them.
+
+The last column names the check that you repeat after a change. Bench runs
+are ``+case=NAME`` runs of the top-level testbench, and flow runs are the
+trial floorplan and placement run and the early sign-off run. Positions and
+residuals in the cases are in pixels unless a unit is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A tile whose row 40 holds one full-width horizontal edge gives 508
+       points in that row. Keeping the first 256 points in raster order
+       keeps only these, so the x sums are zero and every pass is singular,
+       although vertical edges lie below. The burst of eight points a beat
+       against one write a cycle also stalls the stream for about 190
+       cycles.
+     - Serious
+     - Points are kept by 32 x 32 bin rather than in raster order, and the
+       first point of each bin is always kept. One group is taken a cycle,
+       so at most one point is written a cycle and the compactor needs no
+       FIFO and never stalls the stream. S4 refines the rule.
+     - Bench run ``r1`` (offset solved in x and y, bit-exact). The
+       ``tile_cycles`` figure of the sustained workload.
+   * - R2
+     - With 112 points at +2, 16 defect points at +5, 128 horizontal points
+       at +1 and k = 2, a threshold taken from the mean square before the
+       fit lets the defects through pass 2. The inlier set does not change
+       and the loop stops at x = -38/16 instead of -32/16.
+     - Serious
+     - After each solve the weighted mean square after the fit is computed
+       exactly from the accumulated sums. It sets the next threshold and
+       the RMS field.
+     - Bench run ``r2`` (x = -32/16 after pass 2, against the model).
+   * - R3
+     - The capture range is written from 16 to 4 px during tile N. Whether
+       tile N is paired with the old or the new value depends on the gap
+       before tile N + 1 (0, 1,000 or 3,000 cycles), so one data set gives
+       three results. One set of per-bin edge counts shared by both banks
+       fails in the same way.
+     - Serious
+     - The configuration is copied at a tile's first beat into copy N mod
+       2, which travels with the tile. Each edge bank has its own per-bin
+       counts.
+     - Bench run ``r3`` (capture range and k written during a tile, gaps of
+       0, 1,000 and 3,000 cycles, bit-exact).
+   * - R4
+     - Tile 7 has no ``w_pix_last``. The old rule ended it at beat 32,767
+       and then discarded good tile 8 up to its ``w_pix_last`` while edge
+       set 8 was still taken. Each later tile was paired with the wrong
+       edges and one result was missing. An early ``w_pix_last`` did the
+       same.
+     - Serious
+     - A tile ends on ``w_pix_last`` or on beat 32,767, whichever comes
+       first, and no beat is discarded. Each tile takes one edge set and
+       gives one result, which is flagged when the two ends differ. S1 adds
+       the halt that keeps later tiles in step.
+     - Bench run ``r4`` (missing, early and late ``w_pix_last``, each
+       followed by good tiles that match the model).
+   * - R5
+     - A core reset arrives after a read has been acknowledged and the
+       first cfg_clk synchroniser flop has seen the acknowledge. The reset
+       clears the acknowledge and the read data, ``s_cfg_ack`` rises with
+       data 0, and the request still pending is performed again after the
+       reset. Its second acknowledge answers the next access.
+     - Serious
+     - The core half of the handshake is reset by ``cfg_rst_n``
+       synchronised into core_clk, not by ``core_rst_n``. A core reset can
+       then only delay the answer to a new request.
+     - Bench run ``reset`` (core reset at each phase of a read and a write,
+       and an access in the first cycle after each reset ends). Four-state
+       simulation after reset.
+   * - R6
+     - ``s_cfg_addr``, ``s_cfg_wdata`` and ``s_cfg_write`` went straight to
+       core_clk registers. An input delay of 1.6 ns (40% of 4 ns) against
+       the 1.0 ns crossing bound leaves about -0.65 ns on 42 endpoints, and
+       ``s_cfg_rdata`` from a core register fails in the same way.
+     - Serious
+     - Every ``s_cfg_`` input is registered at the pins in cfg_clk
+       flip-flops, and ``s_cfg_ack`` and ``s_cfg_rdata`` come from cfg_clk
+       flip-flops. The port budget then covers cfg_clk paths only, and the
+       crossing bound starts at those registers.
+     - Early sign-off run and the placed timing report (port paths on
+       cfg_clk, every crossing bounded).
+   * - R7
+     - Behind the two-stage synchroniser, ``w_pix_ready`` stays high for
+       two edges after ``core_rst_n`` falls. A gated register file with no
+       access pending gets no clock edge in reset and keeps a written
+       capture range. Unknown gate enables at power-up give unknown clocks.
+     - Moderate
+     - The synchronised reset holds ``w_pix_ready``, ``n_edge_ready`` and
+       ``e_res_valid`` low and is ORed into every clock-gate enable. The
+       specification states the two-cycle latency and the beats that can
+       be lost in it.
+     - Bench run ``reset`` (beats offered in every cycle). Four-state
+       simulation after reset.
+   * - R8
+     - ASAP7 has no flip-flop with a reset, so a synchronous reset on each
+       of about 7,200 datapath registers costs one gate each (about 14% of
+       the planned cells) and a reset net of 10,000 loads at 1 GHz.
+     - Moderate
+     - No flip-flop has an asynchronous reset, and only control state has a
+       synchronous one.
+     - Cell count at first synthesis. Four-state simulation after reset.
+   * - R9
+     - A 14-bit q - s wraps at 513 px, so a point near the far end of a
+       full-width edge with an 8 px offset loses its pair. A 9-bit residual
+       wraps from +256 to -256 at a 16 px capture range and flips the sign
+       of its products.
+     - Moderate
+     - q - s is 15 bits signed. The residual was widened, and after S2 it
+       is 14 bits signed in 1/256 pixel.
+     - Bench run ``r9`` (both values).
+   * - R10
+     - The line-buffer column and the EB0, CAND0 and CAND1 stack are each
+       168 um tall. A square core of 170 um (53% with 7,000 um2 of cells)
+       leaves 2.4 um for halos and the south row.
+     - Moderate
+     - The core height is taken from the macro columns (about 178 um) and
+       the width from the area, within the 1.3:1 limit.
+     - Trial floorplan and placement run.
+   * - S1
+     - One extra pixel beat, or a core reset, puts every later tile out of
+       step with its edge set, while each result still looks valid.
+     - Serious
+     - A framing error clears ``CTRL.ENABLE``, and no tile starts until
+       software restarts both sources at the same tile and sets ``ENABLE``.
+       Setting ``ENABLE`` discards the edge sets that no started tile owns.
+       A core reset also clears ``ENABLE``.
+     - Bench runs ``r4`` (framing errors, a late ``w_pix_last`` included)
+       and ``reset``.
+   * - S2
+     - With residuals rounded to 1/16 pixel, a noise-free 45-degree tile
+       has distances of 3.54 and -0.71 (1/16 pixel) that round to 4 and -1.
+       The threshold after pass 1 is 0.46, so pass 2 rejects every pair,
+       because each has r\ :sup:`2` = 1.
+     - Serious
+     - The residual is carried in 1/256 pixel (14 bits signed), and every
+       sum still fits in 40 bits with w r\ :sup:`2` unsigned. A singular
+       pass ends the loop, so no threshold is divided by a zero weight sum.
+     - Bench run ``r9``. Unit test of the model.
+   * - S3
+     - The pairing unit reads only the bin of a point's measured position.
+       With edges at x = 31, 63, 95 and so on and the image shifted by
+       +2 px, points across a bin border from their edge find no edge.
+     - Moderate
+     - None in the block, which reads one bin word for each point.
+       Instead the edge-port contract requires an edge in every
+       bin where a point within the capture range plus the largest expected
+       offset can lie (Franeker-ALN specification, section Edge-bin loader,
+       and Franeker-ALN integration notes, section Edge binning).
+     - Bench run ``corner`` (tile on a bin border, edges binned with the
+       margin).
+   * - S4
+     - With only the first point of each bin kept, a tile whose one feature
+       lies in a single bin keeps 1 of its 80 points and is singular.
+     - Serious
+     - The compactor keeps one candidate per 8-pixel group. The first of
+       each bin is primary and the rest are surplus, and they fill the 256
+       entries from opposite ends. When the bank is full, a primary
+       overwrites the newest surplus, so no bin loses its first point and
+       a sparse tile keeps up to one point of each group. Further points of
+       a group are still dropped and counted, which is a stated limit of a
+       compactor that writes once a cycle. A tile whose edges are all
+       horizontal runs within a few groups keeps fewer points than it has.
+     - Bench runs ``corner`` (sparse tile) and ``r1``.
+
+One risk was noted without a fault. The core_clk insertion delay of an LVT
+tree of this size, with the clock gates and the derate, is expected close to
+the 350 ps limit. The first clock tree run reports it, and SLVT clock
+buffers and a wider trunk are the planned remedies.

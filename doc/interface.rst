@@ -1,0 +1,148 @@
+Franeker-ALN interface
+======================
+
+This is what you see at the ports and registers of ``aln``. The function
+behind them is in the Franeker-ALN specification.
+
+Ports
+-----
+
+================  ===  =====  ========  =====================================
+Port              Dir  Width  Clock     Function
+================  ===  =====  ========  =====================================
+core_clk          in   1                Tile clock, 1.0 GHz
+cfg_clk           in   1                Register-port clock, 250 MHz
+core_rst_n        in   1      core_clk  Core reset, active low
+cfg_rst_n         in   1      cfg_clk   Register-port reset, active low
+w_pix_valid       in   1      core_clk  Pixel beat offered
+w_pix_ready       out  1      core_clk  Pixel beat accepted when both high
+w_pix_data        in   80     core_clk  Eight 10-bit pixels, pixel j at [10j+9:10j]
+w_pix_last        in   1      core_clk  Last beat of a tile (beat 32,767)
+n_edge_valid      in   1      core_clk  Edge beat offered
+n_edge_ready      out  1      core_clk  Edge beat accepted when both high
+n_edge_data       in   72     core_clk  Bin index [71:64], edge record [63:0]
+n_edge_last       in   1      core_clk  Last beat of an edge set
+e_res_valid       out  1      core_clk  Result beat offered
+e_res_ready       in   1      core_clk  Result beat taken when both high
+e_res_data        out  64     core_clk  Result beat
+s_cfg_req         in   1      cfg_clk   Access request, four-phase
+s_cfg_write       in   1      cfg_clk   1 for a write
+s_cfg_addr        in   8      cfg_clk   Register address
+s_cfg_wdata       in   32     cfg_clk   Write data
+s_cfg_ack         out  1      cfg_clk   Access done
+s_cfg_rdata       out  32     cfg_clk   Read data, valid while s_cfg_ack is high
+scan_en           in   1      both      Scan shift enable
+scan_in           in   16     both      Scan chain inputs (chain 15 on cfg_clk)
+scan_out          out  16     both      Scan chain outputs
+================  ===  =====  ========  =====================================
+
+The three streams are valid/ready: a beat transfers on a rising
+``core_clk`` edge at which both are high. A source may raise valid without
+waiting for ready, and must hold the beat until it transfers, except across
+a restart of the source after a framing error or a reset. A core reset
+withdraws a result beat that has not transferred. ``w_pix_ready``
+and ``n_edge_ready`` do not depend on the valid inputs in the same cycle.
+
+Register port
+-------------
+
+The requester drives ``s_cfg_write``, ``s_cfg_addr`` and (for a write)
+``s_cfg_wdata``, raises ``s_cfg_req`` and holds all of them until
+``s_cfg_ack`` rises. It then drops ``s_cfg_req``, and ``s_cfg_ack`` falls
+some cycles later. A new request may start once ``s_cfg_ack`` is low.
+``s_cfg_rdata`` is valid while ``s_cfg_ack`` is high, and is 0 for a write.
+An access takes about 3 ``cfg_clk`` cycles and 6 ``core_clk`` cycles each
+way; no access is faster than one round trip through both synchronisers.
+
+Registers
+~~~~~~~~~
+
+Addresses are register numbers. A read of an unlisted address returns 0
+and a write to it does nothing. Writes to read-only registers do nothing.
+All registers are in the ``core_clk`` domain and are reset by a core reset.
+
+=======  ==============  ====  =====  =======================================
+Address  Name            Bits  Reset  Function
+=======  ==============  ====  =====  =======================================
+0x00     CTRL            0     0      ENABLE: tiles may start; cleared by the
+                                      block on a framing error
+0x01     MAG_THRESHOLD   12:0  256    Least magnitude of an edge point, exclusive
+0x02     WEIGHT_SCALE    7:0   16     Weight = min(255, (magnitude * scale) >> 8)
+0x03     CAPTURE         8:0   128    Capture range, 1/16 pixel; above 256 acts as 256
+0x04     K               4:0   12     Rejection factor k, in quarters (12 is k = 3)
+0x08     STATUS          0     0      FRAMING_HALT: ENABLE was cleared by a framing
+                                      error (read only; cleared when ENABLE is set)
+                         1     0      BUSY: a tile is in the block, from its first
+                                      beat to its result's transfer (read only)
+0x09     TILES           31:0  0      Result beats transferred (read only, wraps)
+0x0A     POINTS_DROPPED  31:0  0      Points dropped by the compactor (read only,
+                                      saturates)
+0x0B     EDGES_DROPPED   31:0  0      Fifth and later records of a bin (read only,
+                                      saturates)
+0x0C     FRAMING_ERRORS  31:0  0      Tiles with a framing error (read only, saturates)
+0x0F     ID              31:0  0x414C4E01  Block identity (read only)
+=======  ==============  ====  =====  =======================================
+
+Unused bits read as 0. ``MAG_THRESHOLD``, ``WEIGHT_SCALE``, ``CAPTURE`` and
+``K`` are copied for each tile at its first beat.
+
+Result beat
+-----------
+
+=========  ================  ==================================================
+Bits       Field             Function
+=========  ================  ==================================================
+15:0       OFFSET_X          Offset x, signed 1/16 pixel (-2048 to 2047)
+31:16      OFFSET_Y          Offset y, signed 1/16 pixel
+40:32      INLIERS           Inliers of the last pass, 0 to 256
+48:41      RMS               Post-fit weighted RMS, 1/16 pixel, saturates at 255
+51:49      PASSES            Passes run, 1 to 4
+52         CONVERGED         The inlier set of the last pass equals the previous one
+53         SINGULAR          The last pass was singular (offset kept)
+54         POINTS_DROPPED    The compactor dropped a point of this tile
+55         EDGES_DROPPED     The tile's edge set had a fifth record for some bin
+56         FRAMING_ERROR     The tile's end and w_pix_last did not coincide
+63:57      TILE              Tile number modulo 128, counted from 0 after reset
+=========  ================  ==================================================
+
+The offset is the amount to add to measured positions to reach the design.
+For a tile with ``FRAMING_ERROR`` set, only ``FRAMING_ERROR``, ``TILE`` and
+``EDGES_DROPPED`` are specified. ``TILE`` counts tiles that started since the
+last core reset. It is not reset when ``CTRL.ENABLE`` is set again.
+
+Ordering where requests meet
+----------------------------
+
+Register write against the tile-start copy
+   A write that completes in the same ``core_clk`` cycle as a tile's first
+   beat, or later, is seen by the next tile, not by this one.
+
+Edge set against its pixel tile
+   Edge set ``N`` belongs to tile ``N``, whichever arrives first. Edge set
+   ``N + 1`` can be loaded while tile ``N`` is extracted, but not edge set
+   ``N + 2``.
+
+Line-buffer read and write in one cycle
+   The extractor reads a group's word and writes it back later with the new
+   rows. The write of group ``g`` happens when group ``g + 1`` is read, or
+   one cycle after the read for the last group of a row, so a read and a
+   write of one cycle never address the same word.
+
+Loader read-modify-write of one bin
+   Records are taken one at a time, each with a read and a write of its bin
+   word, so two records for one bin land in consecutive slots in arrival
+   order.
+
+Result held against the next tile
+   A result waits in the output register until it transfers. The refit
+   engine holds one more finished result, and pairing of the tile after that
+   waits. Results leave in tile order.
+
+CTRL.ENABLE against a tile in progress
+   Clearing ``ENABLE`` stops tiles from starting, never one already started.
+   Setting it while 0 discards edge sets that no started tile owns.
+
+Reset against traffic
+   See the specification's section on resets. In short, a core reset loses
+   every tile in flight and the beats accepted in its first two cycles; a
+   configuration reset loses only an access in progress.

@@ -1,0 +1,416 @@
+Franeker-ALN specification
+==========================
+
+Franeker-ALN measures how far one 512 x 512 inspection tile lies from the
+design. It extracts subpixel edge points from the pixel stream, pairs each
+point with the nearest design edge of its bin, and solves a weighted
+least-squares offset with outlier rejection. The block is hardened flat as
+the level ``aln`` on ASAP7 at 1.0 GHz, with ten SRAM macros. It abuts the
+image deskew block on the west and the defect classifier on the east.
+
+The ports, registers and result fields are listed in the Franeker-ALN
+interface document. This specification gives the function, every number
+format and rounding, the flow of tiles through the block, the resets, and
+the clocking. The Python reference model follows it bit for bit.
+
+Notation
+--------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift. Two rounding
+operators are used, and nothing else rounds:
+
+``rsh(v, k)``
+   ``v`` divided by ``2^k``, rounded to nearest with ties away from zero:
+   ``sign(v) * ((abs(v) + 2^(k-1)) >> k)`` for ``k >= 1``.
+
+``rdiv(n, d)``
+   ``n / d`` for ``d > 0``, rounded to nearest with ties away from zero:
+   ``sign(n) * floor((2 * abs(n) + d) / (2 * d))``.
+
+``clamp(v, lo, hi)`` limits ``v`` to the closed range.
+
+Positions are in 1/16 pixel. A point at pixel column ``x`` and row ``y``
+with no fraction has position ``(16x, 16y)``, so the centre of pixel
+``(x, y)`` is the integer position. Design edges use the same frame.
+
+Tiles and pixels
+----------------
+
+A tile has 512 rows of 512 pixels. Pixels are 10-bit unsigned. A tile
+arrives as 32,768 beats in raster order, eight pixels a beat. Beat ``b``
+carries row ``b >> 6`` and columns ``8 * (b mod 64)`` to
+``8 * (b mod 64) + 7``, with the pixel of column ``8g + j`` in bits
+``[10j+9 : 10j]``. ``P[y][x]`` is the pixel of row ``y`` and column ``x``.
+
+Edge extraction
+---------------
+
+Gradient
+~~~~~~~~
+
+For ``1 <= x <= 510`` and ``1 <= y <= 510``::
+
+   gx = (P[y-1][x+1] + 2*P[y][x+1] + P[y+1][x+1])
+      - (P[y-1][x-1] + 2*P[y][x-1] + P[y+1][x-1])
+   gy = (P[y+1][x-1] + 2*P[y+1][x] + P[y+1][x+1])
+      - (P[y-1][x-1] + 2*P[y-1][x] + P[y-1][x+1])
+   M[y][x]    = abs(gx) + abs(gy)          (13 bits, at most 8184)
+   AXIS[y][x] = 1 if abs(gy) > abs(gx) else 0
+
+``M`` is 0 on the border (row or column 0 or 511). ``AXIS`` 0 means
+that the gradient is mainly along x (a vertical edge), and suppression and
+the subpixel peak then run along x. ``AXIS`` 1 runs them along y.
+
+Non-maximum suppression
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Points can lie only at ``2 <= x <= 509`` and ``2 <= y <= 509``. With
+``m1 = M[y][x]`` and its two neighbours along the axis, ``m0`` before it
+(left or above) and ``m2`` after it (right or below), ``(x, y)`` is an
+edge point when all of these hold:
+
+* ``m1 > MAG_THRESHOLD`` (the tile's copy of the register),
+* ``m1 > m0``,
+* ``m1 >= m2``.
+
+The unequal tests keep exactly one point on a plateau of two equal
+magnitudes, the first along the axis.
+
+Subpixel peak
+~~~~~~~~~~~~~
+
+The parabola through ``m0``, ``m1`` and ``m2`` has its vertex at
+``(m2 - m0) / (2 * (2*m1 - m0 - m2))`` pixels from the point. The block
+computes it in 1/16 pixel through a 32-entry reciprocal table::
+
+   num  = m2 - m0                      (signed, abs(num) <= den)
+   den  = 2*m1 - m0 - m2               (1 to 16368)
+   L    = bit length of den            (1 to 14)
+   idx  = (den >> (L-6)) - 32   if L >= 6
+          (den << (6-L)) - 32   if L <  6          (0 to 31)
+   RECIP[i] = floor((8192 + 32 + i) / (2 * (32 + i)))   (128 down to 65)
+   frac = clamp(rsh(num * RECIP[idx], L + 3), -8, 8)
+
+``RECIP[i]`` is ``4096 / (32 + i)`` rounded half up. The point's position
+is ``X = 16x + frac``, ``Y = 16y`` for ``AXIS`` 0, and ``X = 16x``,
+``Y = 16y + frac`` for ``AXIS`` 1. Both are unsigned 9.4 (13 bits).
+
+Weight
+~~~~~~
+
+``W = min(255, (m1 * WEIGHT_SCALE) >> 8)``, 8 bits. A weight of 0 is legal;
+such a point pairs and counts as an inlier but adds nothing to the sums.
+
+Point compactor
+---------------
+
+The extractor's output is taken in groups: a group is one row ``y`` and the
+eight columns ``8g`` to ``8g + 7``. All eight lie in one bin of 32 x 32
+pixels, the *pixel bin* ``(y >> 5) * 16 + (x >> 5)``. Groups are taken in
+raster order. From each group that has at least one point, the point of the
+lowest column is the group's *candidate*. Every other point of the group is
+dropped and counted.
+
+A candidate is *primary* if it is the first candidate of its pixel bin in
+the tile (256 flags, cleared at each tile start), and *surplus* otherwise.
+The candidate bank of the tile (256 entries) is filled from both ends by
+two pointers, ``p`` (next primary entry, starting at 0) and ``s`` (lowest
+surplus entry, starting at 256):
+
+* A primary candidate is written at entry ``p`` and ``p`` increments. If the
+  bank was full (``p == s``) it overwrites the newest surplus entry, and
+  ``s`` increments as well.
+* A surplus candidate is written at entry ``s - 1`` and ``s`` decrements,
+  if the bank is not full. Otherwise it is dropped and counted.
+
+A primary candidate is therefore never dropped, because there are 256 pixel
+bins and 256 entries. The tile holds ``p + (256 - s)`` points, in entries
+``0`` to ``p - 1`` and ``s`` to ``255``. The stored points are spread over
+every bin that has one, which keeps the 2 x 2 system well conditioned when
+the first rows hold a long edge of one direction, and a tile whose edges lie
+in a few bins still keeps up to one point of each group. At most one point
+is written per cycle, so no FIFO is needed and the stream never stalls.
+Which points are kept never depends on handshake timing.
+
+A candidate entry is written as a pair record with the paired and inlier
+flags clear (table below).
+
+Edge-bin loader
+---------------
+
+An edge set is the design edges of one tile, sorted by the rasterizer into
+the 256 bins of 32 x 32 pixels. Each record goes into the next free slot
+(0 to 3) of its bin's 256-bit word, slot ``i`` at bits ``[64i+63 : 64i]``.
+Per-bin counts are held in registers, one set for each edge bank, and are
+cleared when an edge set starts, so no clearing pass over the memory is
+needed and slots beyond the count are never read. The loader writes by
+read-modify-write, one record every two cycles. A fifth record for one bin
+is dropped and counted. A beat whose record has the valid bit clear carries
+no edge. ``n_edge_last`` ends the set, with or without an edge.
+
+The rasterizer must list an edge in every bin that holds a point which can
+lie within the capture range of that edge, after the largest offset that
+is expected. The pairing unit reads only the bin of a point's measured
+position, so an edge that is listed only in the bin that contains it is
+missed by every point measured across the bin border.
+
+Edge record
+~~~~~~~~~~~
+
+=========  =======  ==============================================
+Bits       Field    Format
+=========  =======  ==============================================
+12:0       sx       start x, unsigned 9.4 pixels
+25:13      sy       start y, unsigned 9.4 pixels
+37:26      nx       unit normal x, signed Q1.10
+49:38      ny       unit normal y, signed Q1.10
+62:50      len      length, unsigned 9.4 pixels
+63         valid    1 for an edge
+=========  =======  ==============================================
+
+The edge runs from ``s`` along the direction ``(-ny, nx)`` for ``len``.
+
+Pairing unit
+------------
+
+A pass reads the tile's points in entry order (entries ``0`` to ``p - 1``,
+then ``s`` to ``255``). For a point ``(X, Y)`` the pairing bin is
+``(Y >> 9) * 16 + (X >> 9)``, from the stored position, not from the offset
+one. It can differ from the point's pixel bin, because a fraction of -8 at
+pixel column 32 gives ``X = 504`` in bin column 0. The binning margin of the
+loader's section covers this. The current offset ``o = (ox, oy)`` (signed 12 bits, 1/16 pixel) gives
+the shifted point ``q = (X + ox, Y + oy)``. Each of the ``count`` valid
+edges of the bin (slots ``0`` to ``count - 1``) gives::
+
+   dx = qx - sx,  dy = qy - sy             (15 bits signed)
+   d  = nx*dx + ny*dy                       (1/16384 pixel)
+   a  = -ny*dx + nx*dy                      (1/16384 pixel)
+
+The edge is a *match* when ``0 <= a <= 1024 * len`` (in segment) and
+``abs(d) <= 1024 * CAPTURE`` (within the capture range, ``CAPTURE`` in
+1/16 pixel, at most 256). The pair takes the match of least ``abs(d)``,
+the lower slot on a tie. Its residual is::
+
+   r = rsh(d, 6)                            (1/256 pixel, 14 bits signed)
+
+A point with no match is unpaired and is not an inlier. In pass 1 every
+paired point is an inlier. In a later pass a paired point is an inlier when
+``r*r <= T``, where ``T`` is the threshold left by the previous pass.
+
+The pass writes the pair record back over the point in the same entry:
+
+=========  =======  ==============================================
+Bits       Field    Format
+=========  =======  ==============================================
+12:0       X        position x, unsigned 9.4
+25:13      Y        position y, unsigned 9.4
+33:26      W        weight
+35:34      slot     edge slot of the pair, 0 when unpaired
+36         paired   1 when the point has a match
+37         inlier   1 when the pair is an inlier of this pass
+51:38      r        residual, signed 1/256 pixel, 0 when unpaired
+63:52      zero
+=========  =======  ==============================================
+
+The next pass reads the previous inlier flag from the record.
+
+Refit engine
+------------
+
+Accumulation
+~~~~~~~~~~~~
+
+Each inlier adds to eight exact sums, with ``w = W``::
+
+   Sxx = sum w*nx*nx      unsigned, < 2^37
+   Syy = sum w*ny*ny      unsigned, < 2^37
+   Sxy = sum w*nx*ny      signed,   abs < 2^36
+   Bx  = sum w*nx*r       signed,   abs < 2^39
+   By  = sum w*ny*r       signed,   abs < 2^39
+   Rr  = sum w*r*r        unsigned, < 2^40
+   Sw  = sum w            16 bits
+   N   = count            9 bits
+
+The bounds follow from at most 256 inliers, ``w <= 255``,
+``abs(n) <= 1024`` and ``abs(r) <= 4096`` (a capture range of at most 16
+pixels), with the normal of unit length (``nx*nx + ny*ny <= 1024^2 + 2048``
+allows for its rounding). ``Rr`` is the widest: ``255 * 4096^2 * 256 =
+1.095e12``, under ``2^40 = 1.100e12``. Every sum is held in a 40-bit
+accumulator and takes one add a cycle. A record whose normal is longer than
+that can overflow ``Bx`` or ``By``; the accumulators then wrap modulo
+``2^40`` (two's complement), and the model does the same.
+
+Solve
+~~~~~
+
+With ``det = Sxx*Syy - Sxy*Sxy``, the pass is *singular* when ``Sw == 0`` or
+``det == 0``. Otherwise::
+
+   ux = rdiv(-64 * (Syy*Bx - Sxy*By), det)
+   uy = rdiv(-64 * (Sxx*By - Sxy*Bx), det)
+   delta = (clamp(ux, -4095, 4095), clamp(uy, -4095, 4095))
+   o_new = (clamp(ox + delta_x, -2048, 2047), clamp(oy + delta_y, -2048, 2047))
+
+The factor 64 converts ``A^-1 b``, with ``n`` in units of 1/1024 and ``r``
+in 1/256 pixel, into 1/16 pixel. The applied step is
+``(ex, ey) = o_new - o``.
+
+Post-fit mean square
+~~~~~~~~~~~~~~~~~~~~
+
+The weighted sum of squared residuals after the applied step, in units of
+(1/16384 pixel)^2, follows exactly from the same sums::
+
+   E = 4096*Rr + 128*(ex*Bx + ey*By)
+     + ex*ex*Sxx + 2*ex*ey*Sxy + ey*ey*Syy        (unsigned, < 2^63)
+   F = floor(E / Sw)
+   T = min((K*K*F) >> 16, 2^25 - 1)               (next pass's threshold)
+   RMS = min(floor(sqrt(F >> 20)), 255)           (1/16 pixel)
+
+``K`` is the tile's copy of the rejection factor, in quarters
+(``k = K / 4``). ``T`` is ``k^2`` times the mean square in the units of
+``r*r``. The mean square of the residuals before the fit is not used,
+because after a large first correction it lets outliers through.
+
+Loop
+~~~~
+
+Pass 1 starts from offset (0, 0). After each pass:
+
+* a singular pass keeps the offset and ends the loop with the singular
+  status bit set;
+* otherwise the solve gives the new offset, ``T`` and ``RMS``, and the loop
+  ends after pass 4, or after pass 2, 3 or 4 when no point's inlier flag
+  differs from the previous pass (the converged status bit).
+
+The result carries the last offset, the inlier count ``N`` of the last
+pass, the ``RMS`` of the last non-singular pass (0 if there was none), and
+the number of passes run.
+
+The loop's pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The candidate bank is single-port, so a pass reads one point every two
+cycles and writes a pair record back on the other cycle. The path from the
+candidate read address to the accumulator update is 10 cycles, within the
+11 that the block allows:
+
+=====  ==========================================================
+Cycle  Work
+=====  ==========================================================
+0      Candidate address to the bank
+1      Point data, pairing bin straight to the edge bank address,
+       q = p + o
+2      Bin word (256 bits) registered at the macro pins
+3      q - s for four edges
+4      Products with nx and ny (16 multipliers, 15 x 12 bits)
+5      Sums d and a, in-segment and capture tests
+6      Nearest of four, r = rsh(d, 6)
+7      Inlier test against T, w*nx, w*ny, r*r
+8      Products w*nx*nx, w*nx*ny, w*ny*ny, w*nx*r, w*ny*r, w*r*r
+9      40-bit accumulate, one add a cycle
+=====  ==========================================================
+
+The offset is registered once for each comparator and once in the refit
+engine. The solve uses a sequential multiplier and divider after the last
+pair of a pass; its cycle count is not part of the result.
+
+Tiles, banks and flow control
+-----------------------------
+
+Tile ``N`` uses candidate bank ``N mod 2``, edge bank ``N mod 2`` and
+configuration copy ``N mod 2``. The configuration (``MAG_THRESHOLD``,
+``WEIGHT_SCALE``, ``CAPTURE``, ``K``) is copied when the tile's first beat is
+accepted and travels with the tile. A register write that completes in the
+same core cycle as that beat is not seen by the tile.
+
+A tile ends on the beat with ``w_pix_last`` or on beat 32,767, whichever
+comes first, and the next beat starts a new tile. If the two do not
+coincide, the tile has a framing error: its result carries the framing
+status bit, and its offset, inlier count and RMS are not specified. The
+block then clears ``CTRL.ENABLE``.
+
+While ``CTRL.ENABLE`` is 0 no new tile starts (a tile in progress runs to
+its end, and ``w_pix_ready`` is 0 outside a tile), and the loader accepts
+only edge sets owed to tiles that have already started (``n_edge_ready`` is
+0 otherwise). A source that is restarted may withdraw a beat that has not
+transferred. Setting ``CTRL.ENABLE`` from 0 to 1 discards every edge set,
+complete or partial, that no started tile owns. After a framing error or a
+core reset, the sources are therefore restarted together at one tile and
+``CTRL.ENABLE`` is set, and tiles and edge sets are back in step. Without
+this rule one extra beat would pair every later tile with the next tile's
+edges.
+
+The compactor hands its bank to the pairing unit once the last point of the
+tile is written. The loader can fill edge bank ``N mod 2`` as soon as
+pairing of tile ``N - 2`` has finished, so edges may run one tile ahead of
+pixels. Pairing of tile ``N`` starts when both of its banks are complete.
+One result beat a tile leaves in tile order and is held until
+``e_res_ready``. The refit engine holds one more finished result. A stalled
+result sink eventually stops the extractor, and a missing edge set
+eventually stops it too, but no data is lost.
+
+Throughput
+~~~~~~~~~~
+
+The extractor takes one beat a cycle. A tile whose source is always valid,
+whose edge set is ready and whose sink is ready takes exactly 32,768
+cycles, back to back with the next. The extractor's pipeline and the two
+rows of line fill run under the next tile's first beats. Pairing and refit
+of tile ``N`` (up to four passes of at most 256 points) run during the
+extraction of tile ``N + 1``.
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronised in that domain by a
+two-stage synchroniser. No flip-flop has an asynchronous reset. Control
+state has a synchronous reset and datapath registers have none. The
+synchronised reset is ORed into every clock-gate enable.
+
+Core reset alone
+   ``core_rst_n`` clears all tile state, bank ownership, edge counts,
+   status counters and the configuration registers (``CTRL.ENABLE`` is then
+   0). ``w_pix_ready``, ``n_edge_ready`` and ``e_res_valid`` are held low
+   while the synchronised reset is asserted, so a result that was offered
+   and not taken is withdrawn. ``core_rst_n`` must be held low for at least
+   four ``core_clk`` cycles with the clock running. The ready outputs rise
+   no earlier than two cycles after it is released. Because of the synchroniser,
+   beats can still be accepted in the two cycles after ``core_rst_n``
+   falls. They are lost, together with every tile in flight and any result
+   not yet taken. The core half of the register port is not reset by it: a
+   request pending when the reset starts is performed after it ends, and an
+   acknowledge already on its way is never withdrawn.
+
+Configuration reset alone
+   ``cfg_rst_n`` returns the register-port handshake to idle with
+   ``s_cfg_ack`` low, in both clock domains (the core half through its own
+   synchroniser of ``cfg_rst_n``). The configuration and the tile traffic
+   are not affected. An access in progress is abandoned, and a write that
+   had not reached the core is not performed. ``cfg_rst_n`` must be held
+   low for at least four ``cfg_clk`` cycles with both clocks running. A
+   request still held when it is released is taken as a new access.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``. Every
+``s_cfg_`` input is registered at the pins, and ``s_cfg_ack`` and
+``s_cfg_rdata`` come from ``cfg_clk`` flip-flops. The request crosses into
+``core_clk`` and the acknowledge back through two-flop synchronisers. The
+registered address, write data and read data are held stable while they are
+qualified by those synchronisers. Register contents live in the core
+domain.
+
+Clocking and scan
+-----------------
+
+``core_clk`` (1.0 GHz) runs all tile logic. ``cfg_clk`` (250 MHz,
+asynchronous to it) runs only the pin side of the register port. In the
+``scan`` mode both clocks shift at 100 MHz from their ports. Every clock
+gate is an ASAP7 ICG cell behind the ``aln_clock_gate`` wrapper, with
+``scan_en`` on its test enable. The extractor, the loader, the pairing and
+refit datapath and the register file each have their own gates. Scan chains
+0 to 14 hold ``core_clk`` registers and chain 15 holds ``cfg_clk``
+registers. No chain crosses a clock domain or ends on a synchroniser's first
+stage.
