@@ -123,10 +123,11 @@ Edge set against its pixel tile
    ``N + 2``.
 
 Line-buffer read and write in one cycle
-   The extractor reads a group's word and writes it back later with the new
-   rows. The write of group ``g`` happens when group ``g + 1`` is read, or
-   one cycle after the read for the last group of a row, so a read and a
-   write of one cycle never address the same word.
+   The extractor reads a group's word when the next group arrives (or one
+   cycle after the last group of a row) and writes it back a fixed number
+   of cycles later, in group order, with the new rows. The first row of a
+   tile reads nothing. A read and a write of one cycle never address the
+   same word, and the order of the two is therefore free.
 
 Loader read-modify-write of one bin
    Records are taken one at a time, each with a read and a write of its bin
