@@ -1,0 +1,21 @@
+// Integrated clock gate cell model
+
+module ICGx1_ASAP7_75t_L (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // Open the latch while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
