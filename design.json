@@ -24,29 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "aln_tb",
-    "files": ["tb/aln_tb.sv"],
+    "files": [
+      "tb/aln_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=random +valid_pct=70 +ready_pct=60 +seed=1",
+      "+case=r1",
+      "+case=r2",
+      "+case=r3",
+      "+case=r4",
+      "+case=r9",
+      "+case=reset",
+      "+case=corner",
+      "+test=cfg_reset",
+      "+test=core_reset_port"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/aln_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/aln_func.sdc", "constraints/aln_scan.sdc"]
+    "sdc": [
+      "constraints/aln_func.sdc",
+      "constraints/aln_scan.sdc"
+    ]
   },
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,530 @@
+# Franeker-ALN reference model
+
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+SIZE = 512
+TILE_BEATS = 32768
+GROUPS_PER_ROW = 64
+BINS = 256
+BANK_ENTRIES = 256
+SLOTS = 4
+MAX_PASSES = 4
+ACCUMULATOR_BITS = 40
+
+# register addresses
+CTRL = 0x00
+MAG_THRESHOLD = 0x01
+WEIGHT_SCALE = 0x02
+CAPTURE = 0x03
+K_FACTOR = 0x04
+STATUS = 0x08
+TILES = 0x09
+POINTS_DROPPED = 0x0A
+EDGES_DROPPED = 0x0B
+FRAMING_ERRORS = 0x0C
+ID = 0x0F
+
+REGISTER_RESET = {CTRL: 0, MAG_THRESHOLD: 256, WEIGHT_SCALE: 16, CAPTURE: 128, K_FACTOR: 12}
+REGISTER_MASK = {CTRL: 0x1, MAG_THRESHOLD: 0x1FFF, WEIGHT_SCALE: 0xFF, CAPTURE: 0x1FF, K_FACTOR: 0x1F}
+
+# result beat fields
+RESULT_ALL = (1 << 64) - 1
+RESULT_FRAMING_MASK = (0x7F << 57) | (1 << 56) | (1 << 55)
+
+
+# rounding operators
+
+def rsh(value, shift):
+    magnitude = (abs(value) + (1 << (shift - 1))) >> shift
+    return -magnitude if value < 0 else magnitude
+
+
+def rdiv(numerator, denominator):
+    if denominator <= 0:
+        raise ValueError("rdiv needs a positive divisor")
+    magnitude = (2 * abs(numerator) + denominator) // (2 * denominator)
+    return -magnitude if numerator < 0 else magnitude
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+RECIP = [(8192 + 32 + i) // (2 * (32 + i)) for i in range(32)]
+
+
+# records
+
+@dataclass(frozen=True)
+class Edge:
+    sx: int
+    sy: int
+    nx: int
+    ny: int
+    length: int
+    valid: int = 1
+
+    def pack(self):
+        return ((self.sx & 0x1FFF) | (self.sy & 0x1FFF) << 13 | (self.nx & 0xFFF) << 26
+                | (self.ny & 0xFFF) << 38 | (self.length & 0x1FFF) << 50 | (self.valid & 1) << 63)
+
+    @staticmethod
+    def unpack(word):
+        return Edge(word & 0x1FFF, (word >> 13) & 0x1FFF, to_signed(word >> 26, 12),
+                    to_signed(word >> 38, 12), (word >> 50) & 0x1FFF, (word >> 63) & 1)
+
+
+@dataclass
+class PairRecord:
+    x: int
+    y: int
+    w: int
+    slot: int = 0
+    paired: int = 0
+    inlier: int = 0
+    r: int = 0
+
+    def pack(self):
+        return (self.x | self.y << 13 | self.w << 26 | self.slot << 34 | self.paired << 36
+                | self.inlier << 37 | (self.r & 0x3FFF) << 38)
+
+
+@dataclass
+class Config:
+    mag_threshold: int = REGISTER_RESET[MAG_THRESHOLD]
+    weight_scale: int = REGISTER_RESET[WEIGHT_SCALE]
+    capture: int = REGISTER_RESET[CAPTURE]
+    k: int = REGISTER_RESET[K_FACTOR]
+
+    @staticmethod
+    def from_registers(registers):
+        return Config(registers[MAG_THRESHOLD], registers[WEIGHT_SCALE],
+                      registers[CAPTURE], registers[K_FACTOR])
+
+
+# edge extraction
+
+def gradient(pixels):
+    p = np.asarray(pixels, dtype=np.int64)
+    gx = np.zeros((SIZE, SIZE), dtype=np.int64)
+    gy = np.zeros((SIZE, SIZE), dtype=np.int64)
+    inner = slice(1, SIZE - 1)
+    before = slice(0, SIZE - 2)
+    after = slice(2, SIZE)
+    gx[inner, inner] = ((p[before, after] + 2 * p[inner, after] + p[after, after])
+                        - (p[before, before] + 2 * p[inner, before] + p[after, before]))
+    gy[inner, inner] = ((p[after, before] + 2 * p[after, inner] + p[after, after])
+                        - (p[before, before] + 2 * p[before, inner] + p[before, after]))
+    magnitude = np.abs(gx) + np.abs(gy)
+    axis = (np.abs(gy) > np.abs(gx)).astype(np.int64)
+    return magnitude, axis
+
+
+def suppress(magnitude, axis, threshold):
+    """Return the point mask and the neighbour magnitudes m0 and m2 along the axis."""
+    m0 = np.zeros_like(magnitude)
+    m2 = np.zeros_like(magnitude)
+    inner = slice(1, SIZE - 1)
+    along_y = axis[inner, inner] == 1
+    m0[inner, inner] = np.where(along_y, magnitude[0:SIZE - 2, inner], magnitude[inner, 0:SIZE - 2])
+    m2[inner, inner] = np.where(along_y, magnitude[2:SIZE, inner], magnitude[inner, 2:SIZE])
+    points = (magnitude > threshold) & (magnitude > m0) & (magnitude >= m2)
+    allowed = np.zeros((SIZE, SIZE), dtype=bool)
+    allowed[2:SIZE - 2, 2:SIZE - 2] = True
+    return points & allowed, m0, m2
+
+
+def subpixel(m0, m1, m2):
+    numerator = m2 - m0
+    denominator = 2 * m1 - m0 - m2
+    length = denominator.bit_length()
+    if length >= 6:
+        index = (denominator >> (length - 6)) - 32
+    else:
+        index = (denominator << (6 - length)) - 32
+    return clamp(rsh(numerator * RECIP[index], length + 3), -8, 8)
+
+
+def weight(m1, scale):
+    return min(255, (m1 * scale) >> 8)
+
+
+@dataclass
+class Candidate:
+    x: int
+    y: int
+    w: int
+    pixel_bin: int
+
+
+@dataclass
+class Extraction:
+    points_found: int
+    group_dropped: int
+    candidates: list
+
+
+def extract(pixels, config):
+    magnitude, axis = gradient(pixels)
+    points, m0, m2 = suppress(magnitude, axis, config.mag_threshold)
+
+    # take the lowest column of each group
+    groups = points.reshape(SIZE, GROUPS_PER_ROW, 8)
+    occupied = groups.any(axis=2)
+    first = groups.argmax(axis=2)
+    rows, group_index = np.nonzero(occupied)
+    columns = 8 * group_index + first[rows, group_index]
+
+    candidates = []
+    for y, x in zip(rows.tolist(), columns.tolist()):
+        m1 = int(magnitude[y, x])
+        frac = subpixel(int(m0[y, x]), m1, int(m2[y, x]))
+        if axis[y, x]:
+            position = (16 * x, 16 * y + frac)
+        else:
+            position = (16 * x + frac, 16 * y)
+        pixel_bin = (y >> 5) * 16 + (x >> 5)
+        candidates.append(Candidate(position[0], position[1], weight(m1, config.weight_scale), pixel_bin))
+    found = int(points.sum())
+    return Extraction(found, found - len(candidates), candidates)
+
+
+# point compactor
+
+@dataclass
+class Bank:
+    entries: list
+    primary_end: int
+    surplus_start: int
+    dropped: int
+
+    def ordered(self):
+        return self.entries[:self.primary_end] + self.entries[self.surplus_start:]
+
+
+def compact(candidates):
+    entries = [None] * BANK_ENTRIES
+    seen = [False] * BINS
+    p = 0
+    s = BANK_ENTRIES
+    dropped = 0
+    for candidate in candidates:
+        record = PairRecord(candidate.x, candidate.y, candidate.w)
+        if not seen[candidate.pixel_bin]:
+            seen[candidate.pixel_bin] = True
+            if p == s:
+                s += 1
+            entries[p] = record
+            p += 1
+        elif p < s:
+            s -= 1
+            entries[s] = record
+        else:
+            dropped += 1
+    return Bank(entries, p, s, dropped)
+
+
+# edge-bin loader
+
+@dataclass
+class EdgeBank:
+    bins: list
+    dropped: int
+
+
+def load_edges(beats):
+    """Load one edge set given as (bin, record word, last) beats."""
+    bins = [[] for _ in range(BINS)]
+    dropped = 0
+    for bin_index, word, _ in beats:
+        edge = Edge.unpack(word)
+        if not edge.valid:
+            continue
+        if len(bins[bin_index]) < SLOTS:
+            bins[bin_index].append(edge)
+        else:
+            dropped += 1
+    return EdgeBank(bins, dropped)
+
+
+# pairing unit
+
+@dataclass
+class Match:
+    slot: int
+    edge: Edge
+    d: int
+
+
+def pair_point(x, y, offset, edges, capture, widths=None):
+    qx = x + offset[0]
+    qy = y + offset[1]
+    best = None
+    for slot, edge in enumerate(edges):
+        dx = qx - edge.sx
+        dy = qy - edge.sy
+        if widths is not None:
+            widths["q_minus_s"] = max(widths["q_minus_s"], abs(dx), abs(dy))
+        d = edge.nx * dx + edge.ny * dy
+        a = -edge.ny * dx + edge.nx * dy
+        if 0 <= a <= 1024 * edge.length and abs(d) <= 1024 * capture:
+            if best is None or abs(d) < abs(best.d):
+                best = Match(slot, edge, d)
+    return best
+
+
+# refit engine
+
+def wrap_signed(value):
+    return to_signed(value, ACCUMULATOR_BITS)
+
+
+def wrap_unsigned(value):
+    return value & ((1 << ACCUMULATOR_BITS) - 1)
+
+
+@dataclass
+class Sums:
+    sxx: int = 0
+    syy: int = 0
+    sxy: int = 0
+    bx: int = 0
+    by: int = 0
+    rr: int = 0
+    sw: int = 0
+    n: int = 0
+
+    def add(self, w, nx, ny, r):
+        self.sxx = wrap_unsigned(self.sxx + w * nx * nx)
+        self.syy = wrap_unsigned(self.syy + w * ny * ny)
+        self.sxy = wrap_signed(self.sxy + w * nx * ny)
+        self.bx = wrap_signed(self.bx + w * nx * r)
+        self.by = wrap_signed(self.by + w * ny * r)
+        self.rr = wrap_unsigned(self.rr + w * r * r)
+        self.sw = (self.sw + w) & 0xFFFF
+        self.n = (self.n + 1) & 0x1FF
+
+
+def run_pass(points, edge_bank, offset, capture, threshold, first_pass, widths=None):
+    records = []
+    sums = Sums()
+    for point in points:
+        bin_index = (point.y >> 9) * 16 + (point.x >> 9)
+        match = pair_point(point.x, point.y, offset, edge_bank.bins[bin_index], capture, widths)
+        record = PairRecord(point.x, point.y, point.w)
+        if match is not None:
+            record.slot = match.slot
+            record.paired = 1
+            record.r = rsh(match.d, 6)
+            record.inlier = 1 if first_pass or record.r * record.r <= threshold else 0
+            if widths is not None:
+                widths["r"] = max(widths["r"], abs(record.r))
+            if record.inlier:
+                sums.add(point.w, match.edge.nx, match.edge.ny, record.r)
+        records.append(record)
+    return records, sums
+
+
+def solve(sums, offset):
+    det = sums.sxx * sums.syy - sums.sxy * sums.sxy
+    if sums.sw == 0 or det == 0:
+        return None
+    ux = rdiv(-64 * (sums.syy * sums.bx - sums.sxy * sums.by), det)
+    uy = rdiv(-64 * (sums.sxx * sums.by - sums.sxy * sums.bx), det)
+    delta = (clamp(ux, -4095, 4095), clamp(uy, -4095, 4095))
+    return (clamp(offset[0] + delta[0], -2048, 2047), clamp(offset[1] + delta[1], -2048, 2047))
+
+
+def post_fit(sums, step, k):
+    ex, ey = step
+    e = (4096 * sums.rr + 128 * (ex * sums.bx + ey * sums.by)
+         + ex * ex * sums.sxx + 2 * ex * ey * sums.sxy + ey * ey * sums.syy)
+    if not 0 <= e < 1 << 63:
+        raise ArithmeticError("post-fit square sum out of range: %d" % e)
+    f = e // sums.sw
+    threshold = min((k * k * f) >> 16, (1 << 25) - 1)
+    rms = min(math.isqrt(f >> 20), 255)
+    return e, f, threshold, rms
+
+
+@dataclass
+class PassTrace:
+    offset_in: tuple
+    records: list
+    sums: Sums
+    singular: bool
+    offset_out: tuple
+    e: int = 0
+    f: int = 0
+    threshold: int = 0
+    rms: int = 0
+
+
+@dataclass
+class Fit:
+    offset: tuple
+    inliers: int
+    rms: int
+    passes: int
+    converged: bool
+    singular: bool
+    trace: list = field(default_factory=list)
+    widths: dict = field(default_factory=dict)
+
+
+def refit(points, edge_bank, config):
+    capture = min(config.capture, 256)
+    offset = (0, 0)
+    threshold = 0
+    rms = 0
+    previous_flags = None
+    trace = []
+    widths = {"q_minus_s": 0, "r": 0}
+    converged = False
+    singular = False
+    for pass_number in range(1, MAX_PASSES + 1):
+        records, sums = run_pass(points, edge_bank, offset, capture, threshold, pass_number == 1, widths)
+        flags = [record.inlier for record in records]
+        converged = previous_flags is not None and flags == previous_flags
+        new_offset = solve(sums, offset)
+
+        # keep the offset on a singular pass
+        if new_offset is None:
+            trace.append(PassTrace(offset, records, sums, True, offset))
+            singular = True
+            converged = False
+            break
+
+        step = (new_offset[0] - offset[0], new_offset[1] - offset[1])
+        e, f, threshold, rms = post_fit(sums, step, config.k)
+        trace.append(PassTrace(offset, records, sums, False, new_offset, e, f, threshold, rms))
+        offset = new_offset
+        if converged:
+            break
+        previous_flags = flags
+    return Fit(offset, sums.n, rms, len(trace), converged, singular, trace, widths)
+
+
+# result beat
+
+@dataclass
+class TileResult:
+    tile: int
+    fit: Fit
+    points_dropped: bool
+    edges_dropped: bool
+    framing_error: bool
+    extraction: Extraction = None
+    bank: Bank = None
+    edge_bank: EdgeBank = None
+    config: Config = None
+
+    def word(self):
+        fit = self.fit
+        return ((fit.offset[0] & 0xFFFF) | (fit.offset[1] & 0xFFFF) << 16 | fit.inliers << 32
+                | fit.rms << 41 | fit.passes << 49 | int(fit.converged) << 52
+                | int(fit.singular) << 53 | int(self.points_dropped) << 54
+                | int(self.edges_dropped) << 55 | int(self.framing_error) << 56
+                | (self.tile & 0x7F) << 57)
+
+    def mask(self):
+        return RESULT_FRAMING_MASK if self.framing_error else RESULT_ALL
+
+
+def process_tile(pixels, edge_beats, config, tile, framing_error=False):
+    extraction = extract(pixels, config)
+    bank = compact(extraction.candidates)
+    edge_bank = load_edges(edge_beats)
+    fit = refit(bank.ordered(), edge_bank, config)
+    points_dropped = extraction.group_dropped + bank.dropped > 0
+    return TileResult(tile, fit, points_dropped, edge_bank.dropped > 0, framing_error,
+                      extraction, bank, edge_bank, config)
+
+
+# stream level
+
+@dataclass
+class SourceTile:
+    """One tile as the sources offer it, with its framing and control flags."""
+    pixels: object
+    edge_beats: list
+    beats: int = TILE_BEATS
+    last_beat: int = TILE_BEATS - 1
+    gap: int = 0
+    restart: bool = False
+    core_reset: bool = False
+    abandon_beat: int = 0
+
+
+class RegisterFile:
+    def __init__(self):
+        self.values = dict(REGISTER_RESET)
+
+    def write(self, address, data):
+        if address in REGISTER_MASK:
+            self.values[address] = data & REGISTER_MASK[address]
+
+    def config(self):
+        return Config.from_registers(self.values)
+
+
+def run_stream(sources, writes, initial_writes, keep_detail=False):
+    """Return the expected results of a source sequence.
+
+    writes maps a source tile index to a list of (beat, address, data); a
+    write issued at a beat of tile t is seen from tile t + 1 on.
+    """
+    registers = RegisterFile()
+
+    def start_after_reset():
+        registers.values = dict(REGISTER_RESET)
+        for address, data in initial_writes:
+            registers.write(address, data)
+        registers.write(CTRL, 1)
+
+    start_after_reset()
+    tile_number = 0
+    results = []
+    for index, source in enumerate(sources):
+        if source.restart:
+            registers.write(CTRL, 1)
+        if not registers.values[CTRL] & 1:
+            raise ValueError("tile %d would never start: ENABLE is clear" % index)
+
+        # copy the configuration at the first beat
+        config = registers.config()
+        end_beat = min(source.last_beat, TILE_BEATS - 1)
+        accepted = source.abandon_beat + 1 if source.core_reset else end_beat + 1
+        if source.beats < accepted:
+            raise ValueError("tile %d offers too few beats" % index)
+        for beat, address, data in writes.get(index, []):
+            if beat >= accepted:
+                raise ValueError("tile %d has a write at beat %d that is never issued" % (index, beat))
+            if source.core_reset:
+                raise ValueError("tile %d is abandoned and must carry no writes" % index)
+            registers.write(address, data)
+
+        # abandon the tile and count from 0 again
+        if source.core_reset:
+            start_after_reset()
+            tile_number = 0
+            continue
+
+        framing_error = source.last_beat != TILE_BEATS - 1
+        result = process_tile(source.pixels() if callable(source.pixels) else source.pixels,
+                              source.edge_beats, config, tile_number % 128, framing_error)
+        if not keep_detail:
+            result.extraction = None
+        results.append(result)
+        tile_number += 1
+        if framing_error:
+            registers.write(CTRL, 0)
+    return results
