@@ -1,0 +1,98 @@
+# Franeker-ALN build
+
+DESIGN := aln
+BUILD := build/$(DESIGN)
+THREADS ?= 6
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+MACRO_LIBS ?= $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram_256x64.lib fakeram7_256x256.lib)
+SDC_FILE ?= constraints/aln_func.sdc
+PLACED_NETLIST ?= $(BUILD)/3_place.v
+
+# Tool commands and synthesis (PNR, synth, SYNTH_NETLIST)
+-include tools/tools.mk
+NETLIST ?= $(SYNTH_NETLIST)
+need_pnr = $(if $(PNR),,$(error PNR is not set: tools/tools.mk is missing))
+
+# Picture from the DEF
+OPENROAD ?= openroad
+
+export PLATFORM_DIR MACRO_LIBS SDC_FILE NETLIST THREADS
+export BUILD_DIR := $(BUILD)
+
+SETTINGS := flow/settings.tcl flow/read_design.tcl
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILE) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(SETTINGS) flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FILE)
+CTS_INPUTS := $(SETTINGS) flow/cts.tcl $(SDC_FILE)
+ROUTE_INPUTS := $(SETTINGS) flow/route.tcl
+FINISH_INPUTS := $(SETTINGS) flow/finish.tcl
+ECO_INPUTS := $(SETTINGS) flow/eco.tcl
+
+# Run a stage only when the content of its inputs changed.
+# The hash of a stage takes in the hash of the stage before it, so a change
+# anywhere upstream reruns everything below it.
+# $(1) stage, $(2) inputs, $(3) previous stage or empty, $(4) command
+define stage
+	$(need_pnr)
+	@mkdir -p $(BUILD)
+	@hash=$$( (cat $(2); cat $(if $(3),$(BUILD)/$(3).sha256,/dev/null)) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(BUILD)/$(1).sha256 ] && [ -f $(BUILD)/$(1).odb ] && [ "$$hash" = "$$(cat $(BUILD)/$(1).sha256)" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(BUILD)/$(1).odb"; \
+	else \
+	  rm -f $(BUILD)/$(1).sha256; \
+	  echo "$(1): running"; start=$$(date +%s); \
+	  $(4) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
+	  echo "$$hash" > $(BUILD)/$(1).sha256; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(BUILD)/$(1).log"; \
+	fi
+endef
+
+.PHONY: all floorplan place cts route finish eco signoff ci check picture early clean
+
+all: place
+
+floorplan: $(NETLIST)
+	$(call stage,2_floorplan,$(FLOORPLAN_INPUTS),,$(PNR) flow/floorplan.tcl)
+
+place: floorplan
+	$(call stage,3_place,$(PLACE_INPUTS),2_floorplan,$(PNR) flow/place.tcl)
+	@ln -sf 3_place.odb $(BUILD)/placed.odb
+	@ln -sf 3_place.def $(BUILD)/placed.def
+
+cts: place
+	$(call stage,4_cts,$(CTS_INPUTS),3_place,$(PNR) flow/cts.tcl)
+
+route: cts
+	$(call stage,5_route,$(ROUTE_INPUTS),4_cts,$(PNR) flow/route.tcl)
+
+finish: route
+	$(call stage,6_finish,$(FINISH_INPUTS),5_route,$(PNR) flow/finish.tcl)
+
+eco: finish
+	$(call stage,7_eco,$(ECO_INPUTS),6_finish,$(PNR) flow/eco.tcl)
+
+# Check the placed design against the floorplan and scan targets
+check: place
+	$(need_pnr)
+	$(PNR) scripts/check_floorplan.tcl
+
+# Draw the placed layout
+picture: place
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@echo "picture: $(BUILD)/place.png"
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+signoff: eco
+	signoff run signoff/$(DESIGN).toml
+
+ci: check early
+
+clean:
+	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
+	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt
+
+# Outputs of the later stages
+-include flow/stages.mk

@@ -1,0 +1,285 @@
+Floorplan and placement
+=======================
+
+The block is laid out flat on ASAP7, with the data flowing from west to
+east. The six line-buffer macros stand in a column at the west core edge,
+the extractor lanes lie beside them, and the edge banks face each other
+across the pairing channel in the north-east. The candidate banks hang
+under EB0 and face the refit datapath. The register port, the
+synchronisers and the clock entry take the strip along the south edge.
+
+::
+
+   north: n_edge_* over the pairing channel
+   +-----+-----------------+-----------+---------+-----------+
+   | LB5 |                 | EB0 (MY)  | pairing | EB1 (R0)  |
+   | LB4 | extractor lanes | pins east | channel | pins west |
+   | LB3 | and compactor   +--+--------+---------+-----------+
+   | LB2 |                 |  | CAND0 (MY) refit datapath    |-> e_res_*
+   | LB1 |                 |  | CAND1 (MY)                   |
+   | LB0 |                 |  |                              |
+   +-----+-----------------+--+------------------------------+
+   | register port, synchronisers, clock entry               |
+   +---------------------------------------------------------+
+   west: w_pix_*    south: s_cfg_*, core_clk, cfg_clk, resets, scan_*
+
+Running the flow
+----------------
+
+The layout scripts are in ``flow/``, one for each step, and their settings
+are in ``flow/settings.tcl``, grouped by stage. The Makefile runs them
+through the router named in ``tools/``:
+
+==================  ====================================================
+Target              Result in ``build/aln/``
+==================  ====================================================
+``floorplan``       ``2_floorplan.odb`` and ``.def``: outline, macros,
+                    pins, taps, power grid, scan flip-flops
+``place``           ``3_place.odb``, ``.def`` and ``.v``: slices, scan
+                    chains, global and detailed placement, repair
+``check``           the floorplan check on the placed design
+``picture``         ``place.png``, drawn from ``3_place.def``
+``early``           the early sign-off run on ``3_place.def``
+``ci``              ``check`` and ``early``
+``cts`` to ``eco``  later stages, each from the one before
+==================  ====================================================
+
+A stage runs again only when the content of one of its inputs changed.
+Each stage writes the SHA-256 of its inputs, and of the stage before it, to
+``STAGE.sha256``, so an edit to ``flow/pins.tcl`` reruns the floorplan and
+everything after it, while a second ``make place`` does nothing. Every
+stage takes its thread count from ``THREADS`` (6 by default).
+
+Outline
+-------
+
+The core height is set by the two macro columns. Each line-buffer macro
+(``fakeregfile_64x64``) is 28.000 um tall, stacked at a pitch of 28.032 um
+so that each one starts on the 48 nm M4 track grid, which makes the column
+168.19 um. The EB0, CAND0 and CAND1 stack is 84 + 42 + 42 = 168.00 um. Both
+columns stand flush with the north core edge. Under them there is a 2 um
+keep-out and a strip of about 29 rows for the register port and the clock
+entry. The core is therefore 660 rows of 0.270 um, or 178.20 um tall.
+
+The width follows from a starting utilization of 53% of the cells and the
+macros, with the cell area of the synthesized netlist (55,964 cells):
+
+=====================================  ============
+Item                                   Area (um2)
+=====================================  ============
+6 x ``fakeregfile_64x64`` (8.36 x 28)  1,404.5
+2 x ``fakeram_256x64`` (16.72 x 42)    1,404.5
+2 x ``fakeram7_256x256`` (33.25 x 84)  5,586.0
+Macros                                 8,395.0
+Standard cells, as synthesized         8,135.8
+Core at 53%                            31,190
+=====================================  ============
+
+31,190 / 178.20 gives 175.03 um, which is rounded up to 3,242 sites of
+0.054 um, or 175.07 um. The aspect ratio is 1.02, inside the limit of 1.3.
+The swap to scan flip-flops adds about 930 um2 (12,784 flip-flops, each
+0.07 um2 larger), and the taps and repair add more, so the placed
+utilization is about 57%. If the cell area ``A`` of the netlist changes
+before RTL freeze, set ``core_width`` in ``flow/settings.tcl`` to
+``(8395 + A) / 0.53 / 178.2``, rounded up to a whole site. The outline is
+fixed at RTL freeze.
+
+The die adds a margin of 2.16 um (8 rows, 40 sites) on each side, so it is
+179.39 x 182.52 um. The margin leaves room for the west pins to drop from
+M4 to M5 in front of the line-buffer column, which blocks M1 to M4.
+
+Macros
+------
+
+``flow/macros.tcl`` finds the macros by master and by the number in their
+instance name (``u_lb_ram0`` to ``u_lb_ram5``, ``u_cand_ram0`` and
+``u_cand_ram1``, ``u_bin_ram0`` and ``u_bin_ram1``, each with its macro at
+``u_macro``). Every macro has all its pins on the west edge of its LEF, on
+M4, so R0 puts the pins west and MY puts them east. Each macro is placed
+with its x on the site grid and its y on a multiple of 48 nm, which puts
+every pin on an M4 track. The macros are placed FIRM.
+
+=============  ==================  ========  ========  ======
+Instance       Master              x (um)    y (um)    Orient
+=============  ==================  ========  ========  ======
+u_lb_ram5      fakeregfile_64x64   2.160     152.352   MY
+u_lb_ram0      fakeregfile_64x64   2.160     12.192    MY
+u_bin_ram0     fakeram7_256x256    80.676    96.336    MY
+u_bin_ram1     fakeram7_256x256    143.964   96.336    R0
+u_cand_ram0    fakeram_256x64      97.200    54.336    MY
+u_cand_ram1    fakeram_256x64      97.200    12.336    MY
+=============  ==================  ========  ========  ======
+
+The line buffers between LB0 and LB5 step by 28.032 um. EB1 stands flush
+with the east core edge, and EB0 is placed one pairing channel (30 um) west
+of it. The channel holds the 252 ``bin_word_q`` and 256 ``bin_wdata_q``
+registers in two columns of 1.35 um scan flip-flops, the four edge
+comparators and the loader.
+CAND0 and CAND1 share the east edge of EB0, so all the pins of that stack
+lie on one line that faces the refit datapath.
+
+Every macro has a keep-out of 2 um on each side (``macro_halo``). The tap
+step cuts the rows there, so no standard cell is placed within it.
+
+Pins
+----
+
+``flow/pins.tcl`` puts each interface on its own edge. Pins on the west and
+east edges are on M4 and those on the north and south edges on M5. The
+minimum spacing is two tracks.
+
+=======================================  ======  ==========================
+Ports                                    Edge    Span
+=======================================  ======  ==========================
+``w_pix_*``                              west    beside the line buffers
+``n_edge_*``                             north   from EB0 to EB1
+``e_res_*``                              east    under EB1
+``s_cfg_*``                              south   west of the clocks
+``core_rst_n``, ``core_clk``,            south   centre, 1.008 um apart
+``cfg_clk``, ``cfg_rst_n``
+``scan_en``, ``scan_in``, ``scan_out``   south   east of the clocks
+``VDD``, ``VSS``                         M9      every M9 strap
+=======================================  ======  ==========================
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for the core and one for each macro:
+
+=====  ===================  ==========  ========  =========================
+Layer  Use                  Width (um)  Pitch     Note
+=====  ===================  ==========  ========  =========================
+M1,M2  rails                0.018       row       on the cell rails
+M5     straps               0.120       5.4 um    also cross the macros
+M6     straps               0.288       5.4 um
+M7     straps               0.544       10.8 um   cut pitch 0.078 to M6
+M8     straps               1.600       21.6 um
+M9     straps, block pins   1.600       21.6 um   cut pitch 0.114 to M8
+=====  ===================  ==========  ========  =========================
+
+The via arrays between M6 and M7 and between M8 and M9 are given a cut
+pitch, because the default arrays break the spacing rules of the ASAP7
+deck. The macro grid joins each macro's M4 supply pins to the M5 straps
+that cross it. The supply enters over the M9 pins. The static drop must be
+at most 3% on each rail, with 2 mW added for each macro. The platform gives
+M8 and M9 no resistance, so a drop analysis in the flow needs
+``set_layer_rc`` on them (8.4e-3 and 8.9e-3 ohm a square).
+
+Taps are placed every 25 um in each row (``TAPCELL_ASAP7_75t_L``, also as
+the end cap), which keeps every cell well within 30 um of a tap. The rows
+beside the macros are at least 16 um long, so each gets its taps.
+
+Routing layers
+--------------
+
+Signals are routed on M1 to M7 and clocks on M4 to M7. M8 and M9 carry
+only the supply.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQNx*``
+flip-flop by the ``SDFHx*`` of the same drive and threshold voltage, under
+the same name, with SE on ``scan_en``. After a first global placement,
+``flow/scan_stitch.tcl`` traces each flip-flop's clock pin back through
+buffers, inverters and clock gates to its port. The 15 core chains split
+the ``core_clk`` flip-flops into vertical strips of equal count, and each
+chain runs north through the west half of its strip and back south through
+the east half. Chain 15 holds the ``cfg_clk`` flip-flops. A chain never
+ends on the first stage of a synchroniser, which is the ``first_q`` of an
+``aln_sync`` instance, or a flip-flop under a ``u_sync`` instance whose D
+does not come from the same synchroniser. ``scan_in[i]`` drives
+the first SI, each QN drives the next SI, and the last QN drives
+``scan_out[i]`` through a buffer.
+
+The chains are listed in ``build/aln/scan_chains.txt``, one flip-flop a
+line, in shift order from ``scan_in``:
+
+========  ===================================================
+Column    Meaning
+========  ===================================================
+chain     0 to 15
+position  0 next to ``scan_in``
+clock     ``core_clk`` or ``cfg_clk``
+instance  the flip-flop's name, escape characters included
+========  ===================================================
+
+Note that the SDFH has only a QN output, so every stage inverts the shifted
+value. Repair can add buffers or inverter pairs between stages, which
+never change that.
+
+Bit slices
+----------
+
+Before global placement, ``flow/slices.tcl`` places the registers that face
+the macro pins as bit-ordered columns beside the pins that they read or
+write, and locks them. It finds them by name, and each register of each
+unit is a slice of its own (a lane's ``lb_rdata_q``, for example):
+
+=================  ===========  ============================================
+Register           Side         Site
+=================  ===========  ============================================
+``lb_rdata_q``     D            east of its line buffer
+``lb_wdata_q``     QN           east of its line buffer
+``bin_word_q``     D            middle of the pairing channel
+``bin_wdata_q``    QN           middle of the pairing channel
+``cand_rdata_q``   D            east of the candidate banks
+``cand_wdata_q``   QN           east of the candidate banks
+=================  ===========  ============================================
+
+The name pattern is ``^(UNIT[./])?REG(_reg)?\[N\]`` on a flip-flop,
+where ``UNIT`` is the hierarchy above the register and ``N`` its bit. The macro
+pins of each bit are found by tracing its D back, or its QN forward,
+through at most three gates and never through another register. This
+follows the wiring of the RTL: lane ``j`` of the extractor reaches bits
+``48j`` to ``48j + 47`` of the line-buffer word, and the four 63-bit slots
+of ``bin_word_q`` reach ``rd_out`` bits ``64i`` to ``64i + 62``. A bit that
+reaches both banks of a pair is placed at the mean height of its two pins.
+Each bit goes on the row of its pin, 2.5 um from the macro edge (clear of
+the keep-out), and bits that share a row fill it outward in bit order. The
+sites are written to ``build/aln/slices.txt``.
+
+Placement
+---------
+
+``flow/place.tcl`` places in two passes. The first, for wire length, orders
+the scan chains. The second is timing- and routability-driven at a target
+density of 0.62 and starts from the first. Then ``repair_design`` fixes
+slew, load and fanout (including the ``scan_en`` tree), setup is repaired
+at the slow corner, and detailed placement legalizes the result. The
+functional constraints hold ``scan_en`` at 0, so its net has no slew and
+would get no buffers. Its case analysis is therefore lifted for one round of
+``repair_design``. Hold is repaired after the clock tree is built. Both corners are loaded: slow (SS,
+0.63 V, 100 C) and fast (FF). The placed timing is reported at the slow
+corner with the functional constraints, where the worst setup slack should
+be at or above -0.05 ns.
+
+Floorplan check
+---------------
+
+``make check`` (``scripts/check_floorplan.tcl``) reads ``3_place.odb``,
+``slices.txt`` and ``scan_chains.txt`` and fails if any of these do not
+hold:
+
+* the utilization of cells and macros is between 45% and 70% of the core,
+  and the aspect ratio is at most 1.3,
+* there are ten macros, each in R0 or MY, fixed, inside the core, with its
+  pins on the M4 tracks and facing its side, and the line buffers flush
+  with the west core edge,
+* no standard cell lies within 2 um of a macro,
+* every port is on its interface edge and on M7 or below, ``core_clk`` is
+  within 5% of the die width of the south centre, and the supply pins are
+  on M9,
+* the flow's settings route signals on M1 to M7 and the supply on M8 and
+  M9, and there are M9 straps,
+* there are 16 chains, chains 0 to 14 on ``core_clk`` and chain 15 on
+  ``cfg_clk`` (by tracing each clock pin), each linked from ``scan_in`` to
+  ``scan_out`` through every listed flip-flop, no chain ends on a
+  synchroniser's first stage, and every scan flip-flop is on a chain,
+* every slice register is within one row and 2 um of its site, in bit order,
+  and every flip-flop that matches a slice pattern is in the list,
+* ``scan_en`` drives at most 64 pins directly, so it has a buffer tree.
+
+To try it on a bad input, copy ``3_place.odb``, move one slice register by
+a few rows in the copy, and run the check on it with ``CHECK_DB`` set to
+the copy. It then reports the register and the bit after it.

@@ -1,0 +1,68 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Find each macro by master and instance name
+proc find_macro {master unit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp "${unit}(\[0-9\]+)\[./\]" [$inst getName] -> index]} {
+      dict set found $index $inst
+    }
+  }
+  return $found
+}
+
+# Place on the site grid in x and on the M4 tracks in y
+proc put_macro {inst x y orient} {
+  global core_left site_width track_pitch_m4
+  set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+  set y [expr {floor($y / $track_pitch_m4 + 1e-6) * $track_pitch_m4}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-28s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+proc macro_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
+}
+
+set line_buffers [find_macro fakeregfile_64x64 u_lb_ram]
+set candidate_banks [find_macro fakeram_256x64 u_cand_ram]
+set edge_banks [find_macro fakeram7_256x256 u_bin_ram]
+if {[dict size $line_buffers] != 6 || [dict size $candidate_banks] != 2 || [dict size $edge_banks] != 2} {
+  error "macros: expected 6 line-buffer, 2 candidate and 2 edge banks, found\
+    [dict size $line_buffers], [dict size $candidate_banks], [dict size $edge_banks]"
+}
+
+# Stack the line buffers at the west edge, LB0 lowest, pins east
+lassign [macro_size fakeregfile_64x64] lb_width lb_height
+set lb_pitch [expr {ceil($lb_height / $track_pitch_m4 - 1e-6) * $track_pitch_m4}]
+set top_y [expr {$core_top - $lb_height}]
+for {set index 5} {$index >= 0} {incr index -1} {
+  put_macro [dict get $line_buffers $index] $core_left [expr {$top_y - (5 - $index) * $lb_pitch}] MY
+}
+
+# Put EB1 at the east edge with pins west, and EB0 across the pairing channel with pins east
+lassign [macro_size fakeram7_256x256] eb_width eb_height
+set eb1_x [expr {$core_right - $eb_width}]
+set eb0_x [expr {$eb1_x - $pairing_channel - $eb_width}]
+set eb_y [expr {$core_top - $eb_height}]
+put_macro [dict get $edge_banks 1] $eb1_x $eb_y R0
+put_macro [dict get $edge_banks 0] $eb0_x $eb_y MY
+
+# Hang the candidate banks under EB0, east edges aligned, pins east
+lassign [macro_size fakeram_256x64] cand_width cand_height
+set eb0_inst [dict get $edge_banks 0]
+set eb0_box [$eb0_inst getBBox]
+set cand_x [expr {[$eb0_box xMax] / double($dbu) - $cand_width}]
+set cand0_y [expr {[$eb0_box yMin] / double($dbu) - $cand_height}]
+put_macro [dict get $candidate_banks 0] $cand_x $cand0_y MY
+put_macro [dict get $candidate_banks 1] $cand_x [expr {$cand0_y - $cand_height}] MY

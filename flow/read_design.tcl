@@ -1,0 +1,18 @@
+# Libraries and constraints
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+
+# Read physical views
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+# Read timing views at both corners
+define_corners {*}[dict keys $corner_process]
+dict for {corner process} $corner_process {
+  foreach lib [concat [corner_libs $process] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}

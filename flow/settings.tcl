@@ -1,0 +1,75 @@
+# Layout settings by stage
+
+# Platform
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [info script]]
+set top aln
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_64x64 fakeram_256x64 fakeram7_256x256}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# Corners
+set lib_dir $platform_dir/lib/NLDM
+proc corner_libs {process} {
+  global lib_dir
+  set libs {}
+  foreach vt {LVT SLVT RVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  return $libs
+}
+set corner_process {slow SS fast FF}
+set macro_libs [split $::env(MACRO_LIBS)]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *ASYNC* ICG* SDFL*}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_margin 2.160
+set core_width 175.068
+set core_height 178.200
+set track_pitch_m4 0.048
+set macro_halo 2.000
+set pairing_channel 30.000
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing layers
+set signal_layers M1-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# Power grid
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.62
+set scan_chains 16
+set scan_chains_core 15
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+set hold_margin 15
+
+# Floorplan check
+set utilization_range {0.45 0.70}
+set aspect_limit 1.3
+set slice_tolerance_x 2.0
+set scan_enable_fanout 64
