@@ -1,0 +1,75 @@
+Franeker-ALN clock tree
+=======================
+
+``core_clk`` enters at the pin in the middle of the south edge and drives
+about 12,700 scan flip-flops and the sixteen clock pins of the ten SRAM
+macros. ``cfg_clk`` enters beside it and drives only the register port's
+pin side, so it gets a small tree of its own. Both trees are built in
+``flow/cts.tcl`` from the detailed placement.
+
+Tree structure
+--------------
+
+=====================  ====================================================
+Item                   Choice
+=====================  ====================================================
+Buffers                ``BUFx12`` and ``BUFx16f`` in LVT, root ``BUFx16f``
+Leaf clusters          at most 24 clock pins
+Skew bound             40 ps for the tree builder
+Trunk                  M5 and M6, twice the width and twice the spacing
+Leaf nets              M4 to M7, default rule
+Estimate               clock wire resistance and capacitance of M5
+=====================  ====================================================
+
+The trunk is every clock net that drives only clock buffers. It is given
+the ``clock_trunk`` rule and kept to M5 and M6, where the resistance per
+micron is about a third of the platform's default estimate for clock
+wires. The leaf nets keep the default rule, because the wider rule costs
+pin access in the register rows.
+
+The macro clock pins stay on the register tree as sinks. The tree builder
+gives each of them a leaf of its own and balances it with the registers
+around it. A trial that took them off before the tree and joined them to
+the nearest register leaf afterwards made them arrive up to 80 ps late,
+and hold at the macro inputs then failed by 73 ps.
+
+Insertion budget
+----------------
+
+The chip top balances the deskew block and the classifier to this block's
+``core_clk`` latency at their interface flip-flops, so the insertion delay
+must be at most 350 ps at the slow corner and the skew within 80 ps at
+every corner. The plan estimated about 300 ps for an LVT tree over 50,000
+cells with clock wires on M5, and about 45 ps more for the clock gates
+(one ICG stage of about 35 ps at the slow corner) and the 5% late derate.
+That leaves about 5 ps against the limit, so SLVT clock buffers and a
+wider trunk were held in reserve.
+
+After the tree
+--------------
+
+Once the tree is built, ``::clock_tree_built`` is set and the functional
+SDC is read again, so that the port budgets count from the mean clock
+arrival at the registers. Setup and hold are then repaired at both
+corners, with the flow's hold margin on top of the 50 ps hold time that
+the SRAM inputs ask for, and the design is legalised again.
+
+Measurement
+-----------
+
+``scripts/clock_report.tcl`` measures the rising-edge arrival of
+``core_clk`` at every register clock pin and every macro clock pin, late
+and with derates, at both corners. It reads extracted parasitics where the
+stage has them and estimates from placement otherwise. It fails when the
+insertion at the slow corner is over 350 ps or the skew at any corner is
+over 80 ps. You run it with ``make clock-report STAGE=4_cts`` (or
+``6_final``).
+
+===========  ===========  ==================  ==========  ==========
+Stage        Parasitics   Insertion, slow     Skew slow   Skew fast
+===========  ===========  ==================  ==========  ==========
+``4_cts``    placement    272 ps              20 ps       18 ps
+===========  ===========  ==================  ==========  ==========
+
+The first tree on the full design came in at 272 ps, under the planned
+345 ps, so the LVT buffers and the M5 and M6 trunk were kept.

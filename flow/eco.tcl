@@ -1,0 +1,106 @@
+# Timing ECO on the routed design
+
+source [file join [file dirname [info script]] read_design.tcl]
+
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Read the sign-off parasitics, else the final extraction
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+foreach corner {slow fast} {
+  set spef $spef_dir/$corner.spef
+  if {$spef_dir eq "" || ![file exists $spef]} {
+    set spef $build_dir/6_final.spef
+  }
+  puts "eco: $corner parasitics from $spef"
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Record every cell before the edits
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed design with the fillers out
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold unchanged cells in place while the new ones are legalised
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved"
+
+# Remove the wires of every net on a changed cell
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# Route the touched nets and refill
+detailed_route \
+  -bottom_routing_layer M1 \
+  -top_routing_layer M7 \
+  -output_drc $build_dir/7_eco_drc.rpt \
+  -verbose 0
+check_antennas
+filler_placement {FILLER* DECAP*}
+global_connect
+check_placement
+
+# Save before extraction
+write_db $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
+write_verilog $build_dir/7_eco.v
+
+# Report timing on new parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -digits 3
+  report_checks -path_delay min -scenes $corner -digits 3
+}
+puts [format "eco: setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
