@@ -331,6 +331,12 @@ module aln_match_refit (
       read_age_q <= {read_age_q[8:0], cand_ce_q && !cand_we_q};
       overdue_q <= overdue_next;
       outstanding_q <= outstanding_next;
+    end
+  end
+
+  // Skip the checks while the reset is still unknown at power-up
+  always_ff @(posedge clk) begin
+    if (rst == 1'b0) begin
       assert (overdue_next <= 0)
         else $error("accumulator update later than 11 cycles after its read");
       assert (outstanding_next >= 0)
