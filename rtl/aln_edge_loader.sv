@@ -193,10 +193,15 @@ module aln_edge_loader (
   assign forward    = write_q && write_parity_q == merge_parity_q && write_bin_q == merge_bin_q;
   assign merge_base = forward ? bin_wdata_q : (merge_parity_q ? bank1_rdata : bank0_rdata);
 
+  logic [255:0] merged_word;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    assign merged_word[64 * slot +: 64] = merge_slot_q == slot ? merge_record_q : merge_base[64 * slot +: 64];
+  end
+
   always_ff @(posedge gated_clk) begin
     if (merge_q && merge_store_q) begin
-      bin_wdata_q <= merge_base;
-      bin_wdata_q[merge_slot_q * 64 +: 64] <= merge_record_q;
+      bin_wdata_q <= merged_word;
     end
   end
 

@@ -572,6 +572,7 @@ module aln_tb;
 
   // Core-side monitor
   logic [2:0] core_reset_samples = 3'b111;
+  bit reset_acted = 1'b0;
   bit result_held = 1'b0;
   logic [63:0] result_held_data = '0;
   bit pixel_quiet = 1'b0;
@@ -608,9 +609,12 @@ module aln_tb;
     // The synchronised reset is surely asserted when core_rst_n was low two edges ago.
     in_reset = !core_reset_samples[2];
     reset_near = core_reset_samples != 3'b111;
-    pixel_fire = w_pix_valid_s && w_pix_ready_s;
-    edge_fire = n_edge_valid_s && n_edge_ready_s;
-    result_fire = e_res_valid_s && e_res_ready_s;
+    // Judge no output before the first reset has reached the logic
+    if (in_reset)
+      reset_acted = 1'b1;
+    pixel_fire = reset_acted && w_pix_valid_s && w_pix_ready_s;
+    edge_fire = reset_acted && n_edge_valid_s && n_edge_ready_s;
+    result_fire = reset_acted && e_res_valid_s && e_res_ready_s;
     -> core_sampled;
 
     // Check ports held in reset
@@ -634,7 +638,7 @@ module aln_tb;
       else if (e_res_data_s != result_held_data)
         report_error("e_res_data changed while the result was held");
     end
-    result_held = e_res_valid_s && !e_res_ready_s;
+    result_held = reset_acted && e_res_valid_s && !e_res_ready_s;
     result_held_data = e_res_data_s;
 
     if (result_fire) begin
