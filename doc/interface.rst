@@ -51,6 +51,8 @@ The requester drives ``s_cfg_write``, ``s_cfg_addr`` and (for a write)
 ``s_cfg_ack`` rises. It then drops ``s_cfg_req``, and ``s_cfg_ack`` falls
 some cycles later. A new request may start once ``s_cfg_ack`` is low.
 ``s_cfg_rdata`` is valid while ``s_cfg_ack`` is high, and is 0 for a write.
+It holds that value until the next acknowledge, and a configuration reset
+clears it to 0.
 An access takes about 3 ``cfg_clk`` cycles and 6 ``core_clk`` cycles each
 way; no access is faster than one round trip through both synchronisers.
 

@@ -326,6 +326,9 @@ def case_corner():
     # edges on bin borders, shifted by 2 px
     stripes = [(PX * (64 * i + 31) + 8, PX * 100, PX * (64 * i + 63) + 8, PX * 400) for i in range(8)]
     case.tiles.append(layout_tile(stripes, (32, 0), margin))
+
+    # vertical edge points in the last groups of a row (column 502)
+    case.tiles.append(layout_tile([(PX * 503, PX * 100, PX * 512 + 256, PX * 400)], (4, -6), margin))
     return case
 
 

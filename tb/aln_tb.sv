@@ -469,12 +469,20 @@ module aln_tb;
   logic port_ack_seen = 1'b0;
   logic port_req_seen = 1'b0;
   logic [31:0] port_rdata_seen = '0;
+  logic [31:0] port_rdata_held = '0;
+  bit port_rdata_cleared = 1'b0;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_reset_edges++;
       if (cfg_reset_edges > 3 && s_cfg_ack)
         report_error("s_cfg_ack high during cfg reset");
+      if (cfg_reset_edges > 3 && s_cfg_rdata != 32'd0)
+        report_error("s_cfg_rdata not cleared by the cfg reset");
+      if (cfg_reset_edges > 3)
+        port_rdata_held = 32'd0;
+      // A reset shorter than the synchroniser may or may not clear the read data
+      port_rdata_cleared = 1'b1;
       port_pending = 1'b0;
     end else begin
       cfg_reset_edges = 0;
@@ -488,6 +496,16 @@ module aln_tb;
       end
       if (s_cfg_ack && port_ack_seen && s_cfg_rdata != port_rdata_seen)
         report_error("s_cfg_rdata changed while s_cfg_ack was high");
+      // Check the read data held between accesses
+      if (port_rdata_cleared && s_cfg_rdata == 32'd0)
+        port_rdata_held = 32'd0;
+      if (!s_cfg_ack && !port_ack_seen && s_cfg_rdata != port_rdata_held)
+        report_error($sformatf("s_cfg_rdata 0x%08h between accesses, expected the held 0x%08h",
+                               s_cfg_rdata, port_rdata_held));
+      if (s_cfg_ack && !port_ack_seen) begin
+        port_rdata_held = s_cfg_rdata;
+        port_rdata_cleared = 1'b0;
+      end
       if (!s_cfg_ack && port_ack_seen && s_cfg_req && port_req_seen)
         report_error("s_cfg_ack fell while s_cfg_req was high");
       if (s_cfg_req && !port_req_seen) begin
