@@ -328,7 +328,21 @@ def case_corner():
     case.tiles.append(layout_tile(stripes, (32, 0), margin))
 
     # vertical edge points in the last groups of a row (column 502)
-    case.tiles.append(layout_tile([(PX * 503, PX * 100, PX * 512 + 256, PX * 400)], (4, -6), margin))
+    case.tiles.append(layout_tile([(PX * 503, PX * 100, PX * 512 + 256, PX * 400)], (-4, -6), margin))
+
+    # low-contrast bars with vertical edge points in lanes 5 and 3, weights of 1,
+    # and the lane-3 bars listed 2 px off, so the x offset depends on every weight
+    image = []
+    design = []
+    for band in range(8):
+        lane = 5 if band % 2 == 0 else 3
+        column = 8 * (6 + 7 * band) + lane + 1
+        rect = (PX * column, PX * (40 + 56 * band), PX * (column + 16), PX * (80 + 56 * band))
+        image.append(rect)
+        design.append(rect if lane == 5 else (rect[0] + 2 * PX, rect[1], rect[2], rect[3]))
+    edges = [edge for rect in design for edge in rect_sides(rect, True)]
+    case.tiles.append(Tile(Scene(rects=shifted(image, -4, 10), lo=100, hi=200), edges, margin))
+    case.writes[len(case.tiles) - 2] = [(20000, model.WEIGHT_SCALE, 1), (20000, model.K_FACTOR, 31)]
     return case
 
 
