@@ -3,14 +3,17 @@
 # Targets for the Makefile:
 #   synth          $(SYNTH_NETLIST) and $(SYNTH_SDC_COPY) from $(RTL_SOURCES)
 #   equiv          the synthesized netlist against the RTL
-#   equiv-placed   $(PLACED_NETLIST), with scan stitched, against the RTL
+#   equiv-placed   $(PLACED_NETLIST), with scan stitched, against the synthesized
+#                  netlist after equiv, which closes the chain to the RTL
+#   equiv-final    the same for $(FINAL_NETLIST)
 #   sim-models     $(SIM_CELL_MODELS), cell models for netlist simulation
 # Variables:
 #   PNR            the layout tool, followed by a script of OpenROAD commands
 #   SIM            the simulator, four-state; add SIM_NETLIST_FLAGS for netlists
 #   SCAN_SIM       the simulator for the scan shift test
 #   LANES (8 or 4), SYNTH_THREADS, RTL_SOURCES (from design.json), SYNTH_SDC,
-#   SYNTH_DIR, SYNTH_NETLIST, SYNTH_SDC_COPY, EQUIV_DIR, PLACED_NETLIST
+#   SYNTH_DIR, SYNTH_NETLIST, SYNTH_SDC_COPY, EQUIV_DIR, PLACED_NETLIST,
+#   FINAL_NETLIST
 
 LANES ?= 8
 THREADS ?= 4
@@ -57,23 +60,37 @@ equiv: $(SYNTH_NETLIST)
 		tools/eqcheck/synth.yaml > $(EQUIV_DIR)/synth/job.yaml
 	cd $$(realpath $(EQUIV_DIR)/synth) && eqcheck --config job.yaml
 
-# The placed netlist carries the scan chains. scan_out leaves both designs,
-# and scan_en is held low, so the check covers the functional mode. Layout
-# may take flops of any Vt, so all three are listed for it.
-PLACED_NETLIST ?= build/aln/final/aln.v
+# Layout netlists against the synthesized one
+# A layout netlist is proved against the copy of the synthesized netlist that
+# equiv has just proved against the RTL, so a pass covers the RTL as well.
+# Registers keep their synthesized names through layout and are paired one to
+# one, which takes seconds where the placed netlist against the RTL gave no
+# answer in 47 minutes.
+# scan_out is taken off both netlists and scan_en is held low, so the check
+# covers the functional mode. Layout may take flops of any Vt.
+PLACED_NETLIST ?= build/aln/3_place.v
+FINAL_NETLIST ?= build/aln/final/aln.v
+LAYOUT_EQUIV_WALL_S ?= 300
 PLACED_FLOPS = $(foreach vt,RVT SLVT,/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 PLACED_LIBERTY = $(EQUIV_LIBERTY),$(shell printf "'%s'\n" $(PLACED_FLOPS) | paste -sd, -)
 
-.PHONY: equiv-placed
-equiv-placed: $(SYNTH_NETLIST) $(PLACED_NETLIST)
-	rm -rf $(EQUIV_DIR)/placed
-	mkdir -p $(EQUIV_DIR)/placed/in
-	gatesyn ref --top aln -G LANES=$(LANES) $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) \
-		--remove-port scan_out --findings $(EQUIV_DIR)/placed/in/findings.txt -o $(EQUIV_DIR)/placed/in/ref.v $(RTL_SOURCES)
-	python3 tools/eqcheck/drop_output.py scan_out $(PLACED_NETLIST) $(EQUIV_DIR)/placed/in/aln.v
-	sed -e "s|@LIBERTY@|$(PLACED_LIBERTY)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
-		tools/eqcheck/placed.yaml > $(EQUIV_DIR)/placed/job.yaml
-	cd $$(realpath $(EQUIV_DIR)/placed) && eqcheck --config job.yaml
+# $(1) folder under EQUIV_DIR, $(2) netlist
+define layout_equiv
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in
+	python3 tools/eqcheck/drop_output.py scan_out $(EQUIV_DIR)/synth/in/aln.v $(EQUIV_DIR)/$(1)/in/synth.v
+	python3 tools/eqcheck/drop_output.py scan_out $(2) $(EQUIV_DIR)/$(1)/in/aln.v
+	sed -e "s|@LIBERTY@|$(PLACED_LIBERTY)|" -e "s|@WALL@|$(LAYOUT_EQUIV_WALL_S)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+		tools/eqcheck/placed.yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)/$(1)) && eqcheck --config job.yaml
+endef
+
+.PHONY: equiv-placed equiv-final
+equiv-placed: equiv $(PLACED_NETLIST)
+	$(call layout_equiv,placed,$(PLACED_NETLIST))
+
+equiv-final: equiv $(FINAL_NETLIST)
+	$(call layout_equiv,final,$(FINAL_NETLIST))
 
 # Simulation, four-state; netlists also need the cell models
 SIM = poppy sim --threads 1
