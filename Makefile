@@ -2,6 +2,7 @@
 
 DESIGN := aln
 BUILD := build/$(DESIGN)
+FINAL_DIR = $(BUILD)/final
 THREADS ?= 6
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -14,8 +15,9 @@ PLACED_NETLIST ?= $(BUILD)/3_place.v
 NETLIST ?= $(SYNTH_NETLIST)
 need_pnr = $(if $(PNR),,$(error PNR is not set: tools/tools.mk is missing))
 
-# Picture from the DEF
+# Pictures from the DEF, and the GDS merge in KLayout's Python module
 OPENROAD ?= openroad
+PYTHON ?= python3
 
 export PLATFORM_DIR MACRO_LIBS SDC_FILE NETLIST THREADS
 export BUILD_DIR := $(BUILD)
@@ -48,9 +50,9 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish eco signoff ci check picture early clean
+.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check picture early clean
 
-all: place
+all: gds
 
 floorplan: $(NETLIST)
 	$(call stage,2_floorplan,$(FLOORPLAN_INPUTS),,$(PNR) flow/floorplan.tcl)
@@ -67,10 +69,10 @@ route: cts
 	$(call stage,5_route,$(ROUTE_INPUTS),4_cts,$(PNR) flow/route.tcl)
 
 finish: route
-	$(call stage,6_finish,$(FINISH_INPUTS),5_route,$(PNR) flow/finish.tcl)
+	$(call stage,6_final,$(FINISH_INPUTS),5_route,$(PNR) flow/finish.tcl)
 
 eco: finish
-	$(call stage,7_eco,$(ECO_INPUTS),6_finish,$(PNR) flow/eco.tcl)
+	$(call stage,7_eco,$(ECO_INPUTS),6_final,$(PNR) flow/eco.tcl)
 
 # Check the placed design against the floorplan and scan targets
 check: place
@@ -85,14 +87,29 @@ picture: place
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-signoff: eco
+# Stream the final layout and draw it
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_DIR)/$(DESIGN).gds: eco scripts/gds_merge.py
+	@if [ $@ -nt $(FINAL_DIR)/$(DESIGN).def ] && [ $@ -nt scripts/gds_merge.py ]; then \
+	  echo "gds: $@ is up to date"; \
+	else \
+	  $(PYTHON) scripts/gds_merge.py $(FINAL_DIR)/$(DESIGN).def $(@:.gds=.part.gds) && mv $(@:.gds=.part.gds) $@; \
+	fi
+
+final-picture: eco
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/$(DESIGN).def $(OPENROAD) -no_init -exit scripts/picture.tcl \
+	  > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
+	@grep '^picture:' $(BUILD)/final_picture.log
+
+signoff: gds
 	signoff run signoff/$(DESIGN).toml
 
 ci: check early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
-	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt
+	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt $(FINAL_DIR)
 
 # Outputs of the later stages
 -include flow/stages.mk

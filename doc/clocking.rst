@@ -63,13 +63,16 @@ and with derates, at both corners. It reads extracted parasitics where the
 stage has them and estimates from placement otherwise. It fails when the
 insertion at the slow corner is over 350 ps or the skew at any corner is
 over 80 ps. You run it with ``make clock-report STAGE=4_cts`` (or
-``6_final``).
+``6_final``, or ``7_eco`` for the final layout).
 
 ===========  ===========  ==================  ==========  ==========
 Stage        Parasitics   Insertion, slow     Skew slow   Skew fast
 ===========  ===========  ==================  ==========  ==========
-``4_cts``    placement    272 ps              20 ps       18 ps
+``4_cts``    placement    269 ps              20 ps       17 ps
+``7_eco``    extracted    264 ps              30 ps       20 ps
 ===========  ===========  ==================  ==========  ==========
 
 The first tree on the full design came in at 272 ps, under the planned
-345 ps, so the LVT buffers and the M5 and M6 trunk were kept.
+345 ps, so the LVT buffers and the M5 and M6 trunk were kept. The final
+layout keeps 86 ps against the limit. The macro clock pins arrive 235 to
+246 ps at the slow corner, 6 to 16 ps before the mean of the registers.

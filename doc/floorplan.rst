@@ -41,8 +41,19 @@ Target              Result in ``build/aln/``
 ``picture``         ``place.png``, drawn from ``3_place.def``
 ``early``           the early sign-off run on ``3_place.def``
 ``ci``              ``check`` and ``early``
-``cts`` to ``eco``  later stages, each from the one before
+``cts``             ``4_cts.odb``: clock trees, setup and hold repair
+``route``           ``5_route.odb``: global route, repair, detailed route
+``finish``          ``6_final.odb`` and ``.spef``: extracted timing
+``eco``             ``7_eco.odb``: timing repair on the extracted design,
+                    and the final views in ``final/``
+``gds``             ``final/aln.gds``, merged with the cell layouts
+``final-picture``   ``final.png`` and ``final_small.png``
+``signoff``         the sign-off run on ``final/``
 ==================  ====================================================
+
+``make`` alone builds everything up to ``final/aln.gds``. The sign-off
+reads ``final/aln.def``, ``final/aln.gds`` and the synthesized netlist,
+and ``final/`` also holds the routed netlist, its SDC and its SPEF.
 
 A stage runs again only when the content of one of its inputs changed.
 Each stage writes the SHA-256 of its inputs, and of the stage before it, to
@@ -54,12 +65,14 @@ Outline
 -------
 
 The core height is set by the two macro columns. Each line-buffer macro
-(``fakeregfile_64x64``) is 28.000 um tall, stacked at a pitch of 28.032 um
-so that each one starts on the 48 nm M4 track grid, which makes the column
-168.19 um. The EB0, CAND0 and CAND1 stack is 84 + 42 + 42 = 168.00 um. Both
-columns stand flush with the north core edge. Under them there is a 2 um
-keep-out and a strip of about 29 rows for the register port and the clock
-entry. The core is therefore 660 rows of 0.270 um, or 178.20 um tall.
+(``fakeregfile_64x64``) is 28.000 um tall. The six are stacked at a pitch of
+29.520 um, which leaves a gap of 1.52 um between neighbours and starts each
+one on the 48 nm M4 track grid, so the column is 175.60 um tall. The EB0,
+CAND0 and CAND1 stack is 84 + 42 + 42 = 168.00 um, with gaps of 1.536 um,
+or 171.07 um. Both columns stand flush with the north core edge. The core is
+660 rows of 0.270 um, or 178.20 um tall. Under the candidate banks this
+leaves a 2 um keep-out and a strip of about 19 rows for the register port
+and the clock entry.
 
 The width follows from a starting utilization of 53% of the cells and the
 macros, with the cell area of the synthesized netlist (55,964 cells):
@@ -103,14 +116,18 @@ every pin on an M4 track. The macros are placed FIRM.
 Instance       Master              x (um)    y (um)    Orient
 =============  ==================  ========  ========  ======
 u_lb_ram5      fakeregfile_64x64   2.160     152.352   MY
-u_lb_ram0      fakeregfile_64x64   2.160     12.192    MY
+u_lb_ram0      fakeregfile_64x64   2.160     4.752     MY
 u_bin_ram0     fakeram7_256x256    80.676    96.336    MY
 u_bin_ram1     fakeram7_256x256    143.964   96.336    R0
-u_cand_ram0    fakeram_256x64      97.200    54.336    MY
-u_cand_ram1    fakeram_256x64      97.200    12.336    MY
+u_cand_ram0    fakeram_256x64      97.200    52.800    MY
+u_cand_ram1    fakeram_256x64      97.200    9.264     MY
 =============  ==================  ========  ========  ======
 
-The line buffers between LB0 and LB5 step by 28.032 um. EB1 stands flush
+The line buffers between LB0 and LB5 step by 29.520 um. Stacked macros
+never abut. Their M4 obstructions would then break the spacing rule, and a
+pin next to the shared edge would have no legal access for the router.
+Every stack therefore keeps a gap of at least ``macro_gap`` (1.5 um), and
+the tap step leaves the gap free of cells. EB1 stands flush
 with the east core edge, and EB0 is placed one pairing channel (30 um) west
 of it. The channel holds the 252 ``bin_word_q`` and 256 ``bin_wdata_q``
 registers in two columns of 1.35 um scan flip-flops, the four edge
@@ -153,15 +170,23 @@ M1,M2  rails                0.018       row       on the cell rails
 M5     straps               0.120       5.4 um    also cross the macros
 M6     straps               0.288       5.4 um
 M7     straps               0.544       10.8 um   cut pitch 0.078 to M6
-M8     straps               1.600       21.6 um
-M9     straps, block pins   1.600       21.6 um   cut pitch 0.114 to M8
+M8     straps               1.600       10.8 um
+M9     straps, block pins   1.600       10.8 um   cut pitch 0.114 to M8
 =====  ===================  ==========  ========  =========================
 
 The via arrays between M6 and M7 and between M8 and M9 are given a cut
 pitch, because the default arrays break the spacing rules of the ASAP7
 deck. The macro grid joins each macro's M4 supply pins to the M5 straps
-that cross it. The supply enters over the M9 pins. The static drop must be
-at most 3% on each rail, with 2 mW added for each macro. The platform gives
+that cross it. The line buffers are only 8.36 um wide, so they get M5
+straps of their own at a pitch of 1.08 um, joined to the M6 straps of the
+core. Their grid has no halo, because a halo edge that cuts a core M6 strap
+leaves slivers without vias. The floorplan stage stops when the grid
+generator reports any via that it could not place.
+
+The supply enters over the M9 pins, which run the full height of the core
+on every M9 strap, sixteen for each rail, so the feed is spread over the
+whole block. The static drop must be at most 3% on each rail, with 2 mW
+added for each macro. The platform gives
 M8 and M9 no resistance, so a drop analysis in the flow needs
 ``set_layer_rc`` on them (8.4e-3 and 8.9e-3 ohm a square).
 
@@ -244,7 +269,14 @@ Placement
 
 ``flow/place.tcl`` places in two passes. The first, for wire length, orders
 the scan chains. The second is timing- and routability-driven at a target
-density of 0.62 and starts from the first. Then ``repair_design`` fixes
+density of 0.50 and starts from the first. The cells need 0.42 of the free
+area. At 0.62 and at 0.55 the comparators packed around the ``bin_word_q``
+and ``bin_wdata_q`` columns in the middle of the pairing channel, where the
+router then found more wires than tracks and left shorts and end-of-line
+markers on M4 to M6 in some runs. Every port then gets a buffer
+(``port_buffer``, an LVT ``BUFx2``), so that no port meets logic directly,
+except the clocks, whose tree starts at the port, and ``scan_en``, which is
+held constant in both modes. Then ``repair_design`` fixes
 slew, load and fanout (including the ``scan_en`` tree), setup is repaired
 at the slow corner, and detailed placement legalizes the result. The
 functional constraints hold ``scan_en`` at 0, so its net has no slew and
@@ -253,6 +285,30 @@ would get no buffers. Its case analysis is therefore lifted for one round of
 0.63 V, 100 C) and fast (FF). The placed timing is reported at the slow
 corner with the functional constraints, where the worst setup slack should
 be at or above -0.05 ns.
+
+The placement stage stops with an error, before any placement work is
+saved, when one of these is found:
+
+* a constraint that matches nothing (a warning while the SDC is read),
+* a macro that is not fixed, lies outside the core or off the
+  manufacturing grid, or overlaps another macro,
+* a supply shape or pin that is not joined to the rest of its net
+  (``check_power_grid`` on VDD and VSS, faults in ``3_place_NET.rpt``),
+* after the second global placement, an endpoint that no clocked check or
+  path bound reaches, an unclocked register or a combinational loop.
+
+The reset synchronisers' first stages are listed by ``check_setup``
+because only a ``set_max_delay`` from their ports reaches them, so an
+endpoint counts as open only when ``report_checks`` finds no path to it.
+
+Timing closure
+--------------
+
+The extracted design is timed at both corners in ``6_final``. The ``eco``
+stage then repairs setup and hold on those parasitics with margins of 5 ps
+(``eco_setup_margin`` and ``eco_hold_margin``), legalizes the new cells
+with every other cell locked, routes the touched nets again and extracts
+once more. It stops when the router leaves any violation.
 
 Floorplan check
 ---------------

@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Hold unchanged cells in place while the new ones are legalised
 set changed {}
@@ -77,30 +77,47 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # Route the touched nets and refill
+set drc_report $build_dir/7_eco_drc.rpt
 detailed_route \
   -bottom_routing_layer M1 \
   -top_routing_layer M7 \
-  -output_drc $build_dir/7_eco_drc.rpt \
+  -output_drc $drc_report \
   -verbose 0
 check_antennas
 filler_placement {FILLER* DECAP*}
 global_connect
 check_placement
 
-# Save before extraction
+# Save before extraction, which drops the router's patches
+set final_dir $build_dir/final
+file mkdir $final_dir
 write_db $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
 write_verilog $build_dir/7_eco.v
+file copy -force $build_dir/7_eco.def $final_dir/$top.def
+write_verilog $final_dir/$top.v
+write_sdc $final_dir/$top.sdc
+
+# Stop on any marker that the router left
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "eco: $markers routing violations"
+if {$markers > 0} {
+  error "eco: detailed routing left $markers violations, see $drc_report"
+}
 
 # Report timing on new parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_eco.spef
+file copy -force $build_dir/7_eco.spef $final_dir/$top.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/7_eco.spef
 }
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -digits 3
   report_checks -path_delay min -scenes $corner -digits 3
+  puts [format "eco: %s setup %.1f ps, hold %.1f ps" $corner [corner_slack max $corner] [corner_slack min $corner]]
 }
-puts [format "eco: setup %.1f ps, hold %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -34,6 +34,7 @@ foreach corner {slow fast} {
 report_tns -digits 3
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts [format "finish: setup %.1f ps, hold %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+foreach corner {slow fast} {
+  puts [format "finish: %s setup %.1f ps, hold %.1f ps" $corner [corner_slack max $corner] [corner_slack min $corner]]
+}
 report_design_area

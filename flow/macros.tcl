@@ -43,8 +43,10 @@ if {[dict size $line_buffers] != 6 || [dict size $candidate_banks] != 2 || [dict
 }
 
 # Stack the line buffers at the west edge, LB0 lowest, pins east
+# Abutting macros break the M4 spacing between their obstructions, and a pin
+# next to the shared edge has no legal access, so every stack keeps a gap.
 lassign [macro_size fakeregfile_64x64] lb_width lb_height
-set lb_pitch [expr {ceil($lb_height / $track_pitch_m4 - 1e-6) * $track_pitch_m4}]
+set lb_pitch [expr {ceil(($lb_height + $macro_gap) / $track_pitch_m4 - 1e-6) * $track_pitch_m4}]
 set top_y [expr {$core_top - $lb_height}]
 for {set index 5} {$index >= 0} {incr index -1} {
   put_macro [dict get $line_buffers $index] $core_left [expr {$top_y - (5 - $index) * $lb_pitch}] MY
@@ -63,6 +65,8 @@ lassign [macro_size fakeram_256x64] cand_width cand_height
 set eb0_inst [dict get $edge_banks 0]
 set eb0_box [$eb0_inst getBBox]
 set cand_x [expr {[$eb0_box xMax] / double($dbu) - $cand_width}]
-set cand0_y [expr {[$eb0_box yMin] / double($dbu) - $cand_height}]
+set cand0_y [expr {[$eb0_box yMin] / double($dbu) - $macro_gap - $cand_height}]
 put_macro [dict get $candidate_banks 0] $cand_x $cand0_y MY
-put_macro [dict get $candidate_banks 1] $cand_x [expr {$cand0_y - $cand_height}] MY
+set cand0_box [[dict get $candidate_banks 0] getBBox]
+set cand1_y [expr {[$cand0_box yMin] / double($dbu) - $macro_gap - $cand_height}]
+put_macro [dict get $candidate_banks 1] $cand_x $cand1_y MY

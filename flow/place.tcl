@@ -3,10 +3,52 @@
 source [file join [file dirname [info script]] read_design.tcl]
 
 read_db $build_dir/2_floorplan.odb
-read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# Stop on a constraint that matches nothing
+with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
+puts -nonewline $sdc_messages
+if {[regexp {WARNING} $sdc_messages]} {
+  error "place: the constraints have warnings, so some match nothing"
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Stop on a macro that is loose, outside the core, off the grid or overlapping
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "place: macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "place: macro $name is not inside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "place: macro $name at ($x, $y) is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "place: macros $name and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+puts "place: [llength $macros] macros fixed, inside the core and apart"
+
+# Stop on a supply net that is not joined up
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/3_place_$net.rpt
+}
 
 source $flow_dir/slices.tcl
 
@@ -16,6 +58,37 @@ source $flow_dir/scan_stitch.tcl
 
 # Place again for timing and routes, from the first placement
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+
+# Stop on an endpoint that no clock or bound reaches
+# The reset synchronisers' first stages have only a set_max_delay from their
+# ports, which check_setup still lists, so an endpoint counts as open only
+# when no constrained path reaches it.
+with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+set open_endpoints {}
+set listing 0
+foreach line [split $setup_messages "\n"] {
+  if {[regexp {unconstrained endpoints} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    set endpoint [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+    with_output_to_variable path_report {report_checks -to $endpoint -format end}
+    if {![regexp {\(MET\)|\(VIOLATED\)} $path_report]} {
+      lappend open_endpoints $pin
+    }
+  } else {
+    set listing 0
+    if {[regexp {^Warning: (There (is|are) \d+ (unclocked|combinational|register).*)} $line -> message]} {
+      error "place: $message"
+    }
+  }
+}
+if {[llength $open_endpoints]} {
+  error "place: [llength $open_endpoints] unconstrained endpoints, such as [lrange $open_endpoints 0 2]"
+}
+puts "place: every endpoint is constrained"
+
+# Buffer the ports, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
@@ -61,5 +134,5 @@ puts "place: worst hold slack [sta::format_time [sta::worst_slack_cmd min] 3] ps
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Estimate congestion on a copy of the routes
-check_routability -allow_congestion -report_file $build_dir/3_place_congestion.rpt
+# Estimate congestion by a trial global route, after the database is saved
+global_route -allow_congestion -congestion_report_file $build_dir/3_place_congestion.rpt

@@ -16,3 +16,15 @@ dict for {corner process} $corner_process {
     read_liberty -corner $corner $lib
   }
 }
+
+# Worst slack of one corner, in ps
+proc corner_slack {min_max corner} {
+  with_output_to_variable report {report_checks -path_delay $min_max -scenes $corner -format slack_only}
+  set worst {}
+  foreach {- slack} [regexp -all -inline -line {^\S.*\s(-?[0-9.]+)$} $report] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

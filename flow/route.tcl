@@ -62,10 +62,11 @@ if {$setup_slack < $slack_floor || $hold_slack < $slack_floor} {
 repair_antennas -iterations 5 -ratio_margin 20
 
 # Route in detail
+set drc_report $build_dir/5_route_drc.rpt
 detailed_route \
   -bottom_routing_layer M1 \
   -top_routing_layer M7 \
-  -output_drc $build_dir/5_route_drc.rpt \
+  -output_drc $drc_report \
   -droute_end_iter 64 \
   -verbose 0
 check_antennas
@@ -78,3 +79,12 @@ check_placement
 # Save before extraction, which drops the router's patches
 write_db $build_dir/5_route.odb
 write_def $build_dir/5_route.def
+
+# Stop on any marker that the router left
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "route: $markers routing violations"
+if {$markers > 0} {
+  error "route: detailed routing left $markers violations, see $drc_report"
+}

@@ -43,6 +43,7 @@ set core_width 175.068
 set core_height 178.200
 set track_pitch_m4 0.048
 set macro_halo 2.000
+set macro_gap 1.500
 set pairing_channel 30.000
 
 # Pins
@@ -60,13 +61,18 @@ set tap_distance 25
 set supply_pin_layer M9
 
 # Placement
-set place_density 0.62
+set place_density 0.50
 set scan_chains 16
 set scan_chains_core 15
 set scan_buffer BUFx2_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 
-# Clock tree
+# Clock tree and routing
 set hold_margin 15
+
+# Timing ECO on the extracted design
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Floorplan check
 set utilization_range {0.45 0.70}
