@@ -22,6 +22,7 @@ RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 # Layout
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+export TRUNK_LAYER_HOOK := tools/hooks/trunk_layers.tcl
 
 # Synthesis
 SYNTH_SDC ?= constraints/aln_func.sdc
@@ -32,12 +33,26 @@ SYNTH_SDC_COPY = $(SYNTH_DIR)/aln.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(SYNTH_SDC) tools/synth.tcl
+# Rerun synthesis only when the content of its inputs changes
+SYNTH_INPUTS = $(RTL_SOURCES) $(SYNTH_SDC) tools/synth.tcl
+
+$(SYNTH_NETLIST): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@printf '%s\n' $(RTL_SOURCES) > $(SYNTH_DIR)/sources.txt
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl aln $(LANES) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_DIR)/sources.txt $(SYNTH_THREADS) 2> $(SYNTH_DIR)/synth.log
-	@grep -E '^(ERROR|Warning)|FLOW-04[026]' $(SYNTH_DIR)/synth.log || true
-	@cat $(SYNTH_DIR)/counts.txt
+	@hash=$$( (cat $(SYNTH_INPUTS); echo LANES=$(LANES)) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $@ ] && [ -f $(SYNTH_DIR)/inputs.sha256 ] && [ "$$hash" = "$$(cat $(SYNTH_DIR)/inputs.sha256)" ]; then \
+	  echo "synth: inputs unchanged, keeping $@"; \
+	else \
+	  rm -f $(SYNTH_DIR)/inputs.sha256; \
+	  printf '%s\n' $(RTL_SOURCES) > $(SYNTH_DIR)/sources.txt; \
+	  echo "synth: running"; \
+	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl aln $(LANES) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_DIR)/sources.txt $(SYNTH_THREADS) 2> $(SYNTH_DIR)/synth.log || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  grep -E '^(ERROR|Warning)|FLOW-04[026]' $(SYNTH_DIR)/synth.log || true; \
+	  cat $(SYNTH_DIR)/counts.txt; \
+	  echo "$$hash" > $(SYNTH_DIR)/inputs.sha256; \
+	fi
+
+.PHONY: FORCE
+FORCE:
 
 $(SYNTH_SDC_COPY): $(SYNTH_NETLIST)
 
