@@ -71,8 +71,12 @@ foreach net [$block getNets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
+# Hold the trunk to M5 and M6 through the router's hook named by the tool include
 if {[llength $trunk_nets]} {
-  set_net_routing -layers M5-M6 [get_nets $trunk_nets]
+  if {![info exists ::env(TRUNK_LAYER_HOOK)]} {
+    error "cts: TRUNK_LAYER_HOOK is not set"
+  }
+  source $::env(TRUNK_LAYER_HOOK)
 }
 puts "cts: [llength $trunk_nets] trunk nets on M5 and M6 under the wide rule"
 
