@@ -50,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check picture early clean
+.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check picture early clean views own-checks unit-tests bench-check
 
 all: gds
 
@@ -90,11 +90,14 @@ early: place
 # Stream the final layout and draw it
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_DIR)/$(DESIGN).gds: eco scripts/gds_merge.py
-	@if [ $@ -nt $(FINAL_DIR)/$(DESIGN).def ] && [ $@ -nt scripts/gds_merge.py ]; then \
-	  echo "gds: $@ is up to date"; \
+$(FINAL_DIR)/$(DESIGN).gds: eco
+	@hash=$$(cat $(FINAL_DIR)/$(DESIGN).def scripts/gds_merge.py | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ -f $@.sha256 ] && [ "$$hash" = "$$(cat $@.sha256)" ]; then \
+	  echo "gds: inputs unchanged, keeping $@"; \
 	else \
-	  $(PYTHON) scripts/gds_merge.py $(FINAL_DIR)/$(DESIGN).def $(@:.gds=.part.gds) && mv $(@:.gds=.part.gds) $@; \
+	  rm -f $@.sha256; \
+	  $(PYTHON) scripts/gds_merge.py $(FINAL_DIR)/$(DESIGN).def $(@:.gds=.part.gds) && mv $(@:.gds=.part.gds) $@ && \
+	  echo "$$hash" > $@.sha256; \
 	fi
 
 final-picture: eco
@@ -102,10 +105,37 @@ final-picture: eco
 	  > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
 	@grep '^picture:' $(BUILD)/final_picture.log
 
-signoff: gds
-	signoff run signoff/$(DESIGN).toml
+# Hand-off views, one session a corner, from constraints without the driving cells
+VIEWS_DIR = $(BUILD)/views
 
-ci: check early
+views: gds
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(SDC_FILE) > $(VIEWS_DIR)/$(DESIGN)_views.sdc
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_views.sdc $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS_DIR)/$$corner.log; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).sdc $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	@echo "views: $(VIEWS_DIR)"
+
+# The project's own measurements beside the sign-off command
+own-checks: check vt-share scan-shift reset-x
+	$(MAKE) clock-report STAGE=7_eco
+
+signoff: gds views
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) own-checks
+
+# Continuous integration: model, bench, coverage and mutants, then the flow
+# through placement with its checks
+unit-tests:
+	python3 -m pytest -q tests/unit
+
+bench-check:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+ci: unit-tests bench-check reset-x check equiv-placed early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \

@@ -153,7 +153,7 @@ def main():
     # Run the testbench
     command = shlex.split(args.simulator) + [
         f"+incdir+{args.work}", "-v", cells, "-v", macros, netlist,
-        os.path.join(HERE, "scan_shift_tb.sv"), "--top", "scan_shift_tb",
+        os.path.join(HERE, "scan_shift_tb.sv"),
     ]
     print("scan_shift: simulating")
     result = subprocess.run(command, cwd=args.work)
