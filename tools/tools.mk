@@ -111,7 +111,7 @@ equiv-final: equiv $(FINAL_NETLIST)
 SIM = poppy sim --threads 1
 SIM_CELL_MODELS = build/aln/sim/cells.v
 SIM_NETLIST_FLAGS = -nospecify -v $(SIM_CELL_MODELS)
-SCAN_SIM = $(SIM)
+SCAN_SIM = $(SIM) -nospecify --top scan_shift_tb
 
 .PHONY: sim-models
 sim-models: $(SIM_CELL_MODELS)
@@ -119,3 +119,15 @@ sim-models: $(SIM_CELL_MODELS)
 $(SIM_CELL_MODELS): $(SYNTH_NETLIST)
 	@mkdir -p $(dir $@)
 	gatesyn models $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) -o $@
+
+# Four-state reset check of the RTL
+RESET_X_DIR = build/aln/reset_x
+
+.PHONY: reset-x
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@echo "reset-x: simulating the RTL from an unknown state"
+	$(SIM) models/*.sv $(RTL_SOURCES) tests/reset_x/aln_reset_x_tb.sv --top aln_reset_x_tb \
+	  > $(RESET_X_DIR)/sim.log 2>&1 || { grep -E 'RESETX|ERROR' $(RESET_X_DIR)/sim.log | tail -20; exit 1; }
+	@grep RESETX $(RESET_X_DIR)/sim.log
+	@grep -q 'RESETX PASS' $(RESET_X_DIR)/sim.log
