@@ -89,3 +89,9 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["scan"]
 reason = "while shifting, scan_en takes the data pin of each synchroniser's first stage off the reset"
+
+# Unread write-data bits
+[[allow]]
+what = "unread_input"
+names = ["s_cfg_wdata[13]", "s_cfg_wdata[14]", "s_cfg_wdata[15]", "s_cfg_wdata[16]", "s_cfg_wdata[17]", "s_cfg_wdata[18]", "s_cfg_wdata[19]", "s_cfg_wdata[20]", "s_cfg_wdata[21]", "s_cfg_wdata[22]", "s_cfg_wdata[23]", "s_cfg_wdata[24]", "s_cfg_wdata[25]", "s_cfg_wdata[26]", "s_cfg_wdata[27]", "s_cfg_wdata[28]", "s_cfg_wdata[29]", "s_cfg_wdata[30]", "s_cfg_wdata[31]"]
+reason = "no register has a writable bit above 12, and the register port keeps the full 32-bit word of the interface"
