@@ -414,3 +414,58 @@ refit datapath and the register file each have their own gates. Scan chains
 0 to 14 hold ``core_clk`` registers and chain 15 holds ``cfg_clk``
 registers. No chain crosses a clock domain or ends on a synchroniser's first
 stage.
+
+Sizing
+------
+
+``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gives
+54,541 standard cells at 8 lanes and 46,354 at 4 lanes (12,784 and 10,202
+registers). Placement, scan, the port buffers and the clock tree add about
+17%, so 8 lanes give about 63,600 placed cells and 4 lanes would give about
+54,000, which is nearer the planned 50,000. With 4 lanes, however, a beat
+takes two cycles and a tile 65,536 cycles, twice the required throughput
+of one tile per 32,768 cycles plus line fill. The throughput is the
+requirement, so the block keeps 8 lanes, well inside the ceiling of
+100,000 cells.
+
+Floorplan
+---------
+
+The block is placed flat, with the data flowing from west to east. The six
+line-buffer macros stand in a column at the west core edge with their pins
+facing east, and the lanes lie beside their 48-bit slices of the word. The
+edge banks face each other across the pairing channel (EB0 mirrored, pins
+east, EB1 pins west), and the candidate banks hang under EB0 with their
+pins east toward the refit datapath. The core height is set by the two
+macro columns (168 um of macros with gaps and halos) at 178.2 um, and the
+width by 53% starting utilization of cells and macros at 175.1 um, so the
+core is 175.1 x 178.2 um and the die 179.4 x 182.5 um. The derivation and
+the flow's steps are in the Franeker-ALN floorplan document (Floorplan and
+placement).
+
+Port budgets
+------------
+
+Every interface's budget counts from the mean arrival of its clock at the
+registers, in both directions. The pixel stream has 400 ps outside the
+block, so 600 ps remain inside for the path from the pin to the first
+register, less 30 ps of uncertainty and the 5% derate. The edge records
+have 550 ps outside and the results 450 ps. The register port's pins are
+registered in ``cfg_clk`` flip-flops, so its 40% budget (1.6 ns of 4 ns)
+covers only one flip-flop and a buffer on each side, and every crossing
+into ``core_clk`` starts at a register and is bounded at 1.0 ns.
+
+Clock insertion
+---------------
+
+``core_clk`` insertion must stay at or under 350 ps at SS and its skew
+within 80 ps, because the deskew block and the classifier are balanced to
+that latency at their interface flip-flops. The budget and the tree are
+derived in the Franeker-ALN clock tree document.
+
+RTL freeze
+----------
+
+The RTL is frozen after the first whole sign-off run, at the commit that
+the README names, and the outline above is fixed with it. Any later RTL
+change needs a reason from a report, a review finding or a failing test.

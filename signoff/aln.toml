@@ -84,11 +84,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside pins, each synchronised in every domain that it resets, cfg_rst_n also into core_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["scan"]
-reason = "while shifting, scan_en takes the data pin of each synchroniser's first stage off the reset"
 
 # Unread write-data bits
 [[allow]]
