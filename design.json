@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/aln_func.sdc",
-      "constraints/aln_scan.sdc"
+      "constraints/aln_func.sdc"
     ]
   },
   "goal": {

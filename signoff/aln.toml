@@ -26,9 +26,26 @@ name = "*_rst_n"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
+# Scan ports in func mode, at 40% of their chain's clock period
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 1.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 1.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
