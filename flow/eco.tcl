@@ -79,7 +79,7 @@ global_route -end_incremental
 # Route the touched nets and refill
 set drc_report $build_dir/7_eco_drc.rpt
 detailed_route \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer M7 \
   -output_drc $drc_report \
   -verbose 0

@@ -14,7 +14,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Reserve capacity by layer
 # M2 and M3 carry the pin access of the dense register rows and the macro
 # pin escapes, so they keep more room than the upper layers.
-set_global_routing_layer_adjustment M1 0.50
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
@@ -64,7 +63,7 @@ repair_antennas -iterations 5 -ratio_margin 20
 # Route in detail
 set drc_report $build_dir/5_route_drc.rpt
 detailed_route \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer M7 \
   -output_drc $drc_report \
   -droute_end_iter 64 \

@@ -51,7 +51,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Routing layers
-set signal_layers M1-M7
+# Route signals from M2 up: router wires on M1 widen the cells' pins over their V0
+# cuts and break V0.M1.AUX.3, which stock blocks never show
+set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
 

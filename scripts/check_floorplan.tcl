@@ -198,7 +198,7 @@ if {$misplaced == 0} {
 }
 
 # Routing layers of the flow
-if {$signal_layers ne "M1-M7" || $supply_layers ne {M8 M9} || $supply_pin_layer ne "M9"} {
+if {$signal_layers ni {M1-M7 M2-M7} || $supply_layers ne {M8 M9} || $supply_pin_layer ne "M9"} {
   fail "settings route signals on $signal_layers and supplies on $supply_layers"
 } else {
   pass "signals on $signal_layers, supplies on $supply_layers, supply pins on $supply_pin_layer"
