@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst over the
+modes at the stated corner (setup at SS, hold at FF), from the stage's own
+report unless the sign-off command ran. Overflow is the global router's
+count of edges over capacity; DRC counts the router's violations, or the
+sign-off deck's judged markers where it ran.
+
+=====================  =======  ============  ========  ======  =========  ========  ==================  =====================
+Run                    Commit   Stage         WNS       TNS     Hold       Overflow  DRC                 Cells, cell area
+=====================  =======  ============  ========  ======  =========  ========  ==================  =====================
+trial-placement        10601f3  placement     +22 ps    0       -16.6 ps   n/a       n/a                 58,819
+first-route            709e223  final         -4.1 ps   n/a     -2.7 ps    83 soft   7 (router)          n/a
+closure                5a39da1  final (ECO)   +20.2 ps  0       +8.7 ps    0         0 (router)          63,610, 9,907 um2
+signoff-first          5a39da1  sign-off      +20.2 ps  0       +8.7 ps    0         2 (deck)            63,610, 9,907 um2
+=====================  =======  ============  ========  ======  =========  ========  ==================  =====================
+
+Records: trial-placement, first-route, bench-integration (testbench against
+the RTL), mutants, signoff-first. The bench and mutant runs change no layout
+and have no row here.
