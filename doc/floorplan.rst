@@ -197,8 +197,10 @@ beside the macros are at least 16 um long, so each gets its taps.
 Routing layers
 --------------
 
-Signals are routed on M1 to M7 and clocks on M4 to M7. M8 and M9 carry
-only the supply.
+Signals are routed on M2 to M7 and clocks on M4 to M7, inside the M1 to M7
+that the specification allows. M1 carries only the cells' pins, which are
+reached through V1, because router wires on M1 widen a pin over its V0 cut
+and break the deck's V0.M1.AUX.3 rule. M8 and M9 carry only the supply.
 
 Scan
 ----
@@ -326,8 +328,8 @@ hold:
 * every port is on its interface edge and on M7 or below, ``core_clk`` is
   within 5% of the die width of the south centre, and the supply pins are
   on M9,
-* the flow's settings route signals on M1 to M7 and the supply on M8 and
-  M9, and there are M9 straps,
+* the flow's settings route signals within M1 to M7 (M2 to M7 now) and the
+  supply on M8 and M9, and there are M9 straps,
 * there are 16 chains, chains 0 to 14 on ``core_clk`` and chain 15 on
   ``cfg_clk`` (by tracing each clock pin), each linked from ``scan_in`` to
   ``scan_out`` through every listed flip-flop, no chain ends on a
