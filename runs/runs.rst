@@ -14,8 +14,9 @@ trial-placement        10601f3  placement     +22 ps    0       -16.6 ps   n/a  
 first-route            709e223  final         -4.1 ps   n/a     -2.7 ps    83 soft   7 (router)          n/a
 closure                5a39da1  final (ECO)   +20.2 ps  0       +8.7 ps    0         0 (router)          63,610, 9,907 um2
 signoff-first          5a39da1  sign-off      +20.2 ps  0       +8.7 ps    0         2 (deck)            63,610, 9,907 um2
+signoff-pass           14a83fa  sign-off      +46.7 ps  0       +11.8 ps   0         0 (deck)            63,976, 9,928 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 Records: trial-placement, first-route, bench-integration (testbench against
-the RTL), mutants, signoff-first. The bench and mutant runs change no layout
+the RTL), mutants, signoff-first, signoff-pass. The bench and mutant runs change no layout
 and have no row here.

@@ -12,11 +12,46 @@ between the image deskew block (west) and the defect classifier (east).
 
 ## Status
 
-@STATUS@
+The block is signed off: the whole sign-off run on a fresh checkout of
+commit 14a83fa, built from an empty build folder, ended in SIGNOFF PASS
+(record in [runs/signoff-pass.rst](runs/signoff-pass.rst)), and the
+project's own checks passed on the same build. The RTL is frozen at that
+commit, with the outline below. All figures in the table come from that
+build and run, unless a row names another.
+
+Open items and known weaknesses:
+
+- Timing, power and IR drop through the SRAM macros are estimates, because
+  the macros have typical views only (derated by 10%).
+- Hold margin is thin at the fast corner (+11.8 ps); a flat top-level run
+  can read a block's hold a few ps worse.
+- Mutants: 27 of 30 caught over all modules and 14 of 20 in control logic,
+  on the bar for control. Nine survivors are listed with their reasons in
+  [runs/mutants.rst](runs/mutants.rst); some have no test yet.
+- The compactor keeps one point per 8-pixel group, so a tile whose edges
+  crowd into few groups keeps fewer points than the 256 entries hold.
+- `LANES` is 8 (63,976 placed cells) rather than the 4 that would come
+  nearer the planned 50,000, because 4 lanes halve the throughput.
 
 ## Targets and results
 
-@TABLE@
+| Target | Specification | Measured |
+|---|---|---|
+| core_clk, setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +46.7 ps, +785 ps |
+| Hold at FF (func, scan) | 10 ps uncertainty | +11.8 ps, +11.8 ps |
+| cfg_clk and crossings | 250 MHz, crossings bounded at 1.0 ns | met (slack, constrained) |
+| Port budgets | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met; port skew 10.9 ps |
+| core_clk insertion at SS (own script) | at most 350 ps | 268.6 ps (mean 254.2 ps; macros 237 to 250 ps) |
+| core_clk skew (own script, SS and FF) | at most 80 ps | 31.8 ps at SS, 23.7 ps at FF (sign-off: 25.7 ps) |
+| Static IR drop | at most 3% per rail, 2 mW per macro | 1.30% (9.1 mV) |
+| SLVT share (own script) | at most 35% of cells | 6.3% (4,023 of 63,976) |
+| Throughput (bench_tile_cycles) | at most 32,896 cycles a tile | 32,768 |
+| Cells | about 50,000 placed; 100,000 ceiling | 54,541 synthesized, 63,976 placed, 10 macros |
+| Outline | square to 1.3:1, 53% starting utilization | core 175.07 x 178.20 um (1.02), die 179.39 x 182.52 um, 53.0% at the floorplan, 57.3% placed |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged markers, LVS clean, 0 router violations |
+| Scan | full scan, shift at 100 MHz | 16 chains, 12,784 flops, shift simulated through every chain |
+| Power (typical, workload) | | 85.4 mW (estimate) |
 
 ## Using the repository
 
