@@ -209,9 +209,10 @@ The supply pins of the block are on M9. The block's grid has M1 and M2
 rails, M5 and M6 straps, and M7, M8 and M9 straps, and you connect the chip
 grid to it on M9. Static IR drop must be at most 3% on each rail. The drop
 in the top grid and the drop inside the block add, so the 3% is shared
-between them. The block's share is the figure reported by its sign-off run
-(see the README's results table), and the top grid may take the rest. The
-block's analysis assumes 2 mW for each of the ten macros.
+between them. The block's own drop is 1.30% (9.1 mV) at 85.4 mW of typical
+workload power, fed over its 16 M9 pin shapes for each rail, so the top grid
+may take 1.70%. The block's analysis assumes 2 mW for each of the ten
+macros, and the figure is an estimate for that reason.
 
 Hand-off views
 --------------
@@ -219,7 +220,7 @@ Hand-off views
 ==============  ===========================================================
 View            Contents
 ==============  ===========================================================
-GDS             Layout of the block with the macros merged
+GDS             Layout of the block, the macros left as black boxes
 LEF abstract    Outline, pins and obstructions for the chip-top floorplan
 Liberty         Timing models at SS and FF, with the reported core_clk
                 insertion delay
@@ -228,7 +229,11 @@ SPEF            Extracted parasitics of the block
 SDC             Block constraints for the functional and scan-shift modes
 ==============  ===========================================================
 
-The Makefile builds every view from a checkout. The SRAM macros have only a
+``make views`` builds every view from a checkout into ``build/aln/views/``.
+Each Liberty view is written in a session that holds only its own corner,
+from the constraints without the driving cells, so the fast view carries
+the fast clock-to-output and the clock port's driver is not counted into
+every arc. The SRAM macros have only a
 typical timing view, which the block's timing derates by 10%. Figures that
 rest on that view, including the macro paths in the Liberty models, are
 estimates.
