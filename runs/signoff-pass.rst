@@ -46,3 +46,10 @@ deck ran on a sample of the die's windows; ASAP7 has no antenna rules and no
 LVS deck, so LVS traced metal and vias to the pins without extracting
 devices; the RTL match rests on random cycles for 945 of 40,000 compare
 points.
+
+The scan shift simulation was also run on a copy of this netlist with the
+middle flop of chain 3 taking a constant scan input (``make
+scan-shift-broken``). It failed as it should::
+
+   scan_shift_tb: chain 3 length 848, 65 bits checked, 30 errors
+   scan_shift: FAIL (simulator exit 1)
