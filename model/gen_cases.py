@@ -343,6 +343,12 @@ def case_corner():
     edges = [edge for rect in design for edge in rect_sides(rect, True)]
     case.tiles.append(Tile(Scene(rects=shifted(image, -4, 10), lo=100, hi=200), edges, margin))
     case.writes[len(case.tiles) - 2] = [(20000, model.WEIGHT_SCALE, 1), (20000, model.K_FACTOR, 31)]
+
+    # 6 x 6 px square, weights of 1
+    # The bars' tile leaves WEIGHT_SCALE at 1. The few points keep the determinant
+    # under 2^45, so the divisor lies wholly in the low half of the solver's
+    # accumulator.
+    case.tiles.append(layout_tile([(PX * 200, PX * 300, PX * 206, PX * 306)], (5, -6), margin, lo=100, hi=200))
     return case
 
 

@@ -15,26 +15,76 @@ every pair matched with a zero residual. A per-slot multiplexer now forms the
 merged word. Synthesis had read the block correctly (the synthesized netlist
 is proved equal to the RTL), but the RTL now has one reading only.
 
-=====  ===========  ================  =========================================
+=====  =============  =================  ======================================
 Run    All (bar 85%)  Control (bar 70%)  Change before the run
-=====  ===========  ================  =========================================
-1      24 of 30     passed            loader merge fixed
-2      25 of 30     passed            s_cfg_rdata held and cleared, checked every cycle
-3      27 of 30     passed            corner tiles at column 502 and with weights of 1
-=====  ===========  ================  =========================================
+=====  =============  =================  ======================================
+1      24 of 30       passed             loader merge fixed
+2      25 of 30       passed             s_cfg_rdata held and cleared, checked
+                                         every cycle
+3      27 of 30       14 of 20           corner tiles at column 502 and with
+                                         weights of 1
+4      27 of 30       15 of 20           corner tile with a 6 x 6 px square of
+                                         weight 1
+=====  =============  =================  ======================================
 
-Survivors of run 3, each with the reason it was left:
+Solver division with a small determinant
+----------------------------------------
+
+Mutant 100 drops the divide steps from the select of ``acc_low_q`` in the
+solver. A subtraction that does not borrow then updates only the high half
+of the remainder, so the remainder is wrong by less than 2^45. The earlier
+tiles have enough weighted points that the divisor stays far above that, and
+the error never reaches a quotient bit.
+
+The new last tile of ``corner`` holds one 6 x 6 px square, shifted by
+(+5, -6)/16 px, and inherits ``WEIGHT_SCALE = 1`` from the bars' tile. Its
+seven points give a determinant under 2^45, so the divisor lies wholly in the
+low half. The mutant's run fails on it::
+
+   [329287] result 9: tile 9 offset (-8, 3) inliers 7 rms 2 passes 2 status 00101 MISMATCH
+     OFFSET_X  got -8 expected -7
+     OFFSET_Y  got 3 expected 4
+     RMS       got 2 expected 1
+
+The clean RTL passes every run, and the 11 runs take 17.6 s together, of
+which the ``corner`` run takes 3.4 s.
+
+Survivors
+---------
+
+Each survivor of run 4 is left for the reason given. Run 3 left 24, 99
+and 100 for want of a directed solver case and did not analyse 93. Of
+these, only 100 can be caught, and the others are explained below.
 
 * 2, ``pick_bin_q[1]`` inverted in the compactor. The register only indexes
-  the 256 bin flags, for both the look-up and the set, so inverting a bit
-  relabels the flags and changes no output. No test can catch it.
-* 14, 94, 103, a clock gate's test enable or activity term stuck at 1. These
-  only keep a clock running, which changes power and no output.
-* 24, 99, 100, steps of the sequential solver whose wrong arm gives the same
-  quotient for the numerators the cases produce. A directed solver case with
-  chosen signs and magnitudes of both numerators is still missing.
+  the 256 bin flags, for both the look-up and the set, and the flags are
+  cleared together, so inverting a bit relabels the flags and changes no
+  output.
+* 14, 94, 103, the extractor's clock gate held on (its test enable, its
+  whole activity term, or the ``extra_q`` term of it stuck at 1). The mutant
+  report names the net of 14 after the loader's alias of ``scan_en``, but the
+  pin is the extractor's. The gate closes only when no group is in flight.
+  Every extractor register then either has its own enable or valid flag, or
+  is reloaded from the arriving group before it is read, so extra edges on
+  an empty pipeline change no output.
+* 24, ``step_q[1]`` stuck at 1 in the compare for ``StepNumXAbs`` in the
+  decode of ``acc_mode``. The faulty compare also matches ``StepNumXA``, but
+  the decode takes the ``StepNumXA`` item first, so ``acc_mode`` is
+  ``AccLoad`` at that step either way. The mutant is equivalent.
+* 99, ``new_y_q`` loaded at every step of the miscellaneous kind instead
+  of only at ``StepOffset``. The loads before ``StepOffset`` are overwritten
+  before ``StepMove`` reads the register. From ``StepOffset`` to ``StepEnd``
+  the offset and ``step_y_q`` do not change, so every later load repeats the
+  value, and a singular pass never uses it.
+* 93, ``start`` stuck at 1 for ``busy_q`` in the idle state of the loop.
+  ``busy_q`` then rises in every idle cycle, and its only load is the enable
+  of the loop's datapath clock gate. The pipeline registers of that domain
+  carry valid flags, the sums are cleared at each pass start and the offset
+  at each tile start, so the extra idle edges change no output.
 * 106, an inverted bit of the first surplus entry when the tile has no
-  primary entry. A tile without a primary entry has no points at all, so the
-  entry is never read.
-* 93, ``start`` stuck in the loop's busy register. Not analysed yet; no case
-  catches it.
+  primary entry. The first candidate of a tile is always primary, so
+  ``p = 0`` means that the tile has no points and ``s = 256``. The inverted
+  bit gives 260, which still has bit 8 set, and the read loop ends at once
+  as before.
+
+No survivor of run 4 is left for want of a test.
