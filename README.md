@@ -25,9 +25,10 @@ Open items and known weaknesses:
   the macros have typical views only (derated by 10%).
 - Hold margin is thin at the fast corner (+11.8 ps); a flat top-level run
   can read a block's hold a few ps worse.
-- Mutants: 27 of 30 caught over all modules and 14 of 20 in control logic,
-  on the bar for control. Nine survivors are listed with their reasons in
-  [runs/mutants.rst](runs/mutants.rst); some have no test yet.
+- Mutants: 27 of 30 caught over all modules and 15 of 20 in control logic
+  (bars 26 and 14). The eight survivors are shown, one by one, to change no
+  output ([runs/mutants.rst](runs/mutants.rst)); that rests on reading the
+  RTL and the mutated netlist, not on a proof.
 - The compactor keeps one point per 8-pixel group, so a tile whose edges
   crowd into few groups keeps fewer points than the 256 entries hold.
 - `LANES` is 8 (63,976 placed cells) rather than the 4 that would come
