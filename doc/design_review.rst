@@ -125,10 +125,10 @@ residuals in the cases are in pixels unless a unit is given.
      - Moderate
      - q - s is 15 bits signed. The residual was widened, and after S2 it
        is 14 bits signed in 1/256 pixel.
-     - Bench run ``r9`` for the residual (+4096). The q - s width is not
-       shown by any run: edge records are clipped to their bins, so q - s
-       stays near 1,279, and a 14-bit wrap would move a point about
-       1,024 px in the edge's frame, which no capture range matches.
+     - Bench run ``r9`` for the residual (+4096). No run shows the q - s
+       width yet: the generator clips edge records to their bins, so q - s
+       stays within 1,279, and a case with one unclipped full-width edge is
+       still missing.
    * - R10
      - The line-buffer column and the EB0, CAND0 and CAND1 stack are each
        168 um tall. A square core of 170 um (53% with 7,000 um2 of cells)
