@@ -126,9 +126,11 @@ residuals in the cases are in pixels unless a unit is given.
      - q - s is 15 bits signed. The residual was widened, and after S2 it
        is 14 bits signed in 1/256 pixel.
      - Bench run ``r9`` for the residual (+4096). No run shows the q - s
-       width yet: the generator clips edge records to their bins, so q - s
-       stays within 1,279, and a case with one unclipped full-width edge is
-       still missing.
+       width. The length field ends at 511.94 px, so a point inside the
+       segment and within 16 px of its edge has each component of q - s
+       under 512.2 px. A 14-bit q - s would only fail for an edge tilted
+       about 2 degrees from an axis with its point 16 px off at the far
+       end, and no case builds that.
    * - R10
      - The line-buffer column and the EB0, CAND0 and CAND1 stack are each
        168 um tall. A square core of 170 um (53% with 7,000 um2 of cells)
