@@ -250,7 +250,7 @@ def fifth_edge_cluster():
 def case_r9():
     case = Case("r9", initial=[(model.CAPTURE, 256), (model.K_FACTOR, 8)])
 
-    # full-width edge 8 px off in x, far points need q - s in 15 bits
+    # full-width edge 8 px off in x
     rects = [(-256, PX * 100, PX * 512 + 256, PX * 140)]
     for column in range(2, 16, 3):
         x = 32 * column + 10
