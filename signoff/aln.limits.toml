@@ -91,3 +91,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"
 max = 32896
+
+# outline fixed at RTL freeze: core 175.07 x 178.20 um at 53% starting utilization, die 179.39 x 182.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 32742
