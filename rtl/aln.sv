@@ -80,16 +80,16 @@ module aln #(
 
   // Groups to the compactor
   logic          grp_valid;
-  logic [8:0]    grp_row;
-  logic [5:0]    grp_group;
   logic          grp_parity;
   logic [7:0]    grp_point;
+  logic [7:0]    grp_axis;
   logic [8*13-1:0] grp_x;
   logic [8*13-1:0] grp_y;
   logic [8*8-1:0]  grp_w;
   logic          grp_tile_end;
 
   // Compactor
+  logic        compact_stall;
   logic        compact_we;
   logic [7:0]  compact_addr;
   logic [63:0] compact_wdata;
@@ -227,6 +227,7 @@ module aln #(
     .k                  (k),
     .framing_error      (framing_error),
     .beat_ready         (beat_ready),
+    .stall              (compact_stall),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_row           (beat_row),
@@ -277,6 +278,7 @@ module aln #(
     .tile_parity   (tile_parity),
     .mag_threshold (tile_mag_threshold),
     .weight_scale  (tile_weight_scale),
+    .stall         (compact_stall),
     .lb_ren        (lb_ren),
     .lb_raddr      (lb_raddr),
     .lb_rdata      (lb_rdata),
@@ -284,10 +286,9 @@ module aln #(
     .lb_waddr      (lb_waddr),
     .lb_wdata      (lb_wdata),
     .grp_valid     (grp_valid),
-    .grp_row       (grp_row),
-    .grp_group     (grp_group),
     .grp_parity    (grp_parity),
     .grp_point     (grp_point),
+    .grp_axis      (grp_axis),
     .grp_x         (grp_x),
     .grp_y         (grp_y),
     .grp_w         (grp_w),
@@ -399,14 +400,14 @@ module aln #(
     .clk          (core_clk),
     .rst          (core_rst),
     .grp_valid    (grp_valid),
-    .grp_row      (grp_row),
-    .grp_group    (grp_group),
     .grp_parity   (grp_parity),
     .grp_point    (grp_point),
+    .grp_axis     (grp_axis),
     .grp_x        (grp_x),
     .grp_y        (grp_y),
     .grp_w        (grp_w),
     .grp_tile_end (grp_tile_end),
+    .stall        (compact_stall),
     .cand_we      (compact_we),
     .cand_addr    (compact_addr),
     .cand_wdata   (compact_wdata),

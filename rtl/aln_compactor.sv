@@ -4,16 +4,18 @@ module aln_compactor (
   input  logic          clk,
   input  logic          rst,
 
-  // Groups from the extractor
+  // Steps from the extractor
   input  logic          grp_valid,
-  input  logic [8:0]    grp_row,
-  input  logic [5:0]    grp_group,
   input  logic          grp_parity,
   input  logic [7:0]    grp_point,
+  input  logic [7:0]    grp_axis,
   input  logic [8*13-1:0] grp_x,
   input  logic [8*13-1:0] grp_y,
   input  logic [8*8-1:0]  grp_w,
   input  logic          grp_tile_end,
+
+  // Stall of the extractor and the pixel port
+  output logic          stall,
 
   // Candidate bank write port
   output logic          cand_we,
@@ -30,67 +32,250 @@ module aln_compactor (
   output logic [3:0]    drop_count
 );
 
-  // Pick the lowest column and count the rest
-  logic [2:0]  pick;
-  logic [3:0]  point_count;
-  logic        any_point;
-  logic        unused_fine_position;
+  localparam int DEPTH = 32;
+  localparam int FULL_STEP_LIMIT = DEPTH - 8;
+  localparam logic [6:0] STALL_BUDGET = 7'd96;
+
+  // Queue entry: axis, weight, dominant-axis position, other axis in pixels
+  typedef struct packed {
+    logic        axis;
+    logic [7:0]  weight;
+    logic [12:0] major;
+    logic [8:0]  minor;
+  } entry_t;
+
+  logic   stall_q;
+  logic   fire;
+  logic   end_fire;
+  logic   op;
+  entry_t step_entry [8];
+
+  assign fire     = grp_valid && !stall_q;
+  assign end_fire = grp_tile_end && !stall_q;
+  assign op       = fire || end_fire || stall_q;
+
+  for (genvar j = 0; j < 8; j++) begin : g_entry
+    logic [12:0] x;
+    logic [12:0] y;
+
+    assign x = grp_x[13*j +: 13];
+    assign y = grp_y[13*j +: 13];
+    assign step_entry[j].axis   = grp_axis[j];
+    assign step_entry[j].weight = grp_w[8*j +: 8];
+    assign step_entry[j].major  = grp_axis[j] ? y : x;
+    assign step_entry[j].minor  = grp_axis[j] ? x[12:4] : y[12:4];
+  end
+
+  // Rank the step's points in column order
+  logic [2:0] rank [8];
+  logic [3:0] point_count;
 
   always_comb begin
-    pick = 3'd0;
-    point_count = 4'd0;
-    for (int j = 7; j >= 0; j--) begin
-      if (grp_point[j]) begin
-        pick = 3'(j);
-      end
-    end
+    logic [3:0] running;
+    running = 4'd0;
     for (int j = 0; j < 8; j++) begin
-      point_count = point_count + 4'(grp_point[j]);
+      rank[j] = running[2:0];
+      running = running + 4'(grp_point[j]);
+    end
+    point_count = running;
+  end
+
+  // Track the queue as the step sequence leaves it
+  logic [5:0] occupancy_q;
+  logic [6:0] budget_q;
+  logic [4:0] tail_q;
+  logic       pop;
+  logic [5:0] after_pop;
+  logic [5:0] free;
+  logic [7:0] keep;
+  logic [3:0] kept;
+  logic [3:0] step_dropped;
+  logic [5:0] occupancy_step;
+
+  logic end_fire_only;
+
+  assign end_fire_only = end_fire && !fire;
+  assign pop       = op && !end_fire_only && occupancy_q != 6'd0;
+  assign after_pop = occupancy_q - 6'(pop);
+  assign free      = 6'(DEPTH) - after_pop;
+
+  always_comb begin
+    kept = 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      keep[j] = fire && grp_point[j] && 6'(rank[j]) < free;
+      kept = kept + 4'(keep[j]);
     end
   end
 
-  assign any_point = grp_point != 8'd0;
-  assign unused_fine_position = ^{grp_row[4:0], grp_group[1:0]};
+  assign step_dropped   = (fire ? point_count : 4'd0) - kept;
+  assign occupancy_step = after_pop + 6'(kept);
 
-  logic        pick_valid_q;
-  logic        pick_end_q;
-  logic [7:0]  pick_bin_q;
-  logic [33:0] pick_record_q;
-  logic [2:0]  pick_extra_q;
-  logic        pick_parity_q;
+  // Hold the pixel stream while a full step would not fit
+  logic [5:0] occupancy_next;
+  logic [6:0] budget_next;
+  logic       stall_next;
+
+  always_comb begin
+    occupancy_next = occupancy_q;
+    budget_next = budget_q;
+    stall_next = 1'b0;
+    if (end_fire) begin
+      occupancy_next = 6'd0;
+      budget_next = STALL_BUDGET;
+    end else if (fire) begin
+      occupancy_next = occupancy_step;
+      stall_next = occupancy_step > 6'(FULL_STEP_LIMIT) && budget_q != 7'd0;
+    end else if (stall_q) begin
+      occupancy_next = after_pop;
+      budget_next = budget_q - 7'd1;
+      stall_next = after_pop > 6'(FULL_STEP_LIMIT) && budget_q != 7'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pick_valid_q <= 1'b0;
-      pick_end_q <= 1'b0;
-      pick_extra_q <= 3'd0;
+      occupancy_q <= 6'd0;
+      budget_q <= STALL_BUDGET;
+      tail_q <= 5'd0;
+      stall_q <= 1'b0;
     end else begin
-      pick_valid_q <= grp_valid && any_point;
-      pick_end_q <= grp_tile_end;
-      pick_extra_q <= (grp_valid && any_point) ? 3'(point_count - 4'd1) : 3'd0;
+      occupancy_q <= occupancy_next;
+      budget_q <= budget_next;
+      tail_q <= tail_q + 5'(kept);
+      stall_q <= stall_next;
+    end
+  end
+
+  assign stall = stall_q;
+
+  // Rotate the kept points to the queue tail
+  entry_t      slot [8];
+  logic [31:0] write_mask;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      slot[k] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (keep[j] && 3'(tail_q[2:0] + rank[j]) == 3'(k)) begin
+          slot[k] = slot[k] | step_entry[j];
+        end
+      end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      write_mask[i] = 5'(5'(i) - tail_q) < {1'b0, kept};
+    end
+  end
+
+  logic        op_pop_q;
+  logic        op_end_q;
+  logic        op_parity_q;
+  logic [31:0] op_mask_q;
+  logic [3:0]  op_dropped_q;
+  logic [3:0]  op_kept_q;
+  entry_t      op_slot_q [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_pop_q <= 1'b0;
+      op_end_q <= 1'b0;
+      op_mask_q <= '0;
+      op_dropped_q <= 4'd0;
+      op_kept_q <= 4'd0;
+    end else begin
+      op_pop_q <= pop;
+      op_end_q <= end_fire;
+      op_mask_q <= write_mask & {32{fire}};
+      op_dropped_q <= step_dropped;
+      op_kept_q <= kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_bin_q <= {grp_row[8:5], grp_group[5:2]};
-    pick_record_q <= {grp_w[8*pick +: 8], grp_y[13*pick +: 13], grp_x[13*pick +: 13]};
-    pick_parity_q <= grp_parity;
+    if (op) begin
+      op_parity_q <= grp_parity;
+    end
+    for (int k = 0; k < 8; k++) begin
+      op_slot_q[k] <= slot[k];
+    end
   end
 
-  // Mark the first candidate of each pixel bin
+  // Point queue; each entry is written from one fixed slot
+  entry_t     queue_q [DEPTH];
+  logic [4:0] head_q;
+  logic [5:0] count_q;
+  logic       drain_q;
+  logic       take;
+  logic       drain_end;
+
+  assign take      = op_pop_q || (drain_q && count_q != 6'd0);
+  assign drain_end = drain_q && count_q == 6'd0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (op_mask_q[i]) begin
+        queue_q[i] <= op_slot_q[i % 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_q <= 5'd0;
+      count_q <= 6'd0;
+      drain_q <= 1'b0;
+    end else begin
+      head_q <= head_q + 5'(take);
+      count_q <= count_q - 6'(take) + 6'(op_kept_q);
+      if (op_end_q) begin
+        drain_q <= 1'b1;
+      end else if (drain_end) begin
+        drain_q <= 1'b0;
+      end
+    end
+  end
+
+  // Read the oldest entry
+  logic   out_valid_q;
+  logic   out_end_q;
+  logic   out_parity_q;
+  entry_t out_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      out_end_q <= 1'b0;
+    end else begin
+      out_valid_q <= take;
+      out_end_q <= drain_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_entry_q <= queue_q[head_q];
+    out_parity_q <= op_parity_q;
+  end
+
+  // Mark the first point of each axis in each 64 x 32 px region
+  logic [12:0] out_x;
+  logic [12:0] out_y;
+  logic [7:0]  out_region;
+
+  assign out_x = out_entry_q.axis ? {out_entry_q.minor, 4'd0} : out_entry_q.major;
+  assign out_y = out_entry_q.axis ? out_entry_q.major : {out_entry_q.minor, 4'd0};
+  assign out_region = {out_entry_q.axis, out_y[12:9], out_x[12:10]};
+
   logic [255:0] seen_q;
   logic         class_valid_q;
   logic         class_end_q;
   logic         class_primary_q;
   logic [33:0]  class_record_q;
-  logic [2:0]   class_extra_q;
   logic         class_parity_q;
 
   always_ff @(posedge clk) begin
-    if (rst || pick_end_q) begin
+    if (rst || class_end_q) begin
       seen_q <= '0;
-    end else if (pick_valid_q) begin
-      seen_q[pick_bin_q] <= 1'b1;
+    end else if (out_valid_q) begin
+      seen_q[out_region] <= 1'b1;
     end
   end
 
@@ -98,18 +283,16 @@ module aln_compactor (
     if (rst) begin
       class_valid_q <= 1'b0;
       class_end_q <= 1'b0;
-      class_extra_q <= 3'd0;
     end else begin
-      class_valid_q <= pick_valid_q;
-      class_end_q <= pick_end_q;
-      class_extra_q <= pick_extra_q;
+      class_valid_q <= out_valid_q;
+      class_end_q <= out_end_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    class_primary_q <= !seen_q[pick_bin_q];
-    class_record_q <= pick_record_q;
-    class_parity_q <= pick_parity_q;
+    class_primary_q <= !seen_q[out_region];
+    class_record_q <= {out_entry_q.weight, out_y, out_x};
+    class_parity_q <= out_parity_q;
   end
 
   // Place primaries from the bottom and surplus from the top
@@ -140,10 +323,11 @@ module aln_compactor (
     end
   end
 
+  // Queue drops of a tile come before its last point reaches this stage
   logic tile_dropped_q;
   logic any_drop;
 
-  assign any_drop = drop || class_extra_q != 3'd0;
+  assign any_drop = drop || op_dropped_q != 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst || class_end_q) begin
@@ -170,7 +354,7 @@ module aln_compactor (
       drop_count_q <= 4'd0;
     end else begin
       cand_we_q <= write;
-      drop_count_q <= 4'(class_extra_q) + 4'(drop);
+      drop_count_q <= op_dropped_q + 4'(drop);
     end
   end
 
@@ -226,5 +410,18 @@ module aln_compactor (
   assign done_p = done_p_q;
   assign done_s = done_s_q;
   assign done_dropped = done_dropped_q;
+
+`ifndef SYNTHESIS
+  // The next tile's first point comes long after this tile's queue has
+  // emptied, so an append never meets the drain
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(drain_q && op_mask_q != 32'd0))
+        else $error("compactor: a step reached the queue while it drained");
+      assert (count_q <= 6'(DEPTH))
+        else $error("compactor: queue overflow");
+    end
+  end
+`endif
 
 endmodule

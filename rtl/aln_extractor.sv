@@ -18,6 +18,7 @@ module aln_extractor #(
   input  logic                 tile_parity,
   input  logic [12:0]          mag_threshold,
   input  logic [7:0]           weight_scale,
+  input  logic                 stall,
 
   // Line buffer
   output logic                 lb_ren,
@@ -29,10 +30,9 @@ module aln_extractor #(
 
   // Groups to the compactor
   output logic                 grp_valid,
-  output logic [8:0]           grp_row,
-  output logic [5:0]           grp_group,
   output logic                 grp_parity,
   output logic [7:0]           grp_point,
+  output logic [7:0]           grp_axis,
   output logic [8*13-1:0]      grp_x,
   output logic [8*13-1:0]      grp_y,
   output logic [8*8-1:0]       grp_w,
@@ -45,13 +45,14 @@ module aln_extractor #(
   localparam int WORD_BITS = 48 * LANES;
   localparam int STAGES = 11;
 
-  // Gate the clock while no group is in flight
+  // Gate the clock while no group is in flight, and freeze the whole
+  // pipeline while the compactor stalls
   logic gated_clk;
   logic active;
 
   aln_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (active | rst),
+    .enable      ((active && !stall) || rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -130,8 +131,9 @@ module aln_extractor #(
   end
 
   // Read the group's word; row 0 of a tile reads nothing, so a tile that
-  // follows a short one never reads a word that the short one still writes
-  assign lb_ren = in_valid && (in_row != 9'd0);
+  // follows a short one never reads a word that the short one still writes.
+  // No access during a stall, so the read word waits at the macro outputs.
+  assign lb_ren = in_valid && (in_row != 9'd0) && !stall;
   assign lb_raddr = 7'(in_group);
 
   // Register the beat while the word is read
@@ -395,7 +397,7 @@ module aln_extractor #(
     lb_waddr_q <= stage_group_q[3];
   end
 
-  assign lb_wen = lb_wen_q;
+  assign lb_wen = lb_wen_q && !stall;
   assign lb_waddr = 7'(lb_waddr_q);
   assign lb_wdata = 384'(word_out);
 
@@ -411,20 +413,17 @@ module aln_extractor #(
   // Form positions and register the group
   logic [8:0]  out_row;
   logic        out_last_part;
-  logic [5:0]  out_group;
   logic [2:0]  out_part;
 
   assign out_row = stage_row_q[STAGES] - 9'd2;
-  assign out_group = 6'(int'(stage_group_q[STAGES]) / SPLIT);
   assign out_part = 3'((int'(stage_group_q[STAGES]) % SPLIT) * LANES);
   assign out_last_part = (int'(stage_group_q[STAGES]) % SPLIT) == SPLIT - 1;
 
   logic        grp_valid_q;
   logic        grp_tile_end_q;
-  logic [8:0]  grp_row_q;
-  logic [5:0]  grp_group_q;
   logic        grp_parity_q;
   logic [7:0]  grp_point_q;
+  logic [7:0]  grp_axis_q;
   logic [12:0] grp_x_q [8];
   logic [12:0] grp_y_q [8];
   logic [7:0]  grp_w_q [8];
@@ -441,8 +440,6 @@ module aln_extractor #(
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid_q[STAGES]) begin
-      grp_row_q <= out_row;
-      grp_group_q <= out_group;
       grp_parity_q <= stage_parity_q[STAGES];
     end
   end
@@ -468,6 +465,7 @@ module aln_extractor #(
     if (stage_valid_q[STAGES]) begin
       for (int j = 0; j < LANES; j++) begin
         grp_point_q[out_part + 3'(j)] <= lane_point[j];
+        grp_axis_q[out_part + 3'(j)] <= lane_axis[j];
         grp_x_q[out_part + 3'(j)] <= lane_x[j];
         grp_y_q[out_part + 3'(j)] <= lane_y[j];
         grp_w_q[out_part + 3'(j)] <= lane_weight[j];
@@ -477,10 +475,9 @@ module aln_extractor #(
 
   assign grp_valid = grp_valid_q;
   assign grp_tile_end = grp_tile_end_q;
-  assign grp_row = grp_row_q;
-  assign grp_group = grp_group_q;
   assign grp_parity = grp_parity_q;
   assign grp_point = grp_point_q;
+  assign grp_axis = grp_axis_q;
 
   for (genvar j = 0; j < 8; j++) begin : g_pack
     assign grp_x[13*j +: 13] = grp_x_q[j];

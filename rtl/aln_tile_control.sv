@@ -22,6 +22,7 @@ module aln_tile_control #(
 
   // Beats to the extractor
   input  logic        beat_ready,
+  input  logic        stall,
   output logic        beat_valid,
   output logic [79:0] beat_data,
   output logic [8:0]  beat_row,
@@ -117,7 +118,7 @@ module aln_tile_control #(
     assign extractor_free = !(beat_valid_q && beat_ready);
   end
 
-  assign w_pix_ready = !rst && extractor_free && (in_tile_q || (enable && !cand_busy_q[next_parity_q]));
+  assign w_pix_ready = !rst && !stall && extractor_free && (in_tile_q || (enable && !cand_busy_q[next_parity_q]));
   assign accept      = w_pix_valid && w_pix_ready;
   assign start       = accept && !in_tile_q;
   assign last_beat   = &beat_q;
@@ -148,7 +149,7 @@ module aln_tile_control #(
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid_q <= 1'b0;
-    end else begin
+    end else if (!stall) begin
       beat_valid_q <= accept;
     end
   end
