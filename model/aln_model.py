@@ -153,51 +153,116 @@ def subpixel(m0, m1, m2):
     return clamp(rsh(numerator * RECIP[index], length + 3), -8, 8)
 
 
+def subpixel_array(m0, m1, m2):
+    """subpixel() over arrays of points."""
+    numerator = m2 - m0
+    denominator = 2 * m1 - m0 - m2
+    length = np.frexp(denominator.astype(np.float64))[1].astype(np.int64)
+    index = np.where(length >= 6, denominator >> np.maximum(length - 6, 0),
+                     denominator << np.maximum(6 - length, 0)) - 32
+    product = numerator * np.asarray(RECIP, dtype=np.int64)[index]
+    shift = length + 3
+    magnitude = (np.abs(product) + (np.int64(1) << (shift - 1))) >> shift
+    return np.clip(np.where(product < 0, -magnitude, magnitude), -8, 8)
+
+
 def weight(m1, scale):
     return min(255, (m1 * scale) >> 8)
 
 
-@dataclass
-class Candidate:
+FIRST_ROW = 2
+LAST_ROW = SIZE - 3
+STEPS = (LAST_ROW - FIRST_ROW + 1) * GROUPS_PER_ROW
+
+
+@dataclass(frozen=True)
+class Point:
+    """An edge point at its 1/16-pixel position, with the step that carries it."""
     x: int
     y: int
     w: int
-    pixel_bin: int
+    axis: int
+    step: int
 
 
 @dataclass
 class Extraction:
     points_found: int
-    group_dropped: int
-    candidates: list
+    points: list
 
 
 def extract(pixels, config):
     magnitude, axis = gradient(pixels)
-    points, m0, m2 = suppress(magnitude, axis, config.mag_threshold)
+    found, m0, m2 = suppress(magnitude, axis, config.mag_threshold)
 
-    # take the lowest column of each group
-    groups = points.reshape(SIZE, GROUPS_PER_ROW, 8)
-    occupied = groups.any(axis=2)
-    first = groups.argmax(axis=2)
-    rows, group_index = np.nonzero(occupied)
-    columns = 8 * group_index + first[rows, group_index]
-
-    candidates = []
-    for y, x in zip(rows.tolist(), columns.tolist()):
-        m1 = int(magnitude[y, x])
-        frac = subpixel(int(m0[y, x]), m1, int(m2[y, x]))
-        if axis[y, x]:
-            position = (16 * x, 16 * y + frac)
-        else:
-            position = (16 * x + frac, 16 * y)
-        pixel_bin = (y >> 5) * 16 + (x >> 5)
-        candidates.append(Candidate(position[0], position[1], weight(m1, config.weight_scale), pixel_bin))
-    found = int(points.sum())
-    return Extraction(found, found - len(candidates), candidates)
+    # list the points in raster order, which is step and column order
+    rows, columns = np.nonzero(found)
+    m1 = magnitude[rows, columns]
+    frac = subpixel_array(m0[rows, columns], m1, m2[rows, columns])
+    along_y = axis[rows, columns]
+    xs = 16 * columns + np.where(along_y == 1, 0, frac)
+    ys = 16 * rows + np.where(along_y == 1, frac, 0)
+    weights = np.minimum(255, (m1 * config.weight_scale) >> 8)
+    steps = (rows - FIRST_ROW) * GROUPS_PER_ROW + (columns >> 3)
+    points = [Point(*values) for values in zip(xs.tolist(), ys.tolist(), weights.tolist(),
+                                                along_y.tolist(), steps.tolist())]
+    return Extraction(len(points), points)
 
 
 # point compactor
+
+QUEUE_DEPTH = 32
+STALL_BUDGET = 96
+STALL_LEVEL = QUEUE_DEPTH - 8
+
+
+@dataclass
+class Queue:
+    kept: list
+    dropped: int
+    stall_cycles: int
+    drained: int
+
+
+def queue(points, steps=STEPS):
+    """Run the point queue over a tile's steps; return the points that reach the bank."""
+    kept = []
+    dropped = 0
+    occupancy = 0
+    budget = STALL_BUDGET
+    previous = -1
+    index = 0
+    while index < len(points):
+        step = points[index].step
+
+        # pop once for each step since the last one with points
+        occupancy = max(0, occupancy - (step - previous))
+        previous = step
+
+        # append in column order while there is room
+        while index < len(points) and points[index].step == step:
+            if occupancy < QUEUE_DEPTH:
+                kept.append(points[index])
+                occupancy += 1
+            else:
+                dropped += 1
+            index += 1
+
+        # stall until a full step fits, except after the last step
+        if step != steps - 1:
+            stall = min(max(0, occupancy - STALL_LEVEL), budget)
+            occupancy -= stall
+            budget -= stall
+
+    # An empty step never stalls: after the pop the queue holds at most 24
+    # entries while budget remains.
+    drained = max(0, occupancy - (steps - 1 - previous))
+    return Queue(kept, dropped, STALL_BUDGET - budget, drained)
+
+
+def region(point):
+    return point.axis * 128 + (point.y >> 9) * 8 + (point.x >> 10)
+
 
 @dataclass
 class Bank:
@@ -205,21 +270,34 @@ class Bank:
     primary_end: int
     surplus_start: int
     dropped: int
+    queue: Queue = None
 
     def ordered(self):
         return self.entries[:self.primary_end] + self.entries[self.surplus_start:]
 
+    @property
+    def queue_dropped(self):
+        return self.queue.dropped if self.queue else 0
 
-def compact(candidates):
+    @property
+    def kept(self):
+        return self.primary_end + BANK_ENTRIES - self.surplus_start
+
+
+def fill_bank(points, clear_at=None):
+    """Write points to the bank in arrival order; clear_at clears the flags before that point."""
     entries = [None] * BANK_ENTRIES
-    seen = [False] * BINS
+    seen = [False] * (2 * 128)
     p = 0
     s = BANK_ENTRIES
     dropped = 0
-    for candidate in candidates:
-        record = PairRecord(candidate.x, candidate.y, candidate.w)
-        if not seen[candidate.pixel_bin]:
-            seen[candidate.pixel_bin] = True
+    for index, point in enumerate(points):
+        if index == clear_at:
+            seen = [False] * (2 * 128)
+        record = PairRecord(point.x, point.y, point.w)
+        flag = region(point)
+        if not seen[flag]:
+            seen[flag] = True
             if p == s:
                 s += 1
             entries[p] = record
@@ -230,6 +308,13 @@ def compact(candidates):
         else:
             dropped += 1
     return Bank(entries, p, s, dropped)
+
+
+def compact(points, steps=STEPS):
+    passed = queue(points, steps)
+    bank = fill_bank(passed.kept)
+    bank.queue = passed
+    return bank
 
 
 # edge-bin loader
@@ -426,6 +511,7 @@ class TileResult:
     bank: Bank = None
     edge_bank: EdgeBank = None
     config: Config = None
+    source: int = 0
 
     def word(self):
         fit = self.fit
@@ -441,10 +527,10 @@ class TileResult:
 
 def process_tile(pixels, edge_beats, config, tile, framing_error=False):
     extraction = extract(pixels, config)
-    bank = compact(extraction.candidates)
+    bank = compact(extraction.points)
     edge_bank = load_edges(edge_beats)
     fit = refit(bank.ordered(), edge_bank, config)
-    points_dropped = extraction.group_dropped + bank.dropped > 0
+    points_dropped = bank.queue_dropped + bank.dropped > 0
     return TileResult(tile, fit, points_dropped, edge_bank.dropped > 0, framing_error,
                       extraction, bank, edge_bank, config)
 
@@ -521,6 +607,7 @@ def run_stream(sources, writes, initial_writes, keep_detail=False):
         framing_error = source.last_beat != TILE_BEATS - 1
         result = process_tile(source.pixels() if callable(source.pixels) else source.pixels,
                               source.edge_beats, config, tile_number % 128, framing_error)
+        result.source = index
         if not keep_detail:
             result.extraction = None
         results.append(result)

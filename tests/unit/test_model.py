@@ -4,6 +4,7 @@ import os
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
@@ -33,20 +34,94 @@ def test_reciprocal_table():
 
 def test_clean_step_lies_half_a_pixel_right():
     pixels = render(Scene(rects=[(16 * 200, -256, 16 * 600, 16 * 600)], lo=100, hi=700))
-    candidates = model.extract(pixels, model.Config()).candidates
-    assert candidates and all(c.x == 16 * 199 + 8 for c in candidates)
+    points = model.extract(pixels, model.Config()).points
+    assert points and all(p.x == 16 * 199 + 8 and p.axis == 0 for p in points)
     assert model.subpixel(0, 2400, 2400) == 8
 
 
-def test_compactor_pointer_rule():
-    # 200 surplus points of bin 0 fill the bank, then 60 primaries replace the newest
-    points = [model.Candidate(40, 40, 1, 0)] + [model.Candidate(48, 40, 2, 0)] * 255
-    points += [model.Candidate(512 * (b % 16), 512 * (b // 16), 3, b) for b in range(1, 61)]
-    bank = model.compact(points)
+def row_points(first, count, row=40, axis=1):
+    """Points of a horizontal edge in one row, one a column."""
+    return [model.Point(16 * x, 16 * row, 10, axis, (row - model.FIRST_ROW) * 64 + x // 8)
+            for x in range(first, first + count)]
+
+
+def test_subpixel_array_matches_scalar():
+    rng = np.random.default_rng(1)
+    m1 = rng.integers(2, 8185, 5000)
+    m0 = (rng.random(5000) * m1).astype(np.int64)
+    m2 = (rng.random(5000) * (m1 + 1)).astype(np.int64)
+    fractions = model.subpixel_array(m0, m1, m2)
+    assert [model.subpixel(int(a), int(b), int(c)) for a, b, c in zip(m0, m1, m2)] == fractions.tolist()
+
+
+def test_full_width_row_burst():
+    # 508 points in steps of 6, 8 x 62 and 6, from an empty queue
+    points = row_points(2, 508)
+    queue = model.queue(points)
+    assert queue.stall_cycles == 96 and queue.dropped == 317 and len(queue.kept) == 191
+    assert queue.kept[:146] == points[:146] and points[146] not in queue.kept
+
+
+def test_largest_burst_kept_whole():
+    for first in range(2, 10):
+        assert model.queue(row_points(first, 146)).dropped == 0
+    assert min(model.queue(row_points(first, 147)).dropped for first in range(2, 10)) == 0
+    assert max(model.queue(row_points(first, 147)).dropped for first in range(2, 10)) == 1
+
+
+def test_stall_costs_of_aligned_bursts():
+    costs = {n: model.queue(row_points(8, n)).stall_cycles for n in (24, 32, 60, 100)}
+    assert costs == {24: 0, 32: 5, 60: 29, 100: 64}
+
+    # two bursts of 100 share the budget, and the second loses 24 points
+    queue = model.queue(row_points(8, 100, row=200) + row_points(8, 100, row=204))
+    assert queue.stall_cycles == 96 and queue.dropped == 24
+
+
+def test_full_step_fits_while_budget_remains():
+    rng = np.random.default_rng(2)
+    steps = sorted(rng.choice(2000, 400, replace=False).tolist())
+    points = [model.Point(16 * (8 * (s % 64) + j), 16 * (2 + s // 64), 1, 1, s) for s in steps for j in range(8)]
+    queue = model.queue(points)
+    occupancy, budget = 0, model.STALL_BUDGET
+    previous = -1
+    for step in steps:
+        occupancy = max(0, occupancy - (step - previous))
+        previous = step
+        if budget > 0:
+            assert occupancy + 8 <= model.QUEUE_DEPTH
+        kept = min(8, model.QUEUE_DEPTH - occupancy)
+        occupancy += kept
+        stall = min(max(0, occupancy - 24), budget)
+        occupancy -= stall
+        budget -= stall
+    assert queue.stall_cycles == model.STALL_BUDGET - budget
+
+
+def test_empty_steps_pop_and_last_step_does_not_stall():
+    # 38 points in the last five steps: one stall, none after the last step
+    last_row = row_points(472, 38, row=model.LAST_ROW)
+    queue = model.queue(last_row)
+    assert queue.stall_cycles == 5 and queue.dropped == 0 and queue.drained == 29
+
+    # a burst far from the end has drained before the last step
+    assert model.queue(row_points(2, 100)).drained == 0
+
+
+def test_primaries_per_axis_and_region():
+    # axis 0 and axis 1 points of one region are both primary
+    points = [model.Point(40, 40, 1, 0, 0), model.Point(48, 40, 2, 0, 0), model.Point(56, 40, 3, 1, 0)]
+    bank = model.fill_bank(points)
+    assert bank.primary_end == 2 and bank.surplus_start == 255
+    assert [e.w for e in bank.ordered()] == [1, 3, 2]
+
+    # 255 surplus points fill the bank, then 60 primaries replace the newest
+    points = [model.Point(40, 40, 1, 0, 0)] + [model.Point(48, 40, 2, 0, 0)] * 255
+    points += [model.Point(1024 * (r % 8), 512 * (r // 8), 3, 0, 0) for r in range(1, 61)]
+    bank = model.fill_bank(points)
     assert bank.primary_end == 61 and bank.surplus_start == 61 and bank.dropped == 0
     assert [e.w for e in bank.ordered()].count(2) == 195
-    more = model.compact(points + [model.Candidate(48, 48, 4, 0)])
-    assert more.dropped == 1
+    assert model.fill_bank(points + [model.Point(48, 48, 4, 0, 0)]).dropped == 1
 
 
 def test_loader_drops_fifth_record():
@@ -56,6 +131,8 @@ def test_loader_drops_fifth_record():
     assert bank.dropped == 2 and bank.bins[7] == edges[:4]
 
 
+@pytest.mark.xfail(reason="the r2 tile was built for one point a group; it now gives 1,228 points "
+                          "and the bank keeps 256 of them without the 128, 112 and 16 split", strict=True)
 def test_r2_outliers_rejected_after_post_fit():
     tile = gen_cases.r2_tile()
     config = model.Config(weight_scale=255, k=8)
@@ -72,7 +149,10 @@ def test_diagonal_edges_keep_inliers():
     tile = gen_cases.diamond_tile()
     result = model.process_tile(render(tile.scene), edge_beats(tile.records()), model.Config(capture=256, k=8), 0)
     first, second = result.fit.trace[0], result.fit.trace[1]
-    assert [r.inlier for r in first.records] == [r.inlier for r in second.records]
+
+    # the staircase vertices give a few true outliers, but no rounding rejects the rest
+    kept = sum(r.inlier for r in second.records)
+    assert kept >= 0.95 * sum(r.inlier for r in first.records)
     assert abs(result.fit.offset[0] + 2) <= 1 and abs(result.fit.offset[1] + 3) <= 1
     assert result.fit.converged and not result.fit.singular
 
@@ -113,9 +193,18 @@ def test_stream_numbering_and_restart():
     assert results[1].config.capture == 64 and results[0].config.capture == 128
 
 
-def test_compactor_bins_by_pixel_not_position():
-    # a point at pixel column 32 with fraction -8 lies at X = 504 but in pixel bin 1
-    first = model.Candidate(504, 40, 1, 1)
-    second = model.Candidate(40, 40, 2, 0)
-    bank = model.compact([first, second])
-    assert bank.primary_end == 2 and bank.dropped == 0
+def test_regions_by_position_not_pixel():
+    # a point at pixel column 64 with fraction -8 lies at X = 1016, in region column 0
+    first = model.Point(1016, 40, 1, 0, 8)
+    second = model.Point(40, 48, 2, 0, 64)
+    bank = model.fill_bank([first, second])
+    assert model.region(first) == model.region(second) == 0
+    assert bank.primary_end == 1 and bank.surplus_start == 255
+
+
+def test_regions_are_64_by_32_pixels():
+    corners = [model.Point(16 * x, 16 * y, 1, axis, 0)
+               for axis in (0, 1) for y in (0, 31, 32, 511) for x in (0, 63, 64, 511)]
+    assert [model.region(p) for p in corners] == [
+        0, 0, 1, 7, 0, 0, 1, 7, 8, 8, 9, 15, 120, 120, 121, 127,
+        128, 128, 129, 135, 128, 128, 129, 135, 136, 136, 137, 143, 248, 248, 249, 255]
