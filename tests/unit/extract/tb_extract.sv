@@ -43,11 +43,11 @@ module tb_extract;
   logic         lb_wen;
   logic [6:0]   lb_waddr;
   logic [383:0] lb_wdata;
+  logic         stall;
   logic         grp_valid;
-  logic [8:0]   grp_row;
-  logic [5:0]   grp_group;
   logic         grp_parity;
   logic [7:0]   grp_point;
+  logic [7:0]   grp_axis;
   logic [103:0] grp_x;
   logic [103:0] grp_y;
   logic [63:0]  grp_w;
@@ -77,6 +77,7 @@ module tb_extract;
     .tile_parity   (tile_parity),
     .mag_threshold (mag_threshold),
     .weight_scale  (weight_scale),
+    .stall         (stall),
     .lb_ren        (lb_ren),
     .lb_raddr      (lb_raddr),
     .lb_rdata      (lb_rdata),
@@ -84,10 +85,9 @@ module tb_extract;
     .lb_waddr      (lb_waddr),
     .lb_wdata      (lb_wdata),
     .grp_valid     (grp_valid),
-    .grp_row       (grp_row),
-    .grp_group     (grp_group),
     .grp_parity    (grp_parity),
     .grp_point     (grp_point),
+    .grp_axis      (grp_axis),
     .grp_x         (grp_x),
     .grp_y         (grp_y),
     .grp_w         (grp_w),
@@ -98,14 +98,14 @@ module tb_extract;
     .clk          (clk),
     .rst          (rst),
     .grp_valid    (grp_valid),
-    .grp_row      (grp_row),
-    .grp_group    (grp_group),
     .grp_parity   (grp_parity),
     .grp_point    (grp_point),
+    .grp_axis     (grp_axis),
     .grp_x        (grp_x),
     .grp_y        (grp_y),
     .grp_w        (grp_w),
     .grp_tile_end (grp_tile_end),
+    .stall        (stall),
     .cand_we      (cand_we),
     .cand_addr    (cand_addr),
     .cand_wdata   (cand_wdata),
@@ -118,7 +118,8 @@ module tb_extract;
     .drop_count   (drop_count)
   );
 
-  // Line-buffer model; a cycle without a read returns junk
+  // Line-buffer model; the macro keeps its word through a stall, but any
+  // other cycle without a read returns junk to catch a stale read
   logic [383:0] memory [WORDS];
 
   always_ff @(posedge clk) begin
@@ -127,7 +128,7 @@ module tb_extract;
     end
     if (lb_ren) begin
       lb_rdata <= memory[lb_raddr];
-    end else begin
+    end else if (!stall) begin
       lb_rdata <= {384{1'b1}};
     end
     if (lb_wen) begin
@@ -145,8 +146,9 @@ module tb_extract;
 
   assign line = stimulus[index];
 
+  // Hold the beat source while the compactor stalls, as tile control does
   always_comb begin
-    beat_valid = !rst && index < beats && gap == 0 && beat_ready;
+    beat_valid = !rst && index < beats && gap == 0 && beat_ready && !stall;
     beat_data = line[79:0];
     beat_row = line[88:80];
     beat_group = line[94:89];
@@ -164,30 +166,61 @@ module tb_extract;
     if (!rst && index < beats) begin
       if (gap > 0) begin
         gap <= gap - 1;
-      end else if (beat_ready) begin
+      end else if (beat_valid) begin
         index <= index + 1;
         gap <= int'(stimulus[index + 1][123:119]);
         if (index % 32768 == 0) $display("beat %0d at cycle %0d", index, cycle);
       end
     end
-    if (index >= beats) idle <= idle + 1;
-    if (idle == 100) begin
+    if (index >= beats && !stall) idle <= idle + 1;
+    if (idle == 200) begin
       $fwrite(result, "END drops %0d\n", drops);
       $fclose(result);
       $display("done after %0d cycles", cycle);
       $finish;
     end
     drops <= drops + int'(drop_count);
-    if (grp_valid && grp_point != 8'd0) begin
-      $fwrite(result, "G %0d %0d %0d %02x", grp_parity, grp_row, grp_group, grp_point);
+  end
+
+  // Count steps and stall cycles from the tile start
+  int step = 0;
+  int stall_cycles = 0;
+  int tile_drops = 0;
+  logic step_taken;
+  logic end_taken;
+
+  assign step_taken = grp_valid && !stall;
+  assign end_taken = grp_tile_end && !stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (stall) stall_cycles <= stall_cycles + 1;
+      if (step_taken) step <= step + 1;
+      if (end_taken) begin
+        $fwrite(result, "S %0d %0d %0d\n", grp_parity, step + int'(step_taken), stall_cycles);
+        step <= 0;
+        stall_cycles <= 0;
+      end
+    end
+  end
+
+  // Record steps with points, bank writes and tile ends
+  always_ff @(posedge clk) begin
+    if (step_taken && grp_point != 8'd0) begin
+      $fwrite(result, "G %0d %0d %0d %02x %02x", grp_parity, 2 + step / 64, step % 64, grp_point,
+              grp_axis & grp_point);
       for (int j = 0; j < 8; j++) begin
         if (grp_point[j]) $fwrite(result, " %0d:%0d:%0d", grp_x[13*j +: 13], grp_y[13*j +: 13], grp_w[8*j +: 8]);
       end
       $fwrite(result, "\n");
     end
-    if (grp_tile_end) $fwrite(result, "E %0d\n", grp_parity);
     if (cand_we) $fwrite(result, "W %0d %0d %016x\n", cand_parity, cand_addr, cand_wdata);
-    if (compact_done) $fwrite(result, "D %0d %0d %0d %0d\n", done_parity, done_p, done_s, done_dropped);
+    if (compact_done) begin
+      $fwrite(result, "D %0d %0d %0d %0d %0d\n", done_parity, done_p, done_s, done_dropped, tile_drops);
+      tile_drops <= int'(drop_count);
+    end else begin
+      tile_drops <= tile_drops + int'(drop_count);
+    end
   end
 
 endmodule
