@@ -67,8 +67,9 @@
       "+case=r9",
       "+case=reset",
       "+case=corner",
-      "+test=cfg_reset",
-      "+test=core_reset_port"
+      "+case=sq20,sq60,burst,dense,stop,flush",
+      "+case=b2b +valid_pct=70 +ready_pct=60 +seed=2",
+      "+test=port_reset"
     ]
   },
   "spec": "doc/spec.rst",

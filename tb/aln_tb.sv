@@ -18,6 +18,8 @@ module aln_tb;
   localparam logic [31:0] TILE_BEFORE_START = 32'hFFFFFFFE;
   localparam logic [31:0] TILE_END_OF_LIST = 32'hFFFFFFFF;
   localparam logic [31:0] NO_LAST = 32'hFFFFFFFF;
+  localparam logic [31:0] NOT_COMPARED = 32'hFFFFFFFF;
+  localparam int STOP_LIMIT = 20000;
 
   // Register map and reset values
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -166,6 +168,7 @@ module aln_tb;
   logic [75:0] edge_words [0:EDGE_WORDS-1];
   logic [31:0] reg_words [0:REG_WORDS-1];
   logic [63:0] expect_words [0:EXPECT_WORDS-1];
+  logic [31:0] stall_words [0:MAX_TILES-1];
   int tile_count = 0;
   int tile_base [MAX_TILES];
   int set_start [MAX_TILES + 1];
@@ -191,13 +194,20 @@ module aln_tb;
       expect_words[i] = '0;
     foreach (reg_words[i])
       reg_words[i] = TILE_END_OF_LIST;
+    foreach (stall_words[i])
+      stall_words[i] = NOT_COMPARED;
+    reg_count = 0;
+    expect_count = 0;
+    regs_touch_ctrl = 1'b0;
     if (!file_exists({folder, "scene.hex"}) || !file_exists({folder, "edges.hex"})
-        || !file_exists({folder, "regs.hex"}) || !file_exists({folder, "expect.hex"}))
+        || !file_exists({folder, "regs.hex"}) || !file_exists({folder, "expect.hex"})
+        || !file_exists({folder, "stalls.hex"}))
       abort_run({"missing case files in ", folder});
     $readmemh({folder, "scene.hex"}, scene);
     $readmemh({folder, "edges.hex"}, edge_words);
     $readmemh({folder, "regs.hex"}, reg_words);
     $readmemh({folder, "expect.hex"}, expect_words);
+    $readmemh({folder, "stalls.hex"}, stall_words);
 
     // Index the source tiles
     tile_count = int'(scene[0]);
@@ -588,6 +598,11 @@ module aln_tb;
       epoch_edges_flag = 1'b1;
   endtask
 
+  // Stall cycles of a tile are counted from its beat 256 to the next tile's,
+  // because no tile gives a point before its beat 256.
+  int stall_window = -1;
+  int stall_seen [MAX_TILES];
+
   // Core-side monitor
   logic [2:0] core_reset_samples = 3'b111;
   bit reset_acted = 1'b0;
@@ -663,6 +678,10 @@ module aln_tb;
       compare_result(e_res_data_s);
       results_received++;
     end
+
+    // Count the cycles in which an offered beat is refused
+    if (stall_window >= 0 && reset_acted && !reset_near && w_pix_valid_s && !w_pix_ready_s)
+      stall_seen[stall_window]++;
 
     // Watch for a stall
     if (pixel_fire || edge_fire || result_fire)
@@ -751,6 +770,10 @@ module aln_tb;
   // Bookkeeping for one accepted beat
   task automatic beat_accepted(input int tile, input int beat);
     frame_beat(beat == int'(header_last));
+    if (beat == 256) begin
+      stall_window = tile;
+      stall_seen[tile] = 0;
+    end
     if (beat == 0) begin
       tile_start_cycle[tile] = cycle;
       tile_started[tile] = 1'b1;
@@ -815,6 +838,7 @@ module aln_tb;
   // Restart both sources after a framing error
   task automatic restart_sources(input int tile);
     w_pix_valid <= 1'b0;
+    stall_window = -1;
     $display("[%0d] restart at tile %0d: waiting for %0d results", cycle, tile, owed_results());
     wait_results(owed_results());
     edge_hold = 1'b1;
@@ -833,6 +857,7 @@ module aln_tb;
     int next_beat;
     int owed;
     w_pix_valid <= 1'b0;
+    stall_window = -1;
     owed = tiles_started - 1;
     if (owed > expect_count)
       owed = expect_count;
@@ -904,25 +929,93 @@ module aln_tb;
     port_give();
   endtask
 
+  // Source stop: no beat is offered until the results owed so far arrive
+  task automatic stop_source(input int tile);
+    int owed;
+    longint unsigned stopped;
+    owed = owed_results();
+    stopped = cycle;
+    $display("[%0d] source stopped before tile %0d: waiting for %0d results", cycle, tile, owed);
+    while (results_received < owed) begin
+      @(posedge core_clk);
+      if (cycle - stopped > STOP_LIMIT)
+        abort_run($sformatf("no result %0d cycles after the source stopped (%0d of %0d)",
+                            STOP_LIMIT, results_received, owed));
+    end
+    $display("[%0d] %0d results, %0d cycles after the source stopped", cycle, results_received, cycle - stopped);
+  endtask
+
+  // Compare the stall cycles of each tile followed back to back by the next
+  task automatic check_stalls();
+    bit exact;
+    int compared;
+    exact = valid_pct == 100 && ready_pct == 100;
+    compared = 0;
+    for (int index = 0; index + 1 < tile_count; index++) begin
+      if (stall_words[index] == NOT_COMPARED || !tile_started[index] || !tile_started[index + 1]
+          || tile_restarted[index + 1] || header(index + 1, 7) != 0 || header(index + 1, 8) != 0)
+        continue;
+      compared++;
+      $display("tile %0d: %0d stall cycles, model %0d", index, stall_seen[index], stall_words[index]);
+      if (exact && stall_seen[index] != int'(stall_words[index]))
+        report_error($sformatf("tile %0d held w_pix_ready low for %0d cycles, the model stalls %0d",
+                               index, stall_seen[index], stall_words[index]));
+      else if (!exact && stall_seen[index] > int'(stall_words[index]))
+        report_error($sformatf("tile %0d refused %0d offered beats, the model stalls %0d",
+                               index, stall_seen[index], stall_words[index]));
+    end
+    if (exact)
+      $display("stall cycles of %0d tiles compared exactly", compared);
+    else
+      $display("stall cycles of %0d tiles compared as an upper bound under random handshakes", compared);
+  endtask
+
+  // Case runs, one after the other, each from a reset
+  longint unsigned tile_cycles_figure = 0;
+  bit have_tile_cycles = 1'b0;
+
+  task automatic run_cases();
+    string name;
+    name = "";
+    for (int index = 0; index <= case_name.len(); index++)
+      if (index == case_name.len() || case_name[index] == ",") begin
+        run_case(name);
+        name = "";
+      end else
+        name = {name, case_name.substr(index, index)};
+    if (have_tile_cycles)
+      $display("FIGURE tile_cycles %0d", tile_cycles_figure);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // Case run
-  task automatic run_case();
+  task automatic run_case(input string name);
     int tile;
     int beat;
     bit stuck;
     longint unsigned work;
-    longint unsigned figure;
-    bit have_figure;
 
-    load_case(case_name);
+    load_case(name);
     edge_total = set_start[tile_count];
     work = 0;
     for (int index = 0; index < tile_count; index++)
       work += longint'(header(index, 5)) + longint'(header(index, 7));
-    cycle_limit = (work * 100) / longint'(valid_pct) + 64'd200000 + 64'd20000 * tile_count;
+    cycle_limit = cycle + (work * 100) / longint'(valid_pct) + 64'd200000 + 64'd20000 * tile_count;
     for (int index = 0; index < tile_count; index++) begin
       tile_started[index] = 1'b0;
       tile_restarted[index] = 1'b0;
     end
+    results_received = 0;
+    tiles_started = 0;
+    epoch_first_tile = 0;
+    frame_enable = 1'b0;
+    frame_halt = 1'b0;
+    frame_position = 0;
+    edge_hold = 1'b1;
+    pixel_quiet = 1'b0;
+    edge_quiet = 1'b0;
+    stall_window = -1;
+    idle_allowance = 0;
 
     reset_both();
     write_initial_configuration();
@@ -944,8 +1037,12 @@ module aln_tb;
         continue;
       end
 
-      // Wait out the gap
+      // Stop the source until every earlier tile has given its result
       w_pix_valid <= 1'b0;
+      if (header_flags[2])
+        stop_source(tile);
+
+      // Wait out the gap
       idle_allowance = longint'(header_gap);
       repeat (header_gap) @(posedge core_clk);
       prepare_tile(tile);
@@ -954,6 +1051,7 @@ module aln_tb;
       for (beat = 0; beat < header_beats; beat++) begin
         if (!frame_enable && frame_position == 0) begin
           $display("[%0d] tile %0d beat %0d held: CTRL.ENABLE is clear", cycle, tile, beat);
+          stall_window = -1;
           w_pix_data <= render_beat(beat);
           w_pix_last <= beat == int'(header_last);
           w_pix_valid <= 1'b1;
@@ -997,21 +1095,19 @@ module aln_tb;
     queue_read(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID");
     drain_queue();
     check_drop_counters();
+    check_stalls();
 
     // Report the tile period
-    figure = 0;
-    have_figure = 1'b0;
     for (int index = 1; index < tile_count; index++)
-      if (tile_started[index] && tile_started[index - 1] && !tile_restarted[index]) begin
-        have_figure = 1'b1;
-        if (tile_start_cycle[index] - tile_start_cycle[index - 1] > figure)
-          figure = tile_start_cycle[index] - tile_start_cycle[index - 1];
+      if (tile_started[index] && tile_started[index - 1] && !tile_restarted[index]
+          && (header(index, 8) & 32'h4) == 0) begin
+        have_tile_cycles = 1'b1;
+        if (tile_start_cycle[index] - tile_start_cycle[index - 1] > tile_cycles_figure)
+          tile_cycles_figure = tile_start_cycle[index] - tile_start_cycle[index - 1];
       end
     if (results_received != expect_count)
       report_error($sformatf("%0d results received, %0d expected", results_received, expect_count));
-    if (have_figure)
-      $display("FIGURE tile_cycles %0d", figure);
-    $display("FIGURE cycles %0d", cycle);
+    $display("[%0d] case %s done", cycle, name);
   endtask
 
   // A compared drop flag needs a count behind it
@@ -1334,7 +1430,7 @@ module aln_tb;
              case_name, test_name, valid_pct, ready_pct, seed, period_ns);
 
     if (case_name != "")
-      run_case();
+      run_cases();
     else if (test_name == "cfg_reset" || test_name == "core_reset_port" || test_name == "port_reset") begin
       cycle_limit = 64'd2000000;
       reset_both();
