@@ -7,7 +7,9 @@ operation, limits together with errors and mode changes, and the budgets.
 A finding was kept only when it came with a case that fails, worked through
 the plan step by step, and the plan was corrected for every finding below.
 A second read of the corrected plan found four more cases (S1 to S4). These
-were found by reading, and nothing was run for them.
+were found by reading, and nothing was run for them. S4's fix still dropped
+points from sparse tiles, so the compactor was changed to queue every point,
+and one more read of the changed plan found C1 to C4.
 
 The last column names the check that you repeat after a change. Bench runs
 are ``+case=NAME`` runs of the top-level testbench, and flow runs are the
@@ -35,8 +37,10 @@ residuals in the cases are in pixels unless a unit is given.
        first point of each bin is always kept. One group is taken a cycle,
        so at most one point is written a cycle and the compactor needs no
        FIFO and never stalls the stream. S4 refines the rule.
-     - Bench run ``r1`` (offset solved in x and y, bit-exact). The
-       ``tile_cycles`` figure of the sustained workload.
+     - Bench run ``case=r1`` (offset solved in x and y, bit-exact, with
+       191 of the row's 508 points kept). The ``tile_cycles`` figure of
+       ``case=workload`` (32,864 cycles, within 32,896). C1 to C4 replace
+       the fix.
    * - R2
      - With 112 points at +2, 16 defect points at +5, 128 horizontal points
        at +1 and k = 2, a threshold taken from the mean square before the
@@ -46,7 +50,11 @@ residuals in the cases are in pixels unless a unit is given.
      - After each solve the weighted mean square after the fit is computed
        exactly from the accumulated sums. It sets the next threshold and
        the RMS field.
-     - Bench run ``r2`` (x = -32/16 after pass 2, against the model).
+     - Bench run ``case=r2``, bit-exact against the model. Its tile was
+       built for one point a group and, with the queued compactor, no
+       longer keeps the 128, 112 and 16 points of the failing case, so
+       the run does not show x = -32/16 after pass 2 until the tile is
+       rebuilt.
    * - R3
      - The capture range is written from 16 to 4 px during tile N. Whether
        tile N is paired with the old or the new value depends on the gap
@@ -183,7 +191,65 @@ residuals in the cases are in pixels unless a unit is given.
        a group are still dropped and counted, which is a stated limit of a
        compactor that writes once a cycle. A tile whose edges are all
        horizontal runs within a few groups keeps fewer points than it has.
-     - Bench runs ``corner`` (sparse tile) and ``r1``.
+     - Bench runs ``corner`` (sparse tile) and ``r1``. Replaced by the
+       queued compactor (C1 to C4), which keeps every point of a sparse
+       tile.
+   * - C1
+     - Vertical bars at a 64 px pitch, each edge jogging 4 px sideways
+       halfway down every bin. Every bin has points, so 256 primaries
+       fill the bank, and the first point of each bin lies on its top
+       row, where only the vertical edge crosses. All kept pairs have
+       n = (±1024, 0) and the tile is singular.
+     - Serious
+     - Primaries are chosen per dominant axis in 128 regions of
+       64 x 32 px (256 flags), so the tile keeps 128 jog points beside
+       128 edge points.
+     - Bench run ``case=sq20,sq60,burst,dense,stop,flush``, case
+       ``dense`` (8,640 points, 256 primaries, solved in x and y,
+       bit-exact).
+   * - C2
+     - A 60 x 60 px square gives 60 points in eight steps of its top
+       edge. With one bank write a step a 32-entry queue drops 21 of
+       them and 21 more of the bottom edge, so a tile of about 236
+       points keeps 194.
+     - Serious
+     - When a full step would not fit, the compactor holds
+       ``w_pix_ready`` low and writes one queued point a cycle, up to 96
+       stall cycles a tile. The queue moves only on steps and its own
+       stalls, so the kept points depend on pixel data alone. A burst of
+       up to 146 points in one row is kept whole.
+     - Bench run ``case=sq20,sq60,burst,dense,stop,flush``: ``sq20`` and
+       ``sq60`` keep every point (76, 236 and 237, with 56 and 57 stall
+       cycles), ``burst`` drops exactly 46 and 21 points in the queue,
+       and the stall cycles are counted at the port against the model.
+       ``case=workload`` gives ``tile_cycles`` 32,864.
+   * - C3
+     - The tile of C1 with a full bank. Tile N + 1's first beat clears
+       the region flags, and tile N's last point (row 509) then reaches
+       the bank as a second primary of its region, or is dropped as
+       surplus with a later tile start. The result depends on handshake
+       timing, and a late drop is charged to tile N + 1.
+     - Serious
+     - Tile N's flags, pointers, bank select and drop count are kept
+       until its last point is written. Tile N + 1 gives no point before
+       its beat 256, so one set of flags is enough.
+     - Bench run ``case=b2b`` with 70% valid and 60% ready: bar tiles
+       ending with 32 points queued and 30 bank drops after the last
+       step, each followed by a tile with no drop, bit-exact. The
+       generator checks that a late primary would change the result.
+       Cases ``stop`` (the source stops after a tile) and ``flush`` (a
+       core reset and an early ``w_pix_last`` with points queued).
+   * - C4
+     - A 32 x 34-bit queue with an eight-way select in front of every
+       entry bit costs about 7,000 cells, on a design of 54,541
+       synthesized cells, which the cell estimate would answer by halving
+       ``LANES`` and missing throughput.
+     - Moderate
+     - Each step's points are rotated to the tail, so every entry has one
+       fixed source, and entries hold 31 bits. ``LANES`` stays 8 and the
+       planned size is about 58,000 synthesized cells.
+     - Cell count of the first synthesis after the change, with the
+       queue's share. Not yet run.
 
 One risk was noted without a fault. The core_clk insertion delay of an LVT
 tree of this size, with the clock gates and the derate, is expected close to

@@ -43,6 +43,17 @@ a restart of the source after a framing error or a reset. A core reset
 withdraws a result beat that has not transferred. ``w_pix_ready``
 and ``n_edge_ready`` do not depend on the valid inputs in the same cycle.
 
+Within a tile, with ``CTRL.ENABLE`` set and the result sink keeping up,
+``w_pix_ready`` is low only in the compactor's stall cycles, at most 96 a
+tile. They fall in the tile's rows 4 to 511, or in the first beats of the
+next tile for the stalls of its last row. Their number depends on the pixel
+data alone (the specification's section Point compactor gives the rule):
+each is a cycle in which the point queue writes out an entry because a full
+step would not fit. A stall cycle is taken whether or not a beat is
+offered, so with an always-valid source a tile takes 32,768 cycles plus its
+stall cycles. After a tile's last beat the block finishes the tile without
+further beats, so a source may stop between tiles.
+
 Register port
 -------------
 
@@ -63,27 +74,27 @@ Addresses are register numbers. A read of an unlisted address returns 0
 and a write to it does nothing. Writes to read-only registers do nothing.
 All registers are in the ``core_clk`` domain and are reset by a core reset.
 
-=======  ==============  ====  =====  =======================================
-Address  Name            Bits  Reset  Function
-=======  ==============  ====  =====  =======================================
-0x00     CTRL            0     0      ENABLE: tiles may start; cleared by the
-                                      block on a framing error
-0x01     MAG_THRESHOLD   12:0  256    Least magnitude of an edge point, exclusive
-0x02     WEIGHT_SCALE    7:0   16     Weight = min(255, (magnitude * scale) >> 8)
-0x03     CAPTURE         8:0   128    Capture range, 1/16 pixel; above 256 acts as 256
-0x04     K               4:0   12     Rejection factor k, in quarters (12 is k = 3)
-0x08     STATUS          0     0      FRAMING_HALT: ENABLE was cleared by a framing
-                                      error (read only; cleared when ENABLE is set)
-                         1     0      BUSY: a tile is in the block, from its first
-                                      beat to its result's transfer (read only)
-0x09     TILES           31:0  0      Result beats transferred (read only, wraps)
-0x0A     POINTS_DROPPED  31:0  0      Points dropped by the compactor (read only,
-                                      saturates)
-0x0B     EDGES_DROPPED   31:0  0      Fifth and later records of a bin (read only,
-                                      saturates)
-0x0C     FRAMING_ERRORS  31:0  0      Tiles with a framing error (read only, saturates)
+=======  ==============  ====  ==========  =======================================
+Address  Name            Bits  Reset       Function
+=======  ==============  ====  ==========  =======================================
+0x00     CTRL            0     0           ENABLE: tiles may start; cleared by the
+                                           block on a framing error
+0x01     MAG_THRESHOLD   12:0  256         Least magnitude of an edge point, exclusive
+0x02     WEIGHT_SCALE    7:0   16          Weight = min(255, (magnitude * scale) >> 8)
+0x03     CAPTURE         8:0   128         Capture range, 1/16 pixel; above 256 acts as 256
+0x04     K               4:0   12          Rejection factor k, in quarters (12 is k = 3)
+0x08     STATUS          0     0           FRAMING_HALT: ENABLE was cleared by a framing
+                                           error (read only; cleared when ENABLE is set)
+                         1     0           BUSY: a tile is in the block, from its first
+                                           beat to its result's transfer (read only)
+0x09     TILES           31:0  0           Result beats transferred (read only, wraps)
+0x0A     POINTS_DROPPED  31:0  0           Points dropped by the compactor, queue and
+                                           bank drops together (read only, saturates)
+0x0B     EDGES_DROPPED   31:0  0           Fifth and later records of a bin (read only,
+                                           saturates)
+0x0C     FRAMING_ERRORS  31:0  0           Tiles with a framing error (read only, saturates)
 0x0F     ID              31:0  0x414C4E01  Block identity (read only)
-=======  ==============  ====  =====  =======================================
+=======  ==============  ====  ==========  =======================================
 
 Unused bits read as 0. ``MAG_THRESHOLD``, ``WEIGHT_SCALE``, ``CAPTURE`` and
 ``K`` are copied for each tile at its first beat.
@@ -101,7 +112,8 @@ Bits       Field             Function
 51:49      PASSES            Passes run, 1 to 4
 52         CONVERGED         The inlier set of the last pass equals the previous one
 53         SINGULAR          The last pass was singular (offset kept)
-54         POINTS_DROPPED    The compactor dropped a point of this tile
+54         POINTS_DROPPED    The compactor dropped a point of this tile, in the
+                             queue or at the bank
 55         EDGES_DROPPED     The tile's edge set had a fifth record for some bin
 56         FRAMING_ERROR     The tile's end and w_pix_last did not coincide
 63:57      TILE              Tile number modulo 128, counted from 0 after reset

@@ -104,36 +104,94 @@ such a point pairs and counts as an inlier but adds nothing to the sums.
 Point compactor
 ---------------
 
-The extractor's output is taken in groups: a group is one row ``y`` and the
-eight columns ``8g`` to ``8g + 7``. All eight lie in one bin of 32 x 32
-pixels, the *pixel bin* ``(y >> 5) * 16 + (x >> 5)``. Groups are taken in
-raster order. From each group that has at least one point, the point of the
-lowest column is the group's *candidate*. Every other point of the group is
-dropped and counted.
+The compactor writes a tile's points to its candidate bank (256 entries)
+through a point queue. In normal operation every point reaches the bank,
+and the stream is held only for the few cycles that a dense row needs.
 
-A candidate is *primary* if it is the first candidate of its pixel bin in
-the tile (256 flags, cleared at each tile start), and *surplus* otherwise.
-The candidate bank of the tile (256 entries) is filled from both ends by
-two pointers, ``p`` (next primary entry, starting at 0) and ``s`` (lowest
-surplus entry, starting at 256):
+Steps
+~~~~~
 
-* A primary candidate is written at entry ``p`` and ``p`` increments. If the
+The extractor delivers one *step* for each 8-pixel group of each output
+row, in raster order: rows ``y = 2`` to ``509``, groups ``g = 0`` to ``63``
+(columns ``8g`` to ``8g + 7``). A full tile has 508 x 64 = 32,512 steps.
+A step carries the points of its eight columns in column order, 0 to 8 of
+them, and a step with no point is still a step.
+
+Queue
+~~~~~
+
+The queue holds ``D = 32`` entries, and a tile has a stall budget of
+``B = 96`` cycles. With the occupancy ``q`` at 0 and the budget ``b`` at 96
+when the tile starts, each step does this, in order:
+
+#. If ``q > 0``, the oldest entry leaves for the bank.
+#. The step's points are appended in column order while ``q < 32``. Each
+   point that finds the queue full is dropped and counted (a queue drop).
+#. Unless this is the tile's last step, while ``q > 24`` and ``b > 0`` the
+   oldest entry leaves for the bank and ``b`` decrements. Each of these is
+   a *stall cycle*, in which ``w_pix_ready`` is low and the extractor's
+   pipeline is frozen.
+
+After the last step the remaining entries leave for the bank, one a cycle,
+without more beats and without using the budget. The queue moves only on
+steps and on its own stall cycles, never on a source or sink bubble, so the
+points kept and their order depend on the pixel data alone. A queue entry
+holds 31 bits: the axis, the weight, the dominant-axis position with its
+fraction (unsigned 9.4) and the other axis's pixel index.
+
+Bank
+~~~~
+
+Points reach the bank in queue order. A point's *region* is
+``(Y >> 9, X >> 10)``, taken on its position: 16 rows of 32 pixels by 8
+columns of 64 pixels. A point is *primary* if it is the first point of its
+``AXIS`` in its region in the tile (256 flags, 2 axes by 128 regions), and
+*surplus* otherwise. The bank is filled from both ends by two pointers,
+``p`` (next primary entry, starting at 0) and ``s`` (lowest surplus entry,
+starting at 256):
+
+* A primary point is written at entry ``p`` and ``p`` increments. If the
   bank was full (``p == s``) it overwrites the newest surplus entry, and
   ``s`` increments as well.
-* A surplus candidate is written at entry ``s - 1`` and ``s`` decrements,
-  if the bank is not full. Otherwise it is dropped and counted.
+* A surplus point is written at entry ``s - 1`` and ``s`` decrements, if
+  the bank is not full. Otherwise it is dropped and counted (a bank drop).
 
-A primary candidate is therefore never dropped, because there are 256 pixel
-bins and 256 entries. The tile holds ``p + (256 - s)`` points, in entries
-``0`` to ``p - 1`` and ``s`` to ``255``. The stored points are spread over
-every bin that has one, which keeps the 2 x 2 system well conditioned when
-the first rows hold a long edge of one direction, and a tile whose edges lie
-in a few bins still keeps up to one point of each group. At most one point
-is written per cycle, so no FIFO is needed and the stream never stalls.
-Which points are kept never depends on handshake timing.
+A primary point is never dropped at the bank, because there are 256 flags
+and 256 entries. The tile holds ``p + (256 - s)`` points, in entries ``0``
+to ``p - 1`` and ``s`` to ``255``. Primaries keep points of both axes in
+every region that has them, so a dense tile whose first rows in each bin
+hold only vertical edges still gives a well-conditioned 2 x 2 system. Each
+entry is written as a pair record with the paired and inlier flags clear
+(table below). The tile's flags, pointers and bank are kept until its last
+point is written, and the next tile gives no point before its beat 256, so
+one set of flags is enough.
 
-A candidate entry is written as a pair record with the paired and inlier
-flags clear (table below).
+The tile's ``POINTS_DROPPED`` status bit is set when it had a queue drop or
+a bank drop, and the ``POINTS_DROPPED`` register counts both.
+
+Sizing of the queue and the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The depth of 32 is the least that always takes a full step while budget
+remains. A stall ends with ``q <= 24``, and the next step first writes one
+entry out, so it meets at most 23 entries and its eight points fit. A step
+of eight points against one bank write a cycle grows the queue by seven,
+so three full steps fill 22 entries, and the fourth starts stalling.
+
+The budget of 96 cycles follows from the throughput goal. A tile takes
+32,768 beats plus its stall cycles, and the goal is 32,896 cycles a tile,
+so 96 stall cycles leave 32 cycles of margin.
+
+From an empty queue, a burst of 146 consecutive points in one row (a
+horizontal edge, one point a column) is always kept whole, whatever its
+alignment to the groups, and 147 is kept at two of the eight alignments.
+A longer burst spends the budget and then keeps one point a step. For
+example, a full-width edge gives 508 points in one row, of which 191 are
+kept (the first 146 whole) and 317 are dropped. The budget is shared by
+the tile, so a tile of fewer than 256 points loses points only when its
+row bursts together need more than 96 stall cycles. A 60 x 60 pixel square
+needs 56 (its top and bottom edges), two bursts of 100 points need 64 each
+and lose 21 to 24 points, and one burst of 200 points loses 46.
 
 Edge-bin loader
 ---------------
@@ -353,9 +411,12 @@ eventually stops it too, but no data is lost.
 Throughput
 ~~~~~~~~~~
 
-The extractor takes one beat a cycle. A tile whose source is always valid,
-whose edge set is ready and whose sink is ready takes exactly 32,768
-cycles, back to back with the next. The extractor's pipeline and the two
+The extractor takes one beat a cycle, except in the compactor's stall
+cycles. A tile whose source is always valid, whose edge set is ready and
+whose sink is ready takes 32,768 cycles plus its stall cycles (at most 96),
+back to back with the next, within the goal of 32,896. Every tile of the
+sustained workload run (``+case=workload``) uses the whole budget and
+takes 32,864 cycles. The extractor's pipeline and the two
 rows of line fill run under the next tile's first beats. Pairing and refit
 of tile ``N`` (up to four passes of at most 256 points) run during the
 extraction of tile ``N + 1``.
@@ -418,9 +479,12 @@ stage.
 Sizing
 ------
 
-``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gives
+``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gave
 54,541 standard cells at 8 lanes and 46,354 at 4 lanes (12,784 and 10,202
-registers). Placement, scan, the port buffers and the clock tree add about
+registers), before the point queue was added. The queue's 32 entries of 31
+bits, each written from one fixed slot of the rotated step, are expected to
+add a few thousand cells, about 58,000 in all, until the next synthesis
+gives the figure. Placement, scan, the port buffers and the clock tree add about
 17%, so 8 lanes give about 63,600 placed cells and 4 lanes would give about
 54,000, which is nearer the planned 50,000. With 4 lanes, however, a beat
 takes two cycles and a tile 65,536 cycles, twice the required throughput
