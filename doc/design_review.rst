@@ -248,8 +248,9 @@ residuals in the cases are in pixels unless a unit is given.
      - Each step's points are rotated to the tail, so every entry has one
        fixed source, and entries hold 31 bits. ``LANES`` stays 8 and the
        planned size is about 58,000 synthesized cells.
-     - Cell count of the first synthesis after the change, with the
-       queue's share. Not yet run.
+     - First synthesis after the change (commit a61d3ea): 59,464 cells,
+       of which the compactor takes 5,968 (4,356 more than before, 7.3%
+       of the block).
 
 One risk was noted without a fault. The core_clk insertion delay of an LVT
 tree of this size, with the clock gates and the derate, is expected close to

@@ -479,16 +479,16 @@ stage.
 Sizing
 ------
 
-``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gave
-54,541 standard cells at 8 lanes and 46,354 at 4 lanes (12,784 and 10,202
-registers), before the point queue was added. The queue's 32 entries of 31
-bits, each written from one fixed slot of the rotated step, are expected to
-add a few thousand cells, about 58,000 in all, until the next synthesis
-gives the figure. Placement, scan, the port buffers and the clock tree add about
-17%, so 8 lanes give about 63,600 placed cells and 4 lanes would give about
-54,000, which is nearer the planned 50,000. With 4 lanes, however, a beat
-takes two cycles and a tile 65,536 cycles, twice the required throughput
-of one tile per 32,768 cycles plus line fill. The throughput is the
+``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gives
+59,464 standard cells at 8 lanes (14,081 registers). The point compactor
+takes 5,968 of them, 4,356 more than the one-point-a-group compactor that it
+replaced, which gave 54,541 cells in all (46,354 at 4 lanes). Placement,
+scan, the port buffers, taps and the clock tree bring the routed block to
+69,154 cells, at 60.5% utilization after placement and 62.0% after the
+clock tree, inside the frozen outline. Four lanes would save about 8,000
+cells and come nearer the planned 50,000, but a beat would then take two
+cycles and a tile 65,536 cycles, twice the required throughput of one tile
+per 32,768 cycles plus line fill. The throughput is the
 requirement, so the block keeps 8 lanes, well inside the ceiling of
 100,000 cells.
 
