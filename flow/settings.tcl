@@ -70,11 +70,14 @@ set scan_buffer BUFx2_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree and routing
-set hold_margin 15
+# Repair hold to 25 ps on estimated wires. The direct scan shift paths (QN to
+# SI) end up to 5 ps lower once routed and extracted, and the block keeps 20 ps
+# at FF for the top, which loses 4 to 6 ps of it when it reads the block flat.
+set hold_margin 25
 
 # Timing ECO on the extracted design
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 20
 
 # Floorplan check
 set utilization_range {0.45 0.70}
