@@ -50,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check picture early clean views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check picture early clean views check-views own-checks unit-tests bench-check
 
 all: gds
 
@@ -105,19 +105,31 @@ final-picture: eco
 	  > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
 	@grep '^picture:' $(BUILD)/final_picture.log
 
-# Hand-off views, one session a corner, from constraints without the driving cells
+# Hand-off views: each mode's constraints with the helper resolved, then one
+# session a corner from the functional constraints without driving cells
 VIEWS_DIR = $(BUILD)/views
+STA ?= sta
 
 views: gds
 	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(SDC_FILE) > $(VIEWS_DIR)/$(DESIGN)_views.sdc
+	for mode in func scan; do \
+	  VIEW_MODE=$$mode $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
+	  grep '^views:' $(VIEWS_DIR)/$$mode.log; \
+	done
 	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_views.sdc $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	  grep '^views:' $(VIEWS_DIR)/$$corner.log; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).sdc $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
-	@echo "views: $(VIEWS_DIR)"
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	$(MAKE) check-views
+
+# Check the views against the layout, the clock report and the flat block
+check-views:
+	-$(MAKE) clock-report STAGE=7_eco
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
+	  --clock-report $(BUILD)/clock_report.log --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
 
 # The project's own measurements beside the sign-off command
 own-checks: check vt-share scan-shift reset-x

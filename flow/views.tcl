@@ -1,39 +1,85 @@
 # Hand-off views
 
+# A session writes either the constraints of one mode (VIEW_MODE) or the
+# views of one corner (VIEW_CORNER), never both.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
+set views_dir $build_dir/views
+set final_dir $build_dir/final
+file mkdir $views_dir
 
-# Read one corner only, so its view carries that corner's delays
-set view_corner $::env(VIEW_CORNER)
-set process [dict get $corner_process $view_corner]
+# Read the physical views
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
+
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+
+  # Load both corners and the parasitics, as the flow does, so that each
+  # port budget refers to the same register as in the block's own timing
+  define_corners {*}[dict keys $corner_process]
+  dict for {corner process} $corner_process {
+    foreach lib [concat [corner_libs $process] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build_dir/7_eco.odb
+  foreach corner [dict keys $corner_process] {
+    read_spef -corner $corner $final_dir/$top.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/../constraints/${top}_$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  # Write the mode's constraints with every helper call resolved
+  set written $views_dir/${top}_$mode.written.sdc
+  write_sdc -no_timestamp -digits 4 $written
+
+  # Drop the driving cells, which name the slow library and which the
+  # timing models must not count into their arcs
+  set handle [open $written]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set dropped 0
+  set kept {}
+  foreach line $lines {
+    if {[string match "set_driving_cell *" $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set handle [open $views_dir/${top}_$mode.sdc w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  file delete $written
+  puts "views: wrote $views_dir/${top}_$mode.sdc, $dropped driving cells dropped"
+  exit 0
+}
+
+# Read one corner only, so its view carries that corner's delays
+set view_corner $::env(VIEW_CORNER)
+set process [dict get $corner_process $view_corner]
 foreach lib [concat [corner_libs $process] $macro_libs] {
   read_liberty $lib
 }
 
-# Load the final layout and its parasitics
-set final_dir $build_dir/final
-set views_dir $build_dir/views
-file mkdir $views_dir
+# Load the final layout, its parasitics and the written functional constraints
 read_db $build_dir/7_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-read_spef $final_dir/aln.spef
+read_sdc $views_dir/${top}_func.sdc
+read_spef $final_dir/$top.spef
 
 # Report the clock insertion that the view carries
-report_clock_latency -include_internal_latency
-puts [format "views: %s core_clk insertion as reported above" $view_corner]
+report_clock_latency -include_internal_latency -digits 2
 
 # Write the timing view of this corner
-write_timing_model -library_name aln_$view_corner -cell_name aln $views_dir/aln_$view_corner.lib
-puts "views: wrote $views_dir/aln_$view_corner.lib"
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $views_dir/${top}_$view_corner.lib
+puts "views: wrote $views_dir/${top}_$view_corner.lib"
 
 # Write the abstract once, with the slow session
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/aln.lef
-  puts "views: wrote $views_dir/aln.lef"
+  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  puts "views: wrote $views_dir/$top.lef"
 }
