@@ -18,5 +18,5 @@ signoff-pass           14a83fa  sign-off      +46.7 ps  0       +11.8 ps   0    
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 Records: trial-placement, first-route, bench-integration (testbench against
-the RTL), mutants, signoff-first, signoff-pass. The bench and mutant runs change no layout
-and have no row here.
+the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
+runs change no layout and have no row here.

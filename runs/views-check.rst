@@ -1,0 +1,84 @@
+Hand-off views check
+====================
+
+The hand-off views were built by ``make views THREADS=3`` from the routed
+database of commit 2157c45 (the build that the signoff-pass layout came
+from, before the compactor change), with the views script and check of
+commit 945c6ff. Each mode's SDC took about 12 s to write and each corner's
+Liberty model and the LEF about 15 s. The check took about 7 minutes, most
+of it in the two flat timing sessions.
+
+Before this change the views were written from the block's SDC with the
+``set_driving_cell`` lines filtered out, which still sourced the sign-off
+command's helper, and the netlist's own SDC was handed off, which carries
+driving cells that name the slow library. Nothing compared the views with
+the layout or with the flat block.
+
+Good run
+--------
+
+All views agree. The carried core_clk insertion is the latency at the
+model's pin plus the ``max_clock_tree_path`` arc times the 1.05 late
+derate.
+
+::
+
+  check_views: die: LEF 179.388 x 182.520 um, DEF 179.388 x 182.520 um
+  check_views: pins: 338 in the LEF on M4, M5, M9, 0 differ from the DEF
+  check_views: pins: 368 pin shapes and 338 labels in the GDS, 0 LEF shapes unmatched, 0 labels misplaced
+  check_views: slow: 336 model pins against 336 netlist ports, 0 differ
+  check_views: func: aln_func.sdc read in a plain timer session, 2 clocks, 0 warnings
+  check_views: scan: aln_scan.sdc read in a plain timer session, 2 clocks, 0 warnings
+  check_views: slow: core_clk insertion carried 268.9 ps (Liberty 245.0 ps at an ideal edge, derated 1.05), clock report 268.6 ps, gap +0.3 ps
+  check_views: slow: n_edge_* hold  worst gap  -16.0 ps at n_edge_data[65] (flat 132.0, model 116.0)
+  check_views: slow: s_cfg_*  hold  worst gap   +8.5 ps at s_cfg_rdata[2] (flat 130.0, model 138.6)
+  check_views: slow: w_pix_*  setup worst gap  -21.0 ps at w_pix_ready (flat 193.0, model 172.0)
+  check_views: fast: core_clk insertion carried 168.8 ps (Liberty 155.6 ps at an ideal edge, derated 1.05), clock report 168.6 ps, gap +0.2 ps
+  check_views: fast: n_edge_* hold  worst gap   -8.2 ps at n_edge_data[65] (flat 54.9, model 46.7)
+  check_views: fast: s_cfg_*  hold  worst gap   +4.6 ps at s_cfg_rdata[2] (flat 55.9, model 60.5)
+  check_views: fast: w_pix_*  setup worst gap  -11.1 ps at w_pix_ready (flat 386.9, model 375.7)
+  check_views: PASS
+
+The worst model-against-flat gap at each corner, with a negative gap
+meaning that the model reads worse:
+
+======  ================================  =================================  =============
+Corner  Worst pessimistic gap             Worst optimistic gap               Insertion gap
+======  ================================  =================================  =============
+SS      -21.0 ps (``w_pix_ready`` setup)  +8.5 ps (``s_cfg_rdata[2]`` hold)  +0.3 ps
+FF      -11.1 ps (``w_pix_ready`` setup)  +4.6 ps (``s_cfg_rdata[2]`` hold)  +0.2 ps
+======  ================================  =================================  =============
+
+Both stay inside the 30 ps and 10 ps bounds of the integration notes.
+The optimistic gap of the register-port outputs is the one to watch, at
+85% of its bound at SS.
+
+Bad inputs
+----------
+
+A LEF with ``w_pix_data[40]`` moved up by 0.864 um (four M4 tracks) and an
+SS model written from the functional SDC without ``set_propagated_clock``
+were given to the check together (``--lef`` and ``--liberty slow=``, at SS
+only). It failed with 565 mismatches and exit code 1::
+
+  check_views: FAIL, pin w_pix_data[40]: LEF [('M4', (0.0, 83.76, 0.084, 83.784))] against DEF [('M4', (0.0, 82.896, 0.084, 82.92))]
+  check_views: FAIL, w_pix_data[40] M4 (0.0, 83.76, 0.084, 83.784)
+  check_views: FAIL, label w_pix_data[40] at (0.042, 82.908) on M4 lies outside its LEF pin
+  check_views: FAIL, slow: the model carries no core_clk insertion (no clock tree path)
+  check_views: FAIL, slow: e_res_data[0] setup slack flat 107.2 ps, model 355.9 ps
+  check_views: slow: w_pix_*  hold  worst gap +255.3 ps at w_pix_data[22] (flat -111.9, model 143.4)
+  check_views: FAIL, 565 mismatches
+
+The ideal-clock model has zero clock-tree arcs and leaves the tree's
+latency out of every clock-to-output arc, so it reads about 250 ps better
+than the flat block.
+
+Not checked
+-----------
+
+The LEF's obstructions cover the whole outline on M1 to M9, so the top can
+route over no part of the block. The check lists them but does not judge
+them. The scan-mode SDC is only read, not timed against a model, because
+the models are written in the functional mode. Both corners share one SPEF,
+because the flow extracts with the kit's single set of rules. The views of
+the design after the compactor change have not been built yet.
