@@ -225,15 +225,69 @@ LEF abstract    Outline, pins and obstructions for the chip-top floorplan
 Liberty         Timing models at SS and FF, with the reported core_clk
                 insertion delay
 Netlist         Gate-level netlist of the routed block
-SPEF            Extracted parasitics of the block
+SPEF            Extracted parasitics of the block, one file for both
+                corners, because the kit has one set of extraction rules
 SDC             Block constraints for the functional and scan-shift modes
 ==============  ===========================================================
 
 ``make views`` builds every view from a checkout into ``build/aln/views/``.
-Each Liberty view is written in a session that holds only its own corner,
-from the constraints without the driving cells, so the fast view carries
-the fast clock-to-output and the clock port's driver is not counted into
-every arc. The SRAM macros have only a
-typical timing view, which the block's timing derates by 10%. Figures that
-rest on that view, including the macro paths in the Liberty models, are
-estimates.
+The SDC of each mode is written from the final database with every port
+budget already resolved to its reference register, so it reads in a plain
+timer session without the sign-off command's helper. It carries no driving
+cells, because the ones that the block's constraints set name the slow
+library. Each Liberty view is written from the functional SDC in a session
+that holds only its own corner, so the fast view carries the fast
+clock-to-output and the clock port's driver is not counted into every arc.
+The SRAM macros have only a typical timing view, which the block's timing
+derates by 10%. Figures that rest on that view, including the macro paths
+in the Liberty models, are estimates.
+
+The models hold underated delays. Apply your own 5% on-chip variation
+derate to the ``aln`` instance as to any other cell, as the check below
+does. The core_clk insertion is carried as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the ``core_clk`` pin, which the timer
+reports as internal clock latency and does not derate. The insertion that
+you balance the neighbours' interface flops to is therefore the latency at
+the pin plus the ``max_clock_tree_path`` value times 1.05.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with ``scripts/check_views.py``, which fails on any
+mismatch. It compares the LEF abstract with the DEF and the GDS (die size,
+pin names, layers and shapes, and the GDS labels), each model's pins with
+the netlist's ports, and the insertion that each model carries with the
+project's clock report of the final stage. Each mode's SDC must read in a
+plain timer session without a warning.
+
+It then times the block at SS and at FF in a top that holds one ``aln``
+instance, once through the corner's model and once flat from the routed
+netlist with its SPEF. Both runs use the same constraints, taken from the
+sign-off limits: every input driven by ``BUFx4_ASAP7_75t_R``, the load of
+each interface on its outputs, the port budgets on top of the neighbours'
+clock latency (the midpoint of what the model carries), and the block's
+derates and clock uncertainties. The worst setup and hold slack through
+each port must agree within the following tolerance.
+
+===========================  =========  ==============================
+Model slack against flat     Allowed    Reason
+===========================  =========  ==============================
+Lower (model pessimistic)    30 ps      The core_clk setup uncertainty
+Higher (model optimistic)    10 ps      The hold uncertainty
+Carried insertion            5 ps       Table interpolation
+===========================  =========  ==============================
+
+A model reads worse than the flat block for two reasons. Each port has one
+arc for each clock edge, the worst over all its paths, so a port with a
+long and a short path keeps only the long one. The arcs also start from an
+ideal edge at the clock pin, because the views are written without a
+driving cell, while the top's driver slows the root of the block's tree by
+a few picoseconds. Pessimism costs you margin but never a failure, and up
+to the setup uncertainty it costs no more than the margin that you already
+give every interface flop, so that is the bound. A model may also read
+better than the flat block by a few picoseconds, where the tree's response
+to the clock slew differs between the table and the extracted tree. An
+optimistic error can hide a failure at the top, so it is held within the
+hold uncertainty, which every hold check at the top carries. The record of
+the check (runs/views-check.rst) gives the worst disagreement at each
+corner.
