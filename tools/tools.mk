@@ -6,6 +6,7 @@
 #   equiv-placed   $(PLACED_NETLIST), with scan stitched, against the synthesized
 #                  netlist after equiv, which closes the chain to the RTL
 #   equiv-final    the same for $(FINAL_NETLIST)
+#   equiv-mutant   sign-off mutant MUTANT against the clean RTL
 #   sim-models     $(SIM_CELL_MODELS), cell models for netlist simulation
 # Variables:
 #   PNR            the layout tool, followed by a script of OpenROAD commands
@@ -106,6 +107,43 @@ equiv-placed: equiv $(PLACED_NETLIST)
 
 equiv-final: equiv $(FINAL_NETLIST)
 	$(call layout_equiv,final,$(FINAL_NETLIST))
+
+# One sign-off mutant against the clean RTL
+# Both designs come from the mutant netlist of a sign-off mutant run, with
+# the select tied to no mutant (clean) or to MUTANT, so registers keep one
+# set of names. Each is synthesized with its registers kept, which the
+# synthesis self-check proves, and the two netlists are compared. Mode strict
+# pairs registers one to one; MUTANT_MODE=replace frees them for a mutant
+# that changes only registers that no output reads.
+MUTANT ?=
+MUTANTS_DIR ?= build/signoff/aln/mutants
+MUTANT_MODE ?= strict
+MUTANT_WALL_S ?= 300
+MUTANT_EQUIV_DIR = $(EQUIV_DIR)/mutant$(MUTANT)
+
+.PHONY: equiv-mutant
+equiv-mutant:
+	@test -n "$(MUTANT)" || { echo "equiv-mutant: set MUTANT to a mutant number"; exit 1; }
+	@test -f $(MUTANTS_DIR)/mutated.v || { echo "equiv-mutant: no $(MUTANTS_DIR)/mutated.v, run the sign-off mutants check"; exit 1; }
+	@test -f $(SYNTH_DIR)/libraries.txt || { echo "equiv-mutant: no $(SYNTH_DIR)/libraries.txt, run make synth"; exit 1; }
+	@grep -E '^$(MUTANT),' $(MUTANTS_DIR)/mutants.csv 2>/dev/null || echo "equiv-mutant: mutant $(MUTANT) is not in $(MUTANTS_DIR)/mutants.csv"
+	rm -rf $(MUTANT_EQUIV_DIR)
+	mkdir -p $(MUTANT_EQUIV_DIR)/in $(MUTANT_EQUIV_DIR)/source
+	python3 tools/eqcheck/tie_mutant.py $(MUTANTS_DIR)/mutated.v none $(MUTANT_EQUIV_DIR)/source/clean.v
+	python3 tools/eqcheck/tie_mutant.py $(MUTANTS_DIR)/mutated.v $(MUTANT) $(MUTANT_EQUIV_DIR)/source/mutant.v
+	@echo "equiv-mutant: synthesizing the clean and the mutant design"
+	for design in clean mutant; do \
+	  gatesyn tools/eqcheck/mutant_synth.tcl $(MUTANT_EQUIV_DIR)/source/$$design.v $(MUTANT_EQUIV_DIR)/in/$$design.v \
+	    $(MUTANT_EQUIV_DIR)/source/$$design.stages $(SYNTH_THREADS) $(SYNTH_DIR)/libraries.txt \
+	    > $(MUTANT_EQUIV_DIR)/source/$$design.log 2>&1 || { tail -20 $(MUTANT_EQUIV_DIR)/source/$$design.log; exit 1; }; \
+	done
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@WALL@|$(MUTANT_WALL_S)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+		-e "s|@MODE@|$(MUTANT_MODE)|" -e "s|@REGISTERS@|$(if $(filter strict,$(MUTANT_MODE)),paired,free)|" \
+		tools/eqcheck/mutant.yaml > $(MUTANT_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(MUTANT_EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	grep -E 'diagnosis|Verdict' eqcheck.out | tail -6; \
+	echo "equiv-mutant: mutant $(MUTANT), mode $(MUTANT_MODE), exit $$status"; \
+	exit $$status
 
 # Simulation, four-state; netlists also need the cell models
 SIM = poppy sim --threads 1
