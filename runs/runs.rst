@@ -15,8 +15,10 @@ first-route            709e223  final         -4.1 ps   n/a     -2.7 ps    83 so
 closure                5a39da1  final (ECO)   +20.2 ps  0       +8.7 ps    0         0 (router)          63,610, 9,907 um2
 signoff-first          5a39da1  sign-off      +20.2 ps  0       +8.7 ps    0         2 (deck)            63,610, 9,907 um2
 signoff-pass           14a83fa  sign-off      +46.7 ps  0       +11.8 ps   0         0 (deck)            63,976, 9,928 um2
+q1                     a61d3ea  sign-off      +22.7 ps  0       +8.8 ps    0         0 (deck)            69,154, 10,902 um2
+q2                     fe38c71  sign-off (4)  +19.7 ps  0       +17.8 ps   0         n/a                 n/a
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
-Records: trial-placement, first-route, bench-integration (testbench against
+Records: compactor-closure, hold-ff, trial-placement, first-route, bench-integration (testbench against
 the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.

@@ -12,47 +12,75 @@ between the image deskew block (west) and the defect classifier (east).
 
 ## Status
 
-The block is signed off: the whole sign-off run on a fresh checkout of
-commit 14a83fa, built from an empty build folder, ended in SIGNOFF PASS
-(record in [runs/signoff-pass.rst](runs/signoff-pass.rst)), and the
-project's own checks passed on the same build. The RTL is frozen at that
-commit, with the outline below. All figures in the table come from that
-build and run, unless a row names another.
+The point compactor was changed after the first sign-off (commit 14a83fa):
+it now keeps every point of a tile up to the bank's 256 entries, through a
+32-entry point queue and a stall budget of 96 cycles a tile (commit
+a61d3ea). The changed design was taken through the whole flow inside the
+frozen outline (run q1, [runs/compactor-closure.rst](runs/compactor-closure.rst))
+and through the whole sign-off command; the table below comes from that
+build unless a row names another. The hold repair targets were raised after
+that run (commit fe38c71, [runs/hold-ff.rst](runs/hold-ff.rst)), and the
+build of that commit has so far passed only the timing, electrical, routing
+and clock checks (run q2).
+
+The whole sign-off run on the q1 build (`signoff run signoff/aln.toml`)
+ended in SIGNOFF FAIL with 28 checks passed and one failed: `record`,
+because the main figures moved with the change (cell area 10,902 against
+9,928 um2, synthesized cells 59,464 against 54,541, setup +22.7 against
++46.7 ps) and `runs/signoff.csv` still holds those of 14a83fa. A run with
+`--record` on the final build renews them; it has not been run, so the
+block is not signed off at this commit.
 
 Open items and known weaknesses:
 
+- The whole sign-off of the latest commit, from a clean checkout with an
+  empty build folder, has not been run since the hold change (q2 is such a
+  build, checked for slack, electrical, routing and clocks only); the
+  release run (`--release`) has not been run, and release 1.0 is not
+  declared.
+- Hand-off views: `make views` writes the GDS, LEF, Liberty at SS and FF,
+  netlist, SPEF and the plain-timer SDC of each mode, and checks them
+  ([runs/views-check.rst](runs/views-check.rst), on the 14a83fa layout). On
+  the q2 layout the check fails on 4 ports: the models read hold on
+  `e_res_ready` and `e_res_data[55:56]` 10 to 26 ps better than the flat
+  block, beyond the 10 ps tolerance. The cause has not been found.
+- Setup margin at SS fell to +22.7 ps (comparator multipliers of the pair
+  loop), and the raised hold targets cost setup in the flow's own report.
 - Timing, power and IR drop through the SRAM macros are estimates, because
   the macros have typical views only (derated by 10%).
-- Hold margin is thin at the fast corner (+11.8 ps); a flat top-level run
-  can read a block's hold a few ps worse.
-- Mutants: 27 of 30 caught over all modules and 15 of 20 in control logic
-  (bars 26 and 14). The eight survivors are shown, one by one, to change no
-  output ([runs/mutants.rst](runs/mutants.rst)); that rests on reading the
-  RTL and the mutated netlist, not on a proof.
-- The compactor keeps one point per 8-pixel group, so a tile whose edges
-  crowd into few groups keeps fewer points than the 256 entries hold.
-- `LANES` is 8 (63,976 placed cells) rather than the 4 that would come
-  nearer the planned 50,000, because 4 lanes halve the throughput.
+- Mutants: 29 of 30 caught over all modules and 14 of 20 in control logic
+  (bars 85% and 70%). Survivors 25, 93, 94, 99, 103 and 106 are argued in
+  [runs/mutants.rst](runs/mutants.rst) to change no output, which rests on
+  reading the RTL, not on a proof; 100 needs a directed solver case with a
+  small determinant.
+- The r2 case no longer shows the fault of review finding R2, because the
+  queued compactor keeps a different 256 of its points; its model test is
+  an expected failure until the tile is rebuilt.
+- No case shows the 15th bit of q - s (review finding R9).
+- The line buffer's read word must stay on the macro outputs while no read
+  is issued (the compactor's stall relies on it); the project's own macro
+  model does this.
+- `LANES` is 8 (69,154 cells in the routed block) rather than the 4 that
+  would come nearer the planned 50,000, because 4 lanes halve the throughput.
 
 ## Targets and results
 
-| Target | Specification | Measured |
+| Target | Specification | Measured (q1, commit a61d3ea RTL) |
 |---|---|---|
-| core_clk, setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +46.7 ps, +785 ps |
-| Hold at FF (func, scan) | 10 ps uncertainty | +11.8 ps, +11.8 ps |
-| cfg_clk and crossings | 250 MHz, crossings bounded at 1.0 ns | met (slack, constrained) |
-| Port budgets | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met; port skew 10.9 ps |
-| core_clk insertion at SS (own script) | at most 350 ps | 268.6 ps (mean 254.2 ps; macros 237 to 250 ps) |
-| core_clk skew (own script, SS and FF) | at most 80 ps | 31.8 ps at SS, 23.7 ps at FF (sign-off: 25.7 ps) |
-| Static IR drop | at most 3% per rail, 2 mW per macro | 1.30% (9.1 mV) |
-| SLVT share (own script) | at most 35% of cells | 6.3% (4,023 of 63,976) |
-| Throughput (bench_tile_cycles) | at most 32,896 cycles a tile | 32,768 |
-| Cells | about 50,000 placed; 100,000 ceiling | 54,541 synthesized, 63,976 placed, 10 macros |
-| Outline | square to 1.3:1, 53% starting utilization | core 175.07 x 178.20 um (1.02), die 179.39 x 182.52 um, 53.0% at the floorplan, 57.3% placed |
+| core_clk, setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +22.7 ps, +780 ps |
+| Hold at FF (func, scan) | 10 ps uncertainty | +8.8 ps, +8.8 ps; +17.8 ps, +17.8 ps after the hold change (q2, setup at SS then +19.7 ps) |
+| cfg_clk and crossings | 250 MHz, crossings bounded at 1.0 ns | met (slack, crossings, constrained) |
+| Port budgets | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met (slack) |
+| core_clk insertion at SS (own script) | at most 350 ps | 275.3 ps (mean 260.6 ps; macros 244 to 256 ps) |
+| core_clk skew (own script, SS and FF) | at most 80 ps | 31.1 ps at SS, 24.9 ps at FF |
+| Static IR drop | at most 3% per rail, 2 mW per macro | 1.22% (8.55 mV) at 87.7 mW typical workload power (estimate) |
+| SLVT share (own script) | at most 35% of cells | 5.2% (3,616 of 69,154) |
+| Throughput (bench_tile_cycles) | at most 32,896 cycles a tile | 32,864 (every workload tile uses the 96 stall cycles) |
+| Cells | about 50,000 placed; 100,000 ceiling | 59,464 synthesized (compactor 5,968), 69,154 routed, 10 macros |
+| Outline | square to 1.3:1, 53% starting utilization, frozen | core 175.07 x 178.20 um (1.02), die 179.39 x 182.52 um (32,742 um2), 60.5% placed |
 | Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged markers, LVS clean, 0 router violations |
-| Scan | full scan, shift at 100 MHz | 16 chains, 12,784 flops, shift simulated through every chain |
-| Power (typical, workload) | | 85.4 mW (estimate) |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged markers, LVS clean, 0 router violations (q1) |
+| Scan | full scan, shift at 100 MHz | 16 chains, 14,081 flops |
 
 ## Using the repository
 
