@@ -88,3 +88,36 @@ these, only 100 can be caught, and the others are explained below.
   as before.
 
 No survivor of run 4 is left for want of a test.
+
+Survivors against the equivalence checker
+-----------------------------------------
+
+The four survivors of run 4 outside the compactor and the extractor were
+checked with ``make equiv-mutant`` on the mutant netlist of that run (RTL of
+the run 4 commit, before the point queue). The clean and the mutated design
+are both taken from that netlist and synthesized with registers kept. Mode
+strict took 5 s to 40 s a mutant, mode replace was given 420 s.
+
+=======  ===============================  =================  ================
+Mutant   Change                           Strict (exit)      Replace (exit)
+=======  ===============================  =================  ================
+24       ``step_q[1]`` in the Abs decode  proved (0)         not run
+99       ``new_y_q`` at every misc step   differs (1)        no answer (2)
+93       ``busy_q`` start stuck at 1      no answer (2)      no answer (2)
+106      bit 2 of the first surplus       differs (1)        no answer (2)
+         entry inverted
+100      killed by ``corner``, as a       differs (1)        not run
+         check that the target fails
+=======  ===============================  =================  ================
+
+Only 24 is proved. For 99 and 106 strict mode names the registers that the
+reasoning above expects to differ (``new_y_q`` and the two entry pointers),
+so the difference is real in the registers but was not shown at a port. In
+replace mode each run ended as::
+
+   Verdict: INCONCLUSIVE (exit 2): difference-under-a-guessed-pairing _03774_[0]$_DFFE_PP_@1 differs under a pairing that names do not give
+
+These three rest on facts of the whole block (a singular solve leaves the
+offset alone, the first point of a tile is primary, the loop clock gate has
+no other load), which a proof of a single register step cannot use. They
+stay unproved, and no bench run is known to catch them.
