@@ -7,62 +7,177 @@ count, an RMS and status. It is hardened flat on ASAP7 at 1.0 GHz and
 contains ten SRAM macros. The image processor holds 16 copies, one for each
 beamlet group. Each copy abuts the image deskew block on its west side and
 the defect classifier on its east side. Edge records come from the
-rasterizer across the die to the north edge, and the register port and the
-clocks enter on the south edge.
+rasterizer across the die to the north edge, and the register port, the
+clocks and the scan ports enter on the south edge.
 
 The ports, registers and result beat are defined in the Franeker-ALN
-interface. The function, the reset behaviour and the flow of tiles are
-defined in the Franeker-ALN specification. These notes give what you need
-to place the block in the chip top and connect it.
+interface. The function, the resets and the flow of tiles are defined in
+the Franeker-ALN specification. This guide gives what you need to place the
+block in the chip top, connect it and time it. Figures that come from a
+build name their run. Run q3 is a clean build of commit fbf030c and has the
+same layout as run q2. Run q1 is the last whole sign-off run, on the layout
+of commit a61d3ea, before the hold repair targets were raised.
+
+Hand-off views
+--------------
+
+You build the views from a checkout with ``make views``, which runs the
+whole flow to the GDS first and writes the views into
+``build/aln/views/``. Each mode's constraints and each corner's timing
+model are written in a session of their own by ``flow/views.tcl``, from the
+final database after the ECO (``7_eco``).
+
+=====================  ===========  ===================================================
+File                   View         How it is made
+=====================  ===========  ===================================================
+``aln.gds``            GDS          The final DEF merged with the ASAP7 cell layouts by
+                                    ``scripts/gds_merge.py``. The SRAM macros are left
+                                    as empty cells, which you fill with their layouts
+``aln.lef``            LEF          ``write_abstract_lef -bloat_occupied_layers`` in the
+                                    slow-corner session
+``aln_slow.lib``       Liberty, SS  ``write_timing_model`` in a session that reads only
+``aln_fast.lib``       Liberty, FF  its own corner's libraries, the final database, the
+                                    SPEF and the written ``aln_func.sdc``
+``aln.v``              Netlist      Written by the ECO stage from the final database
+``aln.spef``           SPEF         Extracted after the ECO with the kit's one set of
+                                    rules, so it serves both corners
+``aln_func.sdc``       SDC          The block's constraints of each mode, read with both
+``aln_scan.sdc``                    corners and the SPEF and written back with each
+                                    port budget resolved to its reference register. The
+                                    ``set_driving_cell`` lines are removed
+=====================  ===========  ===================================================
+
+The written SDC reads in a plain timer session without the sign-off
+command's helper. It carries no driving cells, because the ones that the
+block's constraints set name the slow library. A corner's session holds
+only that corner, so the fast model carries the fast clock-to-output, and
+the timing models are written without a driving cell on the clock port. The
+netlist, the SPEF and the GDS are copies of the files in
+``build/aln/final/``. The session logs (``func.log``, ``scan.log``,
+``slow.log`` and ``fast.log``) stay beside the views. ``make views`` ends
+with the views check, described in the last section.
+
+The models hold underated delays. Apply your own 5% on-chip variation
+derate to the ``aln`` instance as to any other cell, as the views check
+does.
 
 Placement and pins
 ------------------
 
-The data flows from west to east through the block, and every interface has
-its pins on one side.
+The die is 179.388 x 182.520 um, fixed at RTL freeze. Place the block in
+orientation N (R0), so that its west and east sides face the deskew block
+and the classifier and its north side faces the rasterizer's route. The
+LEF abstract obstructs the whole outline on M1 to M9, so no top-level
+route can cross the block.
 
-==================  ========  ========  ================================================
-Interface           Side      Clock     Ports
-==================  ========  ========  ================================================
-Pixel stream        west      core_clk  ``w_pix_valid``, ``w_pix_ready``,
-                                        ``w_pix_data[79:0]``, ``w_pix_last``
-Edge records        north     core_clk  ``n_edge_valid``, ``n_edge_ready``,
-                                        ``n_edge_data[71:0]``, ``n_edge_last``
-Results             east      core_clk  ``e_res_valid``, ``e_res_ready``,
-                                        ``e_res_data[63:0]``
-Register port       south     cfg_clk   ``s_cfg_req``, ``s_cfg_write``,
-                                        ``s_cfg_addr[7:0]``, ``s_cfg_wdata[31:0]``,
-                                        ``s_cfg_ack``, ``s_cfg_rdata[31:0]``
-Clocks and resets   south               ``core_clk``, ``cfg_clk``, ``core_rst_n``,
-                    centre              ``cfg_rst_n``
-Scan                south     both      ``scan_en``, ``scan_in[15:0]``,
-                                        ``scan_out[15:0]``
-==================  ========  ========  ================================================
+Each signal pin is a 0.024 x 0.084 um shape on the edge, on the 0.048 um
+track grid of its layer, and neighbouring pins are at least two tracks
+(0.096 um) apart. Pins on the west and east edges are on M4 and give a y
+position. Pins on the north and south edges are on M5 and give an x
+position. ``flow/pins.tcl`` sets the region of each interface, and the pin
+placer orders the pins inside it to shorten the wires behind them. The
+bits of a bus are therefore not in order, except where noted, and the
+order can change when the netlist changes. Align your pins to the
+positions in the LEF of the build that you integrate. The positions below
+are pin centres in um from the die's lower left corner, from the LEF of
+run q3.
 
-Place the block unmirrored in x, so that its west and east sides face the
-deskew block and the classifier. The outline is fixed at RTL freeze and is
-given in the LEF abstract, with its size in the README's results table.
-Signals inside the block use M1 to M7 and its power grid uses M8 and M9, so
-top-level routes can cross the block only where the LEF abstract leaves a
-layer open.
+=====  =====  ===============================  ====  ===================  ====================  ==============
+Edge   Layer  Ports                            Pins  Region               Placed, q3            Order
+=====  =====  ===============================  ====  ===================  ====================  ==============
+West   M4     ``w_pix_data[79:0]``             80    y 10.16 to 180.36    y 24.060 to 151.644   by pixel      
+West   M4     ``w_pix_ready``                  1                          y 50.460
+West   M4     ``w_pix_valid``                  1                          y 50.556
+West   M4     ``w_pix_last``                   1                          y 53.820
+North  M5     ``n_edge_last``                  1     x 80.68 to 177.21    x 86.748
+North  M5     ``n_edge_ready``                 1                          x 87.516
+North  M5     ``n_edge_valid``                 1                          x 87.708
+North  M5     ``n_edge_data[71:0]``            72                         x 133.212 to 141.660  placer
+East   M4     ``e_res_ready``                  1     y 2.16 to 94.34      y 35.100
+East   M4     ``e_res_valid``                  1                          y 39.324
+East   M4     ``e_res_data[63:0]``             64                         y 47.964 to 60.348    placer
+South  M5     ``s_cfg_wdata[31:13]``           19    x 2.16 to 85.69      x 2.172 to 3.900      bit order
+South  M5     other ``s_cfg_*``                56                         x 80.316 to 85.596    placer
+South  M5     ``core_rst_n``, ``core_clk``,    4     set by script        x 88.188 to 91.212    as listed,
+              ``cfg_clk``, ``cfg_rst_n``                                                        1.008 um apart
+South  M5     ``scan_en``                      1     x 93.69 to 177.23    x 93.756
+South  M5     ``scan_in[15:10]``, ``[3:0]``    10                         x 93.852 to 94.716    placer
+South  M5     ``scan_out[15:0]``               16                         x 106.236 to 109.212  placer
+South  M5     ``scan_in[9:4]``                 6                          x 176.124 to 177.180  placer
+=====  =====  ===============================  ====  ===================  ====================  ==============
+
+The pixel bus lies in pixel order from south to north, following the
+extractor lanes and the line-buffer column behind it, with pixels 0 and 1
+interleaved. Pixel ``j`` of a
+beat (bits ``[10j+9:10j]``) has its pins in the following span, with the
+bits unordered inside it:
+
+=====  ===================
+Pixel  Placed, q3
+=====  ===================
+0      y 26.172 to 31.932
+1      y 24.060 to 33.468
+2      y 33.756 to 56.796
+3      y 62.652 to 81.852
+4      y 84.924 to 92.796
+5      y 98.556 to 118.332
+6      y 119.964 to 139.932
+7      y 141.852 to 151.644
+=====  ===================
+
+On the north edge the handshake pins stand about 45 um west of the data,
+and the bin index (``n_edge_data[71:64]``) lies within x 138.396 to
+140.412. The register port's write-data bits 31 to 13 are read by no
+register, and the placer put them in bit order at the west end of the south
+edge.
 
 Clocks
 ------
 
 ``core_clk`` runs at 1.0 GHz and drives all tile logic. ``cfg_clk`` runs at
 250 MHz and drives only the pin side of the register port. The two clocks
-are asynchronous. Every crossing between them lies inside the block behind
-two-flop synchronisers and is bounded there. Declare the two clocks
-asynchronous in the chip-top constraints, because the top needs no timing
+are asynchronous. All crossings between them lie inside the block behind
+two-flop synchronisers and is bounded there, so the top needs no timing
 between them. Setup uncertainty is 30 ps and hold uncertainty 10 ps on both
 clocks.
 
-The core_clk tree starts at the south-centre pin and is built for an
-insertion delay of at most 350 ps with a skew within 80 ps. The interface
-flops of the deskew block and the classifier must be balanced to that
-latency, because the port budgets below assume it. The insertion delay that
-the tree reached is carried in the timing models and listed in the README's
-results table.
+The core_clk tree starts at the south-centre pin. Its insertion must be at
+most 350 ps at SS and its skew at most 80 ps (Franeker-ALN specification,
+section Clock insertion). The clock report of the final stage measures
+all register and macro clock pins, late and derated, and each model
+carries the insertion as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its ``core_clk`` pin. The timer reports
+those arcs as internal clock latency and does not derate them, so the
+carried insertion is the latency at the pin plus the
+``max_clock_tree_path`` value times 1.05.
+
+===============================================  ===============  ===============
+core_clk, run q3                                 SS               FF
+===============================================  ===============  ===============
+Insertion, latest register (clock report)        275.5 ps         174.3 ps
+Insertion carried by the model                   275.8 ps         174.4 ps
+Earliest sink (clock report)                     245.0 ps         149.1 ps
+Mean of the registers (clock report)             260.4 ps         160.5 ps
+Skew (clock report)                              30.5 ps          25.2 ps
+Latency at the top, early to late (model)        221.9 to 275.8   133.2 to 174.4
+Latency for your interface flops                 248.9 ps         153.8 ps
+===============================================  ===============  ===============
+
+The port budgets count from the register nearest to the mean arrival,
+midway between its early and late arrival. Balance the interface flops of
+the deskew block and the classifier to that latency, which is the midpoint
+of the model's early and late latency at the top (248.9 ps at SS and
+153.8 ps at FF in run q3). The views check times the neighbours at this
+latency. A flop balanced to the latest insertion instead arrives 27 ps
+late at SS, which your inputs to the block lose from their setup budget and
+your captures of its outputs lose from their hold margin. The requester of
+the register port is timed the same way against ``cfg_clk``, whose latency
+at the top is 54.5 to 63.1 ps at SS (midpoint 58.8 ps) and 32.2 to 37.4 ps
+at FF (midpoint 34.8 ps).
+
+Keep the slew at the ``core_clk`` pin low. The model's
+``max_clock_tree_path`` at SS grows from 251.1 ps at an ideal edge to
+289.0 ps at the pin's limit of 319 ps transition (underated).
 
 In scan shift both clocks are driven at 100 MHz from their own ports.
 Chains 0 to 14 hold core_clk registers and chain 15 holds cfg_clk
@@ -73,41 +188,89 @@ shift.
 Port budgets
 ------------
 
-Each budget is counted from the mean arrival of the clock at the block's
-registers. The input delay is the time by which your side must have settled
-the pin after the clock edge. The output delay is the time that your side
-may take from the pin to its capturing flop, setup included. A budget
-applies to both directions of its interface, so a ready signal has the
-budget of the valid and data that it answers. Minimum delays are 0 ps, so
-your side must hold each input until the clock edge has arrived at the
-block. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF.
-
-==============  ===========  ============  =====================  ======
-Ports           Input delay  Output delay  Input driver           Load
-==============  ===========  ============  =====================  ======
-``w_pix_*``     400 ps       400 ps        ``BUFx4_ASAP7_75t_R``  4 fF
-``n_edge_*``    550 ps       550 ps        ``BUFx4_ASAP7_75t_R``  10 fF
-``e_res_*``     450 ps       450 ps        ``BUFx4_ASAP7_75t_R``  4 fF
-``s_cfg_*``     1.6 ns       1.6 ns        ``BUFx4_ASAP7_75t_R``  10 fF
-==============  ===========  ============  =====================  ======
-
-The register-port budget is 40% of the cfg_clk period. Every ``s_cfg_``
-input is registered at the pins on cfg_clk, and ``s_cfg_ack`` and
-``s_cfg_rdata`` come from cfg_clk flip-flops, so this budget covers
-cfg_clk paths only. The north budget is larger because the edge records are
-routed across the die from the rasterizer. In scan shift every port has
-3.0 ns of input and output delay against the 10 ns period. The block is
+The input delay is the time by which your side must have settled the pin
+after the clock edge at the reference register. The output delay is the
+time that your side may take from the pin to its capturing flop, setup
+included. A budget applies to both directions of its interface, so a ready
+signal has the budget of the valid and data that it answers (Franeker-ALN
+specification, section Port budgets). Minimum delays are 0 ps, so your
+side must hold each input until the clock edge has arrived at the block.
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. The block is
 timed with the listed cell driving each input and the listed load on each
 output.
+
+=====================  ========  ===========  ============  =====================  ======
+Ports                  Clock     Input delay  Output delay  Input driver           Load
+=====================  ========  ===========  ============  =====================  ======
+``w_pix_*``            core_clk  400 ps       400 ps        ``BUFx4_ASAP7_75t_R``  4 fF
+``n_edge_*``           core_clk  550 ps       550 ps        ``BUFx4_ASAP7_75t_R``  10 fF
+``e_res_*``            core_clk  450 ps       450 ps        ``BUFx4_ASAP7_75t_R``  4 fF
+``s_cfg_*``            cfg_clk   1.6 ns       1.6 ns        ``BUFx4_ASAP7_75t_R``  10 fF
+``scan_*[14:0]``       core_clk  400 ps       400 ps        ``BUFx4_ASAP7_75t_R``  10 fF
+``scan_*[15]``         cfg_clk   1.6 ns       1.6 ns        ``BUFx4_ASAP7_75t_R``  10 fF
+``core_rst_n``,        none      max 1.0 ns                 ``BUFx4_ASAP7_75t_R``
+``cfg_rst_n``
+=====================  ========  ===========  ============  =====================  ======
+
+The register-port budget is 40% of the cfg_clk period. Each ``s_cfg_``
+input is registered at the pins on cfg_clk, and ``s_cfg_ack`` and
+``s_cfg_rdata`` come from cfg_clk flip-flops, so this budget covers cfg_clk
+paths only. The north budget is larger because the edge records are routed
+across the die from the rasterizer. The chain ports carry nothing in the
+functional mode and are timed there only so that no port is left untimed,
+each on the clock of its chain. ``scan_en`` is held at 0 in the functional
+mode and at 1 in scan shift. The resets are asynchronous to both clocks and
+are bounded at 1.0 ns to their synchronisers, without a hold check. In scan
+shift all ports have 3.0 ns of input and output delay against the 10 ns
+period, with 10 fF on each output.
+
+Power
+-----
+
+The block's supply pins are full-height straps on M9, 1.6 um wide, at a
+pitch of 10.8 um for each net. Connect the chip grid to all of them,
+because the block's drop figure assumes that each is fed.
+
+=====  ======  ====  ===============================  ==================
+Net    Layer   Pins  Strap x, first to last (q3 LEF)  y
+=====  ======  ====  ===============================  ==================
+VDD    M9      16    8.56 to 172.16                   2.151 to 180.369
+VSS    M9      16    5.36 to 168.96                   2.151 to 180.369
+=====  ======  ====  ===============================  ==================
+
+Static IR drop must be at most 3% on each rail. The drop in the top grid
+and the drop inside the block add, so the 3% is shared between them. The
+block's sign-off analysis feeds each rail at its M9 pins and loads it with
+the block's power at the typical corner. The power comes from the
+sustained workload bench run (``case=workload``, four tiles of random
+layouts back to back at 1.0 GHz) on the final netlist with its parasitics,
+with 2 mW added for each of the ten macros.
+
+===============================  =====================  ======
+Figure                           Value                  Run
+===============================  =====================  ======
+Power, typical, workload         87.7 mW                q1
+Static IR drop, worst rail       1.22% (8.55 mV)        q1
+Left to the chip grid            1.78% (about 12.5 mV)  q1
+===============================  =====================  ======
+
+Plan your grid for at most 1.78% of the supply up to the block's M9 pins.
+All three figures are estimates, because the macros have typical-only
+views and their power is the assumed 2 mW each. They come from the layout
+of run q1, and the hold buffers added since then (run q2 and the views of
+run q3) have not had power or IR drop measured. The release run of the
+sign-off command will renew them.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset, and you can assert either
 one alone. Each reset passes through a two-stage synchroniser in its own
-domain, and every flip-flop behind it is reset synchronously. Keep the
-clock of a domain running while its reset is low, because without clock
-edges the reset does not reach the logic.
+domain, and the flip-flops behind it are reset synchronously. Hold
+``core_rst_n`` low for at least four core_clk cycles and ``cfg_rst_n`` low
+for at least four cfg_clk cycles, with the clocks running, because without
+clock edges the reset does not reach the logic (Franeker-ALN
+specification, section Resets).
 
 ==============  ==================================  ===================================
 Reset           Clears                              Lost
@@ -121,48 +284,56 @@ Reset           Clears                              Lost
 ==============  ==================================  ===================================
 
 While the synchronised core reset is asserted, ``w_pix_ready``,
-``n_edge_ready`` and ``e_res_valid`` are held low. Note that this withdraws
-a result beat that the classifier has not yet taken. A core reset does not
-reset the core half of the register port, so a request pending when the
-reset starts is performed after it ends, and an acknowledge already on its
-way still arrives. A configuration reset leaves the registers and the tile
-traffic alone. You cannot tell whether an abandoned write reached the core,
-so repeat any access that was in progress.
+``n_edge_ready`` and ``e_res_valid`` are held low, and the ready outputs
+rise no earlier than two cycles after ``core_rst_n`` is released. Note that
+this withdraws a result beat that the classifier has not yet taken. A core
+reset does not reset the core half of the register port, so a request
+pending when the reset starts is performed after it ends, and an
+acknowledge already on its way still arrives. A configuration reset leaves
+the registers and the tile traffic alone, and a request still held when it
+is released is taken as a new access. You cannot tell whether an abandoned
+write reached the core, so repeat any access that was in progress.
 
 Bring-up
 --------
 
-After reset ``CTRL.ENABLE`` is 0 and no tile starts. Write
-``MAG_THRESHOLD``, ``WEIGHT_SCALE``, ``CAPTURE`` and ``K`` if the reset
-values do not suit, then set ``CTRL.ENABLE`` and start both sources at the
-same tile. Reading ``ID`` (0x414C4E01) confirms the connection, and it reads
-the same in all 16 copies.
+Bring the block up in this order:
+
+1. Start ``core_clk`` and ``cfg_clk`` and hold both resets low for at
+   least four cycles of their own clock.
+2. Release the resets. Read ``ID``, which returns 0x414C4E01 in all 16
+   copies and confirms the connection.
+3. Write ``MAG_THRESHOLD``, ``WEIGHT_SCALE``, ``CAPTURE`` and ``K`` where
+   the reset values do not suit.
+4. Set ``CTRL.ENABLE``, then start the deskew block and the rasterizer at
+   the same tile.
 
 The configuration is copied when a tile's first beat is accepted and
 travels with the tile. A write that completes in the same core_clk cycle
-as that beat, or later, takes effect from the next tile. You can therefore
-change settings at any time without disturbing a tile in progress.
+as that beat, or later, takes effect from the next tile, so you can change
+settings at any time without disturbing a tile in progress.
 
-In steady state, with the source always valid, the edge set ready and the
-sink ready, a tile takes 32,768 cycles and follows the previous one without
-a gap. The first tile after reset adds two rows of line fill. A stalled
-result sink or a missing edge set eventually stalls the pixel stream, and
-no data is lost.
+With the source always valid, the edge set ready and the sink ready, a
+tile takes 32,768 cycles plus the compactor's stall cycles, at most 96, and
+follows the previous tile without a gap. Every tile of the sustained
+workload takes 32,864 cycles. A stalled result sink or a missing edge set
+eventually stalls the pixel stream, and no data is lost.
 
 Edge binning
 ------------
 
-The rasterizer sorts the design edges of each tile into the 256 bins of 32 x
-32 pixels (bin ``(y >> 5) * 16 + (x >> 5)`` in pixels) and sends them as
-72-bit beats, with the bin index in bits [71:64] and the edge record of the
-Franeker-ALN specification, section Edge record, below it. The block pairs
-each point only with the edges listed in the bin of its measured position.
-You must therefore list an edge in every bin that meets the region within
-the capture range plus the largest expected offset of the segment, and not
-only in the bin that contains it. For example, with ``CAPTURE`` at its reset
-value of 8 px and offsets of up to 8 px, an edge at x = 31 px must also go
-into the bins of column 1, because its points can be measured as far out as
-x = 47 px.
+The rasterizer sorts the design edges of each tile into the 256 bins of
+32 x 32 pixels (bin ``(y >> 5) * 16 + (x >> 5)`` in pixels) and sends them
+as 72-bit beats, with the bin index in bits [71:64] and the edge record of
+the Franeker-ALN specification, section Edge record, below it. The block
+pairs each point only with the edges listed in the bin of its measured
+position. You must therefore list an edge in each bin that meets the
+region within the capture range plus the largest expected offset of the
+segment, and not only in the bin that contains it (Franeker-ALN
+specification, section Edge-bin loader). For example, with ``CAPTURE`` at
+its reset value of 8 px and offsets of up to 8 px, an edge at x = 31 px
+must also go into the bins of column 1, because its points can be measured
+as far out as x = 47 px.
 
 A bin holds at most four edges. A fifth record for the same bin is
 dropped, counted in ``EDGES_DROPPED`` and flagged in the tile's result, so
@@ -173,10 +344,11 @@ record every two cycles. ``n_edge_last`` ends a set, and a beat whose
 record has the valid bit clear carries no edge, so a tile with no edges is
 sent as one such beat.
 
-Edge set N belongs to tile N, whichever arrives first. The rasterizer may
-run one tile ahead of the pixel stream, so edge set N + 1 can be loaded
-while tile N is extracted, and ``n_edge_ready`` stays low for edge set
-N + 2 until a bank is free.
+Each tile, complete or not, takes one edge set. Edge set N belongs
+to tile N, whichever arrives first. The rasterizer may run one tile ahead
+of the pixel stream, so edge set N + 1 can be loaded while tile N is
+extracted, and ``n_edge_ready`` stays low for edge set N + 2 until a bank
+is free.
 
 Restart after a framing error or a core reset
 ---------------------------------------------
@@ -202,72 +374,50 @@ counting from its value before the error, because only a core reset
 clears it. Without this restart, one extra pixel beat would pair every
 later tile with the edges of the next tile.
 
-Power
------
+SRAM macros
+-----------
 
-The supply pins of the block are on M9. The block's grid has M1 and M2
-rails, M5 and M6 straps, and M7, M8 and M9 straps, and you connect the chip
-grid to it on M9. Static IR drop must be at most 3% on each rail. The drop
-in the top grid and the drop inside the block add, so the 3% is shared
-between them. The block's own drop is 1.30% (9.1 mV) at 85.4 mW of typical
-workload power, fed over its 16 M9 pin shapes for each rail, so the top grid
-may take 1.70%. The block's analysis assumes 2 mW for each of the ten
-macros, and the figure is an estimate for that reason.
+The ten macros (six ``fakeregfile_64x64``, two ``fakeram_256x64`` and two
+``fakeram7_256x256``) have a typical timing view only and no layout. The
+following rest on that, and you must renew them when the real macros
+arrive:
 
-Hand-off views
---------------
-
-==============  ===========================================================
-View            Contents
-==============  ===========================================================
-GDS             Layout of the block, the macros left as black boxes
-LEF abstract    Outline, pins and obstructions for the chip-top floorplan
-Liberty         Timing models at SS and FF, with the reported core_clk
-                insertion delay
-Netlist         Gate-level netlist of the routed block
-SPEF            Extracted parasitics of the block, one file for both
-                corners, because the kit has one set of extraction rules
-SDC             Block constraints for the functional and scan-shift modes
-==============  ===========================================================
-
-``make views`` builds every view from a checkout into ``build/aln/views/``.
-The SDC of each mode is written from the final database with every port
-budget already resolved to its reference register, so it reads in a plain
-timer session without the sign-off command's helper. It carries no driving
-cells, because the ones that the block's constraints set name the slow
-library. Each Liberty view is written from the functional SDC in a session
-that holds only its own corner, so the fast view carries the fast
-clock-to-output and the clock port's driver is not counted into every arc.
-The SRAM macros have only a typical timing view, which the block's timing
-derates by 10%. Figures that rest on that view, including the macro paths
-in the Liberty models, are estimates.
-
-The models hold underated delays. Apply your own 5% on-chip variation
-derate to the ``aln`` instance as to any other cell, as the check below
-does. The core_clk insertion is carried as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the ``core_clk`` pin, which the timer
-reports as internal clock latency and does not derate. The insertion that
-you balance the neighbours' interface flops to is therefore the latency at
-the pin plus the ``max_clock_tree_path`` value times 1.05.
+* Timing through the macros, which the block derates by 10% instead of
+  5%, and the macro paths inside the Liberty models. These are estimates.
+* Hold at the macro inputs, repaired against the 50 ps hold time of the
+  typical view.
+* Power and IR drop, which assume 2 mW for each macro.
+* The GDS, in which each macro is an empty cell, and LVS, which took each
+  macro as its LEF pins.
+* The line buffer's read word must stay on the macro outputs while no read
+  is issued, because the compactor's stall relies on it. The project's own
+  macro model behaves so, and a real macro must too.
 
 Checking the views
-~~~~~~~~~~~~~~~~~~
+------------------
 
-``make views`` ends with ``scripts/check_views.py``, which fails on any
-mismatch. It compares the LEF abstract with the DEF and the GDS (die size,
-pin names, layers and shapes, and the GDS labels), each model's pins with
-the netlist's ports, and the insertion that each model carries with the
-project's clock report of the final stage. Each mode's SDC must read in a
-plain timer session without a warning.
+``make views`` ends by running the clock report on the final stage
+(``7_eco``) and then ``scripts/check_views.py``, which fails on any
+mismatch and on any step that cannot run. The check compares the LEF
+abstract with the DEF and the GDS (die size, pin names, layers and shapes,
+and the GDS labels), each model's pins with the netlist's ports, and the
+insertion that each model carries with the clock report. Each mode's SDC
+must read in a plain timer session without a warning.
 
-It then times the block at SS and at FF in a top that holds one ``aln``
-instance, once through the corner's model and once flat from the routed
-netlist with its SPEF. Both runs use the same constraints, taken from the
-sign-off limits: every input driven by ``BUFx4_ASAP7_75t_R``, the load of
-each interface on its outputs, the port budgets on top of the neighbours'
-clock latency (the midpoint of what the model carries), and the block's
-derates and clock uncertainties. The worst setup and hold slack through
-each port must agree within the following tolerance.
+It then times the block at SS and at FF twice. The model is timed in a top
+that holds one ``aln`` instance. The flat reference links the routed
+netlist as its own top and reads its SPEF, because under an instance path
+the port nets took no parasitics, which made the models read up to 26 ps
+better hold than the flat block at ``e_res_ready`` on the q2 layout. The
+flat session also reports the parasitic annotation, and the check fails
+when a net of the flat block that drives a load lacks parasitics. Drivers
+without a load (an unused adder carry or macro output) have no wire and are
+counted apart. Both runs use the same constraints, taken from the sign-off
+limits: each input driven by ``BUFx4_ASAP7_75t_R``, the load of each
+interface on its outputs, the port budgets on top of the neighbours' clock
+latency (the midpoint of what the model carries), and the block's derates
+and clock uncertainties. The worst setup and hold slack through each port
+must agree within the following tolerance.
 
 ===========================  =========  ==============================
 Model slack against flat     Allowed    Reason
@@ -288,6 +438,29 @@ give every interface flop, so that is the bound. A model may also read
 better than the flat block by a few picoseconds, where the tree's response
 to the clock slew differs between the table and the extracted tree. An
 optimistic error can hide a failure at the top, so it is held within the
-hold uncertainty, which every hold check at the top carries. The record of
-the check (runs/views-check.rst) gives the worst disagreement at each
-corner.
+hold uncertainty, which each hold check at the top carries.
+
+On run q3 the check passed. The flat block had 197 drivers without
+parasitics, all of them without a load, and no partly annotated driver.
+An earlier pass of the check on the same build, which did not yet count
+unloaded drivers apart, failed on these 197 with the same slack figures.
+The worst gap of each interface, model slack less flat slack, is below.
+
+============  =====  ==============================  ==============================
+Interface     Check  SS                              FF
+============  =====  ==============================  ==============================
+``w_pix_*``   setup  -12.5 ps (``w_pix_valid``)      -7.2 ps (``w_pix_valid``)
+``w_pix_*``   hold   -14.7 ps (``w_pix_ready``)      -7.9 ps (``w_pix_ready``)
+``n_edge_*``  setup  -11.5 ps (``n_edge_data[64]``)  -2.9 ps (``n_edge_data[63]``)
+``n_edge_*``  hold   -20.1 ps (``n_edge_data[64]``)  -10.5 ps (``n_edge_data[64]``)
+``e_res_*``   setup  -1.3 ps (``e_res_ready``)       -1.5 ps (``e_res_ready``)
+``e_res_*``   hold   +0.5 ps (``e_res_ready``)       +1.0 ps (``e_res_ready``)
+``s_cfg_*``   setup  -0.5 ps (``s_cfg_rdata[12]``)   -0.4 ps (``s_cfg_rdata[6]``)
+``s_cfg_*``   hold   -1.0 ps (``s_cfg_addr[4]``)     -0.6 ps (``s_cfg_addr[4]``)
+Insertion            +0.3 ps                         +0.1 ps
+============  =====  ==============================  ==============================
+
+The worst pessimism is 20.1 ps against the 30 ps bound and the worst
+optimism 1.0 ps against the 10 ps bound. The check does not judge the
+obstructions, and it only reads the scan-mode SDC, because the models are
+written in the functional mode.
