@@ -50,11 +50,12 @@ residuals in the cases are in pixels unless a unit is given.
      - After each solve the weighted mean square after the fit is computed
        exactly from the accumulated sums. It sets the next threshold and
        the RMS field.
-     - Bench run ``case=r2``, bit-exact against the model. Its tile was
-       built for one point a group and, with the queued compactor, no
-       longer keeps the 128, 112 and 16 points of the failing case, so
-       the run does not show x = -32/16 after pass 2 until the tile is
-       rebuilt.
+     - Bench run ``case=r2``, bit-exact against the model. Its tile keeps
+       all of its 230 points, of which pass 1 pairs 64 at +1, 90 at +2
+       and 30 defect points at +5, and solves x = -44/16. Pass 2 rejects
+       the defects and gives x = -32/16. A unit test of the model shows
+       that a threshold from the mean square before the fit keeps them
+       and stops at -44/16.
    * - R3
      - The capture range is written from 16 to 4 px during tile N. Whether
        tile N is paired with the old or the new value depends on the gap
@@ -133,12 +134,14 @@ residuals in the cases are in pixels unless a unit is given.
      - Moderate
      - q - s is 15 bits signed. The residual was widened, and after S2 it
        is 14 bits signed in 1/256 pixel.
-     - Bench run ``r9`` for the residual (+4096). No run shows the q - s
-       width. The length field ends at 511.94 px, so a point inside the
-       segment and within 16 px of its edge has each component of q - s
-       under 512.2 px. A 14-bit q - s would only fail for an edge tilted
-       about 2 degrees from an axis with its point 16 px off at the far
-       end, and no case builds that.
+     - Bench run ``r9``, bit-exact, for the residual (+4096) and for the
+       q - s width. Its last tile pairs a point at pixel (509, 99) with a
+       record of full length tilted about 1.8 degrees (start (7, 1380),
+       normal (32, -1023)), at dx = 8192 and 2.5 px from the edge, and
+       keeps it as an inlier with ``K_FACTOR = 31``. A unit test of the
+       model shows that with q - s cut to 14 bits the pair is lost and
+       the result word differs (233 inliers after 4 passes, against 234
+       after 3).
    * - R10
      - The line-buffer column and the EB0, CAND0 and CAND1 stack are each
        168 um tall. A square core of 170 um (53% with 7,000 um2 of cells)

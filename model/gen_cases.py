@@ -26,9 +26,12 @@ class Tile:
     edges: list
     margin: int
     stop: bool = False
+    listed: list = field(default_factory=list)
 
     def records(self):
-        return bin_records(self.edges, self.margin)
+        # add the records listed by hand after the binned ones of their bin
+        records = bin_records(self.edges, self.margin) + [(b, edge.pack()) for b, edge in self.listed]
+        return sorted(records, key=lambda record: record[0])
 
 
 @dataclass
@@ -149,46 +152,31 @@ def case_r1():
 
 
 def r2_tile():
-    """Comb of bars hanging from the top border into a full-width band.
+    """Band and two bars hanging from the top border, paired only in bin row 0.
 
-    Every bar is narrower than a group, so its right side hides behind its left
-    side and each bar row gives exactly one candidate. The bars end in the band,
-    whose top edge row takes the candidate of the bar's group at column 8g, so
-    no corner point becomes a candidate. The defect bar stands at the right
-    border and has no right side. Sixteen rows of eight bars and the two band
-    edges of 64 groups fill the bank exactly.
+    Each record is listed by hand in one bin, so the corners and the bar ends
+    in bin row 1 give points that find no edge. The band's bottom side is
+    1 px below its edge over bins 1 and 2 (64 points), the bars' sides 2 px
+    right of theirs (90 points), and the defect side 5 px right (30 points).
+    The tile has 230 points, so the bank keeps them all.
     """
-    band_top = 19
-    band_bottom = 51
-    image = [(-256, PX * band_top, PX * 512 + 256, PX * band_bottom)]
-    design_edges = []
-    gaps = []
+    band_left, band_right, band_bottom = 26, 102, 6
+    image = [(PX * band_left, -256, PX * band_right, PX * band_bottom)]
+    listed = []
 
-    # bars 2 px right of the design, the defect 5 px right
-    for index in range(7):
-        group = 8 * index + 4
-        image.append((PX * (8 * group + 3), -256, PX * (8 * group + 7), PX * band_top + PX))
-        gaps.append((8 * group + 1, 8 * group + 6))
-    image.append((PX * 510, -256, PX * 512 + 256, PX * band_top + PX))
-    gaps.append((505, 516))
+    # band bottom, residual +1 px
+    for bin_index in (1, 2):
+        listed.append((bin_index, model.Edge(PX * (band_right + 8), PX * band_bottom - 24, 0, UNIT,
+                                             PX * (band_right - band_left + 16))))
 
-    # bar sides end half a pixel above the band
-    design_top = PX * (band_top - 1) - 8
-    design_bottom = PX * (band_bottom - 1) - 8
-    for left, right in gaps:
-        for x in (left, right):
-            if PX * x - 8 < model.SIZE * PX:
-                design_edges.append(side((PX * x - 8, 0), (UNIT, 0), design_top - 8))
-
-    # band top between the bars, bottom at full width
-    stops = [-4096] + [x for gap in gaps for x in gap] + [512 + 256]
-    for begin, end in zip(stops[0::2], stops[1::2]):
-        right = min(PX * end - 8, model.SIZE * PX - 1)
-        if right > PX * begin - 8:
-            design_edges.append(side((right, design_top), (0, UNIT), right - (PX * begin - 8)))
-    design_edges.append(side((model.SIZE * PX - 1, design_bottom), (0, UNIT), model.SIZE * PX + 4095))
-    scene = Scene(rects=image, lo=100, hi=700, noise_mask=0)
-    return Tile(scene, design_edges, 208)
+    # bar sides, residual +2 px, and the defect side, +5 px
+    for left, right, bin_index, right_error in ((200, 212, 6, 2), (300, 312, 9, 5)):
+        image.append((PX * left, -256, PX * right, PX * 34))
+        for x, error in ((left, 2), (right, right_error)):
+            listed.append((bin_index, model.Edge(PX * (x - error) - 8, 0, UNIT, 0, PX * 40)))
+    tile = Tile(Scene(rects=image, lo=100, hi=700, noise_mask=0), [], 0)
+    tile.listed = listed
+    return tile
 
 
 def case_r2():
@@ -269,7 +257,42 @@ def case_r9():
 
     # 45-degree edges, shift (+2, +3) sixteenths
     case.tiles.append(diamond_tile())
+
+    # q - s of 8192 at the far end of a tilted record, kept as an inlier by k = 7.75
+    case.tiles.append(far_end_tile())
+    case.writes[2] = [(20000, model.K_FACTOR, 31)]
     return case
+
+
+def far_end_reach(result):
+    """Largest q - s component of an inlier of the last pass."""
+    trace = result.fit.trace[-1]
+    reach = 0
+    for point, record in zip(result.bank.ordered(), trace.records):
+        if record.inlier:
+            edge = result.edge_bank.bins[(point.y >> 9) * 16 + (point.x >> 9)][record.slot]
+            reach = max(reach, abs(point.x + trace.offset_in[0] - edge.sx), abs(point.y + trace.offset_in[1] - edge.sy))
+    return reach
+
+
+FAR_END_RECORD = model.Edge(7, 1380, 32, -1023, 8191)
+FAR_END_BIN = 3 * 16 + 15
+
+
+def far_end_tile():
+    """Ledge at the right border whose top side is paired with a record of full length.
+
+    The record starts at (7, 1380) and runs 511.94 px at about 1.8 degrees
+    from the x axis. The tile converges to an offset of (55, 4), which puts
+    the ledge's point at pixel 509 of row 99 at dx = 8192, dy = 216: in
+    segment, 2.5 px from the edge, and past the range of 14 bits.
+    """
+    squares = [(PX * x, PX * y, PX * (x + 16), PX * (y + 16)) for x, y in ((90, 120), (240, 280), (380, 400))]
+    ledge = (PX * 498, PX * 100, PX * 512 + 256, PX * 125)
+    tile = layout_tile(squares + [ledge], (-56, 0), 512, lo=100, hi=700)
+    tile.edges = [e for e in tile.edges if e["start"][1] != PX * 100 - 8 or e["normal"] != (0, -UNIT)]
+    tile.listed = [(FAR_END_BIN, FAR_END_RECORD)]
+    return tile
 
 
 def diamond_tile():
@@ -346,12 +369,19 @@ def case_corner():
     case.tiles.append(Tile(Scene(rects=shifted(image, -4, 10), lo=100, hi=200), edges, margin))
     case.writes[len(case.tiles) - 2] = [(20000, model.WEIGHT_SCALE, 1), (20000, model.K_FACTOR, 31)]
 
-    # 6 x 6 px square, weights of 1
-    # The bars' tile leaves WEIGHT_SCALE at 1. The few points keep the determinant
+    # 2 x 2 px square, weights of 1
+    # The bars' tile leaves WEIGHT_SCALE at 1. The six points keep the determinant
     # under 2^45, so the divisor lies wholly in the low half of the solver's
     # accumulator.
-    case.tiles.append(layout_tile([(PX * 200, PX * 300, PX * 206, PX * 306)], (5, -6), margin, lo=100, hi=200))
+    case.tiles.append(layout_tile([(PX * 200, PX * 300, PX * 202, PX * 302)], (-7, 2), margin, lo=100, hi=200))
     return case
+
+
+SMALL_DETERMINANT = 1 << 45
+
+
+def determinants(result):
+    return [trace.sums.sxx * trace.sums.syy - trace.sums.sxy ** 2 for trace in result.fit.trace]
 
 # compactor cases
 
@@ -625,6 +655,17 @@ def check_case(case, results):
                 problems.append("tile %d does not show a late primary" % result.tile)
             if following.points_dropped:
                 problems.append("tile %d drops points itself" % following.tile)
+    if case.name == "corner":
+        if not 0 < max(determinants(results[-1])) < SMALL_DETERMINANT:
+            problems.append("the last tile's determinant is not under 2^45")
+    if case.name == "r2":
+        first = results[0].fit.trace[0]
+        residuals = sorted(record.r for record in first.records if record.inlier)
+        if residuals != [256] * 64 + [512] * 90 + [1280] * 30 or results[0].fit.offset != (-32, -16):
+            problems.append("the tile does not give the 64, 90 and 30 split or x = -32")
+    if case.name == "r9":
+        if far_end_reach(results[3]) < 1 << 13:
+            problems.append("no inlier of the last pass has q - s past 14 bits")
     if case.name == "stop" and not results[0].bank.queue.drained:
         problems.append("tile 0 leaves no point queued")
     if problems:
@@ -634,7 +675,7 @@ def check_case(case, results):
 def build(case, directory):
     started = time.time()
     sources = source_tiles(case)
-    edge_total = sum(len(tile.edges) for tile in case.tiles)
+    edge_total = sum(len(tile.edges) + len(tile.listed) for tile in case.tiles)
     results = model.run_stream(sources, case.writes, case.initial, keep_detail=True)
     check_case(case, results)
     write_case(case, results, directory)

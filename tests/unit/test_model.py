@@ -131,18 +131,81 @@ def test_loader_drops_fifth_record():
     assert bank.dropped == 2 and bank.bins[7] == edges[:4]
 
 
-@pytest.mark.xfail(reason="the r2 tile was built for one point a group; it now gives 1,228 points "
-                          "and the bank keeps 256 of them without the 128, 112 and 16 split", strict=True)
-def test_r2_outliers_rejected_after_post_fit():
+def r2_result(threshold_from_prefit=False):
     tile = gen_cases.r2_tile()
     config = model.Config(weight_scale=255, k=8)
-    result = model.process_tile(render(tile.scene), edge_beats(tile.records()), config, 0)
+    post_fit = model.post_fit
+
+    # take the next threshold from the mean square before the fit, the rule R2 rejects
+    if threshold_from_prefit:
+        model.post_fit = lambda sums, step, k: post_fit(sums, (0, 0), k)
+    try:
+        return model.process_tile(render(tile.scene), edge_beats(tile.records()), config, 0)
+    finally:
+        model.post_fit = post_fit
+
+
+def test_r2_outliers_rejected_after_post_fit():
+    result = r2_result()
     first, second = result.fit.trace[0], result.fit.trace[1]
+    assert result.extraction.points_found == result.bank.kept == 230
     residuals = sorted(r.r for r in first.records if r.inlier)
-    assert residuals == [256] * 128 + [512] * 112 + [1280] * 16
-    assert first.offset_out == (-38, -16) and first.threshold == 129024
-    assert second.offset_out == (-32, -16) and second.sums.n == 240
-    assert result.fit.offset == (-32, -16)
+    assert residuals == [256] * 64 + [512] * 90 + [1280] * 30
+    assert first.offset_out == (-44, -16) and first.threshold == 288500
+    assert second.offset_out == (-32, -16) and second.sums.n == 154
+    assert result.fit.offset == (-32, -16) and result.fit.converged
+
+
+def test_r2_prefit_threshold_keeps_defects():
+    result = r2_result(threshold_from_prefit=True)
+    assert result.fit.trace[0].threshold == 1672592
+    assert result.fit.trace[1].sums.n == 184
+    assert result.fit.offset == (-44, -16) and result.fit.converged
+
+
+def pair_point_14_bits(x, y, offset, edges, capture, widths=None):
+    """pair_point with q - s cut to 14 bits signed."""
+    qx = x + offset[0]
+    qy = y + offset[1]
+    best = None
+    for slot, edge in enumerate(edges):
+        dx = model.to_signed(qx - edge.sx, 14)
+        dy = model.to_signed(qy - edge.sy, 14)
+        d = edge.nx * dx + edge.ny * dy
+        a = -edge.ny * dx + edge.nx * dy
+        if 0 <= a <= 1024 * edge.length and abs(d) <= 1024 * capture:
+            if best is None or abs(d) < abs(best.d):
+                best = model.Match(slot, edge, d)
+    return best
+
+
+def expected_words(case):
+    path = os.path.join(gen_cases.CASES, case, "expect.hex")
+    words = [int(line, 16) for line in open(path) if not line.startswith("//")]
+    return list(zip(words[0::2], words[1::2]))
+
+
+def test_r9_far_end_needs_15_bits():
+    tile = gen_cases.far_end_tile()
+    config = model.Config(capture=256, k=31)
+    pixels = render(tile.scene)
+    beats = edge_beats(tile.records())
+    expected, mask = expected_words("r9")[3]
+
+    # the model as it stands matches the bench's expected word
+    result = model.process_tile(pixels, beats, config, 3)
+    assert result.word() & mask == expected
+    assert gen_cases.far_end_reach(result) == 8192
+
+    # a copy with q - s in 14 bits loses the pair and ends elsewhere
+    pair_point = model.pair_point
+    model.pair_point = pair_point_14_bits
+    try:
+        cut = model.process_tile(pixels, beats, config, 3)
+    finally:
+        model.pair_point = pair_point
+    assert cut.word() & mask != expected
+    assert (cut.fit.inliers, cut.fit.passes) == (result.fit.inliers - 1, result.fit.passes + 1)
 
 
 def test_diagonal_edges_keep_inliers():
