@@ -73,6 +73,59 @@ The ideal-clock model has zero clock-tree arcs and leaves the tree's
 latency out of every clock-to-output arc, so it reads about 250 ps better
 than the flat block.
 
+Port nets without parasitics
+----------------------------
+
+Run q3 is a clean build of commit fbf030c (the hold change of fe38c71
+included, the same layout as q2), with ``make gds views THREADS=8``. Its
+views check failed on four ports, all with the model reading hold better
+than the flat block::
+
+  check_views: FAIL, slow: e_res_data[55] hold slack flat 174.2 ps, model 185.0 ps
+  check_views: FAIL, slow: e_res_data[56] hold slack flat 168.6 ps, model 178.7 ps
+  check_views: FAIL, slow: e_res_ready hold slack flat 68.6 ps, model 94.5 ps
+  check_views: FAIL, fast: e_res_ready hold slack flat 32.5 ps, model 46.0 ps
+
+The fault was in the check's flat reference, not in the model. The flat
+block was linked under a one-instance top and its SPEF read with
+``-path u_aln``. Under an instance path the port nets took no parasitics
+(``report_net e_res_ready`` gave a wire capacitance of 0.000 fF, against
+9.85 fF in the SPEF), so the top's driving cell saw 0.5 fF and switched in
+0.9 ps. The model's ``e_res_ready`` pin carries the whole 10.5 fF, so its
+driving cell took 19.1 ps. The input buffer of ``e_res_ready`` sits about
+50 um inside the east edge, which makes this net the longest port net, and
+the gap the largest.
+
+The flat block is now linked as its own top, with the same top constraints,
+and its SPEF read plainly. The check also lists every driver without
+parasitics and fails when one of them has a load. The 197 drivers left
+unannotated in the block are unused outputs (adder carries and spare macro
+read bits), which have no wire.
+
+=======  ======================================  =====================================
+Corner   Worst gap before (instance path)         Worst gap after (block as top)
+=======  ======================================  =====================================
+SS       +25.8 ps (``e_res_ready`` hold, FAIL)    -20.1 ps (``n_edge_data[64]`` hold)
+FF       +13.5 ps (``e_res_ready`` hold, FAIL)    -10.5 ps (``n_edge_data[64]`` hold)
+=======  ======================================  =====================================
+
+After the change the worst optimistic gap is +1.0 ps (``e_res_ready`` hold
+at FF) and the check passes::
+
+  check_views: slow: flat parasitics: 197 unannotated drivers (197 without a load), 0 partly annotated
+  check_views: slow: core_clk insertion carried 275.8 ps (Liberty 251.1 ps at an ideal edge, derated 1.05), clock report 275.5 ps, gap +0.3 ps
+  check_views: fast: core_clk insertion carried 174.4 ps (Liberty 160.8 ps at an ideal edge, derated 1.05), clock report 174.3 ps, gap +0.1 ps
+  check_views: PASS
+
+The new test was given a SPEF with the ``*D_NET`` of ``e_res_ready``
+removed. It failed at both corners, and the slack gaps of the old fault
+came back::
+
+  check_views: slow: no parasitics on the loaded net of e_res_ready
+  check_views: FAIL, slow: 1 loaded drivers of the flat block lack parasitics
+  check_views: FAIL, slow: e_res_ready hold slack flat 67.0 ps, model 94.5 ps
+  check_views: FAIL, 5 mismatches
+
 Not checked
 -----------
 
@@ -80,5 +133,4 @@ The LEF's obstructions cover the whole outline on M1 to M9, so the top can
 route over no part of the block. The check lists them but does not judge
 them. The scan-mode SDC is only read, not timed against a model, because
 the models are written in the functional mode. Both corners share one SPEF,
-because the flow extracts with the kit's single set of rules. The views of
-the design after the compactor change have not been built yet.
+because the flow extracts with the kit's single set of rules.

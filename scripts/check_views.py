@@ -357,6 +357,40 @@ def top_constraints(limits, derates, latencies):
 
 
 SLACK_PROCS = r"""
+proc report_loaded_drivers {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set unloaded 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found } $line]} {
+      puts $line
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {![llength $net]} {
+      puts "unannotated_loaded $name"
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] || [llength $ports]} {
+      puts "unannotated_loaded $name"
+    } else {
+      incr unloaded
+    }
+  }
+  puts "unannotated_unloaded $unloaded"
+}
 proc path_slack {port min_max} {
   set paths [find_timing_paths -through $port -path_delay $min_max -group_path_count 1 -unique_paths_to_endpoint]
   if {![llength $paths]} {
@@ -470,13 +504,37 @@ def compare_corner(corner, args, limits, lib_path, work, patterns):
         handle.write(SLACK_PROCS)
         for name in library_files(platform, process, True):
             handle.write(f"read_liberty {name}\n")
-        handle.write(f"read_verilog {args.netlist}\nread_verilog {work}/aln_top.v\nlink_design aln_top\n")
-        handle.write(f"read_spef -path u_aln {args.spef}\nread_sdc {constraints}\n")
+        # Link the block as its own top, because under an instance path
+        # the port nets take no parasitics from the SPEF
+        handle.write(f"read_verilog {args.netlist}\nlink_design aln\n")
+        handle.write(f"read_spef {args.spef}\nread_sdc {constraints}\n")
         for line in derates:
             if "get_lib_cells" in line:
                 handle.write(line + "\n")
+        annotation_file = os.path.join(work, f"flat_{corner}.annotation")
+        handle.write(f"sta::redirect_file_begin {annotation_file}\n"
+                     "report_parasitic_annotation -report_unannotated\nsta::redirect_file_end\n")
+        handle.write(f"puts check_views_annotation\nreport_loaded_drivers {annotation_file}\n")
         handle.write(f"write_slacks {{{' '.join(patterns)}}} {work}/flat_{corner}.slacks\n")
-    run_sta(args.sta, flat_script, os.path.join(work, f"flat_{corner}.log"), args.threads)
+    text = run_sta(args.sta, flat_script, os.path.join(work, f"flat_{corner}.log"), args.threads)
+
+    # Check that every driven net of the flat block, the port nets too, has
+    # its parasitics. Unused outputs (an adder's carry, a macro's spare bits)
+    # have no wire and are counted apart.
+    annotation = text[text.index("check_views_annotation"):] if "check_views_annotation" in text else ""
+    counts = dict((kind, int(count)) for count, kind in
+                  re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", annotation, re.M))
+    loaded = re.findall(r"^unannotated_loaded (\S+)", annotation, re.M)
+    unloaded = re.search(r"^unannotated_unloaded (\d+)$", annotation, re.M)
+    if len(counts) != 2 or unloaded is None:
+        fail(f"{corner}: no parasitic annotation report in the flat session")
+    else:
+        report(f"{corner}: flat parasitics: {counts['unannotated']} unannotated drivers "
+               f"({unloaded.group(1)} without a load), {counts['partially unannotated']} partly annotated")
+        for name in loaded[:5]:
+            report(f"{corner}: no parasitics on the loaded net of {name}")
+        if loaded:
+            fail(f"{corner}: {len(loaded)} loaded drivers of the flat block lack parasitics")
 
     # Compare each port's worst setup and hold slack
     model = read_slacks(os.path.join(work, f"model_{corner}.slacks"))
