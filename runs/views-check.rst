@@ -92,9 +92,9 @@ block was linked under a one-instance top and its SPEF read with
 (``report_net e_res_ready`` gave a wire capacitance of 0.000 fF, against
 9.85 fF in the SPEF), so the top's driving cell saw 0.5 fF and switched in
 0.9 ps. The model's ``e_res_ready`` pin carries the whole 10.5 fF, so its
-driving cell took 19.1 ps. The input buffer of ``e_res_ready`` sits about
-50 um inside the east edge, which makes this net the longest port net, and
-the gap the largest.
+driving cell took 19.1 ps. The input buffer of ``e_res_ready`` was placed 63 um west and 9 um south
+of its pin (at 116.6, 26.2 um), near its loads, which makes this net the
+longest port net, and the gap the largest.
 
 The flat block is now linked as its own top, with the same top constraints,
 and its SPEF read plainly. The check also lists every driver without
