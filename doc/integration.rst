@@ -137,7 +137,7 @@ Clocks
 ``core_clk`` runs at 1.0 GHz and drives all tile logic. ``cfg_clk`` runs at
 250 MHz and drives only the pin side of the register port. The two clocks
 are asynchronous. All crossings between them lie inside the block behind
-two-flop synchronisers and is bounded there, so the top needs no timing
+two-flop synchronisers and are bounded there, so the top needs no timing
 between them. Setup uncertainty is 30 ps and hold uncertainty 10 ps on both
 clocks.
 
