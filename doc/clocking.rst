@@ -2,7 +2,7 @@ Franeker-ALN clock tree
 =======================
 
 ``core_clk`` enters at the pin in the middle of the south edge and drives
-about 12,700 scan flip-flops and the sixteen clock pins of the ten SRAM
+about 14,000 scan flip-flops and the sixteen clock pins of the ten SRAM
 macros. ``cfg_clk`` enters beside it and drives only the register port's
 pin side, so it gets a small tree of its own. Both trees are built in
 ``flow/cts.tcl`` from the detailed placement.
@@ -65,14 +65,17 @@ insertion at the slow corner is over 350 ps or the skew at any corner is
 over 80 ps. You run it with ``make clock-report STAGE=4_cts`` (or
 ``6_final``, or ``7_eco`` for the final layout).
 
-===========  ===========  ==================  ==========  ==========
-Stage        Parasitics   Insertion, slow     Skew slow   Skew fast
-===========  ===========  ==================  ==========  ==========
-``4_cts``    placement    269 ps              20 ps       17 ps
-``7_eco``    extracted    264 ps              30 ps       20 ps
-===========  ===========  ==================  ==========  ==========
+===========  ===========  ========================  ===============  ==========  ==========
+Run          Stage        Parasitics                Insertion, slow  Skew slow   Skew fast
+===========  ===========  ========================  ===============  ==========  ==========
+14a83fa      ``4_cts``    placement                 269 ps           20 ps       17 ps
+14a83fa      ``7_eco``    extracted                 264 ps           30 ps       20 ps
+q3           ``7_eco``    extracted                 275.5 ps         30.5 ps     25.2 ps
+===========  ===========  ========================  ===============  ==========  ==========
 
 The first tree on the full design came in at 272 ps, under the planned
-345 ps, so the LVT buffers and the M5 and M6 trunk were kept. The final
-layout keeps 86 ps against the limit. The macro clock pins arrive 235 to
-246 ps at the slow corner, 6 to 16 ps before the mean of the registers.
+345 ps, so the LVT buffers and the M5 and M6 trunk were kept. With the point
+queue of the compactor the tree drives 14,030 register clock pins (run q3),
+and the final layout of run q3 keeps 74.5 ps against the limit. Its macro clock pins arrive 245.0 to 256.0 ps at the slow corner,
+4 to 15 ps before the mean of the registers (260.4 ps), and 152.0 to
+162.4 ps at the fast corner.
