@@ -25,99 +25,119 @@ Run    All (bar 85%)  Control (bar 70%)  Change before the run
                                          weights of 1
 4      27 of 30       15 of 20           corner tile with a 6 x 6 px square of
                                          weight 1
+5      29 of 30       14 of 20           point queue in the compactor, cases
+                                         regenerated
+6      29 of 30       15 of 20           r2 rebuilt, r9 far-end tile, corner
+                                         tile with a 2 x 2 px square
 =====  =============  =================  ======================================
+
+Runs 5 and 6 are ``signoff run signoff/aln.toml --only mutants`` on the RTL
+of the point queue, run 5 with the cases as regenerated for it and run 6
+with the cases of commit 6b328b1. The draw is the same in both, and
+``mutated.v`` is identical. The bench on the clean RTL passed 16 of 16 items
+in 12 s before run 6, with ``tile_cycles`` still 32,864. Run 6 took 526 s
+with two jobs. Its report::
+
+   PASS  mutants      2 of 2 items passed, 526 s
+           note: survivor 25 (all): rtl/aln_solver.sv:152: u_match_refit.u_refit.u_solver.step_q[1] stuck at 1 in 'StepNumXAbs, StepNumYAbs: begin', ...
+           note: survivor 93 (control): rtl/aln_match_refit.sv:119: the case match for 'if (start) begin' stuck at 1, in the logic of u_match_refit.busy_q
+           note: survivor 94 (control): rtl/aln_extractor.sv:498: 'assign active = ...' stuck at 1 ...
+           note: survivor 99 (control): rtl/aln_solver.sv:599: the case match for 'StepOffset: begin' stuck at 1 ...
+           note: survivor 103 (control): rtl/aln_extractor.sv:498: u_extractor.extra_q stuck at 1 ...
+           note: survivor 106 (control): rtl/aln_match_refit.sv:89: u_match_refit.point_s_q[2] inverted ...
 
 Solver division with a small determinant
 ----------------------------------------
 
 Mutant 100 drops the divide steps from the select of ``acc_low_q`` in the
 solver. A subtraction that does not borrow then updates only the high half
-of the remainder, so the remainder is wrong by less than 2^45. The earlier
-tiles have enough weighted points that the divisor stays far above that, and
-the error never reaches a quotient bit.
+of the remainder, so the remainder is wrong by less than 2^45. Tiles with
+many weighted points keep the divisor far above that, and the error never
+reaches a quotient bit.
 
-The new last tile of ``corner`` holds one 6 x 6 px square, shifted by
-(+5, -6)/16 px, and inherits ``WEIGHT_SCALE = 1`` from the bars' tile. Its
-seven points give a determinant under 2^45, so the divisor lies wholly in the
-low half. The mutant's run fails on it::
+Run 4 caught it with a 6 x 6 px square of weight 1 as the last tile of
+``corner``. With the point queue that square keeps all of its 21 points,
+and its determinant rose to 3.4 x 2^45, so the mutant survived run 5. The
+tile is now a 2 x 2 px square shifted by (-7, +2)/16 px, which gives six
+points and a determinant of 0.28 x 2^45 in both passes, and the generator
+stops if any pass of it reaches 2^45. A small determinant is needed but is
+not enough. The same square shifted by (+5, -6)/16 px, and 3 x 3 px squares,
+also stay under 2^45 but gave the right offset under the mutant, so the
+shift was chosen by running the mutant's bench on each candidate. Run 6
+catches it in ``case=corner``::
 
-   [329287] result 9: tile 9 offset (-8, 3) inliers 7 rms 2 passes 2 status 00101 MISMATCH
-     OFFSET_X  got -8 expected -7
-     OFFSET_Y  got 3 expected 4
-     RMS       got 2 expected 1
-
-The clean RTL passes every run, and the 11 runs take 17.6 s together, of
-which the ``corner`` run takes 3.4 s.
+   [329628] result 9: tile 9 offset (7, -5) inliers 6 rms 2 passes 2 status 00001 MISMATCH
+     OFFSET_Y  got -5 expected -6
+   BENCH FAIL
 
 Survivors
 ---------
 
-Each survivor of run 4 is left for the reason given. Run 3 left 24, 99
-and 100 for want of a directed solver case and did not analyse 93. Of
-these, only 100 can be caught, and the others are explained below.
+The six survivors of run 6 were each checked with ``make equiv-mutant`` on
+the mutant netlist of run 5, in mode strict and, where strict did not pass,
+in mode replace (two threads, a wall of 300 s or 600 s). The target reads
+only the library list of synthesis from ``SYNTH_DIR``. Each was also run on
+the mutant bench of run 6 with ``+case=sq60,b2b,stop,flush,r2,corner
++valid_pct=25 +ready_pct=15 +seed=9``, which closes the clock gates many
+times within a row and between tiles. The clean RTL and all six passed that
+run, so none is killed.
 
-* 2, ``pick_bin_q[1]`` inverted in the compactor. The register only indexes
-  the 256 bin flags, for both the look-up and the set, and the flags are
-  cleared together, so inverting a bit relabels the flags and changes no
-  output.
-* 14, 94, 103, the extractor's clock gate held on (its test enable, its
-  whole activity term, or the ``extra_q`` term of it stuck at 1). The mutant
-  report names the net of 14 after the loader's alias of ``scan_en``, but the
-  pin is the extractor's. The gate closes only when no group is in flight.
-  Every extractor register then either has its own enable or valid flag, or
-  is reloaded from the arriving group before it is read, so extra edges on
-  an empty pipeline change no output.
-* 24, ``step_q[1]`` stuck at 1 in the compare for ``StepNumXAbs`` in the
-  decode of ``acc_mode``. The faulty compare also matches ``StepNumXA``, but
-  the decode takes the ``StepNumXA`` item first, so ``acc_mode`` is
-  ``AccLoad`` at that step either way. The mutant is equivalent.
-* 99, ``new_y_q`` loaded at every step of the miscellaneous kind instead
-  of only at ``StepOffset``. The loads before ``StepOffset`` are overwritten
-  before ``StepMove`` reads the register. From ``StepOffset`` to ``StepEnd``
-  the offset and ``step_y_q`` do not change, so every later load repeats the
-  value, and a singular pass never uses it.
-* 93, ``start`` stuck at 1 for ``busy_q`` in the idle state of the loop.
-  ``busy_q`` then rises in every idle cycle, and its only load is the enable
-  of the loop's datapath clock gate. The pipeline registers of that domain
-  carry valid flags, the sums are cleared at each pass start and the offset
-  at each tile start, so the extra idle edges change no output.
-* 106, an inverted bit of the first surplus entry when the tile has no
-  primary entry. The first candidate of a tile is always primary, so
+=======  ===============================  ==============  ================
+Mutant   Change                           Strict (exit)   Replace (exit)
+=======  ===============================  ==============  ================
+25       ``step_q[1]`` in the Abs decode  proved (0)      not run
+93       ``busy_q`` start stuck at 1      no answer (2)   no answer (2)
+94       extractor gate activity stuck    differs (1)     differs (1)
+         at 1
+103      ``extra_q`` stuck at 1 in the    differs (1)     differs (1)
+         extractor gate activity
+99       ``new_y_q`` at every misc step   differs (1)     no answer (2)
+106      bit 2 of the first surplus       differs (1)     no answer (2)
+         entry inverted
+=======  ===============================  ==============  ================
+
+* 25 is proved. It is the old 24 under a new number: ``step_q[1]`` stuck
+  at 1 in the compare for ``StepNumXAbs`` also matches ``StepNumXA``, but
+  the decode takes the ``StepNumXA`` item first, so ``acc_mode`` does not
+  change. The check took 12 s and ended with::
+
+     equiv-mutant: mutant 25, mode strict, exit 0
+
+* 94 and 103 force the extractor's clock gate on whenever the compactor
+  does not stall. They remain argued only. The gate closes only when no
+  group is in flight, and every extractor register then either has its own
+  enable or valid flag, or is reloaded at an edge where the gate is open in
+  both designs before it is read, so the extra edges change no output. The
+  equivalence checker compares a clock gate at its pins, so in both modes
+  it names the enable input of ``u_extractor.u_clock_gate.u_icg`` as the
+  point that differs, and it cannot prove a mutant of that enable.
+
+* 93 sets ``busy_q`` in every idle cycle of the loop. Its only load is the
+  enable of the loop's datapath clock gate. The pipeline registers of that
+  domain carry valid flags, the sums are cleared at each pass start and the
+  offset at each tile start, so the extra idle edges change no output.
+  Argued only. Replace mode gave no answer after 50 s. It found runs in
+  which the ``busy_q`` register differs but no port shows it, and left
+  1,837 registers of the clean design unknown.
+
+* 99 loads ``new_y_q`` at every step of the miscellaneous kind. Loads before
+  ``StepOffset`` are overwritten there, and from ``StepOffset`` to
+  ``StepEnd`` the offset and ``step_y_q`` do not change, so later loads
+  repeat the value. A singular pass loads it from a stale ``step_y_q``, but
+  the refit engine takes ``offset_new`` only when the solve is not singular.
+  Argued only. Replace mode gave no answer after 56 s, in the same way, on
+  a bit of ``new_y_q``.
+* 106 inverts bit 2 of the first surplus entry when the tile has no
+  primary entry. The first point of a tile is always primary, so
   ``p = 0`` means that the tile has no points and ``s = 256``. The inverted
   bit gives 260, which still has bit 8 set, and the read loop ends at once
-  as before.
+  as before. Argued only. Replace mode gave no answer after 52 s, on bit 2
+  of one of the two entry pointers that strict mode names.
 
-No survivor of run 4 is left for want of a test.
-
-Survivors against the equivalence checker
------------------------------------------
-
-The four survivors of run 4 outside the compactor and the extractor were
-checked with ``make equiv-mutant`` on the mutant netlist of that run (RTL of
-the run 4 commit, before the point queue). The clean and the mutated design
-are both taken from that netlist and synthesized with registers kept. Mode
-strict took 5 s to 40 s a mutant, mode replace was given 420 s.
-
-=======  ===============================  =================  ================
-Mutant   Change                           Strict (exit)      Replace (exit)
-=======  ===============================  =================  ================
-24       ``step_q[1]`` in the Abs decode  proved (0)         not run
-99       ``new_y_q`` at every misc step   differs (1)        no answer (2)
-93       ``busy_q`` start stuck at 1      no answer (2)      no answer (2)
-106      bit 2 of the first surplus       differs (1)        no answer (2)
-         entry inverted
-100      killed by ``corner``, as a       differs (1)        not run
-         check that the target fails
-=======  ===============================  =================  ================
-
-Only 24 is proved. For 99 and 106 strict mode names the registers that the
-reasoning above expects to differ (``new_y_q`` and the two entry pointers),
-so the difference is real in the registers but was not shown at a port. In
-replace mode each run ended as::
-
-   Verdict: INCONCLUSIVE (exit 2): difference-under-a-guessed-pairing _03774_[0]$_DFFE_PP_@1 differs under a pairing that names do not give
-
-These three rest on facts of the whole block (a singular solve leaves the
-offset alone, the first point of a tile is primary, the loop clock gate has
-no other load), which a proof of a single register step cannot use. They
-stay unproved, and no bench run is known to catch them.
+The arguments for 93, 99 and 106 rest on facts of the whole block (the loop
+clock gate has no other load, a singular solve leaves the offset alone, the
+first point of a tile is primary), which a proof of one register step
+cannot use. Survivors 2 and 14 of run 4 are not in the draw of runs 5 and
+6, which moved with the RTL of the point queue. Run 6 is one control mutant
+above the bar of 14 of 20 and three above the bar of 26 of 30 in the all
+draw, so one more survivor in control logic would leave no margin.
