@@ -12,75 +12,75 @@ between the image deskew block (west) and the defect classifier (east).
 
 ## Status
 
-The point compactor was changed after the first sign-off (commit 14a83fa):
-it now keeps every point of a tile up to the bank's 256 entries, through a
-32-entry point queue and a stall budget of 96 cycles a tile (commit
-a61d3ea). The changed design was taken through the whole flow inside the
-frozen outline (run q1, [runs/compactor-closure.rst](runs/compactor-closure.rst))
-and through the whole sign-off command; the table below comes from that
-build unless a row names another. The hold repair targets were raised after
-that run (commit fe38c71, [runs/hold-ff.rst](runs/hold-ff.rst)), and the
-build of that commit has so far passed only the timing, electrical, routing
-and clock checks (run q2).
+The block is signed off. Run q3, a clean build of commit fbf030c with an
+empty build folder, gave SIGNOFF PASS from the whole sign-off command
+(`signoff run signoff/aln.toml`), and the project's own checks passed on it
+(floorplan check, SLVT share, scan shift through all 16 chains, the
+four-state reset check and the clock report). Its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv). The commits after fbf030c change
+tests, the views check and documents, but no RTL or layout script, so they
+build the same layout. The hand-off views of q3 pass their check at SS and
+FF ([runs/views-check.rst](runs/views-check.rst)).
 
-The whole sign-off run on the q1 build (`signoff run signoff/aln.toml`)
-ended in SIGNOFF FAIL with 28 checks passed and one failed: `record`,
-because the main figures moved with the change (cell area 10,902 against
-9,928 um2, synthesized cells 59,464 against 54,541, setup +22.7 against
-+46.7 ps) and `runs/signoff.csv` still holds those of 14a83fa. A run with
-`--record` on the final build renews them; it has not been run, so the
-block is not signed off at this commit.
+The point compactor keeps every point of a tile up to the bank's 256
+entries, through a 32-entry point queue and a stall budget of 96 cycles a
+tile ([runs/compactor-closure.rst](runs/compactor-closure.rst)). Hold at FF
+was raised from +8.8 to +17.8 ps by repairing to 25 ps before routing and
+20 ps in the ECO ([runs/hold-ff.rst](runs/hold-ff.rst)).
 
 Open items and known weaknesses:
 
-- The whole sign-off of the latest commit, from a clean checkout with an
-  empty build folder, has not been run since the hold change (q2 is such a
-  build, checked for slack, electrical, routing and clocks only); the
-  release run (`--release`) has not been run, and release 1.0 is not
-  declared.
-- Hand-off views: `make views` writes the GDS, LEF, Liberty at SS and FF,
-  netlist, SPEF and the plain-timer SDC of each mode, and checks them
-  ([runs/views-check.rst](runs/views-check.rst), on the 14a83fa layout). On
-  the q2 layout the check fails on 4 ports: the models read hold on
-  `e_res_ready` and `e_res_data[55:56]` 10 to 26 ps better than the flat
-  block, beyond the 10 ps tolerance. The cause has not been found.
-- Setup margin at SS fell to +22.7 ps (comparator multipliers of the pair
-  loop), and the raised hold targets cost setup in the flow's own report.
+- Release 1.0 is not declared until the release run (`--release`) has
+  passed on a clean checkout of the release commit.
+- Hold repair costs 13,516 buffers (17% of the 77,510 placed cells), most
+  of them on scan shift links where one flop's QN drives the next flop's SI
+  directly. Such a link holds about 21 ps at FF with no skew, under the
+  25 ps repair margin, so nearly every link gets a buffer. A shift-path
+  fix that costs fewer cells (a smaller margin on SI pins only, or chains
+  stitched along the tree's leaves) has not been tried.
+- Setup at SS is met by +19.7 ps, on the edge-record input (`n_edge_valid`
+  into the edge loader, 550 ps outside the block).
 - Timing, power and IR drop through the SRAM macros are estimates, because
-  the macros have typical views only (derated by 10%).
-- Mutants: 29 of 30 caught over all modules and 14 of 20 in control logic
-  (bars 85% and 70%). Survivors 25, 93, 94, 99, 103 and 106 are argued in
+  the macros have typical views only (derated by 10%) and 2 mW each.
+- Mutants: 29 of 30 caught over all modules and 15 of 20 in control logic
+  (bars 85% and 70%). Survivor 25 is proved equivalent by the equivalence
+  checker. Survivors 93, 94, 99, 103 and 106 are argued in
   [runs/mutants.rst](runs/mutants.rst) to change no output, which rests on
-  reading the RTL, not on a proof; 100 needs a directed solver case with a
-  small determinant.
-- The r2 case no longer shows the fault of review finding R2, because the
-  queued compactor keeps a different 256 of its points; its model test is
-  an expected failure until the tile is rebuilt.
-- No case shows the 15th bit of q - s (review finding R9).
+  reading the RTL, not on a proof: the checker gave no answer (93, 99, 106)
+  or cannot compare a clock-gate enable (94, 103).
 - The line buffer's read word must stay on the macro outputs while no read
   is issued (the compactor's stall relies on it); the project's own macro
   model does this.
-- `LANES` is 8 (69,154 cells in the routed block) rather than the 4 that
-  would come nearer the planned 50,000, because 4 lanes halve the throughput.
+- The input buffer of `e_res_ready` was placed 63 um from its pin, near its
+  loads. The port meets its budget, but the net is the longest port net.
+- `LANES` is 8 rather than the 4 that would come nearer the planned 50,000
+  cells, because 4 lanes halve the throughput.
 
 ## Targets and results
 
-| Target | Specification | Measured (q1, commit a61d3ea RTL) |
+Figures from run q3 (commit fbf030c) unless a row says otherwise. The
+sign-off command measures the rows without a note; "own" marks the
+project's own scripts.
+
+| Target | Specification | Measured (q3) |
 |---|---|---|
-| core_clk, setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +22.7 ps, +780 ps |
-| Hold at FF (func, scan) | 10 ps uncertainty | +8.8 ps, +8.8 ps; +17.8 ps, +17.8 ps after the hold change (q2, setup at SS then +19.7 ps) |
+| core_clk setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +19.7 ps, +772 ps |
+| Setup at TT and FF (func) | | +150 ps, +214 ps |
+| Hold at SS, TT, FF (func and scan alike) | 10 ps uncertainty | +48.7 ps, +33.5 ps, +17.8 ps |
 | cfg_clk and crossings | 250 MHz, crossings bounded at 1.0 ns | met (slack, crossings, constrained) |
-| Port budgets | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met (slack) |
-| core_clk insertion at SS (own script) | at most 350 ps | 275.3 ps (mean 260.6 ps; macros 244 to 256 ps) |
-| core_clk skew (own script, SS and FF) | at most 80 ps | 31.1 ps at SS, 24.9 ps at FF |
-| Static IR drop | at most 3% per rail, 2 mW per macro | 1.22% (8.55 mV) at 87.7 mW typical workload power (estimate) |
-| SLVT share (own script) | at most 35% of cells | 5.2% (3,616 of 69,154) |
+| Port budgets and port skew | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met; port register skew 9.3 ps at SS (limit 50) |
+| core_clk insertion at SS (own) | at most 350 ps | 275.5 ps (mean 260.4 ps; macros 245.0 to 256.0 ps); 174.3 ps at FF |
+| core_clk skew (own) | at most 80 ps | 30.5 ps at SS, 25.2 ps at FF |
+| Static IR drop | at most 3% per rail, 2 mW per macro | VDD 1.31% (9.17 mV), VSS 1.22% (8.56 mV), estimate |
+| Power (typical, workload) | | 88.4 mW, estimate |
+| SLVT share (own) | at most 35% of cells | 5.0% (3,841 of 77,510) |
 | Throughput (bench_tile_cycles) | at most 32,896 cycles a tile | 32,864 (every workload tile uses the 96 stall cycles) |
-| Cells | about 50,000 placed; 100,000 ceiling | 59,464 synthesized (compactor 5,968), 69,154 routed, 10 macros |
-| Outline | square to 1.3:1, 53% starting utilization, frozen | core 175.07 x 178.20 um (1.02), die 179.39 x 182.52 um (32,742 um2), 60.5% placed |
+| Cells | about 50,000 placed; 100,000 ceiling | 59,464 synthesized (14,081 flops), 77,510 placed with 13,516 hold buffers, 10 macros |
+| Outline | square to 1.3:1, 53% starting utilization, frozen | core 175.07 x 178.20 um (1.02), die 179.39 x 182.52 um (32,742 um2), 60.3% placed (own) |
 | Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged markers, LVS clean, 0 router violations (q1) |
-| Scan | full scan, shift at 100 MHz | 16 chains, 14,081 flops |
+| DRC, LVS, routing | no error beyond a stock block's | 0 judged markers, LVS clean, 0 router violations |
+| Scan | full scan, shift at 100 MHz | 16 chains, 14,081 flops, shift simulated through every chain (own) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 98.2% branches (q3); 29 of 30 and 15 of 20 (mutant run 6, tests of d246610) |
 
 ## Using the repository
 
