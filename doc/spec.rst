@@ -483,9 +483,9 @@ Sizing
 59,464 standard cells at 8 lanes (14,081 registers). The point compactor
 takes 5,968 of them, 4,356 more than the one-point-a-group compactor that it
 replaced, which gave 54,541 cells in all (46,354 at 4 lanes). Placement,
-scan, the port buffers, taps and the clock tree bring the routed block to
-69,154 cells, at 60.5% utilization after placement and 62.0% after the
-clock tree, inside the frozen outline. Four lanes would save about 8,000
+scan, the port buffers, taps and the clock tree bring the block to 63,994
+cells, and hold repair adds 13,516 buffers, for 77,510 placed cells in run
+q3 at 60.3% utilization after placement, inside the frozen outline. Four lanes would save about 8,000
 cells and come nearer the planned 50,000, but a beat would then take two
 cycles and a tile 65,536 cycles, twice the required throughput of one tile
 per 32,768 cycles plus line fill. The throughput is the
