@@ -108,6 +108,36 @@ register paths to +23 ps or more, but two scan-input port paths fell from
 +30.6 and +34.0 ps to +20.4 and +20.9 ps, for a worst of +20.4 ps and 262 more
 cells. The cause of that drop was not found.
 
+Trial: a separate margin on the scan inputs
+-------------------------------------------
+
+With the point queue (run q3), hold repair places 13,516 buffers in 77,510
+cells, most of them on direct shift links. A trial on the q3 netlist gave
+the scan inputs (``*/SI``) their own margin of 15 ps, before routing and in
+the ECO, and kept 25 ps and 20 ps on every other endpoint. Each repair ran
+twice, first with the scan inputs under a hold false path, then with that
+exception taken back. It was built to the ECO with ``THREADS=8`` and judged
+with ``signoff run --only slack,routing,electrical``.
+
+=========================  ======================  ======================
+Figure                     q3                      trial
+=========================  ======================  ======================
+Hold buffers (hold*)       13,516                  9,048
+Cells (own SLVT count)     77,510                  73,037
+Setup, SS (sign-off)       +19.7 ps                +17.7 ps
+Hold, FF (sign-off)        +17.8 ps                +13.5 ps
+Cells moved by the ECO     1,868                   3,432
+=========================  ======================  ======================
+
+The worst hold path of the trial is ``scan_in[10]`` into a synchroniser's
+scan input. The shift links do not sit at the 21 ps of a zero-skew link
+after routing: 1,658 of them fell under 15 ps on extracted wires and were
+buffered in the ECO. The trial saves 5.8% of the cells but takes 4.3 ps of
+hold from a top that reads the block flat and 2 ps of setup, so it was not
+taken. A cheaper cure would order each chain along the leaves of the built
+tree, so that a link's capture clock does not arrive after its launch
+clock, and that has not been tried.
+
 Not rerun
 ---------
 

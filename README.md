@@ -35,9 +35,11 @@ Open items and known weaknesses:
 - Hold repair costs 13,516 buffers (17% of the 77,510 placed cells), most
   of them on scan shift links where one flop's QN drives the next flop's SI
   directly. Such a link holds about 21 ps at FF with no skew, under the
-  25 ps repair margin, so nearly every link gets a buffer. A shift-path
-  fix that costs fewer cells (a smaller margin on SI pins only, or chains
-  stitched along the tree's leaves) has not been tried.
+  25 ps repair margin, so nearly every link gets a buffer. A trial with a
+  15 ps margin on the scan inputs saved 4,468 buffers but left hold at FF
+  +13.5 ps and setup at SS +17.7 ps, and was not taken
+  ([runs/hold-ff.rst](runs/hold-ff.rst)). Chains ordered along the tree's
+  leaves have not been tried.
 - Setup at SS is met by +19.7 ps, on the edge-record input (`n_edge_valid`
   into the edge loader, 550 ps outside the block).
 - Timing, power and IR drop through the SRAM macros are estimates, because
