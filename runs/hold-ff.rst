@@ -131,8 +131,8 @@ Cells moved by the ECO     1,868                   3,432
 
 The worst hold path of the trial is ``scan_in[10]`` into a synchroniser's
 scan input. The shift links do not sit at the 21 ps of a zero-skew link
-after routing: 1,658 of them fell under 15 ps on extracted wires and were
-buffered in the ECO. The trial saves 5.8% of the cells but takes 4.3 ps of
+after routing. The ECO inserted 1,658 buffers on scan inputs that fell
+under 15 ps on extracted wires. The trial saves 5.8% of the cells but takes 4.3 ps of
 hold from a top that reads the block flat and 2 ps of setup, so it was not
 taken. A cheaper cure would order each chain along the leaves of the built
 tree, so that a link's capture clock does not arrive after its launch
