@@ -533,3 +533,10 @@ RTL freeze
 The RTL is frozen after the first whole sign-off run, at the commit that
 the README names, and the outline above is fixed with it. Any later RTL
 change needs a reason from a report, a review finding or a failing test.
+
+Release
+-------
+
+Release 1.0 of the block is commit ed65642. It gave SIGNOFF PASS in the
+whole sign-off run and in the release run, both from a clean checkout of
+that commit, and its figures are those of the README's targets table.

@@ -12,15 +12,15 @@ between the image deskew block (west) and the defect classifier (east).
 
 ## Status
 
-The block is signed off. Run q3, a clean build of commit fbf030c with an
-empty build folder, gave SIGNOFF PASS from the whole sign-off command
-(`signoff run signoff/aln.toml`), and the project's own checks passed on it
-(floorplan check, SLVT share, scan shift through all 16 chains, the
-four-state reset check and the clock report). Its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). The commits after fbf030c change
-tests, the views check and documents, but no RTL or layout script, so they
-build the same layout. The hand-off views of q3 pass their check at SS and
-FF ([runs/views-check.rst](runs/views-check.rst)).
+Release 1.0 is commit ed65642, and it is signed off. From a clean checkout
+of that commit with an empty build folder, `make signoff` gave SIGNOFF PASS
+from the whole sign-off command (29 checks passed, 5 with nothing to
+judge), the hand-off views passed their check at SS and FF, and the
+project's own checks passed (floorplan check, SLVT share, scan shift
+through all 16 chains, the four-state reset check and the clock report).
+`signoff run signoff/aln.toml --release` then passed on the same build
+([runs/release.rst](runs/release.rst)). The recorded figures are in
+[runs/signoff.csv](runs/signoff.csv). Later commits change documents only.
 
 The point compactor keeps every point of a tile up to the bank's 256
 entries, through a 32-entry point queue and a stall budget of 96 cycles a
@@ -30,8 +30,6 @@ was raised from +8.8 to +17.8 ps by repairing to 25 ps before routing and
 
 Open items and known weaknesses:
 
-- Release 1.0 is not declared until the release run (`--release`) has
-  passed on a clean checkout of the release commit.
 - Hold repair costs 13,516 buffers (17% of the 77,510 placed cells), most
   of them on scan shift links where one flop's QN drives the next flop's SI
   directly. Such a link holds about 21 ps at FF with no skew, under the
@@ -48,8 +46,10 @@ Open items and known weaknesses:
   (bars 85% and 70%). Survivor 25 is proved equivalent by the equivalence
   checker. Survivors 93, 94, 99, 103 and 106 are argued in
   [runs/mutants.rst](runs/mutants.rst) to change no output, which rests on
-  reading the RTL, not on a proof: the checker gave no answer (93, 99, 106)
-  or cannot compare a clock-gate enable (94, 103).
+  reading the RTL, not on a proof: the checker gave no proof (93, 99, 106)
+  or cannot compare a clock-gate enable (94, 103). Control logic is one
+  mutant above its bar, and mutant 100 is caught by one small-determinant
+  tile of the `corner` case only.
 - The line buffer's read word must stay on the macro outputs while no read
   is issued (the compactor's stall relies on it); the project's own macro
   model does this.
@@ -60,11 +60,11 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures from run q3 (commit fbf030c) unless a row says otherwise. The
-sign-off command measures the rows without a note; "own" marks the
-project's own scripts.
+Figures from the release run of commit ed65642 (the same layout and
+figures as run q3, commit fbf030c). The sign-off command measures the rows
+without a note; "own" marks the project's own scripts.
 
-| Target | Specification | Measured (q3) |
+| Target | Specification | Measured (release 1.0) |
 |---|---|---|
 | core_clk setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +19.7 ps, +772 ps |
 | Setup at TT and FF (func) | | +150 ps, +214 ps |
@@ -82,7 +82,16 @@ project's own scripts.
 | Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 |
 | DRC, LVS, routing | no error beyond a stock block's | 0 judged markers, LVS clean, 0 router violations |
 | Scan | full scan, shift at 100 MHz | 16 chains, 14,081 flops, shift simulated through every chain (own) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 98.2% branches (q3); 29 of 30 and 15 of 20 (mutant run 6, tests of d246610) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 98.2% branches; 29 of 30 and 15 of 20 |
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit | ed65642 |
+| Sign-off | `make signoff` and `signoff run signoff/aln.toml --release` on a clean checkout, both SIGNOFF PASS ([runs/release.rst](runs/release.rst)) |
+| Hand-off views | `make views`: GDS, LEF, Liberty at SS and FF (core_clk insertion 275.8 ps and 174.4 ps), netlist, SPEF, func and scan SDC; check passed, worst model-against-flat gap -20.1 ps ([doc/integration.rst](doc/integration.rst)) |
+| Known weaknesses | the open items listed under Status |
 
 ## Using the repository
 
