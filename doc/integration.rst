@@ -14,9 +14,9 @@ The ports, registers and result beat are defined in the Franeker-ALN
 interface. The function, the resets and the flow of tiles are defined in
 the Franeker-ALN specification. This guide gives what you need to place the
 block in the chip top, connect it and time it. Figures that come from a
-build name their run. Run q3 is a clean build of commit fbf030c and has the
-same layout as run q2. Run q1 is the last whole sign-off run, on the layout
-of commit a61d3ea, before the hold repair targets were raised.
+build name their run. Release 1.0 is commit ed65642, signed off from a
+clean checkout. Run q3 is a clean build of commit fbf030c and has the same
+layout and figures as release 1.0.
 
 Hand-off views
 --------------
@@ -241,25 +241,25 @@ VSS    M9      16    5.36 to 168.96                   2.151 to 180.369
 Static IR drop must be at most 3% on each rail. The drop in the top grid
 and the drop inside the block add, so the 3% is shared between them. The
 block's sign-off analysis feeds each rail at its M9 pins and loads it with
-the block's power at the typical corner. The power comes from the
+the block's power at the typical corner (0.7 V). The power comes from the
 sustained workload bench run (``case=workload``, four tiles of random
-layouts back to back at 1.0 GHz) on the final netlist with its parasitics,
-with 2 mW added for each of the ten macros.
+layouts back to back at 1.0 GHz) on the final netlist with its parasitics.
+Of the total, 64.4 mW is the ten macros' power, as their typical Liberty
+views and the specification's 2 mW for each macro give it.
 
-===============================  =====================  ======
-Figure                           Value                  Run
-===============================  =====================  ======
-Power, typical, workload         87.7 mW                q1
-Static IR drop, worst rail       1.22% (8.55 mV)        q1
-Left to the chip grid            1.78% (about 12.5 mV)  q1
-===============================  =====================  ======
+===============================  =========================  ===========
+Figure                           Value                      Run
+===============================  =========================  ===========
+Power, typical, workload         88.4 mW                    release 1.0
+Static IR drop, VDD              1.31% (9.17 mV)            release 1.0
+Static IR drop, VSS              1.22% (8.56 mV)            release 1.0
+Left to the chip grid            1.69% (about 11.8 mV)      release 1.0
+===============================  =========================  ===========
 
-Plan your grid for at most 1.78% of the supply up to the block's M9 pins.
-All three figures are estimates, because the macros have typical-only
-views and their power is the assumed 2 mW each. They come from the layout
-of run q1, and the hold buffers added since then (run q2 and the views of
-run q3) have not had power or IR drop measured. The release run of the
-sign-off command will renew them.
+Plan your grid for at most 1.69% of the supply up to the block's M9 pins.
+All of these figures are estimates, because the macros have typical-only
+views. The worst drop on each rail lies at a line-buffer macro at the west
+edge of the core.
 
 Resets
 ------

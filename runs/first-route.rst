@@ -6,13 +6,13 @@ extraction with the first versions of the later stages. It showed that the
 clock targets hold with the plan's buffers and that the remaining faults lie
 in the macro placement.
 
-==========================  ==========  ============  ========  ========
+==========================  ==========  ==============  ========  ========
 Stage                       Insertion   Skew slow/fast  Setup     Hold
-==========================  ==========  ============  ========  ========
-Clock tree (estimate)       272 ps      20 / 18 ps    +18.3 ps  +15.0 ps
-Global route, repaired                                +21.5 ps  +14.6 ps
-Final, extracted            282 ps      38 / 30 ps    -4.1 ps   -2.7 ps
-==========================  ==========  ============  ========  ========
+==========================  ==========  ==============  ========  ========
+Clock tree (estimate)       272 ps      20 / 18 ps      +18.3 ps  +15.0 ps
+Global route, repaired                                  +21.5 ps  +14.6 ps
+Final, extracted            282 ps      38 / 30 ps      -4.1 ps   -2.7 ps
+==========================  ==========  ==============  ========  ========
 
 The tree builder added 4,213 hold buffers. The first tree came in at 272 ps
 against the plan's estimate of about 300 ps plus 45 ps, so the planned

@@ -19,7 +19,7 @@ q1                     a61d3ea  sign-off      +22.7 ps  0       +8.8 ps    0    
 q2                     fe38c71  sign-off (4)  +19.7 ps  0       +17.8 ps   0         n/a                 n/a
 q3                     fbf030c  sign-off      +19.7 ps  0       +17.8 ps   0         0 (deck)            77,510, 11,535 um2
 release-1.0            ed65642  release       +19.7 ps  0       +17.8 ps   0         0 (deck)            77,510, 11,535 um2
-scan-hold trial        638b06b* sign-off (3)  +17.7 ps  0       +13.5 ps   0         0 (router)          73,037, n/a
+scan-hold trial*       638b06b  sign-off (3)  +17.7 ps  0       +13.5 ps   0         0 (router)          73,037, n/a
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 The scan-hold trial (*) was built from 638b06b with the margin split that
