@@ -24,6 +24,7 @@ RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # Layout
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 export TRUNK_LAYER_HOOK := tools/hooks/trunk_layers.tcl
+export HOLD_REPAIR_HOOK := tools/hooks/hold_repair.tcl
 
 # Synthesis
 SYNTH_SDC ?= constraints/aln_func.sdc
