@@ -50,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
 
 all: gds
 
@@ -78,6 +78,17 @@ eco: finish
 check: place
 	$(need_pnr)
 	$(PNR) scripts/check_floorplan.tcl
+
+# Count hold buffers by endpoint class, and measure the port nets (STAGE=7_eco by default)
+hold-classes:
+	$(need_pnr)
+	STAGE=$(or $(STAGE),7_eco) $(PNR) scripts/hold_classes.tcl > $(BUILD)/hold_classes.log 2>&1; \
+	  status=$$?; grep '^hold_classes' $(BUILD)/hold_classes.log; exit $$status
+
+port-nets:
+	$(need_pnr)
+	STAGE=$(or $(STAGE),7_eco) $(PNR) scripts/port_nets.tcl > $(BUILD)/port_nets.log 2>&1; \
+	  status=$$?; grep '^port_nets' $(BUILD)/port_nets.log; exit $$status
 
 # Draw the placed layout
 picture: place

@@ -68,6 +68,7 @@ set scan_chains 16
 set scan_chains_core 15
 set scan_buffer BUFx2_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
+set port_net_limit 10
 
 # Clock tree and routing
 # Repair hold to 25 ps on estimated wires. The direct scan shift paths (QN to
