@@ -25,8 +25,8 @@ export BUILD_DIR := $(BUILD)
 SETTINGS := flow/settings.tcl flow/read_design.tcl
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILE) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(SETTINGS) flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl $(SDC_FILE)
-CTS_INPUTS := $(SETTINGS) flow/cts.tcl $(SDC_FILE)
+PLACE_INPUTS := $(SETTINGS) flow/place.tcl flow/slices.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(SDC_FILE)
+CTS_INPUTS := $(SETTINGS) flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl $(SDC_FILE) $(TRUNK_LAYER_HOOK)
 ROUTE_INPUTS := $(SETTINGS) flow/route.tcl
 FINISH_INPUTS := $(SETTINGS) flow/finish.tcl
 ECO_INPUTS := $(SETTINGS) flow/eco.tcl
@@ -50,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
 
 all: gds
 
@@ -78,6 +78,12 @@ eco: finish
 check: place
 	$(need_pnr)
 	$(PNR) scripts/check_floorplan.tcl
+
+# Check the final layout against the same floorplan and scan targets, with
+# the chains as ordered along the clock tree
+check-final: eco
+	$(need_pnr)
+	CHECK_DB=$(BUILD)/7_eco.odb CHECK_CHAINS=$(BUILD)/scan_chains.txt $(PNR) scripts/check_floorplan.tcl
 
 # Count hold buffers by endpoint class, and measure the port nets (STAGE=7_eco by default)
 hold-classes:
@@ -143,8 +149,10 @@ check-views:
 	  --clock-report $(BUILD)/clock_report.log --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
 
 # The project's own measurements beside the sign-off command
-own-checks: check vt-share scan-shift reset-x
+own-checks: check check-final vt-share scan-shift reset-x
 	$(MAKE) clock-report STAGE=7_eco
+	$(MAKE) hold-classes
+	$(MAKE) port-nets
 
 signoff: gds views
 	signoff run signoff/$(DESIGN).toml

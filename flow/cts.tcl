@@ -85,6 +85,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Order the scan chains along the built tree
+estimate_parasitics -placement
+source $flow_dir/scan_order.tcl
+
 # Repair slew, then setup and hold at both corners
 # The fakeram inputs need about 50 ps of hold at every corner, so hold is
 # repaired with the flow's margin on top of the library's hold time.
@@ -92,7 +96,8 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+
+repair_hold $hold_margin $scan_hold_margin
 detailed_placement
 check_placement
 

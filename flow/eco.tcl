@@ -35,7 +35,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin $eco_scan_hold_margin
 
 # Hold unchanged cells in place while the new ones are legalised
 set changed {}

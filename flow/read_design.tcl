@@ -29,6 +29,20 @@ proc corner_slack {min_max corner} {
   return $worst
 }
 
+# Repair hold, giving the scan inputs a margin of their own
+# The scan inputs are first taken out of the repair by a hold false path,
+# which is removed again before their own pass.
+proc repair_hold {margin scan_margin} {
+  set scan_inputs [get_pins -quiet */SI]
+  if {![llength $scan_inputs]} {
+    error "repair_hold: no scan input pins"
+  }
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $scan_margin
+}
+
 # Netlist helpers
 proc output_driver {net} {
   foreach iterm [$net getITerms] {

@@ -28,7 +28,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $scan_hold_margin
 detailed_placement
 check_placement
 

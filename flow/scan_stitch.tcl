@@ -3,91 +3,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc output_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_pin {inst name} {
-  set iterm [$inst findITerm $name]
-  if {$iterm eq "NULL"} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        return $iterm
-      }
-    }
-  }
-  return $iterm
-}
-
-# Trace a pin back through buffers, inverters and clock gates to a port or a register
-proc trace_back {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return {}
-    }
-    foreach bterm [$net getBTerms] {
-      return [list port [$bterm getName]]
-    }
-    set driver [output_driver $net]
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set iterm [input_pin $inst A]
-    } else {
-      return [list cell $inst]
-    }
-  }
-  return {}
-}
-
-# Sort the scan flops by clock domain
-set domains {core_clk {} cfg_clk {}}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [trace_back [$inst findITerm CLK]] kind root
-  if {$kind ne "port" || ![dict exists $domains $root]} {
-    error "scan_stitch: clock of [$inst getName] does not trace to core_clk or cfg_clk"
-  }
-  dict lappend domains $root $inst
-}
-
-# Mark the first stage of each synchroniser (aln_sync's first_q, or under u_sync), which no chain may end on
-proc sync_group {name} {
-  set name [string map {\\ {}} $name]
-  if {[regexp {^(.*)[./](first_q|second_q)(\[[0-9]+\])?(\$|$)} $name -> group]} {
-    return $group
-  }
-  if {[regexp {^(.*u_sync[^./]*)[./]} $name -> group]} {
-    return $group
-  }
-  return ""
-}
-set first_stage {}
-dict for {clock flops} $domains {
-  foreach inst $flops {
-    set group [sync_group [$inst getName]]
-    if {$group eq ""} {
-      continue
-    }
-    lassign [trace_back [$inst findITerm D]] kind source
-    if {$kind ne "cell" || [sync_group [$source getName]] ne $group} {
-      dict set first_stage [$inst getName] 1
-    }
-  }
-}
+source [file join [file dirname [info script]] scan_common.tcl]
+set domains [scan_domains]
+set first_stage [sync_first_stages $domains]
 puts "scan_stitch: [dict size $first_stage] synchroniser first stages"
 
 # Split a domain into vertical strips of equal count, each run up its west half and down its east half
@@ -130,30 +48,6 @@ proc order_chains {flops count} {
 set chains [order_chains [dict get $domains core_clk] $scan_chains_core]
 lappend chains {*}[order_chains [dict get $domains cfg_clk] [expr {$scan_chains - $scan_chains_core}]]
 
-proc port_net {name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "scan_stitch: no port $name"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # Free a scan output from its placeholder driver
 proc release_output {net} {
   set driver [output_driver $net]
@@ -176,27 +70,14 @@ proc release_output {net} {
   }
 }
 
-set chain_file [open $build_dir/scan_chains.txt w]
-puts $chain_file "# chain position clock instance (SDFH shifts QN, so each stage inverts)"
 set buffer_master [$db findMaster $scan_buffer]
+set stitched {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set order [lindex $chains $chain]
+  set order [end_off_first_stage [lindex $chains $chain] $first_stage]
   set clock [expr {$chain < $scan_chains_core ? "core_clk" : "cfg_clk"}]
-
-  # Keep synchroniser first stages off the chain end
-  set last [expr {[llength $order] - 1}]
-  for {set k $last} {$k >= 0 && [dict exists $first_stage [[lindex $order $k] getName]]} {incr k -1} {}
-  if {$k < 0} {
-    error "scan_stitch: chain $chain holds only synchroniser first stages"
-  }
-  if {$k != $last} {
-    set end [lindex $order $k]
-    set order [concat [lreplace $order $k $k] [list $end]]
-  }
 
   # Connect scan in, each QN to the next SI, and the last QN to scan out through a buffer
   set previous [port_net "scan_in\[$chain\]"]
-  set position 0
   foreach inst $order {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -204,8 +85,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
     $si connect $previous
     set previous [output_net $inst QN]
-    puts $chain_file "$chain $position $clock [$inst getName]"
-    incr position
   }
   set out_net [port_net "scan_out\[$chain\]"]
   release_output $out_net
@@ -215,7 +94,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set end_location [[lindex $order end] getLocation]
   $buffer setLocation {*}$end_location
   $buffer setPlacementStatus PLACED
+  lappend stitched $order
   puts [format "scan_stitch: chain %2d %-8s %5d flops, ends on %s" $chain $clock [llength $order] [[lindex $order end] getName]]
 }
-close $chain_file
+write_chain_file $build_dir/3_place_chains.txt $stitched $scan_chains_core
 global_connect

@@ -76,9 +76,16 @@ set port_net_limit 10
 # at FF for the top, which loses 4 to 6 ps of it when it reads the block flat.
 set hold_margin 25
 
+# Order each chain by clock arrival within a leaf, in steps of 0.5 ps, and
+# repair the scan inputs to 20 ps. A link inside one leaf then holds about
+# 21 ps at FF with no buffer.
+set scan_arrival_step 0.5
+set scan_hold_margin 20
+
 # Timing ECO on the extracted design
 set eco_setup_margin 5
 set eco_hold_margin 20
+set eco_scan_hold_margin 19
 
 # Floorplan check
 set utilization_range {0.45 0.70}

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 set slice_list [expr {[info exists ::env(CHECK_SLICES)] ? $::env(CHECK_SLICES) : "$build_dir/slices.txt"}]
-set chain_list [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/scan_chains.txt"}]
+set chain_list [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/3_place_chains.txt"}]
 foreach file [list $database $slice_list $chain_list] {
   if {![file exists $file]} {
     puts "check: FAIL missing $file"
@@ -45,6 +45,9 @@ set cell_area 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
