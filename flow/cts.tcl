@@ -97,6 +97,28 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 
+# Give the flops with setup slack to spare the regular Vt
+# An LVT flop launches about 7 ps sooner than an RVT one at FF, which costs a
+# hold buffer on most of its scan links and short paths.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFHx[0-9])_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base vt]} {
+    continue
+  }
+  set slack 1e9
+  foreach pin {QN D SI} {
+    set pin_slack [get_property [get_pins "[$inst getName]/$pin"] slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  if {$slack > $flop_vt_slack} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    incr swapped
+  }
+}
+puts "cts: $swapped flops moved to the regular Vt"
+estimate_parasitics -placement
 repair_hold $hold_margin $scan_hold_margin
 detailed_placement
 check_placement

@@ -31,16 +31,22 @@ proc corner_slack {min_max corner} {
 
 # Repair hold, giving the scan inputs a margin of their own
 # The scan inputs are first taken out of the repair by a hold false path,
-# which is removed again before their own pass.
+# which is removed again before their own pass. The platform bars the hold
+# buffers (HB*xp67) with every other xp cell, and they are freed here only, so
+# that a pin that needs 30 ps gets one delay cell rather than a stack of
+# buffers.
 proc repair_hold {margin scan_margin} {
   set scan_inputs [get_pins -quiet */SI]
   if {![llength $scan_inputs]} {
     error "repair_hold: no scan input pins"
   }
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
   set_false_path -hold -to $scan_inputs
   repair_timing -hold -hold_margin $margin
   unset_path_exceptions -hold -to $scan_inputs
   repair_timing -hold -hold_margin $scan_margin
+  set_dont_use $delay_cells
 }
 
 # Netlist helpers

@@ -193,14 +193,33 @@ proc domain_sequence {flops} {
   return $sequence
 }
 
-# Cut a sequence into chains of equal length
+# Cut a sequence into chains of equal length, and run each chain's leaves
+# from the latest clock to the earliest, so that a link between two leaves
+# seldom sees its capture clock after its launch clock
 proc cut_chains {sequence count} {
+  global flop_data
   set total [llength $sequence]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    lappend chains [lrange $sequence $first $last]
+    set parts {}
+    foreach inst [lrange $sequence $first $last] {
+      dict lappend parts [lindex [dict get $flop_data $inst] 0] $inst
+    }
+    set keyed {}
+    dict for {leaf members} $parts {
+      set arrivals {}
+      foreach inst $members {
+        lappend arrivals [lindex [dict get $flop_data $inst] 2]
+      }
+      lappend keyed [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 0 $keyed] {
+      lappend order {*}[lindex $entry 1]
+    }
+    lappend chains $order
   }
   return $chains
 }

@@ -71,6 +71,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 set port_net_limit 10
 
 # Clock tree and routing
+# Flops whose pins all keep this much setup slack take the regular Vt
+set flop_vt_slack 60
+
 # Repair hold to 25 ps on estimated wires. The direct scan shift paths (QN to
 # SI) end up to 5 ps lower once routed and extracted, and the block keeps 20 ps
 # at FF for the top, which loses 4 to 6 ps of it when it reads the block flat.
