@@ -31,7 +31,8 @@ proc corner_slack {min_max corner} {
 
 # Repair hold, giving the scan inputs a margin of their own
 # The scan inputs are first taken out of the repair by a hold false path,
-# which is removed again before their own pass. The platform bars the hold
+# which is removed again before their own pass. Each pass, from the router's
+# hook named by the tool include, repairs only the ends under its margin. The platform bars the hold
 # buffers (HB*xp67) with every other xp cell, and they are freed here only, so
 # that a pin that needs 30 ps gets one delay cell rather than a stack of
 # buffers.
@@ -41,11 +42,15 @@ proc repair_hold {margin scan_margin} {
     error "repair_hold: no scan input pins"
   }
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {![info exists ::env(HOLD_REPAIR_HOOK)]} {
+    error "repair_hold: HOLD_REPAIR_HOOK is not set"
+  }
+  source $::env(HOLD_REPAIR_HOOK)
   unset_dont_use $delay_cells
   set_false_path -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $margin
+  hold_repair_pass $margin
   unset_path_exceptions -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $scan_margin
+  hold_repair_pass $scan_margin
   set_dont_use $delay_cells
 }
 
