@@ -90,6 +90,40 @@ puts "place: every endpoint is constrained"
 # Buffer the ports, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Buffer scan_en by hand, since buffer_ports skips an input under case analysis
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port
+
+# Put each input's buffer at its pin
+# A neighbour's budget for an input ends at the pin, so the buffer stands
+# there and the wire to the loads is this block's own.
+proc buffers_to_pins {ports} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach bterm $ports {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set loads [input_loads $net]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set pin_box [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend moved $buffer
+  }
+  return $moved
+}
+set port_buffers [buffers_to_pins [$block getBTerms]]
+puts "place: [llength $port_buffers] input buffers moved to their pins"
+
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design
@@ -101,6 +135,11 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_enable_loads [llength [[[ord::get_db_block] findNet scan_en] getITerms]]
 puts "place: scan_en drives $scan_enable_loads pins after buffering"
 detailed_placement
+
+# Hold the input buffers where they were legalised at their pins
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
