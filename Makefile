@@ -50,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish eco gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
 
 all: gds
 
@@ -71,8 +71,32 @@ route: cts
 finish: route
 	$(call stage,6_final,$(FINISH_INPUTS),5_route,$(PNR) flow/finish.tcl)
 
-eco: finish
-	$(call stage,7_eco,$(ECO_INPUTS),6_final,$(PNR) flow/eco.tcl)
+# Extract a routed stage with OpenROAD's engine, as sign-off does
+# $(1) stage
+define extract
+	@hash=$$( (cat $(BUILD)/$(1).sha256 flow/extract.tcl) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(BUILD)/$(1)_rc.spef ] && [ "$$hash" = "$$(cat $(BUILD)/$(1)_rc.sha256 2>/dev/null)" ]; then \
+	  echo "$(1)_rc: inputs unchanged, keeping $(BUILD)/$(1)_rc.spef"; \
+	else \
+	  rm -f $(BUILD)/$(1)_rc.sha256; \
+	  echo "$(1)_rc: running"; start=$$(date +%s); \
+	  STAGE=$(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/$(1)_rc.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)_rc.log; exit 1; }; \
+	  echo "$$hash" > $(BUILD)/$(1)_rc.sha256; \
+	  echo "$(1)_rc: done in $$(( $$(date +%s) - start )) s, log $(BUILD)/$(1)_rc.log"; \
+	fi
+endef
+
+finish-rc: finish
+	$(call extract,6_final)
+
+eco: finish-rc
+	$(call stage,7_eco,$(ECO_INPUTS),6_final_rc,$(PNR) flow/eco.tcl)
+
+# The hand-off parasitics come from the same extraction as sign-off's
+eco-rc: eco
+	$(call extract,7_eco)
+	@cp $(BUILD)/7_eco_rc.spef $(FINAL_DIR)/$(DESIGN).spef
 
 # Check the placed design against the floorplan and scan targets
 check: place
@@ -107,7 +131,7 @@ early: place
 # Stream the final layout and draw it
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_DIR)/$(DESIGN).gds: eco
+$(FINAL_DIR)/$(DESIGN).gds: eco-rc
 	@hash=$$(cat $(FINAL_DIR)/$(DESIGN).def scripts/gds_merge.py | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ -f $@.sha256 ] && [ "$$hash" = "$$(cat $@.sha256)" ]; then \
 	  echo "gds: inputs unchanged, keeping $@"; \

@@ -10,14 +10,12 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Read the sign-off parasitics, else the final extraction
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+# Read the parasitics of OpenROAD's extraction of the routed stage
+set spef $build_dir/6_final_rc.spef
+if {![file exists $spef]} {
+  error "eco: no $spef"
+}
 foreach corner {slow fast} {
-  set spef $spef_dir/$corner.spef
-  if {$spef_dir eq "" || ![file exists $spef]} {
-    set spef $build_dir/6_final.spef
-  }
-  puts "eco: $corner parasitics from $spef"
   read_spef -corner $corner $spef
 }
 report_worst_slack -max -digits 3
@@ -110,7 +108,6 @@ if {$markers > 0} {
 # Report timing on new parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/7_eco.spef
-file copy -force $build_dir/7_eco.spef $final_dir/$top.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/7_eco.spef
 }

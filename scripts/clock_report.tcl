@@ -15,7 +15,10 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 # Read extracted parasitics where the stage has them
-set spef $build_dir/$stage.spef
+set spef $build_dir/${stage}_rc.spef
+if {![file exists $spef]} {
+  set spef $build_dir/$stage.spef
+}
 if {[file exists $spef]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef

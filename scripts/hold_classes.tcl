@@ -21,7 +21,10 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-set spef $build_dir/$stage.spef
+set spef $build_dir/${stage}_rc.spef
+if {![file exists $spef]} {
+  set spef $build_dir/$stage.spef
+}
 if {[file exists $spef]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
