@@ -173,7 +173,7 @@ check-views:
 	  --clock-report $(BUILD)/clock_report.log --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
 
 # The project's own measurements beside the sign-off command
-own-checks: check check-final vt-share scan-shift reset-x
+own-checks: check check-final vt-share scan-shift reset-x equiv-final
 	$(MAKE) clock-report STAGE=7_eco
 	$(MAKE) hold-classes
 	$(MAKE) port-nets

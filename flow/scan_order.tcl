@@ -227,8 +227,12 @@ proc cut_chains {sequence count} {
 set pieces [cut_chains [domain_sequence [dict get $domains core_clk]] $scan_chains_core]
 lappend pieces {*}[cut_chains [domain_sequence [dict get $domains cfg_clk]] [expr {$scan_chains - $scan_chains_core}]]
 
-# Find each chain's start net behind scan_in and its end pin before scan_out
-# The port buffers and any repeaters that repair put there stay.
+# Find each chain's start net behind scan_in and the scan-out buffer's input
+# The port buffers and any repeaters that repair put behind scan_in stay.
+# Repair may have shared the old path to the scan-out buffer with the
+# function (an inverter pair whose middle net has functional loads), so
+# the new end joins the buffer itself and the old path is removed only where
+# nothing else reads it.
 proc chain_start {chain} {
   set net [port_net "scan_in\[$chain\]"]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -249,20 +253,11 @@ proc chain_start {chain} {
   error "scan_order: scan_in\[$chain\] reaches no scan input"
 }
 proc chain_end {chain} {
-  set net [port_net "scan_out\[$chain\]"]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [output_driver $net]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-      error "scan_order: scan_out\[$chain\] is not driven through repeaters"
-    }
-    set input [[$driver getInst] findITerm A]
-    set source [output_driver [$input getNet]]
-    if {$source ne "NULL" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
-      return $input
-    }
-    set net [$input getNet]
+  set buffer [[ord::get_db_block] findInst "scan_out_buffer_$chain"]
+  if {$buffer eq "NULL"} {
+    error "scan_order: no scan_out_buffer_$chain"
   }
-  error "scan_order: scan_out\[$chain\] reaches no flop"
+  return [$buffer findITerm A]
 }
 set starts {}
 set ends {}
