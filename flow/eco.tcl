@@ -35,6 +35,12 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin $eco_scan_hold_margin
 
+# Repair the slew of the new hold cells, then hold where that took it away
+# The delay cells drive weakly, and their nets are timed on estimates until
+# they are routed, so the slew limits keep 10% in hand here.
+repair_design -slew_margin 10
+repair_hold $eco_hold_margin $eco_scan_hold_margin
+
 # Hold unchanged cells in place while the new ones are legalised
 set changed {}
 foreach inst [$block getInsts] {
