@@ -262,3 +262,23 @@ if {$total != $hold_count} {
   fail "$hold_count hold buffers but $total classed"
 }
 puts "hold_classes: $hold_count hold buffers in $stage"
+
+# Count the logic cells and their area, and the hold buffers' share
+set dbu [$block getDefUnits]
+set cells 0
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]] && [is_buffer $inst]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "hold_classes: %d cells without taps, fill and decap, %.1f um2, of which hold buffers %.1f um2" \
+  $cells $cell_area $hold_area]
