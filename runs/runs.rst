@@ -20,11 +20,57 @@ q2                     fe38c71  sign-off (4)  +19.7 ps  0       +17.8 ps   0    
 q3                     fbf030c  sign-off      +19.7 ps  0       +17.8 ps   0         0 (deck)            77,510, 11,535 um2
 release-1.0            ed65642  release       +19.7 ps  0       +17.8 ps   0         0 (deck)            77,510, 11,535 um2
 scan-hold trial*       638b06b  sign-off (3)  +17.7 ps  0       +13.5 ps   0         0 (router)          73,037, n/a
+port buffers           861de67  sign-off (3)  +30.0 ps  0       +15.4 ps   0         0 (router)          n/a
+chain order, first     52719a5  sign-off      +30.0 ps  0       +18.8 ps   0         0 (deck)            66,949, 10,711 um2
+record 1.1             13869db  sign-off      +25.0 ps  0       +18.3 ps   0         0 (deck)            66,931, 10,689 um2
+release-1.1            4d16787  release       +25.0 ps  0       +18.3 ps   0         0 (deck)            66,931, 10,689 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 The scan-hold trial (*) was built from 638b06b with the margin split that
-its record describes, which was not committed.
+its record describes, which was not committed. The first whole sign-off
+run of the new chain order (52719a5) failed on slew at three delay cells
+and on the gate-level bench and equivalence of the final netlist; the
+release-1.1 record gives the causes. A "(3)" marks a run of the slack,
+electrical and routing checks only.
 
-Records: release, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
+Release 1.1 trials
+------------------
+
+Each trial was built from the same placement to the ECO with
+``THREADS=8`` and judged first by the hold buffers that the repairs put in
+before detailed routing and the worst hold at global routing (the flow's
+own figure), then by the final count (``make hold-classes``). Rows marked
+(*) are the committed change with a part taken out, and were not
+committed. Builds before 6308e40 carry a wrong end of chain 14: the
+restitch moved the input of one inverter of the solver onto the chain end,
+which the equivalence proof and the gate-level bench of the sign-off run of
+52719a5 caught.
+
+========================  =======  ==========  ========  =======  =====================================================
+Trial                     Commit   Before      Hold at   Final    What it taught
+                                   routing     global
+                                               route
+========================  =======  ==========  ========  =======  =====================================================
+release 1.0               ed65642  11,923      +25.0 ps  13,516   8,784 buffers on scan links, 3,264 on macro pins
+chain order               08a5773  5,735       +19.9 ps  8,998    13,465 links now inside one leaf; the ECO still adds 3,146
+chains as 1.0 (*)         9726115  8,310       +20.0 ps  8,508    repair under the margin alone saves 5,000
+order, no Vt, no HB (*)   9726115  5,527       +20.0 ps  5,665    order and repair under the margin together
+order, Vt, no HB (*)      9726115  3,431       +20.0 ps  3,579    RVT on 2,194 slack-rich flops saves 2,100
+order, Vt, HB, padding    d02abd6  2,913       +20.0 ps  6,358    the router's padding adds 3,328 in the ECO
+order, Vt, HB, no padding 9726115  2,387       +20.0 ps  2,517    delay cells save 1,060, mostly on macro pins
+port buffers at pins      861de67  n/a         n/a       2,836    sign-off: setup +30.0 ps, hold at FF +15.4 ps
+ECO on OpenROAD RC        52719a5  n/a         n/a       2,976    sign-off hold at FF +18.8 ps; chain 14 end broken
+chain end fixed           13869db  n/a         n/a       2,931    whole sign-off PASS, recorded; released as 4d16787
+========================  =======  ==========  ========  =======  =====================================================
+
+Two clock trials for the macro inputs were not taken and not committed.
+Three ``BUFx4`` after each macro clock leaf left 7,086 hold buffers at the
+tree (5,807 on macro pins), because a later macro clock makes the macros'
+input hold worse, and put the macro clocks at 358 ps at SS. Moving each
+macro clock pin one level up the tree gave 3,841 at the tree but 7,980 in
+the end, because the long clock wire to each macro left hold at the macro
+inputs at 6.8 ps in the routed stage.
+
+Records: release, release-1.1, hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
 the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.
