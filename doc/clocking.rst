@@ -50,9 +50,20 @@ After the tree
 
 Once the tree is built, ``::clock_tree_built`` is set and the functional
 SDC is read again, so that the port budgets count from the mean clock
-arrival at the registers. Setup and hold are then repaired at both
-corners, with the flow's hold margin on top of the 50 ps hold time that
-the SRAM inputs ask for, and the design is legalised again.
+arrival at the registers. The scan chains are then restitched along the
+leaves of the tree (see the floorplan document), so that a shift link's
+capture clock does not arrive after its launch clock, and the slack-rich
+LVT flip-flops take RVT. Setup and hold are then repaired at both corners,
+with the flow's hold margin on top of the 50 ps hold time that the SRAM
+inputs ask for, and the design is legalised again.
+
+Two ways to give the macro inputs their hold from the clock rather than
+from buffers were tried and not taken. Three ``BUFx4`` after each macro's
+leaf made the macro clock later, which is the wrong way for a macro's
+input hold, and put it at 358 ps at the slow corner. Moving each macro pin
+from its own leaf buffer to the net above left a long clock wire to the
+macro (41 ps at the fast corner at one line buffer), and hold at the macro
+inputs fell to 6.8 ps in the routed stage.
 
 Measurement
 -----------
@@ -71,6 +82,7 @@ Run          Stage        Parasitics                Insertion, slow  Skew slow  
 14a83fa      ``4_cts``    placement                 269 ps           20 ps       17 ps
 14a83fa      ``7_eco``    extracted                 264 ps           30 ps       20 ps
 q3           ``7_eco``    extracted                 275.5 ps         30.5 ps     25.2 ps
+4d16787      ``7_eco``    extracted, OpenROAD       267.8 ps         26.8 ps     22.2 ps
 ===========  ===========  ========================  ===============  ==========  ==========
 
 The first tree on the full design came in at 272 ps, under the planned
@@ -78,4 +90,7 @@ The first tree on the full design came in at 272 ps, under the planned
 queue of the compactor the tree drives 14,030 register clock pins (run q3),
 and the final layout of run q3 keeps 74.5 ps against the limit. Its macro clock pins arrive 245.0 to 256.0 ps at the slow corner,
 4 to 15 ps before the mean of the registers (260.4 ps), and 152.0 to
-162.4 ps at the fast corner.
+162.4 ps at the fast corner. The tree of release 1.1 (4d16787) is built
+the same way on a placement with the input buffers at their pins, and
+keeps 82.2 ps against the limit, with the macro clock pins at 243.5 to
+256.9 ps at the slow corner against a register mean of 257.2 ps.

@@ -207,20 +207,47 @@ Scan
 
 After the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQNx*``
 flip-flop by the ``SDFHx*`` of the same drive and threshold voltage, under
-the same name, with SE on ``scan_en``. After a first global placement,
-``flow/scan_stitch.tcl`` traces each flip-flop's clock pin back through
-buffers, inverters and clock gates to its port. The 15 core chains split
-the ``core_clk`` flip-flops into vertical strips of equal count, and each
-chain runs north through the west half of its strip and back south through
-the east half. Chain 15 holds the ``cfg_clk`` flip-flops. A chain never
-ends on the first stage of a synchroniser, which is the ``first_q`` of an
-``aln_sync`` instance, or a flip-flop under a ``u_sync`` instance whose D
-does not come from the same synchroniser. ``scan_in[i]`` drives
-the first SI, each QN drives the next SI, and the last QN drives
-``scan_out[i]`` through a buffer.
+the same name, with SE on ``scan_en``. The chains are stitched twice.
 
-The chains are listed in ``build/aln/scan_chains.txt``, one flip-flop a
-line, in shift order from ``scan_in``:
+After the first global placement, ``flow/scan_stitch.tcl`` traces each
+flip-flop's clock pin back through buffers, inverters and clock gates to its
+port and stitches by location, so that the placer sees short scan nets. The
+15 core chains split the ``core_clk`` flip-flops into vertical strips of
+equal count, each running north through the west half of its strip and back
+south through the east half, and chain 15 holds the ``cfg_clk`` flip-flops.
+This order is written to ``build/aln/3_place_chains.txt``, which the
+floorplan check reads on the placed design.
+
+Once the clock tree is built, ``flow/scan_order.tcl`` restitches every chain
+along the tree, so that a link's capture clock does not arrive after its
+launch clock:
+
+* The flip-flops of each clock are grouped by clock gate (the ungated tree
+  counts as one) and by leaf, the net on their clock pins.
+* The gates are taken from the latest mean clock arrival at FF to the
+  earliest, and the leaves of a gate follow a Hilbert curve over their
+  middle flip-flop.
+* The sequence is cut into 15 ``core_clk`` chains of equal length (934 or
+  935 flip-flops) and one ``cfg_clk`` chain of 61.
+* Within a chain the leaves run from the latest mean arrival to the
+  earliest, and within a leaf the flip-flops run from the latest arrival to
+  the earliest in steps of 0.5 ps (``scan_arrival_step``), nearest first
+  within a step.
+* Each core chain takes the pair of scan ports nearest its two ends, and
+  the port buffers and any repeaters that repair put there stay.
+
+Of the 14,065 links, 13,465 lie inside one leaf, 570 join two leaves of one
+gate and 30 cross between gates. A chain never ends on the first stage of a
+synchroniser, which is the ``first_q`` of an ``aln_sync`` instance, or a
+flip-flop under a ``u_sync`` instance whose D does not come from the same
+synchroniser. ``scan_in[i]`` drives the first SI, each QN drives the next
+SI, and the last QN drives ``scan_out[i]`` through a buffer. The script
+reports the links' length, the distance from each flip-flop to the next
+(34.1 mm in the placement stitch, 41.9 mm after the new order).
+
+The final chains are listed in ``build/aln/scan_chains.txt``, which the
+scan shift test and the floorplan check of the final layout read, one
+flip-flop a line, in shift order from ``scan_in``:
 
 ========  ===================================================
 Column    Meaning
@@ -277,10 +304,15 @@ and ``bin_wdata_q`` columns in the middle of the pairing channel, where the
 router then found more wires than tracks and left shorts and end-of-line
 markers on M4 to M6 in some runs. Every port then gets a buffer
 (``port_buffer``, an LVT ``BUFx2``), so that no port meets logic directly,
-except the clocks, whose tree starts at the port, and ``scan_en``, which is
-held constant in both modes. Then ``repair_design`` fixes
-slew, load and fanout (including the ``scan_en`` tree), setup is repaired
-at the slow corner, and detailed placement legalizes the result. The
+except the clocks, whose tree starts at the port. Each input's buffer is moved to its
+pin, because a neighbour's budget for the input ends at the pin, and
+``scan_en``, which ``buffer_ports`` skips under case analysis, gets a buffer
+at its pin by ``insert_buffer``. The line buffers stand against the west
+edge, so the pixel inputs' buffers are legalized just east of them, 13 to
+17 um from their pins. Then ``repair_design`` fixes
+slew, load and fanout (including the ``scan_en`` tree), detailed placement
+legalizes the result, the input buffers are held there (FIRM), and setup is
+repaired at the slow corner. The
 functional constraints hold ``scan_en`` at 0, so its net has no slew and
 would get no buffers. Its case analysis is therefore lifted for one round of
 ``repair_design``. Hold is repaired after the clock tree is built. Both corners are loaded: slow (SS,
@@ -306,18 +338,35 @@ endpoint counts as open only when ``report_checks`` finds no path to it.
 Timing closure
 --------------
 
-The extracted design is timed at both corners in ``6_final``. The ``eco``
-stage then repairs setup and hold on those parasitics with margins of 5 ps
-(``eco_setup_margin`` and ``eco_hold_margin``), legalizes the new cells
-with every other cell locked, routes the touched nets again and extracts
-once more. It stops when the router leaves any violation.
+Hold is repaired after the clock tree, at global routing and in the ECO,
+each time in two passes: every endpoint except the scan inputs first
+(``hold_margin``, 25 ps, and ``eco_hold_margin``, 20 ps), then the scan
+inputs (``scan_hold_margin``, 20 ps, and ``eco_scan_hold_margin``, 19 ps).
+Each pass repairs only the ends under its margin. A link inside one leaf
+holds about 23 ps at FF (median) without a buffer when its launch flop is RVT, so
+most links need none. Before the hold repair at the tree, every LVT or SLVT
+flip-flop whose QN, D and SI keep over 60 ps of setup slack at SS
+(``flop_vt_slack``) takes the RVT cell, because an LVT flop's clock-to-QN
+is about 7 ps shorter at FF. The hold repair may use the ``HB*xp67`` delay
+cells, which the platform bars with the other xp cells, so that a macro pin
+that needs 30 to 50 ps gets one or two cells.
+
+The routed design is extracted with OpenROAD's engine and the platform's via
+resistance (``flow/extract.tcl``), as sign-off does, because the router's
+own extraction read hold at macro pins up to 7 ps better. The ``eco`` stage
+repairs setup (5 ps, ``eco_setup_margin``) and hold on those parasitics,
+legalizes the new cells with every other cell locked, routes the touched
+nets again and stops when the router leaves any violation. The ECO's layout
+is extracted once more in the same way for the hand-off SPEF.
 
 Floorplan check
 ---------------
 
 ``make check`` (``scripts/check_floorplan.tcl``) reads ``3_place.odb``,
-``slices.txt`` and ``scan_chains.txt`` and fails if any of these do not
-hold:
+``slices.txt`` and ``3_place_chains.txt`` and fails if any of these do not
+hold. ``make check-final`` runs the same check on ``7_eco.odb`` with the
+chains of ``scan_chains.txt``. Fill and decap cells do not count towards
+utilization.
 
 * the utilization of cells and macros is between 45% and 70% of the core,
   and the aspect ratio is at most 1.3,

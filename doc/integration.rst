@@ -14,9 +14,11 @@ The ports, registers and result beat are defined in the Franeker-ALN
 interface. The function, the resets and the flow of tiles are defined in
 the Franeker-ALN specification. This guide gives what you need to place the
 block in the chip top, connect it and time it. Figures that come from a
-build name their run. Release 1.0 is commit ed65642, signed off from a
-clean checkout. Run q3 is a clean build of commit fbf030c and has the same
-layout and figures as release 1.0.
+build name their run. Release 1.1 is commit 4d16787 and release 1.0 is
+commit ed65642, each signed off from a clean checkout. Release 1.1 changes
+the layout only: the ports, pins, registers and function are those of 1.0.
+Run q3 is a clean build of commit fbf030c and has the same layout and
+figures as release 1.0.
 
 Hand-off views
 --------------
@@ -39,8 +41,10 @@ File                   View         How it is made
 ``aln_fast.lib``       Liberty, FF  its own corner's libraries, the final database, the
                                     SPEF and the written ``aln_func.sdc``
 ``aln.v``              Netlist      Written by the ECO stage from the final database
-``aln.spef``           SPEF         Extracted after the ECO with the kit's one set of
-                                    rules, so it serves both corners
+``aln.spef``           SPEF         Extracted after the ECO by OpenROAD's engine, as
+                                    sign-off extracts, with the kit's one set of rules
+                                    and the platform's via resistance. It serves both
+                                    corners
 ``aln_func.sdc``       SDC          The block's constraints of each mode, read with both
 ``aln_scan.sdc``                    corners and the SPEF and written back with each
                                     port budget resolved to its reference register. The
@@ -80,7 +84,8 @@ bits of a bus are therefore not in order, except where noted, and the
 order can change when the netlist changes. Align your pins to the
 positions in the LEF of the build that you integrate. The positions below
 are pin centres in um from the die's lower left corner, from the LEF of
-run q3.
+run q3. The floorplan of release 1.1 places every pin at the same
+position.
 
 =====  =====  ===============================  ====  ===================  ====================  ==============
 Edge   Layer  Ports                            Pins  Region               Placed, q3            Order
@@ -152,36 +157,41 @@ carried insertion is the latency at the pin plus the
 ``max_clock_tree_path`` value times 1.05.
 
 ===============================================  ===============  ===============
-core_clk, run q3                                 SS               FF
+core_clk, release 1.1                            SS               FF
 ===============================================  ===============  ===============
-Insertion, latest register (clock report)        275.5 ps         174.3 ps
-Insertion carried by the model                   275.8 ps         174.4 ps
-Earliest sink (clock report)                     245.0 ps         149.1 ps
-Mean of the registers (clock report)             260.4 ps         160.5 ps
-Skew (clock report)                              30.5 ps          25.2 ps
-Latency at the top, early to late (model)        221.9 to 275.8   133.2 to 174.4
-Latency for your interface flops                 248.9 ps         153.8 ps
+Insertion, latest register (clock report)        267.8 ps         168.5 ps
+Insertion carried by the model                   268.0 ps         168.7 ps
+Earliest sink (clock report)                     241.0 ps         146.4 ps
+Mean of the registers (clock report)             257.2 ps         158.2 ps
+Skew (clock report)                              26.8 ps          22.2 ps
+Latency at the top, early to late (model)        217.3 to 268.0   130.8 to 168.7
+Latency for your interface flops                 242.7 ps         149.8 ps
 ===============================================  ===============  ===============
 
 The port budgets count from the register nearest to the mean arrival,
 midway between its early and late arrival. Balance the interface flops of
 the deskew block and the classifier to that latency, which is the midpoint
-of the model's early and late latency at the top (248.9 ps at SS and
-153.8 ps at FF in run q3). The views check times the neighbours at this
-latency. A flop balanced to the latest insertion instead arrives 27 ps
-late at SS, which your inputs to the block lose from their setup budget and
+of the model's early and late latency at the top (242.7 ps at SS and
+149.8 ps at FF in release 1.1, against 248.9 ps and 153.8 ps in release
+1.0). The views check times the neighbours at this latency. A flop
+balanced to the latest insertion instead arrives 25 ps late at SS, which your inputs to the block lose from their setup budget and
 your captures of its outputs lose from their hold margin. The requester of
 the register port is timed the same way against ``cfg_clk``, whose latency
-at the top is 54.5 to 63.1 ps at SS (midpoint 58.8 ps) and 32.2 to 37.4 ps
-at FF (midpoint 34.8 ps).
+at the top is 54.4 to 63.2 ps at SS (midpoint 58.8 ps) and 32.2 to 37.5 ps
+at FF (midpoint 34.9 ps).
 
 Keep the slew at the ``core_clk`` pin low. The model's
-``max_clock_tree_path`` at SS grows from 251.1 ps at an ideal edge to
-289.0 ps at the pin's limit of 319 ps transition (underated).
+``max_clock_tree_path`` at SS grows from 243.9 ps at an ideal edge to
+281.4 ps at the pin's limit of 319 ps transition (underated).
 
 In scan shift both clocks are driven at 100 MHz from their own ports.
-Chains 0 to 14 hold core_clk registers and chain 15 holds cfg_clk
-registers, and no chain crosses between the clocks. ``scan_en`` drives the
+Chains 0 to 14 hold 934 or 935 core_clk registers each and chain 15 holds
+the 61 cfg_clk registers, and no chain crosses between the clocks. The
+chains are ordered along the leaves of the built clock tree, so the order
+can change with any rebuild. Take it from ``build/aln/scan_chains.txt`` of
+the build that you integrate (one register a line, in shift order from
+``scan_in``). Each stage shifts QN into the next SI, so every stage
+inverts. ``scan_en`` drives the
 test enable of every clock gate, so the tester needs no other control to
 shift.
 
@@ -250,16 +260,19 @@ views and the specification's 2 mW for each macro give it.
 ===============================  =========================  ===========
 Figure                           Value                      Run
 ===============================  =========================  ===========
-Power, typical, workload         88.4 mW                    release 1.0
-Static IR drop, VDD              1.31% (9.17 mV)            release 1.0
-Static IR drop, VSS              1.22% (8.56 mV)            release 1.0
-Left to the chip grid            1.69% (about 11.8 mV)      release 1.0
+Power, typical, workload         87.3 mW                    release 1.1
+Static IR drop, VDD              1.31% (9.15 mV)            release 1.1
+Static IR drop, VSS              1.31% (9.20 mV)            release 1.1
+Left to the chip grid            1.69% (about 11.8 mV)      release 1.1
 ===============================  =========================  ===========
 
 Plan your grid for at most 1.69% of the supply up to the block's M9 pins.
 All of these figures are estimates, because the macros have typical-only
-views. The worst drop on each rail lies at a line-buffer macro at the west
-edge of the core.
+views. The worst VDD drop lies at line buffer 5 at the west edge of the
+core, and the worst VSS drop at a clock leaf buffer near the north edge
+(x 116.6, y 179.8 um). Release 1.0 drew 88.4 mW, with 1.31% and 1.22% of
+drop; the 10,585 hold buffers that release 1.1 no longer needs drew
+1.0 mW of it.
 
 Resets
 ------
@@ -440,27 +453,30 @@ to the clock slew differs between the table and the extracted tree. An
 optimistic error can hide a failure at the top, so it is held within the
 hold uncertainty, which each hold check at the top carries.
 
-On run q3 the check passed. The flat block had 197 drivers without
-parasitics, all of them without a load, and no partly annotated driver.
-An earlier pass of the check on the same build, which did not yet count
-unloaded drivers apart, failed on these 197 with the same slack figures.
-The worst gap of each interface, model slack less flat slack, is below.
+On release 1.1 the check passed. The flat block had 216 drivers without
+parasitics in the hand-off SPEF, all of them without a load, and no partly
+annotated driver (197 in run q3, whose SPEF came from the router's own
+extraction). The worst gap of each interface, model slack less flat slack,
+is below.
 
 ============  =====  ==============================  ==============================
 Interface     Check  SS                              FF
 ============  =====  ==============================  ==============================
-``w_pix_*``   setup  -12.5 ps (``w_pix_valid``)      -7.2 ps (``w_pix_valid``)
-``w_pix_*``   hold   -14.7 ps (``w_pix_ready``)      -7.9 ps (``w_pix_ready``)
-``n_edge_*``  setup  -11.5 ps (``n_edge_data[64]``)  -2.9 ps (``n_edge_data[63]``)
-``n_edge_*``  hold   -20.1 ps (``n_edge_data[64]``)  -10.5 ps (``n_edge_data[64]``)
-``e_res_*``   setup  -1.3 ps (``e_res_ready``)       -1.5 ps (``e_res_ready``)
-``e_res_*``   hold   +0.5 ps (``e_res_ready``)       +1.0 ps (``e_res_ready``)
-``s_cfg_*``   setup  -0.5 ps (``s_cfg_rdata[12]``)   -0.4 ps (``s_cfg_rdata[6]``)
-``s_cfg_*``   hold   -1.0 ps (``s_cfg_addr[4]``)     -0.6 ps (``s_cfg_addr[4]``)
-Insertion            +0.3 ps                         +0.1 ps
+``w_pix_*``   setup  -13.1 ps (``w_pix_last``)       -7.1 ps (``w_pix_last``)
+``w_pix_*``   hold   -20.2 ps (``w_pix_ready``)      -7.5 ps (``w_pix_data[52]``)
+``n_edge_*``  setup  -7.5 ps (``n_edge_data[66]``)   -3.4 ps (``n_edge_data[63]``)
+``n_edge_*``  hold   -19.1 ps (``n_edge_data[66]``)  -10.0 ps (``n_edge_data[66]``)
+``e_res_*``   setup  -0.5 ps (``e_res_data[56]``)    -0.4 ps (``e_res_data[56]``)
+``e_res_*``   hold   -6.0 ps (``e_res_ready``)       -1.3 ps (``e_res_ready``)
+``s_cfg_*``   setup  -0.5 ps (``s_cfg_rdata[5]``)    -0.4 ps (``s_cfg_rdata[16]``)
+``s_cfg_*``   hold   -1.0 ps (``s_cfg_wdata[1]``)    -0.6 ps (``s_cfg_write``)
+Insertion            +0.2 ps                         +0.2 ps
 ============  =====  ==============================  ==============================
 
-The worst pessimism is 20.1 ps against the 30 ps bound and the worst
-optimism 1.0 ps against the 10 ps bound. The check does not judge the
-obstructions, and it only reads the scan-mode SDC, because the models are
+The worst pessimism is 20.2 ps against the 30 ps bound. The largest
+optimistic gap, which the table does not show because a pessimistic one of
+the same interface is larger, is 0.3 ps at SS and at FF (``s_cfg_rdata``
+hold), against the 10 ps bound. In release 1.0 it was 1.0 ps at
+``e_res_ready``, whose input buffer now stands at its pin. The check does
+not judge the obstructions, and it only reads the scan-mode SDC, because the models are
 written in the functional mode.

@@ -483,9 +483,10 @@ Sizing
 59,464 standard cells at 8 lanes (14,081 registers). The point compactor
 takes 5,968 of them, 4,356 more than the one-point-a-group compactor that it
 replaced, which gave 54,541 cells in all (46,354 at 4 lanes). Placement,
-scan, the port buffers, taps and the clock tree bring the block to 63,994
-cells, and hold repair adds 13,516 buffers, for 77,510 placed cells in run
-q3 at 60.3% utilization after placement, inside the frozen outline. Four lanes would save about 8,000
+scan, the port buffers, taps and the clock tree bring the block to 64,000
+cells, and hold repair adds 2,931 buffers and delay cells (13,516 in
+release 1.0), for 66,931 placed cells in release 1.1 at 60.4% utilization
+after placement and 61.5% in the final layout, inside the frozen outline. Four lanes would save about 8,000
 cells and come nearer the planned 50,000, but a beat would then take two
 cycles and a tile 65,536 cycles, twice the required throughput of one tile
 per 32,768 cycles plus line fill. The throughput is the
@@ -537,6 +538,11 @@ change needs a reason from a report, a review finding or a failing test.
 Release
 -------
 
-Release 1.0 of the block is commit ed65642. It gave SIGNOFF PASS in the
-whole sign-off run and in the release run, both from a clean checkout of
-that commit, and its figures are those of the README's targets table.
+Release 1.1 of the block is commit 4d16787. It keeps the RTL, the
+testbench and the cases of release 1.0 and changes the layout only: the
+scan chains follow the clock tree, hold is repaired where an end misses its
+margin, and the input buffers stand at their pins. It gave SIGNOFF PASS in
+the whole sign-off run and in the release run, both from a clean checkout
+of that commit, and its figures are those of the README's targets table.
+Release 1.0 is commit ed65642, signed off in the same way, and it still
+builds as it was.
