@@ -148,8 +148,8 @@ DRC, LVS, routing                      0, clean, 0           0, clean, 0
 =====================================  ====================  ====================
 
 The utilization of the final layout for 1.0 and the hold buffer area were
-measured on a rebuild of ed65642 (the same DEF as its release run) with the
-scripts of 1.1. The worst setup path moved from the edge-record input to
+measured with the scripts of 1.1 on a rebuild of 9f31f6a, which is ed65642
+with documents only and gave the same final DEF as the 1.0 release run. The worst setup path moved from the edge-record input to
 ``u_extractor.grp_point_q[2]`` into ``u_compactor.stall_q``, and the worst
 hold path at FF is ``u_extractor.lb_waddr_q[4]`` into the write address of
 line buffer 0. Power falls by 1.1 mW with the 10,585 fewer buffers and the

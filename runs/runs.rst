@@ -46,22 +46,22 @@ restitch moved the input of one inverter of the solver onto the chain end,
 which the equivalence proof and the gate-level bench of the sign-off run of
 52719a5 caught.
 
-========================  =======  ==========  ========  =======  =====================================================
-Trial                     Commit   Before      Hold at   Final    What it taught
-                                   routing     global
-                                               route
-========================  =======  ==========  ========  =======  =====================================================
-release 1.0               ed65642  11,923      +25.0 ps  13,516   8,784 buffers on scan links, 3,264 on macro pins
-chain order               08a5773  5,735       +19.9 ps  8,998    13,465 links now inside one leaf; the ECO still adds 3,146
-chains as 1.0 (*)         9726115  8,310       +20.0 ps  8,508    repair under the margin alone saves 5,000
-order, no Vt, no HB (*)   9726115  5,527       +20.0 ps  5,665    order and repair under the margin together
-order, Vt, no HB (*)      9726115  3,431       +20.0 ps  3,579    RVT on 2,194 slack-rich flops saves 2,100
-order, Vt, HB, padding    d02abd6  2,913       +20.0 ps  6,358    the router's padding adds 3,328 in the ECO
-order, Vt, HB, no padding 9726115  2,387       +20.0 ps  2,517    delay cells save 1,060, mostly on macro pins
-port buffers at pins      861de67  n/a         n/a       2,836    sign-off: setup +30.0 ps, hold at FF +15.4 ps
-ECO on OpenROAD RC        52719a5  n/a         n/a       2,976    sign-off hold at FF +18.8 ps; chain 14 end broken
-chain end fixed           13869db  n/a         n/a       2,931    whole sign-off PASS, recorded; released as 4d16787
-========================  =======  ==========  ========  =======  =====================================================
+==========================  =======  ==========  ========  =======  =====================================================
+Trial                       Commit   Before      Hold at   Final    What it taught
+                                     routing     global
+                                                 route
+==========================  =======  ==========  ========  =======  =====================================================
+release 1.0                 ed65642  11,923      +25.0 ps  13,516   8,784 buffers on scan links, 3,264 on macro pins
+chain order                 08a5773  5,735       +19.9 ps  8,998    13,465 links inside one leaf; the ECO still adds 3,146
+chains as 1.0 (*)           9726115  8,310       +20.0 ps  8,508    repair under the margin alone saves 5,000
+order, no Vt, no HB (*)     9726115  5,527       +20.0 ps  5,665    order and repair under the margin together
+order, Vt, no HB (*)        9726115  3,431       +20.0 ps  3,579    RVT on 2,194 slack-rich flops saves 2,100
+order, Vt, HB, padding      d02abd6  2,913       +20.0 ps  6,358    the router's padding adds 3,328 in the ECO
+order, Vt, HB, no padding   9726115  2,387       +20.0 ps  2,517    delay cells save 1,060, mostly on macro pins
+port buffers at pins        861de67  n/a         n/a       2,836    sign-off: setup +30.0 ps, hold at FF +15.4 ps
+ECO on OpenROAD RC          52719a5  n/a         n/a       2,976    sign-off hold at FF +18.8 ps; chain 14 end broken
+chain end fixed             13869db  n/a         n/a       2,931    whole sign-off PASS, recorded; released as 4d16787
+==========================  =======  ==========  ========  =======  =====================================================
 
 Two clock trials for the macro inputs were not taken and not committed.
 Three ``BUFx4`` after each macro clock leaf left 7,086 hold buffers at the
