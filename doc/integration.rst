@@ -74,6 +74,11 @@ and the classifier and its north side faces the rasterizer's route. The
 LEF abstract obstructs the whole outline on M1 to M9, so no top-level
 route can cross the block.
 
+Release 1.1 holds 66,931 standard cells besides taps, fill and decap
+(10,689 um2), among them 2,931 hold buffers and delay cells, and the ten
+macros. Cells, macros and taps fill 61.5% of the core. Release 1.0 held
+77,510 cells (11,535 um2), 13,516 of them hold buffers.
+
 Each signal pin is a 0.024 x 0.084 um shape on the edge, on the 0.048 um
 track grid of its layer, and neighbouring pins are at least two tracks
 (0.096 um) apart. Pins on the west and east edges are on M4 and give a y
