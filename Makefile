@@ -25,8 +25,9 @@ export BUILD_DIR := $(BUILD)
 SETTINGS := flow/settings.tcl flow/read_design.tcl
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILE) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(SETTINGS) flow/place.tcl flow/slices.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(SDC_FILE)
-CTS_INPUTS := $(SETTINGS) flow/cts.tcl flow/scan_common.tcl flow/scan_order.tcl $(SDC_FILE) $(TRUNK_LAYER_HOOK) $(HOLD_REPAIR_HOOK)
+PLACE_INPUTS := $(SETTINGS) flow/place.tcl flow/slices.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/spares.tcl \
+  flow/spares_common.tcl flow/endpoints.tcl $(SDC_FILE)
+CTS_INPUTS := $(SETTINGS) flow/cts.tcl flow/scan_common.tcl flow/spares_common.tcl flow/scan_order.tcl $(SDC_FILE) $(TRUNK_LAYER_HOOK) $(HOLD_REPAIR_HOOK)
 ROUTE_INPUTS := $(SETTINGS) flow/route.tcl $(HOLD_REPAIR_HOOK)
 FINISH_INPUTS := $(SETTINGS) flow/finish.tcl
 ECO_INPUTS := $(SETTINGS) flow/eco.tcl $(HOLD_REPAIR_HOOK)

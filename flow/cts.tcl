@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] read_design.tcl]
+source $flow_dir/spares_common.tcl
 
 read_db $build_dir/3_place.odb
 read_sdc $::env(SDC_FILE)
@@ -21,6 +22,16 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -max_skew $max_skew \
   -apply_ndr none
+
+# Keep the spare flops from here on, now that the tree is built
+set spare_flops 0
+foreach inst [spare_insts] {
+  if {[[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops dont_touch"
 
 # List the leaf of each macro clock pin
 # The macro clock pins stay on the tree as sinks, because this tree builder
@@ -102,7 +113,7 @@ repair_timing -setup -setup_margin 0
 # hold buffer on most of its scan links and short paths.
 set swapped 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDFHx[0-9])_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base vt]} {
+  if {![regexp {^(SDFHx[0-9])_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base vt] || [is_spare $inst]} {
     continue
   }
   set slack 1e9

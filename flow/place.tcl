@@ -56,36 +56,15 @@ source $flow_dir/slices.tcl
 global_placement -density $place_density -skip_io
 source $flow_dir/scan_stitch.tcl
 
+# Add the spare groups, fixed, before the placement for timing
+source $flow_dir/spares.tcl
+
 # Place again for timing and routes, from the first placement
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
 # Stop on an endpoint that no clock or bound reaches
-# The reset synchronisers' first stages have only a set_max_delay from their
-# ports, which check_setup still lists, so an endpoint counts as open only
-# when no constrained path reaches it.
-with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
-set open_endpoints {}
-set listing 0
-foreach line [split $setup_messages "\n"] {
-  if {[regexp {unconstrained endpoints} $line]} {
-    set listing 1
-  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
-    set endpoint [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
-    with_output_to_variable path_report {report_checks -to $endpoint -format end}
-    if {![regexp {\(MET\)|\(VIOLATED\)} $path_report]} {
-      lappend open_endpoints $pin
-    }
-  } else {
-    set listing 0
-    if {[regexp {^Warning: (There (is|are) \d+ (unclocked|combinational|register).*)} $line -> message]} {
-      error "place: $message"
-    }
-  }
-}
-if {[llength $open_endpoints]} {
-  error "place: [llength $open_endpoints] unconstrained endpoints, such as [lrange $open_endpoints 0 2]"
-}
-puts "place: every endpoint is constrained"
+source $flow_dir/endpoints.tcl
+check_endpoints place
 
 # Buffer the ports, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

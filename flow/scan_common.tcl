@@ -1,5 +1,7 @@
 # Scan chain helpers
 
+source [file join [file dirname [info script]] spares_common.tcl]
+
 # Trace a pin back through buffers, inverters and clock gates to a port or a register
 proc trace_back {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -31,7 +33,8 @@ proc trace_back {iterm} {
 proc scan_domains {} {
   set domains {core_clk {} cfg_clk {}}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    # Spare flops stay off the chains until a metal fix joins them
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     lassign [trace_back [$inst findITerm CLK]] kind root

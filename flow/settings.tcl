@@ -95,3 +95,33 @@ set utilization_range {0.45 0.70}
 set aspect_limit 1.3
 set slice_tolerance_x 2.0
 set scan_enable_fanout 64
+
+# Spare cells (the spare-cell plan in the floorplan document)
+# One group: role, cell and count. Every input is tied to the group's own
+# TIELO, and the group's TIEHI is the constant 1 that a fix may need.
+set spare_prefix spare_g
+set spare_cells {
+  flop  SDFHx1_ASAP7_75t_L  2
+  inv   INVx2_ASAP7_75t_L   2
+  buf   BUFx2_ASAP7_75t_L   1
+  buf4  BUFx4_ASAP7_75t_L   1
+  nand  NAND2x1_ASAP7_75t_L 2
+  nor   NOR2x1_ASAP7_75t_L  2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  xor   XOR2x2_ASAP7_75t_L  1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+# Base grid pitch, the control units that get a second group in each grid
+# square where they place this many cells, and the reach that the step keeps
+# from every site to a group centre (the check allows 30 um to every cell)
+set spare_pitch 25.0
+set spare_control_units {u_tile_control u_compactor u_match_refit.u_refit.u_solver u_result_out u_regs u_cfg_port}
+set spare_control_cells 200
+set spare_reach 25.0
+set spare_clearance 3.0
+set spare_reach_limit 30.0
+set spare_share_range {0.01 0.02}
