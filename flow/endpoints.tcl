@@ -1,18 +1,15 @@
 # Endpoint check
-#
-# Stops on an endpoint that no clock or bound reaches, on an unclocked
-# register pin, on a combinational loop and on any other finding of
-# check_setup's unclocked, loop and register classes.
+
+source [file join [file dirname [info script]] spares_common.tcl]
+
+# Stop on an endpoint that no clock or bound reaches, an unclocked register or a loop
 # The reset synchronisers' first stages have only a set_max_delay from their
 # ports, which check_setup still lists, so an endpoint counts as open only
 # when no constrained path reaches it.
 # The spare flops are excluded by name, and only they: their clock, data,
 # scan input and scan enable are tied low, since they are outside the function
-# and the chains until a metal fix joins them (specification, spare cells).
+# and the chains until a metal fix joins them.
 # Their pins are the only ones that may be unclocked or unconstrained.
-
-source [file join [file dirname [info script]] spares_common.tcl]
-
 proc spare_pin {pin} {
   set slash [string last / $pin]
   if {$slash < 0} {

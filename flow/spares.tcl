@@ -1,20 +1,4 @@
 # Spare cells
-#
-# Creates the spare groups of the spare-cell plan (floorplan document) after
-# the first global placement, so that the timing-driven placement places the
-# logic around them. The standard-cell area, the macros' keep-outs and the
-# fixed cells (taps and slice registers) are found by query. Each group is a
-# cluster of gates and scan flops in two neighbouring rows, every input on the
-# group's own TIELO and every output open, held FIRM where it is created.
-#
-# Keeping the spares through the later stages:
-# - gates and tie cells are dont_touch, and so are the tie nets, so that no
-#   repair resizes, removes or buffers them;
-# - the flops are not dont_touch until the clock tree is built, since the
-#   tree builder stops on a dont_touch flop. Until then they are kept by
-#   having no timing arc that a repair could act on (clock tied low), by
-#   their FIRM placement, and by name in the steps that swap or order flops
-#   (the Vt swap and the chain order skip every spare).
 
 source [file join [file dirname [info script]] spares_common.tcl]
 
@@ -25,7 +9,7 @@ proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
 
-# Standard-cell area: the rows, each with its segments and orientation
+# Find the rows, with their segments and orientation
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -35,7 +19,7 @@ set row_pitch [dbu $row_height]
 set site_dbu [dbu $site_width]
 set core [$block getCoreArea]
 
-# Macros' keep-outs and the fixed cells in the rows
+# Find the macros' keep-outs and the fixed cells in the rows
 set keep_outs {}
 set taken {}
 foreach inst [$block getInsts] {
@@ -51,7 +35,7 @@ foreach inst [$block getInsts] {
 puts "spares: [dict size $rows] rows, [llength $keep_outs] macro keep-outs,\
   [llength [concat {*}[dict values $taken]]] fixed cells in the rows"
 
-# A point is clear when a group centred there keeps the clearance from every keep-out
+# Test whether a group centred at a point keeps clear of the keep-outs
 proc clear_point {x y} {
   global keep_outs spare_clearance core
   set margin [dbu $spare_clearance]
@@ -108,8 +92,8 @@ proc reach {centres x y} {
   return [lindex [nearest $centres $x $y] 1]
 }
 
-# Base grid: a group at the centre of each grid square, or at the nearest
-# clear point when a macro covers the centre
+# Put a group at the centre of each grid square
+# Where a macro covers the centre, the group moves to the nearest clear point.
 set width [expr {[$core dx]}]
 set height [expr {[$core dy]}]
 set columns [expr {max(1, round($width / double([dbu $spare_pitch])))}]
@@ -136,8 +120,7 @@ for {set j 0} {$j < $lines} {incr j} {
 puts "spares: [llength $centres] groups on a $columns x $lines grid of\
   [format %.1f [expr {$pitch_x / $dbu}]] x [format %.1f [expr {$pitch_y / $dbu}]] um"
 
-# Control logic: a second group at each inner grid corner whose grid square
-# holds the set number of control-unit cells
+# Add a group at each inner grid corner among the control logic
 set control_points {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -170,7 +153,7 @@ for {set j 1} {$j < $lines} {incr j} {
 }
 puts "spares: [llength $control_points] control-unit cells, $extra groups added among them"
 
-# Reach: add a group at the farthest sample until every sample is within reach
+# Add a group at the farthest sample until every sample is within reach
 set limit [dbu $spare_reach]
 while 1 {
   set worst -1
@@ -199,7 +182,7 @@ while 1 {
 puts [format "spares: %d groups, every sample within %.2f um of a group centre" \
   [llength $centres] [expr {$worst / double($dbu)}]]
 
-# First free x for a span of width at or near x in row y, searching both ways
+# Find a free span in a row, searching both ways from x
 proc free_span {y x width} {
   global rows taken site_dbu
   if {![dict exists $rows $y]} {
@@ -235,7 +218,7 @@ proc free_span {y x width} {
   return -1
 }
 
-# Split a group's cells over two rows of near-equal width
+# Split a group over two rows of near-equal width
 proc split_rows {cells} {
   set upper {}
   set lower {}
@@ -271,7 +254,7 @@ foreach centre $centres kind $kinds {
   }
   lassign [split_rows $cells] lower lower_width upper upper_width
 
-  # Two neighbouring rows around the centre, moving up or down until both fit
+  # Find two neighbouring rows near the centre with room for both halves
   set base_y [expr {[$core yMin] + (($cy - [$core yMin]) / $row_pitch) * $row_pitch}]
   set spot {}
   foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
@@ -308,7 +291,7 @@ foreach centre $centres kind $kinds {
       set x [expr {$x + $width}]
     }
   }
-  # Tie every input to the group's TIELO; leave every output open
+  # Tie every input to the group's TIELO and leave the outputs open
   foreach {name master} $cells {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
@@ -328,7 +311,11 @@ foreach centre $centres kind $kinds {
 close $list_file
 global_connect
 
-# Keep the gates, ties and tie nets through every repair; the flops wait for the tree
+# Keep the gates, ties and tie nets through every repair
+# The flops are not dont_touch until the clock tree is built, because the tree
+# builder stops on a dont_touch flop. Until then nothing acts on them: their
+# clock is tied, so no repair sees a path, they are FIRM, and the Vt swap and
+# the chain order skip spares by name.
 set kept 0
 foreach inst [spare_insts] {
   if {![[$inst getMaster] isSequential]} {

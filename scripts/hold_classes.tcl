@@ -1,6 +1,7 @@
 # Hold buffers by endpoint class
 
 source [file join [file dirname [info script]] .. flow read_design.tcl]
+source $flow_dir/spares_common.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_eco"}]
 set database $build_dir/$stage.odb
@@ -86,7 +87,7 @@ proc leaf_gate {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [master_of $inst]]} {
+  if {![string match SDFH* [master_of $inst]] || [is_spare $inst]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -113,7 +114,7 @@ proc scan_source {iterm} {
       return {}
     }
     set inst [$driver getInst]
-    if {[regexp {^(BUF|HB|INV)} [master_of $inst]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [master_of $inst]]} {
       set net [[$inst findITerm A] getNet]
       continue
     }
@@ -268,6 +269,8 @@ set dbu [$block getDefUnits]
 set cells 0
 set cell_area 0.0
 set hold_area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
@@ -279,6 +282,12 @@ foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]] && [is_buffer $inst]} {
     set hold_area [expr {$hold_area + $area}]
   }
+  if {[is_spare $inst]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 puts [format "hold_classes: %d cells without taps, fill and decap, %.1f um2, of which hold buffers %.1f um2" \
   $cells $cell_area $hold_area]
+puts [format "hold_classes: %d spare cells, %.1f um2 (%.2f%% of the cells, %.2f%% of the area)" \
+  $spares $spare_area [expr {100.0 * $spares / $cells}] [expr {100.0 * $spare_area / $cell_area}]]
