@@ -328,6 +328,7 @@ dict for {clock flops} $domains {
   }
 }
 foreach input $ends {
+  [$input getInst] setDoNotTouch 0
   dict set old_nets [[$input getNet] getName] [$input getNet]
   $input disconnect
 }
@@ -368,6 +369,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set launch $inst
   }
   [lindex $ends $chain] connect $previous
+  [[lindex $ends $chain] getInst] setDoNotTouch 1
 }
 write_chain_file $build_dir/scan_chains.txt $chains $scan_chains_core
 

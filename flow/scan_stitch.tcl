@@ -91,6 +91,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
+  # Keep the chain-end buffer, which setup repair removes as redundant beside
+  # the output port's buffer, while the chain order after the tree needs it
+  $buffer setDoNotTouch 1
   set end_location [[lindex $order end] getLocation]
   $buffer setLocation {*}$end_location
   $buffer setPlacementStatus PLACED

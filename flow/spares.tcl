@@ -151,6 +151,38 @@ for {set j 1} {$j < $lines} {incr j} {
     }
   }
 }
+
+# Add a group at the inner grid corner nearest each control unit's cells
+# A small unit (result formatting has 65 cells) never fills a grid square,
+# but a fix in it is as likely as in a large one.
+foreach unit $spare_control_units {
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match ${unit}.* $name] || [string match ${unit}/* $name]} {
+      lassign [$inst getLocation] x y
+      incr count
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$count == 0} {
+    error "spares: no cell of control unit $unit"
+  }
+  set i [expr {min(max(round(($sum_x / $count - [$core xMin]) / $pitch_x), 1), $columns - 1)}]
+  set j [expr {min(max(round(($sum_y / $count - [$core yMin]) / $pitch_y), 1), $lines - 1)}]
+  set x [expr {round([$core xMin] + $i * $pitch_x)}]
+  set y [expr {round([$core yMin] + $j * $pitch_y)}]
+  if {[lsearch -exact $centres [list $x $y]] >= 0 || ![clear_point $x $y]} {
+    continue
+  }
+  lappend centres [list $x $y]
+  lappend kinds control
+  incr extra
+  puts "spares: group added at the grid corner nearest $unit ($count cells)"
+}
 puts "spares: [llength $control_points] control-unit cells, $extra groups added among them"
 
 # Add a group at the farthest sample until every sample is within reach
