@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow spares_common.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 set slice_list [expr {[info exists ::env(CHECK_SLICES)] ? $::env(CHECK_SLICES) : "$build_dir/slices.txt"}]
 set chain_list [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/3_place_chains.txt"}]
@@ -365,9 +366,14 @@ dict for {chain members} $chains {
   }
 }
 set unchained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $listed $inst]} {
-    incr unchained
+    if {[is_spare $inst]} {
+      incr spare_flops
+    } else {
+      incr unchained
+    }
   }
   if {[string match DFFHQN* [[$inst getMaster] getName]]} {
     fail "[plain [$inst getName]] was not swapped to a scan flop"
@@ -381,7 +387,7 @@ if {$unchained > 0} {
   fail "$unchained scan flops on no chain"
 }
 if {$failures == $before} {
-  pass "[dict size $chains] chains, [dict size $listed] flops, stitched in order"
+  pass "[dict size $chains] chains, [dict size $listed] flops, stitched in order ($spare_flops spare flops outside them)"
 }
 
 # Bit slices within one row of their sites and in bit order
