@@ -108,7 +108,8 @@ check: place
 # the chains as ordered along the clock tree
 check-final: eco
 	$(need_pnr)
-	CHECK_DB=$(BUILD)/7_eco.odb CHECK_CHAINS=$(BUILD)/scan_chains.txt $(PNR) scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/7_eco.odb CHECK_CHAINS=$(BUILD)/scan_chains.txt CHECK_SPARES=$(BUILD)/spares.txt \
+	  $(PNR) scripts/check_floorplan.tcl
 
 # Count hold buffers by endpoint class, and measure the port nets (STAGE=7_eco by default)
 hold-classes:

@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] .. flow spares_common.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 set slice_list [expr {[info exists ::env(CHECK_SLICES)] ? $::env(CHECK_SLICES) : "$build_dir/slices.txt"}]
 set chain_list [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/3_place_chains.txt"}]
-foreach file [list $database $slice_list $chain_list] {
+set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "$build_dir/spares.txt"}]
+foreach file [list $database $slice_list $chain_list $spare_list] {
   if {![file exists $file]} {
     puts "check: FAIL missing $file"
     exit 1
@@ -456,6 +457,308 @@ if {$pattern_count != $registers} {
 }
 if {$failures == $before} {
   pass "$registers slice registers within one row of their sites, in bit order"
+}
+
+# Report a spare rule's problems, the first ten in full
+proc rule_result {problems text} {
+  if {[llength $problems] == 0} {
+    pass $text
+    return
+  }
+  foreach problem [lrange $problems 0 9] {
+    fail $problem
+  }
+  if {[llength $problems] > 10} {
+    fail "[expr {[llength $problems] - 10}] more spare problems of this kind"
+  }
+}
+
+# Note the problem and take its group out of the complete ones
+proc spare_problem {group message} {
+  global problems broken_groups
+  lappend problems $message
+  if {$group ne ""} {
+    dict set broken_groups $group 1
+  }
+}
+
+proc group_label {group} {
+  return [format "spare group %02d" $group]
+}
+
+# Read the spare list
+set problems {}
+set broken_groups {}
+set spare_entries {}
+set spare_groups {}
+set orientations {R0 R90 R180 R270 MY MX MXR90 MYR90}
+set stream [open $spare_list]
+while {[gets $stream line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[catch {llength $line} fields] || $fields != 7} {
+    spare_problem "" "unparsed spare line: $line"
+    continue
+  }
+  lassign $line name master group kind x y orient
+  set parts [spare_parts $name]
+  if {![regexp {^[0-9]+$} $group] || ![string is double -strict $x] || ![string is double -strict $y] ||
+      $orient ni $orientations || $kind ni {grid control reach} || [lindex $parts 0] ne [scan $group %d]} {
+    spare_problem "" "unparsed spare line: $line"
+    continue
+  }
+  set group [scan $group %d]
+  if {[dict exists $spare_entries $name]} {
+    spare_problem $group "[group_label $group]: $name listed twice"
+    continue
+  }
+  dict set spare_entries $name [list $master $group [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient]
+  dict lappend spare_groups $group $name
+}
+close $stream
+if {[dict size $spare_groups] == 0} {
+  spare_problem "" "the spare list $spare_list names no group"
+}
+
+# Check each listed group for its cells, sites, orientation and status
+set spare_count 0
+foreach group [lsort -integer [dict keys $spare_groups]] {
+  set expected [spare_group_cells $group]
+  set names [dict get $spare_groups $group]
+  if {[lsort $names] ne [lsort [dict keys $expected]]} {
+    spare_problem $group "[group_label $group]: the list names [llength $names] cells, not the [expr {[llength $expected] / 2}] of a group"
+  }
+  set absent {}
+  foreach {name master} $expected {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend absent $name
+      continue
+    }
+    incr spare_count
+    set actual [[$inst getMaster] getName]
+    if {$actual ne $master} {
+      spare_problem $group "[group_label $group]: $name is $actual, not $master"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      spare_problem $group "[group_label $group]: $name is [$inst getPlacementStatus], not FIRM"
+    }
+    if {![dict exists $spare_entries $name]} {
+      continue
+    }
+    lassign [dict get $spare_entries $name] listed_master - listed_x listed_y listed_orient
+    lassign [$inst getLocation] x y
+    if {$listed_master ne $master} {
+      spare_problem $group "[group_label $group]: $name listed as $listed_master, not $master"
+    }
+    if {$x != $listed_x || $y != $listed_y || [$inst getOrient] ne $listed_orient} {
+      spare_problem $group [format "%s: %s at (%.3f, %.3f) %s, listed at (%.3f, %.3f) %s" [group_label $group] $name \
+        [um $x] [um $y] [$inst getOrient] [um $listed_x] [um $listed_y] $listed_orient]
+    }
+  }
+  if {[llength $absent] == [llength $expected] / 2} {
+    spare_problem $group "[group_label $group] is missing (all [llength $absent] cells)"
+  } else {
+    foreach name $absent {
+      spare_problem $group "[group_label $group]: $name is missing"
+    }
+  }
+}
+
+# Find spare instances that the list does not name
+set found_spares [spare_insts]
+foreach inst $found_spares {
+  set name [$inst getName]
+  if {![dict exists $spare_entries $name]} {
+    spare_problem [lindex [spare_parts $name] 0] "[group_label [lindex [spare_parts $name] 0]]: $name is not in the spare list"
+  }
+}
+rule_result $problems "[dict size $spare_groups] listed spare groups with exactly their cells, $spare_count cells at their listed sites and orientations, FIRM"
+
+# Every spare input on its own group's TIELO
+set problems {}
+set inputs 0
+foreach inst $found_spares {
+  set name [$inst getName]
+  set group [lindex [spare_parts $name] 0]
+  set tie_low [format "%s%02d_tielo" $spare_prefix $group]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr inputs
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      spare_problem $group "spare input $pin is on no net"
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [[$other getInst] getName]
+      }
+    }
+    if {$drivers ne [list $tie_low] || [llength [$net getBTerms]] > 0} {
+      spare_problem $group "spare input $pin on [$net getName], not driven by $tie_low alone"
+    }
+  }
+}
+rule_result $problems "$inputs spare inputs on their own group's TIELO"
+
+# Every spare output open, the TIELO outputs aside
+set problems {}
+set outputs 0
+foreach inst $found_spares {
+  set name [$inst getName]
+  lassign [spare_parts $name] group role
+  if {$role eq "tielo"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > 0} {
+      spare_problem $group [format "spare output %s/%s has %d load%s on %s" $name [[$iterm getMTerm] getName] \
+        $loads [expr {$loads == 1 ? "" : "s"}] [$net getName]]
+    }
+  }
+}
+rule_result $problems "$outputs spare outputs open, the TIELO outputs aside"
+
+# Reach from every standard-cell site to a complete group
+# The distance from a site to a group is the largest Manhattan distance from
+# the site centre to the centre of any of the group's cells, so a group counts
+# only when all of its cells are within reach. Within one row each cell adds a
+# fixed vertical term, so the distance to a group is max(x - low, high - x),
+# with low and high taken from the cells once a row.
+set levels {}
+dict for {group names} $spare_groups {
+  if {[dict exists $broken_groups $group]} {
+    continue
+  }
+  set rows_of_group {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[dict exists $rows_of_group $y]} {
+      lassign [dict get $rows_of_group $y] low high
+      dict set rows_of_group $y [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+    } else {
+      dict set rows_of_group $y [list $x $x]
+    }
+  }
+  dict set levels $group $rows_of_group
+}
+set limit [expr {$spare_reach_limit * $dbu}]
+set sample_step 1.0
+set worst -1
+set worst_site {}
+set beyond 0
+set samples 0
+set row_count 0
+foreach row [$block getRows] {
+  incr row_count
+  set box [$row getBBox]
+  set site_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+
+  # Sort the groups by the least distance that this row allows
+  set bounds {}
+  dict for {group rows_of_group} $levels {
+    set low 1e18
+    set high -1e18
+    dict for {y span} $rows_of_group {
+      set dy [expr {abs($site_y - $y)}]
+      set low [expr {min($low, [lindex $span 0] - $dy)}]
+      set high [expr {max($high, [lindex $span 1] + $dy)}]
+    }
+    lappend bounds [list [expr {($high - $low) / 2.0}] $low $high]
+  }
+  set bounds [lsort -real -index 0 $bounds]
+
+  # Sample the site centres along the row, the last site included
+  set spacing [$row getSpacing]
+  set count [$row getSiteCount]
+  set first_x [expr {[$box xMin] + [[$row getSite] getWidth] / 2.0}]
+  set stride [expr {max(1, int($sample_step * $dbu / $spacing))}]
+  set sites {}
+  for {set index 0} {$index < $count} {incr index $stride} {
+    lappend sites $index
+  }
+  if {[lindex $sites end] != $count - 1} {
+    lappend sites [expr {$count - 1}]
+  }
+  foreach index $sites {
+    set x [expr {$first_x + $index * $spacing}]
+    set best 1e18
+    foreach bound $bounds {
+      lassign $bound least low high
+      if {$least >= $best} {
+        break
+      }
+      set best [expr {min($best, max($x - $low, $high - $x))}]
+    }
+    incr samples
+    if {$best > $limit} {
+      incr beyond
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_site [list $x $site_y]
+    }
+  }
+}
+set step_um [expr {$stride * $spacing / double($dbu)}]
+if {[dict size $levels] == 0 || $samples == 0} {
+  fail "spare reach: [dict size $levels] complete spare groups and $samples sites to measure"
+} else {
+  lassign $worst_site x y
+  set where [format "worst %.2f um at (%.2f, %.2f)" [um $worst] [um $x] [um $y]]
+  if {$beyond > 0} {
+    fail [format "spare reach: %d of %d sampled sites farther than %.1f um from a complete group, %s" \
+      $beyond $samples $spare_reach_limit $where]
+  } else {
+    pass [format "every site within %.1f um of one of %d complete spare groups, %s (%d rows, sites sampled every %.2f um)" \
+      $spare_reach_limit [dict size $levels] $where $row_count $step_um]
+  }
+}
+
+# Spare count and share of the placed cells
+set placed 0
+set placed_area 0.0
+set spares 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  incr placed
+  set placed_area [expr {$placed_area + $area}]
+  if {[is_spare $inst]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+lassign $spare_share_range low high
+set share [expr {$placed ? $spares / double($placed) : 0.0}]
+set text [format "%d spare cells, %.2f%% of %d placed cells (range %.1f%% to %.1f%%), %.2f um2, %.2f%% of their area" \
+  $spares [expr {100 * $share}] $placed [expr {100 * $low}] [expr {100 * $high}] $spare_area \
+  [expr {$placed_area > 0 ? 100 * $spare_area / $placed_area : 0.0}]]
+if {$share < $low || $share > $high} {
+  fail "spare share: $text"
+} else {
+  pass $text
 }
 
 if {$failures > 0} {
