@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
 
 all: gds
 
@@ -110,6 +110,11 @@ check-final: eco
 	$(need_pnr)
 	CHECK_DB=$(BUILD)/7_eco.odb CHECK_CHAINS=$(BUILD)/scan_chains.txt CHECK_SPARES=$(BUILD)/spares.txt \
 	  $(PNR) scripts/check_floorplan.tcl
+
+# Break copies of the placed spare groups and show that the check fails each
+check-spares-broken: place
+	$(need_pnr)
+	sh tests/spares/run.sh $(BUILD)/scratch/spares_broken $(PNR)
 
 # Count hold buffers by endpoint class, and measure the port nets (STAGE=7_eco by default)
 hold-classes:
@@ -192,7 +197,7 @@ unit-tests:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
-ci: unit-tests bench-check reset-x check equiv-placed early
+ci: unit-tests bench-check reset-x check check-spares-broken equiv-placed early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
