@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
 
 all: gds
 
@@ -115,6 +115,13 @@ check-final: eco
 check-spares-broken: place
 	$(need_pnr)
 	sh tests/spares/run.sh $(BUILD)/scratch/spares_broken $(PNR)
+
+# Show that the endpoint check stops on a functional flop clocked by a spare tie
+endpoints-broken: place
+	$(need_pnr)
+	@mkdir -p $(BUILD)/scratch
+	$(PNR) tests/endpoints/unclocked.tcl > $(BUILD)/scratch/endpoints_broken.log 2>&1; \
+	  status=$$?; grep -E '^(placed|endpoints):' $(BUILD)/scratch/endpoints_broken.log; exit $$status
 
 # Count hold buffers by endpoint class, and measure the port nets (STAGE=7_eco by default)
 hold-classes:
