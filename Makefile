@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes spare-join port-nets picture early clean views check-views own-checks unit-tests bench-check
 
 all: gds
 
@@ -115,6 +115,14 @@ hold-classes:
 	$(need_pnr)
 	STAGE=$(or $(STAGE),7_eco) $(PNR) scripts/hold_classes.tcl > $(BUILD)/hold_classes.log 2>&1; \
 	  status=$$?; grep '^hold_classes' $(BUILD)/hold_classes.log; exit $$status
+
+# Join one spare flop of each trial group to its nearest clock leaf and scan
+# link in memory, and measure the clock, hold and setup cost (SPARE_GROUPS
+# names the groups, by default four control groups and one grid group)
+spare-join:
+	$(need_pnr)
+	STAGE=$(or $(STAGE),7_eco) $(PNR) scripts/spare_join.tcl > $(BUILD)/spare_join.log 2>&1; \
+	  status=$$?; grep '^spare_join:' $(BUILD)/spare_join.log; exit $$status
 
 port-nets:
 	$(need_pnr)
