@@ -101,7 +101,7 @@ set scan_enable_fanout 64
 # TIELO, and the group's TIEHI is the constant 1 that a fix may need.
 set spare_prefix spare_g
 set spare_cells {
-  flop  SDFHx1_ASAP7_75t_L  2
+  flop  SDFHx1_ASAP7_75t_R  2
   inv   INVx2_ASAP7_75t_L   2
   buf   BUFx2_ASAP7_75t_L   1
   buf4  BUFx4_ASAP7_75t_L   1

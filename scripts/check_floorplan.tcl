@@ -579,6 +579,7 @@ rule_result $problems "[dict size $spare_groups] listed spare groups with exactl
 # Every spare input on its own group's TIELO
 set problems {}
 set inputs 0
+set tie_nets {}
 foreach inst $found_spares {
   set name [$inst getName]
   set group [lindex [spare_parts $name] 0]
@@ -602,6 +603,18 @@ foreach inst $found_spares {
     }
     if {$drivers ne [list $tie_low] || [llength [$net getBTerms]] > 0} {
       spare_problem $group "spare input $pin on [$net getName], not driven by $tie_low alone"
+    }
+    dict set tie_nets [$net getName] [list $net $group]
+  }
+}
+
+# Stop on a functional pin on a spare tie net
+dict for {net_name entry} $tie_nets {
+  lassign $entry net group
+  foreach other [$net getITerms] {
+    set parts [spare_parts [[$other getInst] getName]]
+    if {[$other isInputSignal] && ([llength $parts] == 0 || [lindex $parts 0] != $group)} {
+      spare_problem $group "[plain [[$other getInst] getName]]/[[$other getMTerm] getName] is on the spare tie net $net_name"
     }
   }
 }

@@ -108,6 +108,40 @@ switch -- $case {
     puts [format "break: %s moved from %s to %s/Y, %.2f um away" $pin $old_net [$spare getName] \
       [expr {$best_distance / double([$block getDefUnits])}]]
   }
+  tied-function {
+    # Move one input of the nearest functional gate onto the spare tie net
+    set tie [free_spare [spare_name $group tielo]]
+    set tie_net [[$tie findITerm L] getNet]
+    lassign [centre $tie] tie_x tie_y
+    set best_distance 1e18
+    set target NULL
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[is_spare $inst] || [$inst isDoNotTouch] || [$master isBlock] ||
+          ![regexp {^(NAND|NOR|AO|OA)} [$master getName]]} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set best_distance $distance
+          set target $iterm
+          break
+        }
+      }
+    }
+    if {$target eq "NULL"} {
+      error "break: no functional gate near [$tie getName]"
+    }
+    set pin "[[$target getInst] getName]/[[$target getMTerm] getName]"
+    $target disconnect
+    $target connect $tie_net
+    puts "break: $pin moved onto [$tie_net getName]"
+  }
   removed-group {
     remove_group $group
   }

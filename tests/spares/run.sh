@@ -15,6 +15,7 @@ failed=0
 missing_group=${SPARE_MISSING_GROUP:-08}
 loaded_group=${SPARE_LOADED_GROUP:-16}
 removed_group=${SPARE_REMOVED_GROUP:-31}
+tied_group=${SPARE_TIED_GROUP:-12}
 reach_groups=${SPARE_REACH_GROUPS:-24}
 
 # Break one copy, check it and look for the expected FAIL line
@@ -48,6 +49,7 @@ run_case() {
 
 run_case missing-cell "$missing_group" "^check: FAIL spare group $missing_group: spare_g${missing_group}_nand_1 is missing\$" ""
 run_case loaded-output "$loaded_group" "^check: FAIL spare output spare_g${loaded_group}_nand_0/Y has 1 load on" ""
+run_case tied-function "$tied_group" "^check: FAIL .* is on the spare tie net spare_g${tied_group}_lo\$" ""
 run_case removed-group "$removed_group" "^check: FAIL spare group $removed_group is missing" ""
 run_case reach "$reach_groups" "^check: FAIL spare reach: " "^check: FAIL (spare group|spare input|spare output)"
 
