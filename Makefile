@@ -159,6 +159,8 @@ views: gds
 	    || { tail -20 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
 	  grep '^views:' $(VIEWS_DIR)/$$mode.log; \
 	done
+	@grep -qv '^#' $(VIEWS_DIR)/$(DESIGN)_spares.txt 2>/dev/null \
+	  || { echo "views: no spare cell listed in $(VIEWS_DIR)/$(DESIGN)_spares.txt"; exit 1; }
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \

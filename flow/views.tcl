@@ -56,6 +56,46 @@ if {[info exists ::env(VIEW_MODE)]} {
   close $handle
   file delete $written
   puts "views: wrote $views_dir/${top}_$mode.sdc, $dropped driving cells dropped"
+
+  # List the spare cells once, from the functional session
+  if {$mode eq "func"} {
+    source $flow_dir/spares_common.tcl
+    set spare_list $views_dir/${top}_spares.txt
+    file delete $spare_list
+    set spares {}
+    foreach inst [spare_insts] {
+      lappend spares [list [lindex [spare_parts [$inst getName]] 0] [$inst getName] $inst]
+    }
+    if {![llength $spares]} {
+      error "views: no spare cells in $build_dir/7_eco.odb"
+    }
+
+    # Give each cell's lower-left corner in um, by group and name
+    set dbu [[ord::get_db_block] getDefUnits]
+    set groups {}
+    set firm 0
+    set lines {}
+    foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $spares]] {
+      lassign $entry group name inst
+      set box [$inst getBBox]
+      dict incr groups $group
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        incr firm
+      }
+      lappend lines [format "%s %s %d %.3f %.3f %s" $name [[$inst getMaster] getName] $group \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+    }
+
+    # Write a part file and rename it, so that a failed session leaves no list
+    set handle [open $spare_list.part w]
+    puts $handle "# Spare cells of $top in $build_dir/7_eco.odb, written by flow/views.tcl: instance cell group x_um y_um orientation"
+    puts $handle "# [dict size $groups] groups, [llength $lines] cells"
+    puts $handle [join $lines "\n"]
+    close $handle
+    file rename -force $spare_list.part $spare_list
+    puts "views: wrote $spare_list, [dict size $groups] groups, [llength $lines] cells, $firm FIRM"
+  }
+
   exit 0
 }
 
