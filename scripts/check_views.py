@@ -3,6 +3,7 @@
 import argparse
 import fnmatch
 import glob
+import gzip
 import os
 import re
 import subprocess
@@ -267,6 +268,414 @@ def read_clock_report(path):
         if match:
             figures.setdefault(match.group(1), {})["insertion"] = float(match.group(2))
     return figures
+
+
+# Spare cells
+
+DEF_ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+SHOWN = 10
+
+
+def read_spare_table(path):
+    with open(path) as handle:
+        text = handle.read()
+    settings = {}
+    for name in ("spare_prefix", "spare_tie_low", "spare_tie_high"):
+        match = re.search(rf"^set {name} (\S+)\s*$", text, re.M)
+        if not match:
+            raise ValueError(f"no {name} in {path}")
+        settings[name] = match.group(1)
+    match = re.search(r"^set spare_cells \{\n(.*?)^\}", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"no spare_cells block in {path}")
+    table = []
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if len(words) != 3 or not words[2].isdigit():
+            raise ValueError(f"unparsed spare_cells line in {path}: {line.strip()}")
+        table.append((words[0], words[1], int(words[2])))
+    return settings["spare_prefix"], table, settings["spare_tie_low"], settings["spare_tie_high"]
+
+
+def group_cells(prefix, table, tie_low, tie_high, group):
+    stem = f"{prefix}{group:02d}"
+    cells = {}
+    for role, cell, count in table:
+        for index in range(count):
+            cells[f"{stem}_{role}_{index}"] = cell
+    cells[f"{stem}_tielo"] = tie_low
+    cells[f"{stem}_tiehi"] = tie_high
+    return cells
+
+
+def read_spare_list(path):
+    entries = {}
+    header = None
+    problems = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("# "):
+        problems.append(f"{path} does not begin with a header comment")
+    for number, line in enumerate(lines[1:], 2):
+        match = re.fullmatch(r"# (\d+) groups, (\d+) cells", line)
+        if number == 2 and match:
+            header = (int(match.group(1)), int(match.group(2)))
+            continue
+        words = line.split()
+        if (len(words) != 6 or not words[2].isdigit()
+                or not all(re.fullmatch(r"-?\d+\.\d+", value) for value in words[3:5])):
+            problems.append(f"unparsed line {number} of {path}: {line!r}")
+            continue
+        name, cell, group, x, y, orientation = words
+        if name in entries:
+            problems.append(f"{name} is listed twice")
+        entries[name] = (cell, int(group), float(x), float(y), orientation)
+    if header is None:
+        problems.append(f"line 2 of {path} does not give the group and cell counts")
+    return header, entries, problems
+
+
+def read_def_components(path):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not match:
+        raise ValueError(f"no UNITS DISTANCE MICRONS in {path}")
+    units = int(match.group(1))
+    start = text.index("\nCOMPONENTS ")
+    section = text[start:text.index("\nEND COMPONENTS", start)].splitlines()
+    match = re.fullmatch(r"COMPONENTS (\d+) ;", section[1])
+    if not match:
+        raise ValueError(f"unparsed COMPONENTS line in {path}: {section[1]}")
+    declared = int(match.group(1))
+    components = {}
+    for line in section[2:]:
+        match = re.fullmatch(r"\s*- (\S+) (\S+)(?: \+ SOURCE \w+)?"
+                             r"(?: \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)| \+ UNPLACED)? ;", line)
+        if not match:
+            raise ValueError(f"unparsed COMPONENTS line in {path}: {line.strip()}")
+        name, cell, status, x, y, orientation = match.groups()
+        name = name.replace("\\", "")
+        if status is None:
+            components[name] = (cell, "UNPLACED", None, None, None)
+        else:
+            components[name] = (cell, status, int(x), int(y), orientation)
+    if len(components) != declared:
+        raise ValueError(f"{path} declares {declared} components and holds {len(components)}")
+    return units, components
+
+
+NETLIST_TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[sS]?[bodhBODH][\w?]+)|(\d+)|(\S)")
+
+
+def read_netlist(path, top):
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", handle.read(), flags=re.S)
+    tokens = [(match.lastindex, match.group(match.lastindex)) for match in NETLIST_TOKEN.finditer(text)]
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise ValueError(f"{path} ends inside a statement")
+        kind, value = tokens[position]
+        if expected is not None and value != expected:
+            context = " ".join(value for _, value in tokens[max(0, position - 8):position + 4])
+            raise ValueError(f"unparsed netlist text in {path}, '{expected}' expected at: {context}")
+        position += 1
+        return kind, value
+
+    def peek():
+        return tokens[position][1] if position < len(tokens) else None
+
+    def name():
+        kind, value = take()
+        if kind not in (1, 2):
+            raise ValueError(f"name expected in {path}, found {value!r}")
+        return "\\" + value if kind == 1 else value
+
+    def select(base, widths):
+        if peek() != "[":
+            return bits(base, widths.get(base))
+        take("[")
+        high = int(take()[1])
+        low = high
+        if peek() == ":":
+            take(":")
+            low = int(take()[1])
+        take("]")
+        return bits(base, (high, low))
+
+    def expression(widths):
+        if peek() == "{":
+            take("{")
+            nets = expression(widths)
+            while peek() == ",":
+                take(",")
+                nets += expression(widths)
+            take("}")
+            return nets
+        kind, value = tokens[position]
+        if kind == 3:
+            take()
+            return [value]
+        return select(name(), widths)
+
+    modules = {}
+    while position < len(tokens):
+        take("module")
+        module = name()
+        widths = {}
+        ports = []
+        instances = {}
+        assigned = []
+        take("(")
+        while peek() != ")":
+            name()
+            if peek() != ")":
+                take(",")
+        take(")")
+        take(";")
+        while peek() != "endmodule":
+            keyword = take()[1]
+            if keyword in ("input", "output", "inout", "wire"):
+                width = None
+                if peek() == "[":
+                    take("[")
+                    high = int(take()[1])
+                    take(":")
+                    width = (high, int(take()[1]))
+                    take("]")
+                while True:
+                    declared = name()
+                    if width:
+                        widths[declared] = width
+                    if keyword != "wire":
+                        ports.append(declared)
+                    if peek() != ",":
+                        break
+                    take(",")
+                take(";")
+            elif keyword == "assign":
+                assigned += expression(widths)
+                take("=")
+                assigned += expression(widths)
+                take(";")
+            else:
+                instance = name()
+                pins = {}
+                take("(")
+                while peek() == ".":
+                    take(".")
+                    pin = name()
+                    take("(")
+                    pins[pin] = [] if peek() == ")" else expression(widths)
+                    take(")")
+                    if peek() == ",":
+                        take(",")
+                take(")")
+                take(";")
+                if instance in instances:
+                    raise ValueError(f"instance {instance} appears twice in {path}")
+                instances[instance] = (keyword, pins)
+        take("endmodule")
+        port_bits = [bit for port in ports for bit in bits(port, widths.get(port))]
+        modules[module] = (instances, port_bits, assigned)
+    if top not in modules:
+        raise ValueError(f"no module {top} in {path}")
+    return modules[top]
+
+
+def bits(name, width):
+    if width is None:
+        return [name]
+    high, low = width
+    return [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+
+
+def read_pin_directions(platform, cells):
+    directions = {}
+
+    # Read first the libraries of the cells' own Vt (suffix _L in LVT)
+    vts = {f"_{cell.rsplit('_', 1)[-1]}VT_" for cell in cells}
+    paths = sorted(library_files(platform, "SS", False), key=lambda path: not any(vt in path for vt in vts))
+    for path in paths:
+        if len(directions) == len(cells):
+            break
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in cells:
+            match = re.search(rf"\bcell\s*\(\s*\"?{re.escape(cell)}\"?\s*\)\s*\{{", text)
+            if not match or cell in directions:
+                continue
+            # Walk the cell's groups, taking the direction of each pin
+            # group at the cell's own level (a scan cell's test_cell
+            # group holds pins of its own)
+            pins = directions[cell] = {}
+            depth = 1
+            pin = None
+            for token in re.finditer(r"[{}]|\bpin\s*\(\s*\"?(\w+)\"?\s*\)|\bdirection\s*:\s*\"?(\w+)",
+                                     text[match.end():]):
+                if token.group(0) == "{":
+                    depth += 1
+                elif token.group(0) == "}":
+                    depth -= 1
+                    if depth == 1:
+                        pin = None
+                    elif depth == 0:
+                        break
+                elif token.group(1) and depth == 1:
+                    pin = token.group(1)
+                    pins[pin] = "unknown"
+                elif token.group(2) and depth == 2 and pin:
+                    pins[pin] = token.group(2)
+    return directions
+
+
+def check_spares(args):
+    report(f"spares: reading {args.spares}, {args.netlist}, {args.def_file} and the table in {args.settings}")
+    prefix, table, tie_low, tie_high = read_spare_table(args.settings)
+    group_size = sum(count for _, _, count in table) + 2
+    report(f"spares: {len(table)} roles and two tie cells in the table, {group_size} cells a group")
+
+    # Report a rule that checked nothing as failed
+    def rule(problems, checked, passed):
+        if not checked:
+            problems.append(f"no cell to check for the rule: {passed}")
+        for message in problems[:SHOWN]:
+            fail(f"spares: {message}")
+        if len(problems) > SHOWN:
+            fail(f"spares: {len(problems) - SHOWN} more like these")
+        if not problems:
+            report(f"spares: pass, {passed}")
+
+    # Read the list, its header and every line
+    header, listed, problems = read_spare_list(args.spares)
+    groups = {}
+    for name, (cell, group, _, _, _) in listed.items():
+        groups.setdefault(group, []).append(name)
+        if not name.startswith(f"{prefix}{group:02d}_"):
+            problems.append(f"{name} is listed in group {group}")
+    if not listed:
+        problems.append(f"{args.spares} lists no cell")
+    elif header and header != (len(groups), len(listed)):
+        problems.append(f"the header gives {header[0]} groups and {header[1]} cells, "
+                        f"the list holds {len(groups)} and {len(listed)}")
+    rule(problems, len(listed), f"{len(listed)} cells in {len(groups)} groups, as the header states")
+
+    # Compare each listed cell with its DEF component
+    units, components = read_def_components(args.def_file)
+    problems = []
+    statuses = {}
+    for name, (cell, _, x, y, orientation) in sorted(listed.items()):
+        if name not in components:
+            problems.append(f"{name} is listed but not in the DEF COMPONENTS")
+            continue
+        def_cell, status, def_x, def_y, def_orientation = components[name]
+        statuses[name] = status
+        if def_cell != cell:
+            problems.append(f"{name} is {cell} in the list, {def_cell} in the DEF")
+        if status == "UNPLACED":
+            continue
+        if (round(x * units), round(y * units)) != (def_x, def_y):
+            problems.append(f"{name} is listed at ({x:.3f}, {y:.3f}) um, placed at "
+                            f"({def_x / units:.3f}, {def_y / units:.3f}) um in the DEF")
+        if DEF_ORIENTATIONS.get(def_orientation) != orientation:
+            problems.append(f"{name} is listed {orientation}, placed {def_orientation} in the DEF")
+    rule(problems, len(statuses), f"{len(listed)} listed cells in the DEF with the same cell, location and orientation")
+
+    # Check that every spare is fixed. The layout holds them FIRM, and a
+    # DEF has no FIRM status, so the writer gives them as FIXED.
+    problems = [f"{name} is {status} in the DEF, not FIXED"
+                for name, status in sorted(statuses.items()) if status != "FIXED"]
+    rule(problems, len(statuses),
+         f"{len(statuses)} listed cells FIXED in the DEF (the layout's FIRM is written as FIXED)")
+
+    # Check that every spare of the netlist and the DEF is listed
+    instances, ports, assigned = read_netlist(args.netlist, "aln")
+    netlist_names = {name.replace("\\", ""): name for name in instances}
+    in_netlist = {name for name in netlist_names if name.startswith(prefix)}
+    in_def = {name for name in components if name.startswith(prefix)}
+    problems = [f"{name} is in the netlist but not listed" for name in sorted(in_netlist - set(listed))]
+    problems += [f"{name} is in the DEF but not listed" for name in sorted(in_def - set(listed))]
+    problems += [f"{name} is listed but not in the netlist" for name in sorted(set(listed) - in_netlist)]
+    problems += [f"{name} is {instances[netlist_names[name]][0]} in the netlist, {listed[name][0]} in the list"
+                 for name in sorted(set(listed) & in_netlist) if instances[netlist_names[name]][0] != listed[name][0]]
+    rule(problems, len(listed), f"every {prefix} instance of the netlist ({len(in_netlist)}) "
+                   f"and of the DEF ({len(in_def)}) is listed")
+
+    # Compare each group with the table
+    problems = []
+    if groups and sorted(groups) != list(range(len(groups))):
+        problems.append(f"groups are not numbered 0 to {len(groups) - 1}: {sorted(groups)}")
+    for group, names in sorted(groups.items()):
+        expected = group_cells(prefix, table, tie_low, tie_high, group)
+        for name in sorted(set(expected) - set(names)):
+            problems.append(f"group {group} lacks {name} ({expected[name]})")
+        for name in sorted(set(names) - set(expected)):
+            problems.append(f"group {group} holds {name}, which the table does not give")
+        for name in sorted(set(names) & set(expected)):
+            if listed[name][0] != expected[name]:
+                problems.append(f"{name} is {listed[name][0]}, the table gives {expected[name]}")
+    rule(problems, len(groups), f"each of {len(groups)} groups holds the {group_size} cells of the table")
+
+    # Count the pins on every net of the netlist
+    net_pins = {}
+    for plain, instance in netlist_names.items():
+        for pin, nets in instances[instance][1].items():
+            for net in nets:
+                net_pins.setdefault(net, []).append(f"{plain}/{pin}")
+    for net in ports:
+        net_pins.setdefault(net, []).append(f"port {net}")
+    for net in assigned:
+        net_pins.setdefault(net, []).append("an assign")
+    directions = read_pin_directions(args.platform, {cell for cell, _, _, _, _ in listed.values()})
+
+    # Check that every input is on its group's tie net, and that the tie
+    # net holds only the group's own TIELO output and inputs
+    problems = []
+    inputs = 0
+    outputs = []
+    for name, (cell, group, _, _, _) in sorted(listed.items()):
+        if name not in netlist_names:
+            continue
+        _, pins = instances[netlist_names[name]]
+        if cell not in directions:
+            problems.append(f"no Liberty pins for {cell}")
+            continue
+        tie_net = f"{prefix}{group:02d}_lo"
+        for pin, direction in sorted(directions[cell].items()):
+            nets = pins.get(pin, [])
+            if direction == "input":
+                inputs += 1
+                if nets != [tie_net]:
+                    problems.append(f"input {name}/{pin} is on {nets or 'no net'}, not {tie_net}")
+            elif direction == "output" and cell == tie_low:
+                if nets != [tie_net]:
+                    problems.append(f"tie cell {name}/{pin} drives {nets or 'no net'}, not {tie_net}")
+            elif direction == "output":
+                outputs.append((name, pin, nets))
+            else:
+                problems.append(f"{name}/{pin} has direction {direction}")
+        for pin in sorted(set(pins) - set(directions[cell])):
+            problems.append(f"{name} connects {pin}, which {cell} does not have")
+    for group in sorted(groups):
+        tie_net = f"{prefix}{group:02d}_lo"
+        strangers = [pin for pin in net_pins.get(tie_net, []) if not pin.startswith(f"{prefix}{group:02d}_")]
+        if strangers:
+            problems.append(f"{tie_net} also reaches {', '.join(strangers[:3])}")
+    rule(problems, inputs, f"every one of {inputs} spare inputs is on its group's tie net, which holds nothing else")
+
+    # Check that no spare output reaches another pin
+    problems = []
+    for name, pin, nets in outputs:
+        for net in nets:
+            others = [other for other in net_pins.get(net, []) if other != f"{name}/{pin}"]
+            if others:
+                problems.append(f"output {name}/{pin} drives {net}, which has {len(others)} other pins "
+                                f"({', '.join(others[:3])})")
+    rule(problems, len(outputs), f"none of {len(outputs)} spare outputs reaches another pin (TIELO outputs apart)")
 
 
 # Timing sessions
@@ -585,18 +994,43 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--clock-report")
+    parser.add_argument("--netlist", help="the final netlist, by default aln.v of the views")
+    parser.add_argument("--spares", help="the spare-cell list, by default aln_spares.txt of the views")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow settings with the spare table")
     parser.add_argument("--limits", default="signoff/aln.limits.toml")
     parser.add_argument("--lef")
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=FILE in place of the view")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--work", required=True)
+    parser.add_argument("--work")
     parser.add_argument("--corners", default="slow,fast")
+    parser.add_argument("--only-spares", action="store_true", help="check the spare-cell list alone")
     args = parser.parse_args()
+    args.netlist = args.netlist or os.path.join(args.views, "aln.v")
+    args.spares = args.spares or os.path.join(args.views, "aln_spares.txt")
+
+    # Check the spare-cell list alone
+    if args.only_spares:
+        inputs = [args.spares, args.netlist, args.def_file, args.settings]
+        missing = [path for path in inputs if not os.path.isfile(path) or os.path.getsize(path) == 0]
+        for path in missing:
+            fail(f"missing or empty {path}")
+        if not missing:
+            try:
+                check_spares(args)
+            except (OSError, ValueError, KeyError, IndexError) as error:
+                fail(f"the spare check could not run: {error!r}")
+        if failures:
+            report(f"FAIL, {len(failures)} mismatches")
+            sys.exit(1)
+        report("PASS, spare cells only; the views were not checked")
+        return
+
+    if not args.work or not args.clock_report:
+        parser.error("--work and --clock-report are needed unless --only-spares is given")
     os.makedirs(args.work, exist_ok=True)
-    args.netlist = os.path.join(args.views, "aln.v")
     args.spef = os.path.join(args.views, "aln.spef")
     liberty = {corner: os.path.join(args.views, f"aln_{corner}.lib") for corner in CORNERS}
     for entry in args.liberty:
@@ -605,7 +1039,7 @@ def main():
     lef = args.lef or os.path.join(args.views, "aln.lef")
 
     # Check that every view is there
-    expected = [lef, os.path.join(args.views, "aln.gds"), args.netlist, args.spef]
+    expected = [lef, os.path.join(args.views, "aln.gds"), args.netlist, args.spef, args.spares, args.settings]
     expected += list(liberty.values()) + [os.path.join(args.views, f"aln_{mode}.sdc") for mode in MODES]
     expected += [args.def_file, args.clock_report, args.limits]
     missing = [path for path in expected if not os.path.isfile(path) or os.path.getsize(path) == 0]
@@ -617,6 +1051,7 @@ def main():
     report(f"{len(expected)} files present")
 
     try:
+        check_spares(args)
         pins = check_physical(lef, args.def_file, os.path.join(args.views, "aln.gds"), args.platform)
 
         # Compare the ports of the netlist, the LEF and each model
@@ -645,7 +1080,7 @@ def main():
         report(f"tolerance: model slack at most {PESSIMISM_PS:.0f} ps below and {OPTIMISM_PS:.0f} ps above the flat block")
         for corner in args.corners.split(","):
             compare_corner(corner, args, limits, liberty[corner], args.work, patterns)
-    except (OSError, ValueError, KeyError, AttributeError, TypeError, RuntimeError, StopIteration,
+    except (OSError, ValueError, KeyError, IndexError, AttributeError, TypeError, RuntimeError, StopIteration,
             subprocess.TimeoutExpired) as error:
         fail(f"the check could not run: {error!r}")
 
