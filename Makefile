@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views views-spares-broken own-checks unit-tests bench-check
 
 all: gds
 
@@ -174,6 +174,12 @@ check-views:
 	-$(MAKE) clock-report STAGE=7_eco
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --clock-report $(BUILD)/clock_report.log --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
+
+# Show that the spare check fails on a list with a line dropped, on a moved
+# cell and on a netlist with a loaded spare output
+views-spares-broken:
+	$(PYTHON) tests/views/spares_broken.py --spares $(VIEWS_DIR)/$(DESIGN)_spares.txt --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	  --def $(FINAL_DIR)/$(DESIGN).def --work $(BUILD)/views_spares_broken
 
 # The project's own measurements beside the sign-off command
 own-checks: check check-final vt-share scan-shift reset-x equiv-final
