@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views views-spares-broken own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final hold-classes port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
 all: gds
 
@@ -180,6 +180,10 @@ check-views:
 views-spares-broken:
 	$(PYTHON) tests/views/spares_broken.py --spares $(VIEWS_DIR)/$(DESIGN)_spares.txt --netlist $(VIEWS_DIR)/$(DESIGN).v \
 	  --def $(FINAL_DIR)/$(DESIGN).def --work $(BUILD)/views_spares_broken
+
+# Draw the spare groups over the macros
+spare-picture: eco
+	$(PYTHON) scripts/spare_picture.py --def $(FINAL_DIR)/$(DESIGN).def --spares $(BUILD)/spares.txt $(BUILD)/spares.png
 
 # The project's own measurements beside the sign-off command
 own-checks: check check-final vt-share scan-shift reset-x equiv-final
