@@ -76,17 +76,15 @@ def say(message):
 def read_sizes(platform):
     sizes = {}
     for path in sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))):
-        macro = None
+        name = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                    sizes.setdefault(macro, (float(words[1]), float(words[3])))
-                    macro = None
-                elif len(words) >= 2 and words[0] == "SITE":
-                    macro = words[1]
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes.setdefault(name, (float(words[1]), float(words[3])))
+                    name = None
     return sizes
 
 
@@ -101,8 +99,8 @@ def read_def(path, sizes):
     boxes = []
     start = text.index("\nCOMPONENTS ")
     section = text[start:text.index("\nEND COMPONENTS", start)]
-    for name, cell, x, y, orientation in re.findall(
-            r"^\s*- (\S+) ((?:fakeram|fakeregfile)\w*) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;",
+    for cell, x, y, orientation in re.findall(
+            r"^\s*- \S+ ((?:fakeram|fakeregfile)\w*) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;",
             section, re.M):
         width, height = sizes[cell]
         if orientation in ("E", "W", "FE", "FW"):
