@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
 all: gds
 
@@ -180,6 +180,8 @@ views: gds
 	    || { tail -20 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
 	  grep '^views:' $(VIEWS_DIR)/$$mode.log; \
 	done
+	@grep -qv '^#' $(VIEWS_DIR)/$(DESIGN)_spares.txt 2>/dev/null \
+	  || { echo "views: no spare cell listed in $(VIEWS_DIR)/$(DESIGN)_spares.txt"; exit 1; }
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
@@ -193,6 +195,16 @@ check-views:
 	-$(MAKE) clock-report STAGE=7_eco
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --clock-report $(BUILD)/clock_report.log --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
+
+# Show that the spare check fails on a list with a line dropped, on a moved
+# cell and on a netlist with a loaded spare output
+views-spares-broken:
+	$(PYTHON) tests/views/spares_broken.py --spares $(VIEWS_DIR)/$(DESIGN)_spares.txt --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	  --def $(FINAL_DIR)/$(DESIGN).def --work $(BUILD)/views_spares_broken
+
+# Draw the spare groups over the macros
+spare-picture: eco
+	$(PYTHON) scripts/spare_picture.py --def $(FINAL_DIR)/$(DESIGN).def --spares $(BUILD)/spares.txt $(BUILD)/spares.png
 
 # The project's own measurements beside the sign-off command
 own-checks: check check-final vt-share scan-shift reset-x equiv-final
