@@ -207,10 +207,13 @@ spare-picture: eco
 	$(PYTHON) scripts/spare_picture.py --def $(FINAL_DIR)/$(DESIGN).def --spares $(BUILD)/spares.txt $(BUILD)/spares.png
 
 # The project's own measurements beside the sign-off command
-own-checks: check check-final vt-share scan-shift reset-x equiv-final
+own-checks: check check-final check-spares-broken endpoints-broken vt-share scan-shift reset-x equiv-final
 	$(MAKE) clock-report STAGE=7_eco
 	$(MAKE) hold-classes
 	$(MAKE) port-nets
+	$(MAKE) spare-join
+	$(MAKE) views-spares-broken
+	$(MAKE) spare-picture
 
 signoff: gds views
 	signoff run signoff/$(DESIGN).toml
@@ -224,11 +227,11 @@ unit-tests:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
-ci: unit-tests bench-check reset-x check check-spares-broken equiv-placed early
+ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
-	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt $(FINAL_DIR)
+	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt $(BUILD)/spares.txt $(BUILD)/scratch $(FINAL_DIR)
 
 # Outputs of the later stages
 -include flow/stages.mk
