@@ -74,21 +74,33 @@ insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port
 
 # Put each input's buffer at its pin
 # A neighbour's budget for an input ends at the pin, so the buffer stands
-# there and the wire to the loads is this block's own.
+# there and the wire to the loads is this block's own. The scan-out buffers
+# of the chain ends are dont_touch, so buffer_ports leaves those outputs to
+# them, and they move to their pins too.
 proc buffers_to_pins {ports} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set moved {}
   foreach bterm $ports {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    if {$net eq "NULL"} {
       continue
     }
-    set loads [input_loads $net]
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      set driver [output_driver $net]
+      if {$driver eq "NULL" || ![string match scan_out_buffer_* [[$driver getInst] getName]]} {
+        error "place: [$bterm getName] is not driven by its chain-end buffer"
+      }
+      set buffer [$driver getInst]
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+      set loads [input_loads $net]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [[lindex $loads 0] getInst]
+    } else {
       continue
     }
-    set buffer [[lindex $loads 0] getInst]
     set pin_box [$bterm getBBox]
     set width [[$buffer getMaster] getWidth]
     set height [[$buffer getMaster] getHeight]
@@ -101,7 +113,7 @@ proc buffers_to_pins {ports} {
   return $moved
 }
 set port_buffers [buffers_to_pins [$block getBTerms]]
-puts "place: [llength $port_buffers] input buffers moved to their pins"
+puts "place: [llength $port_buffers] input and scan-out buffers moved to their pins"
 
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
