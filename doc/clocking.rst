@@ -57,6 +57,14 @@ LVT flip-flops take RVT. Setup and hold are then repaired at both corners,
 with the flow's hold margin on top of the 50 ps hold time that the SRAM
 inputs ask for, and the design is legalised again.
 
+The spare flip-flops (floorplan document, Spare cells) have their clock
+pins tied low, so they are not sinks and the tree does not reach them.
+They are made ``dont_touch`` only once the tree is built, because the tree
+builder stops on a ``dont_touch`` flip-flop. A metal fix that joins one to
+a leaf adds one clock pin to a leaf of about 24. In a trial on five groups
+(``make spare-join``) that moved the leaf's arrival by at most 0.63 ps at
+SS and left the skew unchanged.
+
 Two ways to give the macro inputs their hold from the clock rather than
 from buffers were tried and not taken. Three ``BUFx4`` after each macro's
 leaf made the macro clock later, which is the wrong way for a macro's

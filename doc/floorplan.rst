@@ -30,26 +30,35 @@ The layout scripts are in ``flow/``, one for each step, and their settings
 are in ``flow/settings.tcl``, grouped by stage. The Makefile runs them
 through the router named in ``tools/``:
 
-==================  ====================================================
-Target              Result in ``build/aln/``
-==================  ====================================================
-``floorplan``       ``2_floorplan.odb`` and ``.def``: outline, macros,
-                    pins, taps, power grid, scan flip-flops
-``place``           ``3_place.odb``, ``.def`` and ``.v``: slices, scan
-                    chains, global and detailed placement, repair
-``check``           the floorplan check on the placed design
-``picture``         ``place.png``, drawn from ``3_place.def``
-``early``           the early sign-off run on ``3_place.def``
-``ci``              ``check`` and ``early``
-``cts``             ``4_cts.odb``: clock trees, setup and hold repair
-``route``           ``5_route.odb``: global route, repair, detailed route
-``finish``          ``6_final.odb`` and ``.spef``: extracted timing
-``eco``             ``7_eco.odb``: timing repair on the extracted design,
-                    and the final views in ``final/``
-``gds``             ``final/aln.gds``, merged with the cell layouts
-``final-picture``   ``final.png`` and ``final_small.png``
-``signoff``         the sign-off run on ``final/``
-==================  ====================================================
+========================  ====================================================
+Target                    Result in ``build/aln/``
+========================  ====================================================
+``floorplan``             ``2_floorplan.odb`` and ``.def``: outline, macros,
+                          pins, taps, power grid, scan flip-flops
+``place``                 ``3_place.odb``, ``.def`` and ``.v``: slices, scan
+                          chains, global and detailed placement, repair
+``check``                 the floorplan check on the placed design, spare
+                          groups included
+``check-spares-broken``   broken copies of the placed spare groups, each of
+                          which the check must fail
+``endpoints-broken``      the endpoint check on a flip-flop clocked by a spare
+                          tie, which it must stop on
+``picture``               ``place.png``, drawn from ``3_place.def``
+``early``                 the early sign-off run on ``3_place.def``
+``ci``                    ``check``, the two demonstrations above and
+                          ``early``
+``cts``                   ``4_cts.odb``: clock trees, setup and hold repair
+``route``                 ``5_route.odb``: global route, repair, detailed route
+``finish``                ``6_final.odb`` and ``.spef``: extracted timing
+``eco``                   ``7_eco.odb``: timing repair on the extracted design,
+                          and the final views in ``final/``
+``gds``                   ``final/aln.gds``, merged with the cell layouts
+``final-picture``         ``final.png`` and ``final_small.png``
+``spare-join``            ``spare_join.log``: a spare flip-flop of five groups
+                          joined to a leaf and a chain in memory, and timed
+``spare-picture``         ``spares.png``: the spare groups over the core
+``signoff``               the sign-off run on ``final/``, then the own checks
+========================  ====================================================
 
 ``make`` alone builds everything up to ``final/aln.gds``. The sign-off
 reads ``final/aln.def``, ``final/aln.gds`` and the synthesized netlist,
@@ -297,7 +306,8 @@ Placement
 ---------
 
 ``flow/place.tcl`` places in two passes. The first, for wire length, orders
-the scan chains. The second is timing- and routability-driven at a target
+the scan chains, and the spare groups are then placed and fixed (see Spare
+cells). The second is timing- and routability-driven at a target
 density of 0.50 and starts from the first. The cells need 0.42 of the free
 area. At 0.62 and at 0.55 the comparators packed around the ``bin_word_q``
 and ``bin_wdata_q`` columns in the middle of the pairing channel, where the
@@ -307,7 +317,12 @@ markers on M4 to M6 in some runs. Every port then gets a buffer
 except the clocks, whose tree starts at the port. Each input's buffer is moved to its
 pin, because a neighbour's budget for the input ends at the pin, and
 ``scan_en``, which ``buffer_ports`` skips under case analysis, gets a buffer
-at its pin by ``insert_buffer``. The line buffers stand against the west
+at its pin by ``insert_buffer``. Each ``scan_out`` is driven by the
+buffer that the stitch put at the end of its chain. Those buffers are
+``dont_touch``, because a setup repair once removed 15 of them as redundant
+beside the port buffers and the chain order after the tree joins each
+chain to its own, so ``buffer_ports`` leaves the scan outputs to them and
+they move to their pins too. The line buffers stand against the west
 edge, so the pixel inputs' buffers are legalized just east of them, 13 to
 17 um from their pins. Then ``repair_design`` fixes
 slew, load and fanout (including the ``scan_en`` tree), detailed placement
@@ -329,7 +344,8 @@ saved, when one of these is found:
 * a supply shape or pin that is not joined to the rest of its net
   (``check_power_grid`` on VDD and VSS, faults in ``3_place_NET.rpt``),
 * after the second global placement, an endpoint that no clocked check or
-  path bound reaches, an unclocked register or a combinational loop.
+  path bound reaches, an unclocked register or a combinational loop, the
+  spare flip-flops' pins aside.
 
 The reset synchronisers' first stages are listed by ``check_setup``
 because only a ``set_max_delay`` from their ports reaches them, so an
@@ -359,6 +375,170 @@ legalizes the new cells with every other cell locked, routes the touched
 nets again and stops when the router leaves any violation. The ECO's layout
 is extracted once more in the same way for the hand-off SPEF.
 
+Spare cells
+-----------
+
+The block carries spare gates and scan flip-flops in its base layers, so
+that a functional fix found after the masks are made changes only metal and
+vias. They are grouped, and a group holds what a typical fix of a few gates
+and a register needs, beside a tie cell of its own:
+
+==========  ==================  =====  ====================================
+Role        Cell                Count  Use in a fix
+==========  ==================  =====  ====================================
+``flop``    ``SDFHx1`` RVT      2      a new or corrected register, with
+                                       scan
+``inv``     ``INVx2`` LVT       2      polarity, and XNOR from XOR
+``buf``     ``BUFx2`` LVT       1      a delay on a short path, or fanout
+``buf4``    ``BUFx4`` LVT       1      a longer fix wire or several loads
+``nand``    ``NAND2x1`` LVT     2      any small function
+``nor``     ``NOR2x1`` LVT      2      any small function
+``aoi21``   ``AOI21x1`` LVT     1      a gated set or clear
+``oai21``   ``OAI21x1`` LVT     1      a gated set or clear
+``aoi22``   ``AOI22x1`` LVT     1      a 2:1 multiplexer with an inverter
+``oai22``   ``OAI22x1`` LVT     1      a 2:1 multiplexer with an inverter
+``xor``     ``XOR2x2`` LVT      1      a compare, a parity or a
+                                       conditional inversion
+``tielo``   ``TIELOx1`` LVT     1      holds every input of the group low
+``tiehi``   ``TIEHIx1`` LVT     1      the constant 1 that a fix may need
+==========  ==================  =====  ====================================
+
+A group is 17 cells and 2.14 um2. The mix follows the design's own logic.
+``SDFHx1`` is the flip-flop of every register, and it carries scan, so a
+spare flip-flop can join a chain (no ASAP7 scan flip-flop has a reset, so
+a register with reset takes a NAND or NOR on D, as the design's registers
+do). The x1 gates are the smallest that the flow allows, because its cell
+list bars the xp cells. ``XOR2x2`` is taken because it is smaller
+than ``XOR2x1`` in this library (0.594 um against 0.648 um). No barred cell
+is used. Clock gates stay out, because a gated branch needs a tree that a
+metal fix cannot rebalance.
+
+The gates are LVT. A fix cannot change the threshold voltage, which is set
+in the base layers, and it reaches a spare over up to 30 um of wire, so
+the gates take the faster of the two flavours that the flow uses widely
+(SLVT is held for critical paths). The flip-flops are RVT, as are 98% of
+the design's flip-flops in the final layout. Joined to a leaf and a chain in
+the trial below, an LVT spare flip-flop launched about 10 ps earlier than
+the RVT flip-flops around it and left its new scan link 9.9 to 11.3 ps of
+hold at FF. As RVT it leaves 16.2 to 18.1 ps.
+
+Count
+~~~~~
+
+The spares must be between 1% and 2% of the placed cells. The 30 um reach
+below needs about 48 groups over the standard-cell area. The control units
+(tile control, compactor, solver, result formatting, register file and
+register port) hold about 12,600 of the 64,400 placed cells, and a late fix
+is most likely in their state machines and counters, so they get 9 more.
+The result is 57 groups and 969 cells, 1.42% of the 68,087 cells of the
+final layout and 1.13% of the cell area (122.2 um2). The middle of the
+range is taken because the groups are where the fixes are, and a spare
+beyond what the reach needs only costs area and leakage.
+
+Spread
+~~~~~~
+
+``flow/spares.tcl`` places the groups after the first global placement,
+which has ordered the scan chains, so that the placement for timing places
+the logic around them. It finds the rows, the macros' keep-outs (the 2 um
+halo, where tapcell has cut the rows) and the fixed cells (taps and slice
+registers) by query, and places the groups in three steps:
+
+#. A grid of 7 x 7 squares of 25.0 x 25.5 um covers the core. A group goes
+   at the centre of each square. Where a macro covers the centre, the group
+   moves to the nearest point that keeps 3 um from the keep-out and the
+   core edge (``spare_clearance``), or is dropped when that point is more
+   than 15 um away. This gives 45 groups.
+#. At each inner corner of the grid, a second group goes where the square
+   around the corner holds at least 200 cells of the control units
+   (``spare_control_cells``), which gives 8 groups among the compactor,
+   the solver, the register file and the tile control. Each control unit
+   also gets a group at the inner corner nearest its cells, which adds one
+   for result formatting (65 cells). Among the control logic the groups
+   then stand about 18 um apart instead of 25.
+#. A group goes at the sample farthest from any group centre until every
+   sample of the standard-cell area (every 1 um along every fourth row) is
+   within 25 um of one (``spare_reach``). This adds 3 groups, at the
+   south edge beside the candidate banks, at the north edge just west of
+   EB0, and in the middle of the west half.
+
+Each group fills two neighbouring rows, about 4 um wide, and moves up or
+down by a row or along it until it clears the fixed cells. A group is
+never placed in a keep-out, where there are no rows, nor on a slice site.
+The groups are FIRM, so no later legalisation moves them.
+``build/aln/spares.txt`` lists every spare cell (instance, cell, group,
+kind, location and orientation), and the floorplan check holds the layout
+to it.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every input of a group, the flip-flops' CLK, D, SI and SE included, is on
+the group's ``TIELO`` net (``spare_gNN_lo``). The inputs never float, the
+gates leak in a known state, and the flip-flops' clock is held low, so
+they never toggle. Every output, the ``TIEHI`` output included, is left
+without a net. A fix cuts one branch of the tie net in metal and connects
+the freed input to its new driver. The names are ``spare_gNN_ROLE_I``
+(``spare_g07_nand_1``), ``spare_gNN_tielo`` and ``spare_gNN_tiehi``.
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+The gates, the tie cells and the tie nets are ``dont_touch`` from the
+moment they are created, so no repair resizes, removes or buffers them.
+The flip-flops are not, until the clock tree is built, because the tree
+builder stops on a ``dont_touch`` flip-flop. Until then nothing acts on
+them: their clock is tied, so no repair sees a path through them, they
+are FIRM, and the two steps that handle flip-flops by cell rather than by
+path skip them by name (the Vt swap after the tree and the chain order).
+``flow/cts.tcl`` makes them ``dont_touch`` once the tree is built.
+
+The spare flip-flops are outside the function and the chains, so they
+have no clock and are not clock sinks. The placement stage's check for
+unclocked registers and unconstrained endpoints (``flow/endpoints.tcl``)
+excludes their pins by name, and only theirs. ``make endpoints-broken``
+shows the check stopping on a functional flip-flop whose clock pin was
+moved onto a spare tie net.
+
+What a metal-only fix does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix may change V1 and M2 to M7 with their vias. The cells' own M1, V0
+and everything below it stay, and so do the supply layers M8 and M9. The
+cells' pins are on M1 and every signal reaches them through V1, so a tie
+is cut and a spare input or output is joined without touching M1.
+
+A spare flip-flop joins a ``core_clk`` leaf by moving its CLK from the tie
+to the nearest leaf net. It joins a chain by taking the place of one link
+of that leaf: the link's launch flip-flop now drives the spare's SI, the
+spare's QN drives the link's capture SI, and SE goes on the ``scan_en``
+net of the capture flip-flop. The chain gains one flip-flop and one
+inversion, so ``scan_chains.txt`` and the test patterns must be written
+again. ``make spare-join`` makes such a join in memory for five groups
+(four control groups and one grid group) on the final layout and times it
+on placement estimates before and after:
+
+=============================  ==========================================
+Figure                         Worst of the five trials
+=============================  ==========================================
+Leaf arrival change            +0.63 ps at SS, +0.46 ps at FF
+Clock skew                     unchanged (21.85 ps at SS on estimates)
+Hold at FF, new link into      21.0 ps
+the spare
+Hold at FF, new link out of    16.2 ps (the old links held 22.0 to
+the spare                      44.7 ps)
+Setup at SS, new links         780.7 ps
+Longest new wire               2.3 um
+=============================  ==========================================
+
+The added clock pin slows its leaf buffer by under 1 ps, so the tree needs
+no change. The link out of the spare keeps positive hold, but under the
+ECO's 19 ps scan margin, because the spare stands next to the capture
+flip-flop. A fix that joins a chain should therefore take the group's
+``BUFx2`` into that link, or accept the lower margin after timing the
+patched layout on a new extraction. The trial does not route the new
+wires and uses no extraction for them, so the figures are estimates.
+
 Floorplan check
 ---------------
 
@@ -385,8 +565,29 @@ utilization.
   synchroniser's first stage, and every scan flip-flop is on a chain,
 * every slice register is within one row and 2 um of its site, in bit order,
   and every flip-flop that matches a slice pattern is in the list,
-* ``scan_en`` drives at most 64 pins directly, so it has a buffer tree.
+* ``scan_en`` drives at most 64 pins directly, so it has a buffer tree,
+* every group of ``spares.txt`` is in the layout with exactly its cells,
+  at its listed site and orientation and FIRM, and no other spare is,
+* every spare input is on its own group's ``TIELO`` net, and no pin
+  outside the group is on that net,
+* no spare output but the ``TIELO``'s has a load,
+* no standard-cell site is farther than 30 um (``spare_reach_limit``)
+  from a complete group, where the distance to a group is the largest
+  Manhattan distance from the site's centre to any of the group's cell
+  centres. Every row is taken and sites are sampled every 0.97 um along it,
+  so the worst figure is within 0.5 um of the exact one,
+* the spare cells are between 1% and 2% of the placed cells (taps, fill
+  and decap aside).
 
 To try it on a bad input, copy ``3_place.odb``, move one slice register by
 a few rows in the copy, and run the check on it with ``CHECK_DB`` set to
 the copy. It then reports the register and the bit after it.
+
+``make check-spares-broken`` (in ``make ci``) writes five broken copies of
+the placed design with ``tests/spares/break.tcl`` and passes only when the
+check fails each on its own rule: a spare NAND deleted, a functional input
+moved onto a spare output, another moved onto a spare tie net, a whole
+group deleted, and a group deleted from the layout and the list alike
+(group 24, at the core centre, whose loss leaves sites 31.3 um from the
+nearest group). The groups are set in ``tests/spares/run.sh``, because
+another placement may leave other groups critical for reach.

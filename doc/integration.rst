@@ -49,6 +49,10 @@ File                   View         How it is made
 ``aln_scan.sdc``                    corners and the SPEF and written back with each
                                     port budget resolved to its reference register. The
                                     ``set_driving_cell`` lines are removed
+``aln_spares.txt``     Spare list   Every spare cell of the final database, one a line:
+                                    instance, cell, group, x and y of the lower-left
+                                    corner in um, and orientation. Written in the
+                                    functional-mode session
 =====================  ===========  ===================================================
 
 The written SDC reads in a plain timer session without the sign-off
@@ -411,6 +415,48 @@ arrive:
   is issued, because the compactor's stall relies on it. The project's own
   macro model behaves so, and a real macro must too.
 
+Spare cells and metal fixes
+---------------------------
+
+The block carries 57 groups of spare cells in its base layers for a fix
+that changes metal and vias only. Each group has two RVT ``SDFHx1`` scan
+flip-flops, two ``INVx2``, a ``BUFx2``, a ``BUFx4``, two ``NAND2x1``, two
+``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AOI22x1``, an ``OAI22x1``
+and an ``XOR2x2`` in LVT, with its own ``TIELOx1`` and ``TIEHIx1``. Every
+standard-cell site is within 30 um of a complete group. The spares are
+listed in ``aln_spares.txt`` and named ``spare_gNN_ROLE_I``
+(``spare_g07_nand_1``), ``spare_gNN_tielo`` and ``spare_gNN_tiehi``. Every
+input is on the group's tie-low net ``spare_gNN_lo``, every output is open,
+and the spare flip-flops have no clock and are on no scan chain. They carry
+no function, so you need no constraint or exception for them, and the
+netlist and the SPEF contain them as they are.
+
+A metal fix is made on the block's database, never on the chip's
+flattened layout, so that the block's views are written again from it:
+
+#. Synthesize the corrected RTL and find the changed logic by comparing it
+   with the released netlist.
+#. Map the change onto the nearest spares. Cut each spare input that the
+   fix needs from its tie net and connect it to its new driver, and connect
+   each used output to its loads. Connect a spare flip-flop's CLK to the
+   nearest ``core_clk`` leaf net, and put it into the chain of that leaf
+   in place of one link, with SE on that flip-flop's ``scan_en`` net.
+#. Route the changed nets on V1 and M2 to M7 only. The cells, M1 and
+   everything under it, and the supply on M8 and M9 stay as released.
+#. Extract, time at SS and FF in both modes, and prove the patched netlist
+   equivalent to the corrected RTL. A spare flip-flop put into a chain
+   next to its capture flip-flop leaves that link about 16 to 18 ps of hold
+   at FF on placement estimates, under the block's 19 ps scan margin, so
+   take the group's ``BUFx2`` into the link where the timing asks for it.
+#. Write the chain list, the patterns and the views again, and compare the
+   spare list of the new views with that of the release: the used spares
+   are gone from it and nothing else has changed.
+
+Joining a spare flip-flop adds one clock pin to a leaf of about 24, which
+moved that leaf's arrival by at most 0.6 ps at SS in a trial on five
+groups. The clock insertion and skew that the views carry are therefore
+unchanged for a fix of a few flip-flops.
+
 Checking the views
 ------------------
 
@@ -420,7 +466,13 @@ mismatch and on any step that cannot run. The check compares the LEF
 abstract with the DEF and the GDS (die size, pin names, layers and shapes,
 and the GDS labels), each model's pins with the netlist's ports, and the
 insertion that each model carries with the clock report. Each mode's SDC
-must read in a plain timer session without a warning.
+must read in a plain timer session without a warning. The spare list must
+match the DEF (cell, location, orientation and fixed placement) and the
+netlist (every ``spare_g`` instance listed, every group complete, every
+input on its own tie net, every output open).
+``make views-spares-broken`` shows the spare part failing on a list with a
+line removed, a list with a moved cell and a netlist with a loaded spare
+output.
 
 It then times the block at SS and at FF twice. The model is timed in a top
 that holds one ``aln`` instance. The flat reference links the routed

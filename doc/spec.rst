@@ -508,6 +508,28 @@ core is 175.1 x 178.2 um and the die 179.4 x 182.5 um. The derivation and
 the flow's steps are in the Franeker-ALN floorplan document (Floorplan and
 placement).
 
+Spare cells
+-----------
+
+The block carries 57 groups of spare cells (969 cells, 122 um2) in its base
+layers, so that a functional fix after the masks are made can change metal
+and vias only. Each group holds two RVT scan flip-flops and 13 LVT gates
+(inverters, buffers, NAND, NOR, AND-OR and OR-AND inverting gates and an
+XOR) with a tie-low and a tie-high cell of its own. A grid puts a complete
+group within 30 um of every standard-cell site, and the control logic has
+more groups.
+
+The spares are outside the function. Every input, the flip-flops' clock,
+data, scan input and scan enable included, is tied low by the group's own
+tie cell, and no output is connected, so no function, timing path or power
+figure depends on them beyond their leakage. The spare flip-flops are also
+outside the scan chains. Their clock is tied, so they would never shift,
+and a chain through them would hold a stage that the test cannot load. A
+fix that uses a spare flip-flop connects its clock to a clock leaf and
+puts it into a chain in the same metal change, and the chain list and the
+test patterns are written again. The plan is derived in the Franeker-ALN
+floorplan document (Spare cells).
+
 Port budgets
 ------------
 
