@@ -62,7 +62,7 @@ pins tied low, so they are not sinks and the tree does not reach them.
 They are made ``dont_touch`` only once the tree is built, because the tree
 builder stops on a ``dont_touch`` flip-flop. A metal fix that joins one to
 a leaf adds one clock pin to a leaf of about 24. In a trial on five groups
-(``make spare-join``) that moved the leaf's arrival by at most 0.63 ps at
+(``make spare-join``) that moved the leaf's arrival by at most 0.58 ps at
 SS and left the skew unchanged.
 
 Two ways to give the macro inputs their hold from the clock rather than

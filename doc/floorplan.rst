@@ -418,9 +418,10 @@ in the base layers, and it reaches a spare over up to 30 um of wire, so
 the gates take the faster of the two flavours that the flow uses widely
 (SLVT is held for critical paths). The flip-flops are RVT, as are 98% of
 the design's flip-flops in the final layout. Joined to a leaf and a chain in
-the trial below, an LVT spare flip-flop launched about 10 ps earlier than
-the RVT flip-flops around it and left its new scan link 9.9 to 11.3 ps of
-hold at FF. As RVT it leaves 16.2 to 18.1 ps.
+the trial below, on a layout of 49c3c90 with LVT spares, a spare flip-flop
+launched about 10 ps earlier than the RVT flip-flops around it and left its
+new scan link 9.9 to 11.3 ps of hold at FF. As RVT it leaves 16.1 to
+18.2 ps on the release layout.
 
 Count
 ~~~~~
@@ -521,14 +522,14 @@ on placement estimates before and after:
 =============================  ==========================================
 Figure                         Worst of the five trials
 =============================  ==========================================
-Leaf arrival change            +0.63 ps at SS, +0.46 ps at FF
-Clock skew                     unchanged (21.85 ps at SS on estimates)
+Leaf arrival change            +0.58 ps at SS, +0.40 ps at FF
+Clock skew                     unchanged (20.89 ps at SS on estimates)
 Hold at FF, new link into      21.0 ps
 the spare
-Hold at FF, new link out of    16.2 ps (the old links held 22.0 to
-the spare                      44.7 ps)
-Setup at SS, new links         780.7 ps
-Longest new wire               2.3 um
+Hold at FF, new link out of    16.1 ps (the old links held 21.8 to
+the spare                      46.6 ps)
+Setup at SS, new links         775.3 ps
+Longest new wire               2.4 um
 =============================  ==========================================
 
 The added clock pin slows its leaf buffer by under 1 ps, so the tree needs
