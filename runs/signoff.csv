@@ -1,16 +1,16 @@
 name,figure,value
 aln,bench_cycles,139859
 aln,bench_tile_cycles,32864
-aln,cell_area_um2,10689.4
+aln,cell_area_um2,10816
 aln,core_area_um2,29349.5
 aln,die_area_um2,32741.9
 aln,excepted_endpoints,236
 aln,exceptions,14
-aln,hold_slack_ns,0.018327
+aln,hold_slack_ns,0.019072
 aln,max_delays_ns,1
 aln,period_ns,1
-aln,power_mw,87.284
-aln,setup_slack_ns,0.025016
+aln,power_mw,87.5077
+aln,setup_slack_ns,0.030803
 aln,synth_cells,59464
 aln,timed_endpoints,58788
-aln,wire_length_um,459124
+aln,wire_length_um,462564
