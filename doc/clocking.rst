@@ -91,6 +91,7 @@ Run          Stage        Parasitics                Insertion, slow  Skew slow  
 14a83fa      ``7_eco``    extracted                 264 ps           30 ps       20 ps
 q3           ``7_eco``    extracted                 275.5 ps         30.5 ps     25.2 ps
 4d16787      ``7_eco``    extracted, OpenROAD       267.8 ps         26.8 ps     22.2 ps
+18d7455      ``7_eco``    extracted, OpenROAD       286.1 ps         28.4 ps     23.3 ps
 ===========  ===========  ========================  ===============  ==========  ==========
 
 The first tree on the full design came in at 272 ps, under the planned
@@ -101,4 +102,8 @@ and the final layout of run q3 keeps 74.5 ps against the limit. Its macro clock 
 162.4 ps at the fast corner. The tree of release 1.1 (4d16787) is built
 the same way on a placement with the input buffers at their pins, and
 keeps 82.2 ps against the limit, with the macro clock pins at 243.5 to
-256.9 ps at the slow corner against a register mean of 257.2 ps.
+256.9 ps at the slow corner against a register mean of 257.2 ps. On the
+placement of release 1.2 (18d7455), with the spare groups, the tree
+builder made one more level (8 against 7) and the insertion rose to
+286.1 ps, with a register mean of 272.7 ps and the macro clock pins at
+257.7 to 262.7 ps. That keeps 63.9 ps against the limit.

@@ -245,14 +245,14 @@ launch clock:
 * Each core chain takes the pair of scan ports nearest its two ends, and
   the port buffers and any repeaters that repair put there stay.
 
-Of the 14,065 links, 13,465 lie inside one leaf, 570 join two leaves of one
-gate and 30 cross between gates. A chain never ends on the first stage of a
+Of the 14,065 links in release 1.2, 13,470 lie inside one leaf, 563 join
+two leaves of one gate and 32 cross between gates. A chain never ends on the first stage of a
 synchroniser, which is the ``first_q`` of an ``aln_sync`` instance, or a
 flip-flop under a ``u_sync`` instance whose D does not come from the same
 synchroniser. ``scan_in[i]`` drives the first SI, each QN drives the next
 SI, and the last QN drives ``scan_out[i]`` through a buffer. The script
 reports the links' length, the distance from each flip-flop to the next
-(34.1 mm in the placement stitch, 41.9 mm after the new order).
+(33.5 mm in the placement stitch, 40.3 mm after the new order).
 
 The final chains are listed in ``build/aln/scan_chains.txt``, which the
 scan shift test and the floorplan check of the final layout read, one

@@ -14,9 +14,11 @@ The ports, registers and result beat are defined in the Franeker-ALN
 interface. The function, the resets and the flow of tiles are defined in
 the Franeker-ALN specification. This guide gives what you need to place the
 block in the chip top, connect it and time it. Figures that come from a
-build name their run. Release 1.1 is commit 4d16787 and release 1.0 is
-commit ed65642, each signed off from a clean checkout. Release 1.1 changes
-the layout only: the ports, pins, registers and function are those of 1.0.
+build name their run. Release 1.2 is commit 18d7455, release 1.1 is
+commit 4d16787 and release 1.0 is commit ed65642, each signed off from a
+clean checkout. Releases 1.1 and 1.2 change the layout only: the ports,
+pins, registers and function are those of 1.0, and 1.2 adds the spare
+cells.
 Run q3 is a clean build of commit fbf030c and has the same layout and
 figures as release 1.0.
 
@@ -78,10 +80,11 @@ and the classifier and its north side faces the rasterizer's route. The
 LEF abstract obstructs the whole outline on M1 to M9, so no top-level
 route can cross the block.
 
-Release 1.1 holds 66,931 standard cells besides taps, fill and decap
-(10,689 um2), among them 2,931 hold buffers and delay cells, and the ten
-macros. Cells, macros and taps fill 61.5% of the core. Release 1.0 held
-77,510 cells (11,535 um2), 13,516 of them hold buffers.
+Release 1.2 holds 68,337 standard cells besides taps, fill and decap
+(10,816 um2), among them 3,080 hold buffers and delay cells and 969 spare
+cells, and the ten macros. Cells, macros and taps fill 61.9% of the core.
+Release 1.1 held 66,931 cells (10,689 um2) and release 1.0 77,510 cells
+(11,535 um2), 13,516 of them hold buffers.
 
 Each signal pin is a 0.024 x 0.084 um shape on the edge, on the 0.048 um
 track grid of its layer, and neighbouring pins are at least two tracks
@@ -510,30 +513,31 @@ to the clock slew differs between the table and the extracted tree. An
 optimistic error can hide a failure at the top, so it is held within the
 hold uncertainty, which each hold check at the top carries.
 
-On release 1.1 the check passed. The flat block had 216 drivers without
-parasitics in the hand-off SPEF, all of them without a load, and no partly
-annotated driver (197 in run q3, whose SPEF came from the router's own
-extraction). The worst gap of each interface, model slack less flat slack,
+On release 1.2 the check passed. The flat block had 1,128 drivers without
+parasitics in the hand-off SPEF, all of them without a load: the 912 spare
+outputs and 216 unused outputs as in release 1.1. No driver was partly
+annotated. The worst gap of each interface, model slack less flat slack,
 is below.
 
 ============  =====  ==============================  ==============================
 Interface     Check  SS                              FF
 ============  =====  ==============================  ==============================
-``w_pix_*``   setup  -13.1 ps (``w_pix_last``)       -7.1 ps (``w_pix_last``)
-``w_pix_*``   hold   -20.2 ps (``w_pix_ready``)      -7.5 ps (``w_pix_data[52]``)
-``n_edge_*``  setup  -7.5 ps (``n_edge_data[66]``)   -3.4 ps (``n_edge_data[63]``)
-``n_edge_*``  hold   -19.1 ps (``n_edge_data[66]``)  -10.0 ps (``n_edge_data[66]``)
-``e_res_*``   setup  -0.5 ps (``e_res_data[56]``)    -0.4 ps (``e_res_data[56]``)
-``e_res_*``   hold   -6.0 ps (``e_res_ready``)       -1.3 ps (``e_res_ready``)
-``s_cfg_*``   setup  -0.5 ps (``s_cfg_rdata[5]``)    -0.4 ps (``s_cfg_rdata[16]``)
-``s_cfg_*``   hold   -1.0 ps (``s_cfg_wdata[1]``)    -0.6 ps (``s_cfg_write``)
-Insertion            +0.2 ps                         +0.2 ps
+``w_pix_*``   setup  -11.8 ps (``w_pix_last``)       -11.0 ps (``w_pix_last``)
+``w_pix_*``   hold   -12.1 ps (``w_pix_data[40]``)   -7.4 ps (``w_pix_data[14]``)
+``n_edge_*``  setup  -7.2 ps (``n_edge_data[68]``)   -3.6 ps (``n_edge_data[63]``)
+``n_edge_*``  hold   -18.0 ps (``n_edge_data[66]``)  -9.5 ps (``n_edge_data[66]``)
+``e_res_*``   setup  -0.7 ps (``e_res_data[55]``)    -0.5 ps (``e_res_valid``)
+``e_res_*``   hold   -6.1 ps (``e_res_ready``)       -2.9 ps (``e_res_ready``)
+``s_cfg_*``   setup  -0.6 ps (``s_cfg_rdata[17]``)   -0.4 ps (``s_cfg_rdata[18]``)
+``s_cfg_*``   hold   -1.0 ps (``s_cfg_addr[7]``)     -0.6 ps (``s_cfg_addr[4]``)
+Insertion            +0.3 ps                         +0.2 ps
 ============  =====  ==============================  ==============================
 
-The worst pessimism is 20.2 ps against the 30 ps bound. The largest
-optimistic gap, which the table does not show because a pessimistic one of
-the same interface is larger, is 0.3 ps at SS and at FF (``s_cfg_rdata``
-hold), against the 10 ps bound. In release 1.0 it was 1.0 ps at
-``e_res_ready``, whose input buffer now stands at its pin. The check does
+The worst pessimism is 18.0 ps against the 30 ps bound (20.2 ps in
+release 1.1). The largest optimistic gap, which the table does not show
+because a pessimistic one of the same interface is larger, is 0.3 ps at SS
+and 0.2 ps at FF (``s_cfg_rdata`` hold), against the 10 ps bound. In
+release 1.0 it was 1.0 ps at ``e_res_ready``, whose input buffer now stands
+at its pin. The check does
 not judge the obstructions, and it only reads the scan-mode SDC, because the models are
 written in the functional mode.

@@ -484,9 +484,10 @@ Sizing
 takes 5,968 of them, 4,356 more than the one-point-a-group compactor that it
 replaced, which gave 54,541 cells in all (46,354 at 4 lanes). Placement,
 scan, the port buffers, taps and the clock tree bring the block to 64,000
-cells, and hold repair adds 2,931 buffers and delay cells (13,516 in
-release 1.0), for 66,931 placed cells in release 1.1 at 60.4% utilization
-after placement and 61.5% in the final layout, inside the frozen outline. Four lanes would save about 8,000
+cells, and hold repair adds 3,080 buffers and delay cells (13,516 in
+release 1.0). With the 969 spare cells of release 1.2 the block holds
+68,337 placed cells at 60.8% utilization after placement and 61.9% in the
+final layout, inside the frozen outline. Four lanes would save about 8,000
 cells and come nearer the planned 50,000, but a beat would then take two
 cycles and a tile 65,536 cycles, twice the required throughput of one tile
 per 32,768 cycles plus line fill. The throughput is the
@@ -560,11 +561,13 @@ change needs a reason from a report, a review finding or a failing test.
 Release
 -------
 
-Release 1.1 of the block is commit 4d16787. It keeps the RTL, the
-testbench and the cases of release 1.0 and changes the layout only: the
-scan chains follow the clock tree, hold is repaired where an end misses its
-margin, and the input buffers stand at their pins. It gave SIGNOFF PASS in
-the whole sign-off run and in the release run, both from a clean checkout
-of that commit, and its figures are those of the README's targets table.
-Release 1.0 is commit ed65642, signed off in the same way, and it still
-builds as it was.
+Release 1.2 of the block is commit 18d7455. It keeps the RTL, the
+testbench and the cases of release 1.0 and the layout method of release
+1.1, and adds the spare cells above and a spare list to the hand-off
+views. It gave SIGNOFF PASS in the whole sign-off run and in the release
+run, both from a clean checkout of that commit, and its figures are those
+of the README's targets table. Release 1.1 (commit 4d16787) ordered the
+scan chains along the clock tree, repaired hold only where an end missed
+its margin and put the input buffers at their pins. Release 1.0 is commit
+ed65642. Both were signed off in the same way, and both still build as
+they were.

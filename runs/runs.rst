@@ -24,6 +24,10 @@ port buffers           861de67  sign-off (3)  +30.0 ps  0       +15.4 ps   0    
 chain order, first     52719a5  sign-off      +30.0 ps  0       +18.8 ps   0         0 (deck)            66,949, 10,711 um2
 record 1.1             13869db  sign-off      +25.0 ps  0       +18.3 ps   0         0 (deck)            66,931, 10,689 um2
 release-1.1            4d16787  release       +25.0 ps  0       +18.3 ps   0         0 (deck)            66,931, 10,689 um2
+spares, first          49c3c90  sign-off      +24.2 ps  0       +19.0 ps   0         0 (deck)            67,631, 10,794 um2
+spares, RVT flops      f4c4d17  sign-off (1)  +23.4 ps  0       +19.1 ps   0         0 (router)          68,087, 10,812 um2
+record 1.2             51abe82  sign-off      +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
+release-1.2            18d7455  release       +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 The scan-hold trial (*) was built from 638b06b with the margin split that
@@ -31,7 +35,8 @@ its record describes, which was not committed. The first whole sign-off
 run of the new chain order (52719a5) failed on slew at three delay cells
 and on the gate-level bench and equivalence of the final netlist; the
 release-1.1 record gives the causes. A "(3)" marks a run of the slack,
-electrical and routing checks only.
+electrical and routing checks only, and a "(1)" a run of the slack check
+only. The release-1.2 record lists the spare-cell runs.
 
 Release 1.1 trials
 ------------------
@@ -71,6 +76,6 @@ macro clock pin one level up the tree gave 3,841 at the tree but 7,980 in
 the end, because the long clock wire to each macro left hold at the macro
 inputs at 6.8 ps in the routed stage.
 
-Records: release, release-1.1, hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
+Records: release, release-1.1, release-1.2 (spare cells and their trials), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
 the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.
