@@ -429,9 +429,9 @@ Count
 The spares must be between 1% and 2% of the placed cells. The 30 um reach
 below needs about 48 groups over the standard-cell area. The control units
 (tile control, compactor, solver, result formatting, register file and
-register port) hold about 12,600 of the 64,400 placed cells, and a late fix
+register port) hold about 12,600 of the 64,500 placed cells, and a late fix
 is most likely in their state machines and counters, so they get 9 more.
-The result is 57 groups and 969 cells, 1.42% of the 68,087 cells of the
+The result is 57 groups and 969 cells, 1.42% of the 68,337 cells of the
 final layout and 1.13% of the cell area (122.2 um2). The middle of the
 range is taken because the groups are where the fixes are, and a spare
 beyond what the reach needs only costs area and leakage.
