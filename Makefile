@@ -235,3 +235,4 @@ clean:
 
 # Outputs of the later stages
 -include flow/stages.mk
+include eco/eco.mk

@@ -67,6 +67,21 @@ clears it to 0.
 An access takes about 3 ``cfg_clk`` cycles and 6 ``core_clk`` cycles each
 way; no access is faster than one round trip through both synchronisers.
 
+The core performs an access in one ``core_clk`` cycle, its access cycle.
+Call the ``cfg_clk`` rising edge that first samples ``s_cfg_req`` high edge
+0. The request passes to the core at the next ``cfg_clk`` rising edge,
+edge 1. Counting the ``core_clk`` rising edges after edge 1 from 1, the
+access cycle is the cycle that ends at ``core_clk`` edge 4. A write takes
+effect at that edge, so the register holds the new value from edge 4 on,
+and a read returns the value that the register holds in the access cycle.
+This holds for an access that starts with ``s_cfg_ack`` low, at the
+specified clock frequencies, while the core is out of reset. A
+``core_clk`` edge that falls within a flip-flop's setup and hold window
+around ``cfg_clk`` edge 1 can be counted either way, so a testbench that
+aims at the access cycle keeps the clock edges apart (half a ``core_clk``
+period serves). During a core reset the access waits, as the
+specification's section on resets says.
+
 Registers
 ~~~~~~~~~
 
@@ -93,11 +108,27 @@ Address  Name            Bits  Reset       Function
 0x0B     EDGES_DROPPED   31:0  0           Fifth and later records of a bin (read only,
                                            saturates)
 0x0C     FRAMING_ERRORS  31:0  0           Tiles with a framing error (read only, saturates)
+0x0D     EVENTS          0     0           SINK_WAIT: in some ``core_clk`` cycle since the
+                                           bit was last cleared, ``e_res_valid`` was high
+                                           and ``e_res_ready`` low (write 1 to clear)
+                         1     0           BACKLOG: in some cycle since the bit was last
+                                           cleared, the refit engine held a finished
+                                           result that the output register could not
+                                           take, because it held one that had not
+                                           transferred (write 1 to clear)
 0x0F     ID              31:0  0x414C4E01  Block identity (read only)
 =======  ==============  ====  ==========  =======================================
 
 Unused bits read as 0. ``MAG_THRESHOLD``, ``WEIGHT_SCALE``, ``CAPTURE`` and
 ``K`` are copied for each tile at its first beat.
+
+A write of 1 to an ``EVENTS`` bit clears it and a write of 0 leaves it.
+An event in the access cycle of a clear wins, so the bit reads 1 after a
+clear whose access cycle saw the event, and no event is lost. A core reset
+clears both bits, and a configuration reset leaves them. The bits are set
+whatever ``CTRL.ENABLE`` is, and they change no result, stream or other
+register. ``EVENTS`` was added in revision 1.3 (the specification's section
+Event register gives the reason).
 
 Result beat
 -----------
@@ -151,7 +182,13 @@ Loader read-modify-write of one bin
 Result held against the next tile
    A result waits in the output register until it transfers. The refit
    engine holds one more finished result, and pairing of the tile after that
-   waits. Results leave in tile order.
+   waits. Results leave in tile order. ``EVENTS.BACKLOG`` records the cycles
+   in which that finished result waits.
+
+Event against a clear of EVENTS
+   An event in the access cycle of a write that clears its bit leaves the
+   bit set. An event in the cycle before is cleared, and one in the cycle
+   after sets the bit again.
 
 CTRL.ENABLE against a tile in progress
    Clearing ``ENABLE`` stops tiles from starting, never one already started.

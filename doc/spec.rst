@@ -419,7 +419,9 @@ sustained workload run (``+case=workload``) uses the whole budget and
 takes 32,864 cycles. The extractor's pipeline and the two
 rows of line fill run under the next tile's first beats. Pairing and refit
 of tile ``N`` (up to four passes of at most 256 points) run during the
-extraction of tile ``N + 1``.
+extraction of tile ``N + 1``. Once the tile's last beat is accepted, its
+edge set is complete and the refit engine holds no earlier result, the
+tile's result is finished within 3,000 cycles.
 
 Resets
 ------
@@ -462,6 +464,32 @@ The register port is a four-phase handshake on ``cfg_clk``. Every
 registered address, write data and read data are held stable while they are
 qualified by those synchronisers. Register contents live in the core
 domain.
+
+Event register
+--------------
+
+Revision 1.3 adds the ``EVENTS`` register at 0x0D. The chip's firmware must
+be able to tell when the defect classifier, the result sink on the east,
+held the block back, and a slow sink showed before only as a lower tile
+rate. ``EVENTS`` holds two sticky bits. ``SINK_WAIT`` is set in every
+``core_clk`` cycle in which ``e_res_valid`` is high and ``e_res_ready``
+low. ``BACKLOG`` is set in every cycle in which the refit engine holds a
+finished result that the output register cannot take, because the output
+register holds a result that has not transferred. Pairing of the next tile
+then waits, and a longer stall of the sink stops the extractor.
+
+Writing 1 to a bit clears it. An event in the access cycle of that write
+sets the bit again in the same cycle, so the set wins and no event is
+lost. The access cycle is given exactly in the Franeker-ALN interface
+document (Register port). A core reset clears both bits. A configuration
+reset leaves them, like every other register. The bits are set whatever
+``CTRL.ENABLE`` is and feed nothing but the read data.
+
+The ``EVENTS`` flip-flops run on the ungated ``core_clk``. The refit
+datapath's clock gate is enabled by the loop's busy flag, which is 0
+exactly while a finished result waits, so ``BACKLOG`` would never be set on
+that clock. The register file's own clock runs only in access cycles, and
+``SINK_WAIT`` would be seen only in those.
 
 Clocking and scan
 -----------------
