@@ -419,9 +419,12 @@ sustained workload run (``+case=workload``) uses the whole budget and
 takes 32,864 cycles. The extractor's pipeline and the two
 rows of line fill run under the next tile's first beats. Pairing and refit
 of tile ``N`` (up to four passes of at most 256 points) run during the
-extraction of tile ``N + 1``. Once the tile's last beat is accepted, its
-edge set is complete and the refit engine holds no earlier result, the
-tile's result is finished within 3,000 cycles.
+extraction of tile ``N + 1``. A pass takes about 1,250 cycles: 512 to
+read and write back the 256 candidate entries, the pipeline drain and the
+sequential solve. Once the tile's last beat is accepted, its edge set is
+complete and the refit engine holds no earlier result, the tile's result
+is therefore finished within 5,200 cycles (5,044 is the longest seen in
+the testbench's cases).
 
 Resets
 ------

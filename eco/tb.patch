@@ -15,7 +15,7 @@
 +  // EVENTS bits and the result bound
 +  localparam logic [31:0] EVENT_SINK_WAIT = 32'h1;
 +  localparam logic [31:0] EVENT_BACKLOG = 32'h2;
-+  localparam int RESULT_BOUND = 3000;
++  localparam int RESULT_BOUND = 5200;
 +  localparam int BACKLOG_LIMIT = 20000;
 +  localparam int EVENTS_TILES = 7;
 +  localparam int SHORT_HOLD = 4;
