@@ -10,6 +10,9 @@ MACRO_LIBS ?= $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakera
 SDC_FILE ?= constraints/aln_func.sdc
 PLACED_NETLIST ?= $(BUILD)/3_place.v
 
+# make alone builds the release layouts
+.DEFAULT_GOAL := all
+
 # Tool commands and synthesis (PNR, synth, SYNTH_NETLIST)
 -include tools/tools.mk
 NETLIST ?= $(SYNTH_NETLIST)
@@ -51,9 +54,10 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci eco-bench-check check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
-all: gds
+# The release: the 1.2 base and the metal fix of 1.3 on it
+all: gds eco-gds
 
 floorplan: $(NETLIST)
 	$(call stage,2_floorplan,$(FLOORPLAN_INPUTS),,$(PNR) flow/floorplan.tcl)
@@ -189,6 +193,7 @@ views: gds
 	done
 	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	$(MAKE) check-views
+	$(MAKE) eco-views
 
 # Check the views against the layout, the clock report and the flat block
 check-views:
@@ -215,9 +220,11 @@ own-checks: check check-final check-spares-broken endpoints-broken vt-share scan
 	$(MAKE) views-spares-broken
 	$(MAKE) spare-picture
 
-signoff: gds views
+signoff: gds eco-all views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) own-checks
+	signoff run signoff/$(DESIGN)_eco.toml
+	$(MAKE) eco-own-checks
 
 # Continuous integration: model, bench, coverage and mutants, then the flow
 # through placement with its checks
@@ -227,12 +234,18 @@ unit-tests:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
-ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early
+# The metal fix's RTL and bench, from the patched copies
+eco-bench-check: eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
+
+ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early eco-bench-check eco-reset-x
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
-	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt $(BUILD)/spares.txt $(BUILD)/scratch $(FINAL_DIR)
+	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt $(BUILD)/spares.txt $(BUILD)/scratch $(FINAL_DIR) \
+	  $(ECO_BUILD)
 
 # Outputs of the later stages
 -include flow/stages.mk
 include eco/eco.mk
+-include eco/checks.mk

@@ -666,6 +666,13 @@ foreach name [lsort [dict keys $spare_used]] {
 }
 close $stream
 
+set stream [open $eco_dir/register_map.txt w]
+puts $stream "# spare flop and the RTL register that it implements"
+foreach name {sink_wait backlog} register {u_regs.events_q[0] u_regs.events_q[1]} {
+  puts $stream "[format "%s%02d_flop_0" $spare_prefix [dict get $block_group $name]] $register"
+}
+close $stream
+
 set stream [open $eco_dir/scan_chains.txt w]
 puts $stream "# chain position clock instance (SDFH shifts QN, so each stage inverts)"
 foreach chain [lsort -integer [dict keys $chains]] {
@@ -677,4 +684,4 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $stream
-puts "metal_fix: wrote $eco_dir/8_edit.def, changed_nets.txt, events_map.txt, spares_used.txt, scan_chains.txt"
+puts "metal_fix: wrote $eco_dir/8_edit.def, changed_nets.txt, events_map.txt, spares_used.txt, register_map.txt, scan_chains.txt"

@@ -47,18 +47,28 @@ def instances(layout):
     return counts
 
 
-def top_region(layout, key, placements):
+def differing_instances(layout, placements):
+    """Return the top cell's instances whose cell and placement are in a set."""
+    found = []
+    for inst in layout.top_cell().each_inst():
+        if (layout.cell(inst.cell_index).name, str(inst.dcplx_trans)) in placements:
+            found.append((inst.cell_index, inst.cplx_trans))
+    return found
+
+
+def top_region(layout, key, found):
     """Flatten the top cell's own shapes and the given instances on one layer."""
     region = db.Region()
     index = layout.find_layer(key[0], key[1])
     if index is None:
         return region
-    top = layout.top_cell()
-    region.insert(top.shapes(index))
-    for inst in top.each_inst():
-        if (layout.cell(inst.cell_index).name, str(inst.dcplx_trans)) in placements:
-            cell_region = db.Region(layout.cell(inst.cell_index).begin_shapes_rec(index))
-            region.insert(cell_region.transformed(inst.cplx_trans))
+    region.insert(layout.top_cell().shapes(index))
+    cells = {}
+    for cell_index, trans in found:
+        if cell_index not in cells:
+            cells[cell_index] = db.Region(layout.cell(cell_index).begin_shapes_rec(index))
+        if not cells[cell_index].is_empty():
+            region.insert(cells[cell_index].transformed(trans))
     return region
 
 
@@ -99,6 +109,8 @@ def main():
     if cells:
         fail(f"instances other than vias differ: {sorted(cells)[:5]}")
     print(f"mask_diff: {sum(base_instances.values())} instances, {len(differing)} via placements differ")
+    base_found = differing_instances(base, differing)
+    final_found = differing_instances(final, differing)
 
     # Compare each layer where its top-level wiring differs, then merge with
     # the cells' own shapes in a window around each difference, so that a via
@@ -112,7 +124,7 @@ def main():
     margin = int(round(WINDOW_MARGIN_UM / base.dbu))
     for key in sorted(keys):
         name = mapping.get(key, f"{key[0]}/{key[1]}")
-        wiring = top_region(base, key, differing) ^ top_region(final, key, differing)
+        wiring = top_region(base, key, base_found) ^ top_region(final, key, final_found)
         wiring_count = wiring.count()
         count = 0
         area = 0.0

@@ -107,3 +107,11 @@ reason = "outside pins, each synchronised in every domain that it resets, cfg_rs
 what = "unread_input"
 names = ["s_cfg_wdata[13]", "s_cfg_wdata[14]", "s_cfg_wdata[15]", "s_cfg_wdata[16]", "s_cfg_wdata[17]", "s_cfg_wdata[18]", "s_cfg_wdata[19]", "s_cfg_wdata[20]", "s_cfg_wdata[21]", "s_cfg_wdata[22]", "s_cfg_wdata[23]", "s_cfg_wdata[24]", "s_cfg_wdata[25]", "s_cfg_wdata[26]", "s_cfg_wdata[27]", "s_cfg_wdata[28]", "s_cfg_wdata[29]", "s_cfg_wdata[30]", "s_cfg_wdata[31]"]
 reason = "no register has a writable bit above 12, and the register port keeps the full 32-bit word of the interface"
+
+# The metal-only fix on the 1.2 layout
+[frozen]
+start = "build/aln/final/aln.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+except = ["spare_g46_flop_0", "spare_g54_flop_0"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the two EVENTS flops are spare flops that the fix joins to core_clk leaves, so the tree gains two sinks"
