@@ -238,7 +238,7 @@ bench-check:
 eco-bench-check: eco-sources
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
 
-ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early eco-bench-check eco-reset-x
+ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early eco-bench-check eco-reset-x eco-mutants
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \

@@ -10,7 +10,7 @@ ECO_TOP_LEVEL = $(shell sed -n 's/^set eco_top_layer M\([0-9]\).*/\1/p' eco/sett
 ECO_HELD_LAYERS := M1,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 
 .PHONY: eco-sources eco-synth eco-base eco-layout eco-gds eco-timing eco-masks eco-views eco-check-views \
-  eco-scan-shift eco-reset-x eco-clock-report eco-vt-share eco-equiv eco-own-checks eco-all
+  eco-scan-shift eco-reset-x eco-clock-report eco-vt-share eco-equiv eco-own-checks eco-all eco-mutants
 
 # Apply the RTL and bench patches to copies in the build folder
 # A copy is rewritten only when its content changes, so that the stages
@@ -140,8 +140,13 @@ eco-equiv: eco-synth eco-layout
 	$(MAKE) equiv-eco-final SYNTH_DIR=$(ECO_BUILD)/synth EQUIV_DIR=$(ECO_BUILD)/equiv \
 	  FINAL_NETLIST=$(ECO_FINAL)/$(DESIGN).v ECO_REGISTER_MAP=$(ECO_BUILD)/register_map.txt
 
-eco-own-checks: eco-timing eco-masks check-eco check-eco-spares-broken views-eco-spares-broken \
+eco-own-checks: eco-timing eco-masks eco-mutants check-eco check-eco-spares-broken views-eco-spares-broken \
   eco-scan-shift eco-reset-x eco-vt-share eco-equiv
 	$(MAKE) eco-clock-report
 
 eco-all: eco-sources eco-synth eco-gds eco-views
+
+# Mutants of the EVENTS logic, each against the bench's events run
+eco-mutants: eco-sources
+	$(PYTHON) eco/mutants.py --rtl $(ECO_BUILD)/rtl --sources "$(ECO_RTL_SOURCES)" --bench $(ECO_BENCH) \
+	  --models "$(wildcard models/*.sv)" --simulator "$(SIM)" --work $(ECO_BUILD)/mutants
