@@ -6,7 +6,15 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_d
 set slice_list [expr {[info exists ::env(CHECK_SLICES)] ? $::env(CHECK_SLICES) : "$build_dir/slices.txt"}]
 set chain_list [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/3_place_chains.txt"}]
 set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "$build_dir/spares.txt"}]
-foreach file [list $database $slice_list $chain_list $spare_list] {
+set inputs [list $database $slice_list $chain_list $spare_list]
+
+# Hold the spares to a fix's used list when one is named
+set used_mode [info exists ::env(CHECK_SPARES_USED)]
+if {$used_mode} {
+  set used_list $::env(CHECK_SPARES_USED)
+  lappend inputs $used_list
+}
+foreach file $inputs {
   if {![file exists $file]} {
     puts "check: FAIL missing $file"
     exit 1
@@ -576,14 +584,70 @@ foreach inst $found_spares {
 }
 rule_result $problems "[dict size $spare_groups] listed spare groups with exactly their cells, $spare_count cells at their listed sites and orientations, FIRM"
 
+# Read the used list: instance, block, and the pins that the fix joins
+set used {}
+set used_groups {}
+if {$used_mode} {
+  set problems {}
+  set stream [open $used_list]
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[catch {llength $line} fields] || $fields < 3} {
+      spare_problem "" "used list: unparsed line: $line"
+      continue
+    }
+    set name [lindex $line 0]
+    set pins [lrange $line 2 end]
+    if {[dict exists $used $name]} {
+      spare_problem "" "used list: $name listed twice"
+      continue
+    }
+    if {![dict exists $spare_entries $name]} {
+      spare_problem "" "used list: $name is not a cell of the spare list"
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      spare_problem "" "used list: $name is not in the layout"
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        spare_problem "" "used list: $name has no signal pin $pin"
+      }
+    }
+    dict set used $name [list [lindex $line 1] $pins]
+    dict set used_groups [lindex [spare_parts $name] 0] 1
+  }
+  close $stream
+  if {[dict size $used] == 0} {
+    spare_problem "" "used list: $used_list names no usable spare cell"
+  }
+  rule_result $problems "used list: [dict size $used] spare cells of [dict size $used_groups] groups, each in the spare list and the layout, with the pins named"
+}
+
+# Pins of a spare that the fix joins
+proc joined_pins {name} {
+  global used
+  if {[dict exists $used $name]} {
+    return [lindex [dict get $used $name] 1]
+  }
+  return {}
+}
+
 # Every spare input on its own group's TIELO
 set problems {}
 set inputs 0
+set joined_inputs 0
 set tie_nets {}
 foreach inst $found_spares {
   set name [$inst getName]
   set group [lindex [spare_parts $name] 0]
   set tie_low [format "%s%02d_tielo" $spare_prefix $group]
+  set joined [joined_pins $name]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -591,6 +655,17 @@ foreach inst $found_spares {
     incr inputs
     set pin "$name/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
+
+    # Check that a joined input has left the tie
+    if {[[$iterm getMTerm] getName] in $joined} {
+      incr joined_inputs
+      if {$net eq "NULL"} {
+        spare_problem $group "used spare input $pin is on no net"
+      } elseif {[$net getName] eq [spare_tie_net $group] || [driver_of $net] ne "NULL" && [[[driver_of $net] getInst] getName] eq $tie_low} {
+        spare_problem $group "used spare input $pin is still on its group's tie net [$net getName]"
+      }
+      continue
+    }
     if {$net eq "NULL"} {
       spare_problem $group "spare input $pin is on no net"
       continue
@@ -618,23 +693,52 @@ dict for {net_name entry} $tie_nets {
     }
   }
 }
-rule_result $problems "$inputs spare inputs on their own group's TIELO"
+if {$used_mode} {
+  rule_result $problems "$inputs spare inputs: $joined_inputs joined by the fix and off their tie, the rest on their own group's TIELO"
+} else {
+  rule_result $problems "$inputs spare inputs on their own group's TIELO"
+}
 
 # Every spare output open, the TIELO outputs aside
 set problems {}
 set outputs 0
+set joined_outputs 0
 foreach inst $found_spares {
   set name [$inst getName]
   lassign [spare_parts $name] group role
   if {$role eq "tielo"} {
     continue
   }
+  set joined [joined_pins $name]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
     incr outputs
     set net [$iterm getNet]
+
+    # Check that a joined output drives a load, a TIEHI only in its own group
+    if {[[$iterm getMTerm] getName] in $joined} {
+      incr joined_outputs
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        spare_problem $group "used spare output $pin has no load"
+        continue
+      }
+      if {$role ne "tiehi"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set parts [spare_parts [[$other getInst] getName]]
+        if {[llength $parts] == 0 || [lindex $parts 0] != $group} {
+          spare_problem $group "used TIEHI output $pin reaches [plain [[$other getInst] getName]]/[[$other getMTerm] getName], outside [group_label $group]"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        spare_problem $group "used TIEHI output $pin reaches the port [$bterm getName]"
+      }
+      continue
+    }
     if {$net eq "NULL"} {
       continue
     }
@@ -645,7 +749,61 @@ foreach inst $found_spares {
     }
   }
 }
-rule_result $problems "$outputs spare outputs open, the TIELO outputs aside"
+if {$used_mode} {
+  rule_result $problems "$outputs spare outputs: $joined_outputs joined by the fix and loaded, the rest open, the TIELO outputs aside"
+} else {
+  rule_result $problems "$outputs spare outputs open, the TIELO outputs aside"
+}
+
+# Clock of every used spare flop
+# A used flop must take core_clk through buffers and inverters alone. A leaf
+# behind a clock gate stops while its gate is off, and an event register on
+# it misses exactly the cycles in which its event is present.
+proc ungated_clock {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "is on no net"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} {
+        return ""
+      }
+      return "comes from the port [$bterm getName], not core_clk"
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "is on [$net getName], which has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return "is on [$net getName], behind the clock gate [plain [$inst getName]]"
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return "is on [$net getName], driven by [plain [$inst getName]] ($master)"
+    }
+    set iterm [$inst findITerm A]
+  }
+  return "reaches no port within 64 stages"
+}
+
+if {$used_mode} {
+  set problems {}
+  set used_flops 0
+  dict for {name entry} $used {
+    set inst [$block findInst $name]
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr used_flops
+    set trouble [ungated_clock [$inst findITerm CLK]]
+    if {$trouble ne ""} {
+      spare_problem [lindex [spare_parts $name] 0] "used spare flop $name: CLK $trouble"
+    }
+  }
+  rule_result $problems "$used_flops used spare flops on ungated core_clk leaves, no clock gate on the way to the port"
+}
 
 # Reach from every standard-cell site to a complete group
 # The distance from a site to a group is the largest Manhattan distance from
@@ -655,7 +813,7 @@ rule_result $problems "$outputs spare outputs open, the TIELO outputs aside"
 # with low and high taken from the cells once a row.
 set levels {}
 dict for {group names} $spare_groups {
-  if {[dict exists $broken_groups $group]} {
+  if {[dict exists $broken_groups $group] || [dict exists $used_groups $group]} {
     continue
   }
   set rows_of_group {}
@@ -731,18 +889,36 @@ foreach row [$block getRows] {
   }
 }
 set step_um [expr {$stride * $spacing / double($dbu)}]
+set unused_text [expr {$used_mode ? " left wholly unused" : ""}]
 if {[dict size $levels] == 0 || $samples == 0} {
-  fail "spare reach: [dict size $levels] complete spare groups and $samples sites to measure"
+  fail "spare reach: [dict size $levels] complete spare groups$unused_text and $samples sites to measure"
 } else {
   lassign $worst_site x y
   set where [format "worst %.2f um at (%.2f, %.2f)" [um $worst] [um $x] [um $y]]
   if {$beyond > 0} {
-    fail [format "spare reach: %d of %d sampled sites farther than %.1f um from a complete group, %s" \
-      $beyond $samples $spare_reach_limit $where]
+    fail [format "spare reach: %d of %d sampled sites farther than %.1f um from a complete group%s, %s" \
+      $beyond $samples $spare_reach_limit $unused_text $where]
   } else {
-    pass [format "every site within %.1f um of one of %d complete spare groups, %s (%d rows, sites sampled every %.2f um)" \
-      $spare_reach_limit [dict size $levels] $where $row_count $step_um]
+    pass [format "every site within %.1f um of one of %d complete spare groups%s, %s (%d rows, sites sampled every %.2f um)" \
+      $spare_reach_limit [dict size $levels] $unused_text $where $row_count $step_um]
   }
+}
+
+# Count the spares left, by cell
+if {$used_mode} {
+  set left {}
+  foreach inst $found_spares {
+    if {![dict exists $used [$inst getName]]} {
+      dict incr left [[$inst getMaster] getName]
+    }
+  }
+  set counts {}
+  set total 0
+  foreach master [lsort [dict keys $left]] {
+    lappend counts "[dict get $left $master] $master"
+    incr total [dict get $left $master]
+  }
+  pass "spares left: $total of [llength $found_spares] cells unused ([join $counts {, }])"
 }
 
 # Spare count and share of the placed cells
