@@ -760,6 +760,7 @@ if {$used_mode} {
 # behind a clock gate stops while its gate is off, and an event register on
 # it misses exactly the cycles in which its event is present.
 proc ungated_clock {iterm} {
+  set leaf [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -773,15 +774,15 @@ proc ungated_clock {iterm} {
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      return "is on [$net getName], which has no driver"
+      return "is on [$leaf getName], traced to [$net getName], which has no driver"
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      return "is on [$net getName], behind the clock gate [plain [$inst getName]]"
+      return "is on [$leaf getName], behind the clock gate [plain [$inst getName]]"
     }
     if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      return "is on [$net getName], driven by [plain [$inst getName]] ($master)"
+      return "is on [$leaf getName], traced to [plain [$inst getName]] ($master)"
     }
     set iterm [$inst findITerm A]
   }
