@@ -310,29 +310,52 @@ def group_cells(prefix, table, tie_low, tie_high, group):
 
 def read_spare_list(path):
     entries = {}
+    uses = {}
     header = None
     problems = []
     with open(path) as handle:
         lines = handle.read().splitlines()
     if not lines or not lines[0].startswith("# "):
         problems.append(f"{path} does not begin with a header comment")
+
+    # A list marked for a metal fix has one more column, the block or free
+    columns = len(lines[2].split()) if len(lines) > 2 and len(lines[2].split()) == 7 else 6
     for number, line in enumerate(lines[1:], 2):
         match = re.fullmatch(r"# (\d+) groups, (\d+) cells", line)
         if number == 2 and match:
             header = (int(match.group(1)), int(match.group(2)))
             continue
         words = line.split()
-        if (len(words) != 6 or not words[2].isdigit()
+        if (len(words) != columns or not words[2].isdigit()
                 or not all(re.fullmatch(r"-?\d+\.\d+", value) for value in words[3:5])):
             problems.append(f"unparsed line {number} of {path}: {line!r}")
             continue
-        name, cell, group, x, y, orientation = words
+        name, cell, group, x, y, orientation = words[:6]
         if name in entries:
             problems.append(f"{name} is listed twice")
         entries[name] = (cell, int(group), float(x), float(y), orientation)
+        if columns == 7:
+            uses[name] = words[6]
     if header is None:
         problems.append(f"line 2 of {path} does not give the group and cell counts")
-    return header, entries, problems
+    return header, entries, uses, problems
+
+
+def read_used_list(path):
+    used = {}
+    problems = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 3:
+                problems.append(f"unparsed line {number} of {path}: {line.rstrip()!r}")
+            elif words[0] in used:
+                problems.append(f"{words[0]} is listed twice in {path}")
+            else:
+                used[words[0]] = (words[1], set(words[2:]))
+    return used, problems
 
 
 def read_def_components(path):
@@ -551,7 +574,7 @@ def check_spares(args):
             report(f"spares: pass, {passed}")
 
     # Read the list, its header and every line
-    header, listed, problems = read_spare_list(args.spares)
+    header, listed, uses, problems = read_spare_list(args.spares)
     groups = {}
     for name, (cell, group, _, _, _) in listed.items():
         groups.setdefault(group, []).append(name)
@@ -563,6 +586,31 @@ def check_spares(args):
         problems.append(f"the header gives {header[0]} groups and {header[1]} cells, "
                         f"the list holds {len(groups)} and {len(listed)}")
     rule(problems, len(listed), f"{len(listed)} cells in {len(groups)} groups, as the header states")
+
+    # Compare the marks of a fix's list with its used list
+    used = {}
+    if uses or args.used:
+        problems = []
+        if not args.used:
+            problems.append(f"{args.spares} is marked for a fix, and no used list is given")
+        elif not uses:
+            problems.append(f"the used list {args.used} needs a spare list marked with the blocks, "
+                            f"and {args.spares} is not")
+        else:
+            used, problems = read_used_list(args.used)
+            if not used:
+                problems.append(f"{args.used} names no cell")
+        for name, (block, _) in sorted(used.items()):
+            if name not in uses:
+                problems.append(f"{name} is used by {block}, and the spare list lacks it")
+            elif uses[name] != block:
+                problems.append(f"{name} is used by {block}, and the spare list marks it {uses[name]}")
+        for name, mark in sorted(uses.items()):
+            if mark != "free" and name not in used:
+                problems.append(f"{name} is marked {mark}, and the used list does not name it")
+        marked = sum(mark != "free" for mark in uses.values())
+        rule(problems, len(uses), f"{marked} cells marked with the block that uses them, as {args.used} gives, "
+             f"the other {len(uses) - marked} free")
 
     # Compare each listed cell with its DEF component
     units, components = read_def_components(args.def_file)
@@ -633,9 +681,11 @@ def check_spares(args):
     directions = read_pin_directions(args.platform, {cell for cell, _, _, _, _ in listed.values()})
 
     # Check that every input is on its group's tie net, and that the tie
-    # net holds only the group's own TIELO output and inputs
+    # net holds only the group's own TIELO output and inputs. An input that
+    # the fix joins must have left the tie instead.
     problems = []
     inputs = 0
+    joined_inputs = 0
     outputs = []
     for name, (cell, group, _, _, _) in sorted(listed.items()):
         if name not in netlist_names:
@@ -645,9 +695,17 @@ def check_spares(args):
             problems.append(f"no Liberty pins for {cell}")
             continue
         tie_net = f"{prefix}{group:02d}_lo"
+        joined = used.get(name, (None, set()))[1]
+        for pin in sorted(joined - set(directions[cell])):
+            problems.append(f"the used list joins {name}/{pin}, which {cell} does not have")
         for pin, direction in sorted(directions[cell].items()):
             nets = pins.get(pin, [])
-            if direction == "input":
+            if direction == "input" and pin in joined:
+                inputs += 1
+                joined_inputs += 1
+                if not nets or tie_net in nets:
+                    problems.append(f"used input {name}/{pin} is on {nets or 'no net'}, still on its tie")
+            elif direction == "input":
                 inputs += 1
                 if nets != [tie_net]:
                     problems.append(f"input {name}/{pin} is on {nets or 'no net'}, not {tie_net}")
@@ -665,17 +723,37 @@ def check_spares(args):
         strangers = [pin for pin in net_pins.get(tie_net, []) if not pin.startswith(f"{prefix}{group:02d}_")]
         if strangers:
             problems.append(f"{tie_net} also reaches {', '.join(strangers[:3])}")
-    rule(problems, inputs, f"every one of {inputs} spare inputs is on its group's tie net, which holds nothing else")
+    if used:
+        rule(problems, inputs, f"{joined_inputs} of {inputs} spare inputs joined by the fix and off their tie, "
+             "the rest on their group's tie net, which holds nothing else")
+    else:
+        rule(problems, inputs, f"every one of {inputs} spare inputs is on its group's tie net, which holds nothing else")
 
-    # Check that no spare output reaches another pin
+    # Check that no spare output reaches another pin, and that each output
+    # that the fix joins does, a TIEHI only inside its group
     problems = []
+    joined_outputs = 0
     for name, pin, nets in outputs:
+        if pin in used.get(name, (None, set()))[1]:
+            joined_outputs += 1
+            others = [other for net in nets for other in net_pins.get(net, []) if other != f"{name}/{pin}"]
+            group_stem = f"{prefix}{listed[name][1]:02d}_"
+            if not others:
+                problems.append(f"used output {name}/{pin} is on {nets or 'no net'}, which reaches no other pin")
+            elif listed[name][0] == tie_high and any(not other.startswith(group_stem) for other in others):
+                strangers = [other for other in others if not other.startswith(group_stem)]
+                problems.append(f"used TIEHI output {name}/{pin} reaches {', '.join(strangers[:3])}, outside its group")
+            continue
         for net in nets:
             others = [other for other in net_pins.get(net, []) if other != f"{name}/{pin}"]
             if others:
                 problems.append(f"output {name}/{pin} drives {net}, which has {len(others)} other pins "
                                 f"({', '.join(others[:3])})")
-    rule(problems, len(outputs), f"none of {len(outputs)} spare outputs reaches another pin (TIELO outputs apart)")
+    if used:
+        rule(problems, len(outputs), f"{joined_outputs} of {len(outputs)} spare outputs joined by the fix and loaded, "
+             "no other reaches another pin (TIELO outputs apart)")
+    else:
+        rule(problems, len(outputs), f"none of {len(outputs)} spare outputs reaches another pin (TIELO outputs apart)")
 
 
 # Timing sessions
@@ -1007,13 +1085,14 @@ def main():
     parser.add_argument("--work")
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--only-spares", action="store_true", help="check the spare-cell list alone")
+    parser.add_argument("--used", help="a metal fix's list of used spares, for a spare list marked with its blocks")
     args = parser.parse_args()
     args.netlist = args.netlist or os.path.join(args.views, "aln.v")
     args.spares = args.spares or os.path.join(args.views, "aln_spares.txt")
 
     # Check the spare-cell list alone
     if args.only_spares:
-        inputs = [args.spares, args.netlist, args.def_file, args.settings]
+        inputs = [args.spares, args.netlist, args.def_file, args.settings] + ([args.used] if args.used else [])
         missing = [path for path in inputs if not os.path.isfile(path) or os.path.getsize(path) == 0]
         for path in missing:
             fail(f"missing or empty {path}")
@@ -1041,7 +1120,7 @@ def main():
     # Check that every view is there
     expected = [lef, os.path.join(args.views, "aln.gds"), args.netlist, args.spef, args.spares, args.settings]
     expected += list(liberty.values()) + [os.path.join(args.views, f"aln_{mode}.sdc") for mode in MODES]
-    expected += [args.def_file, args.clock_report, args.limits]
+    expected += [args.def_file, args.clock_report, args.limits] + ([args.used] if args.used else [])
     missing = [path for path in expected if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         for path in missing:
