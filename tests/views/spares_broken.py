@@ -19,21 +19,95 @@ def say(message):
 def run_check(args, spares, netlist):
     command = [sys.executable, CHECK, "--only-spares", "--views", args.work, "--def", args.def_file,
                "--spares", spares, "--netlist", netlist, "--settings", args.settings, "--platform", args.platform]
+    if args.used:
+        command += ["--used", args.used]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     return result.returncode, result.stdout + result.stderr
 
 
-def expect_failure(args, case, spares, netlist, pattern):
+def failed_lines(output):
+    return {line for line in output.splitlines()
+            if line.startswith("check_views: FAIL") and not re.search(r"FAIL, \d+ mismatches$", line)}
+
+
+def expect_failure(args, case, spares, netlist, pattern, baseline=None, own=None):
     say(f"{case}: running the spare check")
     status, output = run_check(args, spares, netlist)
     lines = [line for line in output.splitlines() if re.search(pattern, line)]
-    if status == 1 and lines:
-        say(f"{case}: failed as expected: {lines[0]}")
-        return True
-    say(f"{case}: NOT failed as expected (exit {status}, no line matching {pattern!r})")
-    for line in output.splitlines()[-8:]:
-        say(f"  {line}")
-    return False
+    if status != 1 or not lines:
+        say(f"{case}: NOT failed as expected (exit {status}, no line matching {pattern!r})")
+        for line in output.splitlines()[-8:]:
+            say(f"  {line}")
+        return False
+
+    # Check that every FAIL line beyond the clean inputs' is of the case's own rule
+    if baseline is not None:
+        others = sorted(line for line in failed_lines(output) - baseline if not re.search(own, line))
+        if others:
+            say(f"{case}: failed for another rule as well:")
+            for line in others[:8]:
+                say(f"  {line}")
+            return False
+    say(f"{case}: failed as expected: {lines[0]}")
+    return True
+
+
+def fix_cases(args, header, cells, baseline):
+    listed = [line.split() for line in cells]
+    used = [words for words in listed if words[6] != "free"]
+    if not used:
+        say(f"FAIL, {args.spares} marks no cell as used")
+        sys.exit(1)
+    results = []
+
+    # Mark one used cell free
+    name, block = used[0][0], used[0][6]
+    spares = os.path.join(args.work, "spares_used_free.txt")
+    with open(spares, "w") as handle:
+        handle.write("\n".join(header + [" ".join(words[:6] + ["free"]) if words[0] == name else " ".join(words)
+                                         for words in listed]) + "\n")
+    results.append(expect_failure(args, f"{name} of {block} marked free", spares, args.netlist,
+                                  rf"FAIL, spares: {name} is used by {block}, and the spare list marks it free$",
+                                  baseline, rf"FAIL, spares: {name} "))
+
+    # Give a load to a free cell of a used group
+    prefix, _, tie_low, tie_high = check_views.read_spare_table(args.settings)
+    groups = {words[2] for words in used}
+    kinds = {words[1] for words in listed if words[1] not in (tie_low, tie_high)}
+    directions = check_views.read_pin_directions(args.platform, kinds)
+    spare, output_pin = next((words[0], pin) for words in listed
+                             if words[6] == "free" and words[2] in groups and words[1] in kinds
+                             for pin, direction in sorted(directions[words[1]].items()) if direction == "output")
+    netlist, net = load_output(args, prefix, spare, output_pin, "aln_free_loaded.v")
+    results.append(expect_failure(args, f"free {spare}/{output_pin} on {net}", args.spares, netlist,
+                                  rf"FAIL, spares: output {spare}/{output_pin} drives {net},",
+                                  baseline, rf"FAIL, spares: output {spare}/{output_pin} "))
+    return results
+
+
+# Connect a spare output to the first single-bit net of a functional cell
+def load_output(args, prefix, spare, output_pin, file_name):
+    instances, _, _ = check_views.read_netlist(args.netlist, "aln")
+    net = None
+    for name, (_, pins) in instances.items():
+        if name.startswith(prefix) or name.startswith("\\"):
+            continue
+        for pin_nets in pins.values():
+            if len(pin_nets) == 1 and re.fullmatch(r"[A-Za-z_]\w*", pin_nets[0]):
+                net = pin_nets[0]
+                break
+        if net:
+            break
+    with open(args.netlist) as handle:
+        text = handle.read()
+    text, count = re.subn(rf"(\s{re.escape(spare)} \()", rf"\1.{output_pin}({net}),\n    ", text, count=1)
+    if count != 1 or net is None:
+        say(f"FAIL, could not edit {spare} in a copy of {args.netlist}")
+        sys.exit(1)
+    netlist = os.path.join(args.work, file_name)
+    with open(netlist, "w") as handle:
+        handle.write(text)
+    return netlist, net
 
 
 def main():
@@ -44,8 +118,33 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--work", required=True)
+    parser.add_argument("--used", help="a metal fix's used list, for a spare list marked with its blocks")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+
+    with open(args.spares) as handle:
+        lines = handle.read().splitlines()
+    header, cells = lines[:2], lines[2:]
+
+    # Take the failures of a fix's clean inputs as the baseline
+    # A broken copy must then add lines of its own rule and no other.
+    if args.used:
+        say("clean inputs of the fix: running the spare check")
+        status, output = run_check(args, args.spares, args.netlist)
+        if status not in (0, 1) or not re.search(r"^check_views: (PASS|FAIL, \d+ mismatches)", output, re.M):
+            print(output)
+            say("FAIL, the check did not run to its end on the clean inputs")
+            sys.exit(1)
+        baseline = failed_lines(output)
+        say(f"clean inputs of the fix: {len(baseline)} FAIL lines, which no copy counts against it")
+        for line in sorted(baseline):
+            say(f"  {line}")
+        results = fix_cases(args, header, cells, baseline)
+        if all(results):
+            say(f"PASS, {len(results)} broken copies of the fix failed their own rule")
+            return
+        say(f"FAIL, {results.count(False)} of {len(results)} broken copies of the fix were not caught")
+        sys.exit(1)
 
     # Check that the inputs pass unbroken
     say("clean inputs: running the spare check")
@@ -55,10 +154,6 @@ def main():
         say("FAIL, the clean inputs do not pass, so a failure below would prove nothing")
         sys.exit(1)
     say("clean inputs: pass")
-
-    with open(args.spares) as handle:
-        lines = handle.read().splitlines()
-    header, cells = lines[:2], lines[2:]
     target = cells[len(cells) // 2].split()
     results = []
 
@@ -81,31 +176,12 @@ def main():
 
     # Connect one spare output to a net that has a load
     prefix, _, tie_low, tie_high = check_views.read_spare_table(args.settings)
-    instances, _, _ = check_views.read_netlist(args.netlist, "aln")
     listed = [line.split() for line in cells]
     kinds = {cell for _, cell, *_ in listed if cell not in (tie_low, tie_high)}
     directions = check_views.read_pin_directions(args.platform, kinds)
     spare, output_pin = next((name, pin) for name, cell, *_ in listed if cell in kinds
                              for pin, direction in sorted(directions[cell].items()) if direction == "output")
-    net = None
-    for name, (_, pins) in instances.items():
-        if name.startswith(prefix) or name.startswith("\\"):
-            continue
-        for pin_nets in pins.values():
-            if len(pin_nets) == 1 and re.fullmatch(r"[A-Za-z_]\w*", pin_nets[0]):
-                net = pin_nets[0]
-                break
-        if net:
-            break
-    with open(args.netlist) as handle:
-        text = handle.read()
-    text, count = re.subn(rf"(\s{re.escape(spare)} \()", rf"\1.{output_pin}({net}),\n    ", text, count=1)
-    if count != 1 or net is None:
-        say(f"FAIL, could not edit {spare} in a copy of {args.netlist}")
-        sys.exit(1)
-    netlist = os.path.join(args.work, "aln_output_loaded.v")
-    with open(netlist, "w") as handle:
-        handle.write(text)
+    netlist, net = load_output(args, prefix, spare, output_pin, "aln_output_loaded.v")
     results.append(expect_failure(args, f"{spare}/{output_pin} on {net}", args.spares, netlist,
                                   rf"FAIL, spares: output {spare}/{output_pin} drives {net},"))
 
