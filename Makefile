@@ -248,4 +248,4 @@ clean:
 # Outputs of the later stages
 -include flow/stages.mk
 include eco/eco.mk
--include eco/checks.mk
+include eco/checks.mk

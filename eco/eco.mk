@@ -105,8 +105,10 @@ eco-views: eco-gds
 	    || { tail -20 $(ECO_BUILD)/views/$$mode.log; exit 1; }; \
 	  grep '^views:' $(ECO_BUILD)/views/$$mode.log; \
 	done
-	$(PYTHON) eco/spare_view.py --spares $(ECO_BUILD)/views/$(DESIGN)_spares.txt --used $(ECO_BUILD)/spares_used.txt \
-	  --out $(ECO_BUILD)/views/$(DESIGN)_spares.txt
+	mv $(ECO_BUILD)/views/$(DESIGN)_spares.txt $(ECO_BUILD)/views/$(DESIGN)_spares_unmarked.txt
+	$(PYTHON) eco/spare_view.py --spares $(ECO_BUILD)/views/$(DESIGN)_spares_unmarked.txt \
+	  --used $(ECO_BUILD)/spares_used.txt --out $(ECO_BUILD)/views/$(DESIGN)_spares.txt
+	rm $(ECO_BUILD)/views/$(DESIGN)_spares_unmarked.txt
 	for corner in slow fast; do \
 	  BUILD_DIR=$(ECO_BUILD) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(ECO_BUILD)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/views/$$corner.log; exit 1; }; \
@@ -122,7 +124,8 @@ eco-clock-report: eco-layout
 eco-check-views:
 	-$(MAKE) eco-clock-report
 	$(PYTHON) scripts/check_views.py --views $(ECO_BUILD)/views --def $(ECO_FINAL)/$(DESIGN).def \
-	  --clock-report $(ECO_BUILD)/clock_report.log --sta $(STA) --threads 3 --work $(ECO_BUILD)/views/check
+	  --used $(ECO_BUILD)/spares_used.txt --clock-report $(ECO_BUILD)/clock_report.log --sta $(STA) --threads 3 \
+	  --work $(ECO_BUILD)/views/check
 
 # Own checks of the fix
 eco-scan-shift: eco-layout
