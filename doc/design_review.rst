@@ -255,6 +255,91 @@ residuals in the cases are in pixels unless a unit is given.
        of which the compactor takes 5,968 (4,356 more than before, 7.3%
        of the block).
 
+Revision 1.3
+------------
+
+The plan for release 1.3 (``EVENTS`` at 0x0D, two sticky bits cleared by
+writing 1, built from the 1.2 spares in metal alone, with the RTL and bench
+changes as patches and a sign-off configuration of its own) was read once
+against the requirements and the released design. The read hunted across
+ordinary operation, limits, resets and mode changes, and the budgets, and
+found E1 to E5. The plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The ``BACKLOG`` flip-flop joins the nearest leaf inside the refit
+       engine, whose clock gate is enabled by the loop's busy flag or
+       reset. While a finished result waits behind a full output register
+       the busy flag is 0, so that clock is stopped in exactly the cycles
+       of the event, and the bit reads 0. On the register file's gated
+       clock ``SINK_WAIT`` would be seen only in access cycles.
+     - Serious
+     - The ``EVENTS`` flip-flops run on the ungated ``core_clk`` in the
+       RTL and in the layout. A leaf behind a clock gate is barred, and
+       the spare check fails a used flip-flop on one.
+     - Bench run ``test=port_reset,events`` (``BACKLOG`` set behind a held
+       result) on the patched RTL, and the sign-off bench and gate-level
+       runs. The equivalence proof of the fix's netlist (clock source and
+       edge). ``make check-eco``, and its broken copy with a flip-flop on
+       a gated leaf in ``make check-eco-spares-broken``.
+   * - E2
+     - The GDS merge writes the time of writing into its library and
+       structure records, so a clean rebuild of 1.2 gives another
+       checksum, and a fix that stops on a changed base stops on every
+       build, the release run included.
+     - Serious
+     - The fix stops on the final DEF's SHA-256, which rebuilds of 1.2
+       reproduce, and compares the GDS by a hash with its time stamps
+       cleared. The frozen merge script is not changed.
+     - ``make eco-base`` in the release run from a clean checkout, with
+       its lines in the 1.3 run record.
+   * - E3
+     - The plan's timing targets were release 1.0's (setup at SS +19.7
+       ps, hold at FF +17.8 ps), under 1.2's +30.8 and +19.1 ps. A new
+       scan link at 18.0 ps of hold (the join trial measured 16.1 to 18.2
+       ps without a buffer) would pass while falling under the 19 ps ECO
+       scan margin and under 1.2.
+     - Serious
+     - The targets are 1.2's, in both modes, and every new path and scan
+       link keeps at least 19 ps of hold at FF, listed with its slack.
+     - The release run of ``signoff/aln_eco.toml`` and ``make
+       eco-timing``, which lists the new and rewired path ends.
+   * - E4
+     - A clear written while the event persists reads 1 whether the set
+       or the clear wins, because the event is present again in the next
+       cycle and the read comes several cycles later. An RTL in which the
+       clear wins passes, and so does one that clears ``EVENTS`` on a
+       configuration reset, which no planned case applies. The control
+       mutant bar stands at 15 of 20 against 14, so one more survivor in
+       the new logic fails it.
+     - Serious
+     - The interface document gives the exact ``core_clk`` cycle of an
+       access. The bench places one-cycle events one cycle before, in and
+       after the access cycle of a clear (0, 1 and 1 expected), and applies
+       a configuration reset with both bits set (both kept), then an
+       access in its first cycle.
+     - Bench run ``test=port_reset,events``. ``make eco-mutants``: ten
+       mutants of the new logic, the clear winning and a configuration
+       reset that clears among them, each caught.
+   * - E5
+     - The lock now holds ``signoff/aln_eco.limits.toml``, which the 1.0
+       to 1.2 commits predate, so their sign-off beside today's lock fails
+       the lock item on that file alone.
+     - Moderate
+     - The old releases stay buildable in the sense that ``make all``
+       gives their final DEF again. The run record says that their
+       sign-off now misses only that file.
+     - Clean builds of ed65642, 4d16787 and 18d7455, recorded in the 1.3
+       run record.
+
 One risk was noted without a fault. The core_clk insertion delay of an LVT
 tree of this size, with the clock gates and the derate, is expected close to
 the 350 ps limit. The first clock tree run reports it, and SLVT clock

@@ -60,7 +60,9 @@ Target                    Result in ``build/aln/``
 ``signoff``               the sign-off run on ``final/``, then the own checks
 ========================  ====================================================
 
-``make`` alone builds everything up to ``final/aln.gds``. The sign-off
+``make`` alone builds everything up to ``final/aln.gds``, and then the
+metal fix of release 1.3 up to ``build/aln_eco/final/aln.gds`` (see Metal
+fix of release 1.3). The sign-off
 reads ``final/aln.def``, ``final/aln.gds`` and the synthesized netlist,
 and ``final/`` also holds the routed netlist, its SDC and its SPEF.
 
@@ -540,6 +542,116 @@ flip-flop. A fix that joins a chain should therefore take the group's
 patched layout on a new extraction. The trial does not route the new
 wires and uses no extraction for them, so the figures are estimates.
 
+Metal fix of release 1.3
+------------------------
+
+Release 1.3 builds the ``EVENTS`` register (the specification's section
+Event register) from the spares of release 1.2, in V1 and M2 to M4 alone.
+The 1.2 flow stays as it is and rebuilds the base, and ``make eco-layout``
+works on the base's routed database in ``build/aln_eco/``:
+
+#. ``eco-base`` stops unless the rebuilt base is release 1.2. The final
+   DEF must have the SHA-256 of 1.2's release build, and the GDS the hash
+   that ``eco/gds_hash.py`` takes with its time stamps cleared, because the
+   GDS merge writes the time of writing into the file. Both are in
+   ``eco/base.sha256``.
+#. ``eco/metal_fix.tcl`` maps the new logic onto spare cells, joins the two
+   flip-flops to clock leaves and scan links, and takes the wires off the
+   nets that lose a pin. It writes the map (``events_map.txt``), the used
+   spares with the pins that they join (``spares_used.txt``), the changed
+   nets (``changed_nets.txt``) and the new chain list.
+#. ``eco/route.tcl`` reads the edited DEF in a scratch session, turns
+   every net that the fix leaves alone into special wiring, which the
+   router never touches, and routes the changed nets on M2 to M4.
+#. ``eco/splice.py`` puts the changed nets' wiring into the edited DEF. It
+   fails unless every cell and every other net is exactly as in the base,
+   and unless each net that only gained a pin keeps its wiring above M4.
+#. ``eco/finish.tcl`` writes the final database and netlist, and the
+   parasitics are extracted as for the base.
+
+The logic is split into four blocks, one to a group, and each block takes
+the complete group nearest its registers. Every existing net is found by
+query: the address, write, write-data, result and output-register nets
+as the QN nets of the registers of those names, the core reset and
+``e_res_ready`` as the nearest copy through their buffer trees, and the
+register file's clock enable as the ``ENA`` net of its clock gate. The
+router keeps a net's wiring only on the layers it may use, so a source
+must run on M4 or lower. Every copy of ``e_res_ready`` runs on M6, so the
+sink block takes its complement and inverts it again, and the pending
+flag's only net runs on M5, so the clock enable (reset or perform) stands
+in for it. In a reset the ``EVENTS`` flip-flops load 0 whatever the
+enable is.
+
+=====================  ====================  =====  ======================================  ===============================
+Signal                 Spare cell            Group  Function                                Existing nets joined
+=====================  ====================  =====  ======================================  ===============================
+``addr_76_any``        ``nand_0`` NAND2      02     addr[7] or addr[6]                      ``command_addr_q[7:6]`` QN
+``addr_54_any``        ``nand_1`` NAND2      02     addr[5] or addr[4]                      ``command_addr_q[5:4]`` QN
+``addr_high_zero``     ``nor_0`` NOR2        02     addr[7:4] is 0
+``addr_32_set``        ``nor_1`` NOR2        02     addr[3] and addr[2]                     ``command_addr_q[3:2]`` QN
+``addr_0``             ``inv_0`` INV         02     addr[0]                                 ``command_addr_q[0]`` QN
+``addr_10_miss``       ``aoi21_0`` AOI21     02     NAND of not addr[1] and addr[0]         ``command_addr_q[1]`` QN
+                                                    (B on the tie)
+``addr_high_miss``     ``aoi22_0`` AOI22     02     NAND of the two above (B1, B2 on
+                                                    the tie)
+``select``             ``oai22_0`` OAI22     02     address is 0x0D, a NOR (B1 on the
+                                                    group's TIEHI, B2 on the tie)
+``tie_high``           ``tiehi`` TIEHI       02     constant 1
+``enable_n``           ``inv_1`` INV         03     complement of the clock enable          clock gate ``ENA``
+``enable_write``       ``nor_0`` NOR2        03     enable and write                        ``command_write_q`` QN
+``perform``            ``nor_1`` NOR2        03     enable and not reset                    core reset copy
+``write_n``            ``nand_0`` NAND2      03     not (write strobe of ``EVENTS``)
+``perform_read_n``     ``nand_1`` NAND2      03     not (perform and read)                  ``command_write_q`` QN
+``perform_read``       ``inv_0`` INV         03     perform and read
+``read_n``             ``aoi21_0`` AOI21     03     not (read strobe of ``EVENTS``)
+``sink_wait_clear``    ``nor_0`` NOR2        46     write strobe and wdata[0]               ``command_wdata_q[0]`` QN
+``ready``              ``nand_0`` NAND2      46     ``e_res_ready`` from its complement     ``e_res_ready`` complement
+                                                    (B on the group's TIEHI)
+``sink_wait_hold``     ``oai22_0`` OAI22     46     (valid and not ready) or (bit and not   ``valid_q`` QN
+                                                    clear)
+``sink_wait_hold_n``   ``inv_0`` INV         46     complement
+``sink_wait_d``        ``nor_1`` NOR2        46     next state, 0 in a reset                core reset copy
+``EVENTS[0]``          ``flop_0`` SDFH       46     ``SINK_WAIT``, QN is its complement     leaf, scan link, ``scan_en``
+``rdata_old_n``        ``inv_1`` INV         46     old read data bit 0, complement         ``rdata_q[0]`` D net
+``sink_wait_rdata``    ``oai21_0`` OAI21     46     old bit 0 or (read strobe and bit),     ``rdata_q[0]`` D pin
+                                                    the new D of ``rdata_q[0]``
+``sink_wait_scan``     ``buf_0`` BUF         46     scan link out of ``EVENTS[0]``          next flip-flop's SI
+``backlog_clear``      ``nor_0`` NOR2        54     write strobe and wdata[1]               ``command_wdata_q[1]`` QN
+``backlog_hold``       ``oai22_0`` OAI22     54     (result and valid) or (bit and not      ``res_valid_q`` and
+                                                    clear)                                  ``valid_q`` QN
+``backlog_hold_n``     ``inv_0`` INV         54     complement
+``backlog_d``          ``nor_1`` NOR2        54     next state, 0 in a reset                core reset copy
+``EVENTS[1]``          ``flop_0`` SDFH       54     ``BACKLOG``, QN is its complement       leaf, scan link, ``scan_en``
+``rdata_old_n``        ``inv_1`` INV         54     old read data bit 1, complement         ``rdata_q[1]`` D net
+``backlog_rdata``      ``oai21_0`` OAI21     54     old bit 1 or (read strobe and bit),     ``rdata_q[1]`` D pin
+                                                    the new D of ``rdata_q[1]``
+``backlog_scan``       ``buf_0`` BUF         54     scan link out of ``EVENTS[1]``          next flip-flop's SI
+=====================  ====================  =====  ======================================  ===============================
+
+New nets are named ``events_SIGNAL``. The groups are 02 and 03, 16 um from
+the address and control registers, and 46 and 54, 17 and 21 um from the
+result and read-data registers. The fix uses 34 of the 969 spare cells.
+The two flip-flops join the nearest ungated ``core_clk`` leaves,
+``clknet_leaf_64_core_clk`` and ``clknet_leaf_54_core_clk`` (25 sinks each,
+whose centroids are 3.7 and 6.2 um away). A leaf behind a clock gate is
+barred: the refit datapath's clock stops exactly while a finished result
+waits, and the register file's runs only for an access. Each flip-flop
+takes the place of the nearest link of its leaf whose nets run on M4 or
+lower. ``EVENTS[0]`` sits in chain 11 after
+``u_tile_control.weight_scale_q[1][1]`` and ``EVENTS[1]`` in the same chain
+after ``u_port_reset_sync.first_q``. The group's ``BUFx2`` drives the link
+out of each, as the join trial asked.
+
+The fix changes 63 nets. 34 are new, 21 existing nets gained a pin and keep
+their wiring, which the router extends, and 8 lost a pin and are routed
+again: the four groups' tie nets, the two old scan links and the two old
+read-data nets of ``rdata_q``. ``make eco-masks`` (``scripts/mask_diff.py``)
+compares the base and final GDS layer by layer, merging the cells' own
+shapes in a window around every difference. The fix changes V1, M2, V2,
+M3, V3 and M4. M1 and every layer from V4 up are the same as in 1.2: each
+new V1 via has an M1 enclosure, but it lies inside the cell's M1 pin, so
+the M1 mask does not change.
+
 Floorplan check
 ---------------
 
@@ -579,6 +691,22 @@ utilization.
   so the worst figure is within 0.5 um of the exact one,
 * the spare cells are between 1% and 2% of the placed cells (taps, fill
   and decap aside).
+
+``make check-eco`` runs the same check on the fix's final layout with the
+used list (``CHECK_SPARES_USED``). A used cell must be in the spare list,
+every input that the list names must be off its group's tie and every
+input that it does not name still on it, every output that it names must
+have a load and the others none, and a used ``TIEHI`` may drive only its
+own group. A used flip-flop must trace to ``core_clk`` through buffers and
+inverters alone. Every other spare is held as before. The check reports
+the spares left by cell and the distance from every site to a group that
+the fix left wholly unused (52.2 um at worst, at the south edge below the
+register file, because the fix took the two grid groups there). That
+figure is reported, not held to 30 um, because the fix takes the groups
+nearest its logic. ``make check-eco-spares-broken`` shows the check
+failing on a used cell missing from the list, an unused cell in the list,
+an unused spare with a load, a used flip-flop moved to a gated leaf, and a
+share range of 2% to 3%, which the 1.42% share misses.
 
 To try it on a bad input, copy ``3_place.odb``, move one slice register by
 a few rows in the copy, and run the check on it with ``CHECK_DB`` set to

@@ -10,7 +10,7 @@ ECO_TOP_LEVEL = $(shell sed -n 's/^set eco_top_layer M\([0-9]\).*/\1/p' eco/sett
 ECO_HELD_LAYERS := M1,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 
 .PHONY: eco-sources eco-synth eco-base eco-layout eco-gds eco-timing eco-masks eco-views eco-check-views \
-  eco-scan-shift eco-reset-x eco-clock-report eco-vt-share eco-equiv eco-own-checks eco-all eco-mutants
+  eco-scan-shift eco-reset-x eco-clock-report eco-vt-share eco-equiv eco-own-checks eco-all eco-mutants eco-picture
 
 # Apply the RTL and bench patches to copies in the build folder
 # A copy is rewritten only when its content changes, so that the stages
@@ -118,7 +118,7 @@ eco-views: eco-gds
 	$(MAKE) eco-check-views
 
 eco-clock-report: eco-layout
-	BUILD_DIR=$(ECO_BUILD) STAGE=8_eco $(PNR) scripts/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1; \
+	BUILD_DIR=$(ECO_BUILD) STAGE=7_eco $(PNR) scripts/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1; \
 	  status=$$?; grep '^clock_report' $(ECO_BUILD)/clock_report.log; exit $$status
 
 eco-check-views:
@@ -153,3 +153,8 @@ eco-all: eco-sources eco-synth eco-gds eco-views
 eco-mutants: eco-sources
 	$(PYTHON) eco/mutants.py --rtl $(ECO_BUILD)/rtl --sources "$(ECO_RTL_SOURCES)" --bench $(ECO_BENCH) \
 	  --models "$(wildcard models/*.sv)" --simulator "$(SIM)" --work $(ECO_BUILD)/mutants
+
+# Draw the fix's new wires over the cells around the used spares
+eco-picture: eco-layout
+	$(PYTHON) eco/wire_picture.py --def $(ECO_FINAL)/$(DESIGN).def --base $(FINAL_DIR)/$(DESIGN).def \
+	  --changed $(ECO_BUILD)/changed_nets.txt --used $(ECO_BUILD)/spares_used.txt $(ECO_BUILD)/fix_wires.png
