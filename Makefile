@@ -236,7 +236,7 @@ bench-check:
 
 # The metal fix's RTL and bench, from the patched copies
 eco-bench-check: eco-sources
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco
 
 ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early eco-bench-check eco-reset-x eco-mutants
 

@@ -418,6 +418,34 @@ arrive:
   is issued, because the compactor's stall relies on it. The project's own
   macro model behaves so, and a real macro must too.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only revision of release 1.2. It adds the
+``EVENTS`` register at 0x0D and changes nothing else that you see at the
+ports. The cells, their places and the fill are those of 1.2, and so are
+the die, the pins, the LEF abstract and the supply grid. The revision
+changes six masks: V1, M2, V2, M3, V3 and M4. M1 and every layer from V4
+up are the same as in 1.2 (``make eco-masks`` compares the two GDS files
+layer by layer). The logic is built from 34 spare cells of four groups
+beside the register file, and the ``EVENTS`` flip-flops joined two
+``core_clk`` leaves and scan chain 11, which now holds 937 flip-flops.
+You take the 1.3 views from ``build/aln_eco/views/``, which ``make views``
+writes after the 1.2 views. The spare list there marks the 34 used cells
+with the block of the fix that uses them, and every other cell ``free``.
+
+``EVENTS`` tells the chip's firmware whether the defect classifier held
+the block back. Bit 0 (``SINK_WAIT``) is set when a result was offered on
+``e_res_valid`` and ``e_res_ready`` was low in some cycle. Bit 1
+(``BACKLOG``) is set when a finished result had to wait in the refit
+engine because the output register still held the previous one. Pairing
+of the next tile then waits, and a sink that stays slow stops the pixel
+stream. Both bits stay set until the firmware writes 1 to them. To read
+and clear without losing an event, read the register and write the value
+read back: a bit whose event comes again in the cycle of the write stays
+set. A core reset clears both bits, and a configuration reset leaves them.
+The bits are set whatever ``CTRL.ENABLE`` is.
+
 Spare cells and metal fixes
 ---------------------------
 
