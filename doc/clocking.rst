@@ -92,7 +92,16 @@ Run          Stage        Parasitics                Insertion, slow  Skew slow  
 q3           ``7_eco``    extracted                 275.5 ps         30.5 ps     25.2 ps
 4d16787      ``7_eco``    extracted, OpenROAD       267.8 ps         26.8 ps     22.2 ps
 18d7455      ``7_eco``    extracted, OpenROAD       286.1 ps         28.4 ps     23.3 ps
+1.3 fix      ``8_eco``    extracted, OpenROAD       286.1 ps         28.4 ps     23.3 ps
 ===========  ===========  ========================  ===============  ==========  ==========
+
+The metal fix of release 1.3 joins the two ``EVENTS`` flip-flops to the
+ungated leaves ``clknet_leaf_64_core_clk`` and ``clknet_leaf_54_core_clk``
+and changes no other part of the tree. The router extends each leaf's
+wiring to the new clock pin on M2 to M4 and keeps the rest of it. The tree
+then drives 14,032 register clock pins, and the insertion, the mean and the
+skew are those of 1.2 to 0.1 ps at both corners (``make eco-clock-report``
+on the fix's final layout).
 
 The first tree on the full design came in at 272 ps, under the planned
 345 ps, so the LVT buffers and the M5 and M6 trunk were kept. With the point

@@ -592,6 +592,18 @@ change needs a reason from a report, a review finding or a failing test.
 Release
 -------
 
+Release 1.3 of the block is a metal-only revision of release 1.2 that adds
+the ``EVENTS`` register (section Event register). The RTL, the testbench,
+the cases, the constraints and the flow of 1.2 are kept as they are and
+rebuild the 1.2 layout exactly. The RTL of 1.3 is that of 1.2 with
+``eco/rtl.patch`` applied, and its testbench is 1.2's with
+``eco/tb.patch``, which only adds checks. Both are applied by ``make`` to
+copies under ``build/aln_eco/``. The logic is built from 34 spare cells of
+the 1.2 layout, in V1 and M2 to M4 alone, by a script on the base's routed
+database (the Franeker-ALN floorplan document, Metal fix of release 1.3),
+and ``signoff/aln_eco.toml`` signs it off with the same limits. The
+README names the release commit and gives its figures.
+
 Release 1.2 of the block is commit 18d7455. It keeps the RTL, the
 testbench and the cases of release 1.0 and the layout method of release
 1.1, and adds the spare cells above and a spare list to the hand-off
