@@ -28,6 +28,11 @@ spares, first          49c3c90  sign-off      +24.2 ps  0       +19.0 ps   0    
 spares, RVT flops      f4c4d17  sign-off (1)  +23.4 ps  0       +19.1 ps   0         0 (router)          68,087, 10,812 um2
 record 1.2             51abe82  sign-off      +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
 release-1.2            18d7455  release       +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
+fix, nets rerouted     c2627a6  metal fix     +25.2 ps  0       +19.1 ps   0         0 (router)          68,337, 10,816 um2
+fix, branches*         none     metal fix     n/a       n/a     n/a        n/a       56 (router)         n/a
+fix, M2 to M5*         none     metal fix     +25.2 ps  0       +19.1 ps   0         0 (router)          68,337, 10,816 um2
+fix, sources on M4     4d8136e  metal fix     +25.2 ps  0       +19.1 ps   0         0 (router)          68,337, 10,816 um2
+record 1.3             RELEASE  sign-off      +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 The scan-hold trial (*) was built from 638b06b with the margin split that
@@ -36,7 +41,11 @@ run of the new chain order (52719a5) failed on slew at three delay cells
 and on the gate-level bench and equivalence of the final netlist; the
 release-1.1 record gives the causes. A "(3)" marks a run of the slack,
 electrical and routing checks only, and a "(1)" a run of the slack check
-only. The release-1.2 record lists the spare-cell runs.
+only. The release-1.2 record lists the spare-cell runs. The metal fix's
+runs (stage "metal fix") report the flow's own timer on the fix's
+extraction, which reads setup 5.6 ps lower than sign-off on the same
+layout; the runs marked * were made from uncommitted edits, and the
+release-1.3 record gives all four.
 
 Release 1.1 trials
 ------------------
@@ -76,6 +85,6 @@ macro clock pin one level up the tree gave 3,841 at the tree but 7,980 in
 the end, because the long clock wire to each macro left hold at the macro
 inputs at 6.8 ps in the routed stage.
 
-Records: release, release-1.1, release-1.2 (spare cells and their trials), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
+Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
 the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.

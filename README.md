@@ -12,110 +12,118 @@ between the image deskew block (west) and the defect classifier (east).
 
 ## Status
 
-Release 1.2 is commit 18d7455, and it is signed off. From a clean checkout
-of that commit with an empty build folder, `make signoff` gave SIGNOFF PASS
-from the whole sign-off command (29 checks passed, 5 with nothing to
-judge), the hand-off views passed their check at SS and FF, and the
-project's own checks passed (floorplan and spare check of the placed and
-the final layout with their failure demonstrations, the endpoint check's
-demonstration, SLVT share, scan shift through all 16 chains, the four-state
-reset check, the equivalence proof of the final netlist, the clock report,
-the hold buffer classes, the port nets and the spare join trial). `signoff
-run signoff/aln.toml --release` then passed on the same build
-([runs/release-1.2.rst](runs/release-1.2.rst)). The recorded figures are in
-[runs/signoff.csv](runs/signoff.csv). Later commits change documents only.
+Release 1.3 is a metal-only revision of release 1.2. It adds the `EVENTS`
+register at 0x0D, two sticky bits cleared by writing 1 (`SINK_WAIT`: a
+result was offered and not taken; `BACKLOG`: a finished result waited
+behind a full output register), so that the chip's firmware can tell when
+the defect classifier held the block back. The logic is built from 34
+spare cells of the 1.2 layout, joined in V1 and M2 to M4 alone. The cells,
+their places, the pins, the outline, M1 and every layer from V4 up are
+those of 1.2.
 
-Release 1.2 adds 57 groups of spare cells (969 cells, 122 um2, 1.42% of
-the placed cells) to the layout of release 1.1, so that a later functional
-fix can change metal and vias only. Each group holds two RVT scan
-flip-flops and 13 LVT gates with tie cells of its own, every input tied
-low and every output open, and a complete group stands within 27.4 um of
-every standard-cell site. The plan is in
-[doc/floorplan.rst](doc/floorplan.rst) (Spare cells), and the hand-off
-views carry a spare list. The RTL, the testbench and its cases are those
-of release 1.0.
+The 1.3 RTL is the 1.2 RTL with [eco/rtl.patch](eco/rtl.patch) applied, and
+its testbench is the 1.2 bench with [eco/tb.patch](eco/tb.patch), which only
+adds checks; `make` applies both to copies in `build/aln_eco/`. The RTL,
+bench, cases, constraints and flow of 1.2 are kept as they are, and `make`
+rebuilds the 1.2 layout exactly, which the fix checks (final DEF SHA-256,
+GDS hash with its time stamps cleared) before it runs. The fix is a script
+on the base's routed database (`make eco-layout`, scripts in [eco/](eco/)),
+and [signoff/aln_eco.toml](signoff/aln_eco.toml) signs it off with the same
+locked limits and a `[frozen]` table whose start is the 1.2 final layout.
+The method and the map of the new logic are in
+[doc/floorplan.rst](doc/floorplan.rst) (Metal fix of release 1.3).
+
+Figures below are from the build of the release candidate on the
+development build folder, which the release run repeats: `signoff run
+signoff/aln_eco.toml` passed 28 checks and left one item open, and
+`signoff run signoff/aln.toml` still gives SIGNOFF PASS on the base. The
+1.3 release record is [runs/release-1.3.rst](runs/release-1.3.rst).
 
 Open items and known weaknesses:
 
-- Hold at FF is met by +19.1 ps. The ECO repairs every end to 20 ps before
-  it routes its new cells, and sign-off reads less at a few pins.
-- The clock insertion at SS rose from 267.8 ps in 1.1 to 286.1 ps, and the
-  mean from 257.2 to 272.7 ps, because the tree builder made one more level
-  (8 against 7) on the placement with the spare groups. It stays inside the
-  350 ps limit, and the views carry it.
-- The hold buffers rose from 2,931 to 3,080, mostly on register-to-register
-  D pins (445 to 666), with the new placement.
-- A spare flip-flop joined to a chain next to its capture flip-flop leaves
-  that link 16.1 to 18.2 ps of hold at FF on placement estimates, under the
-  19 ps scan margin of the ECO. The join trial times the change on
-  estimates and does not route it. The spare share rule was seen to fail by
-  hand only, on a copy of the settings.
-- 753 one-leaf scan links still need one cell each, and 1,295 delay cells
-  remain on macro pins.
-- The pixel inputs' buffers stand 10 to 15 um from their pins, because the
-  line-buffer macros stand against the west edge.
-- Timing, power and IR drop through the SRAM macros are estimates, because
-  the macros have typical views only (derated by 10%) and 2 mW each.
-- Mutants: 29 of 30 caught over all modules and 15 of 20 in control logic
-  (bars 85% and 70%). Survivor 25 is proved equivalent by the equivalence
-  checker. Survivors 93, 94, 99, 103 and 106 are argued in
-  [runs/mutants.rst](runs/mutants.rst) to change no output, which rests on
-  reading the RTL, not on a proof: the checker gave no proof (93, 99, 106)
-  or cannot compare a clock-gate enable (94, 103). Control logic is one
-  mutant above its bar, and mutant 100 is caught by one small-determinant
-  tile of the `corner` case only.
-- The line buffer's read word must stay on the macro outputs while no read
-  is issued (the compactor's stall relies on it); the project's own macro
-  model does this.
-- `LANES` is 8 rather than the 4 that would come nearer the planned 50,000
-  cells, because 4 lanes halve the throughput.
+- **Not signed off as a whole: one item open.** `frozen` holds M1 as the
+  specification of the fix asks, and the command fails `layer/M1` on 60 new
+  V1 vias, because it counts each via's M1 enclosure as an M1 change. Every
+  enclosure lies inside its cell's M1 pin, so the M1 mask does not change:
+  `make eco-masks` (scripts/mask_diff.py) merges the cells' shapes around
+  every change and finds 0 polygons differing on M1, and it holds M1 and
+  every layer from V4 up. The item stands in [signoff/pending](signoff/pending)
+  with a `tool:` reason, so the release run cannot give SIGNOFF PASS.
+- The command reports `cells_added` 2 for the two spare flip-flops that
+  became registers; `base_layers` finds 0 changes, so no cell was added,
+  removed, moved or resized.
+- The fix took the complete groups nearest its logic, two of them grid
+  groups beside the register file, so the nearest wholly unused complete
+  group is now up to 52.2 um from a site at the south edge (30 um before).
+  The spare check reports this and does not hold it.
+- The specification's bound on a finished result was corrected to 5,200
+  cycles: a pass takes about 1,250 cycles, not the plan's figure, and
+  5,044 was the longest seen. Throughput is not affected.
+- Hold at FF is met by +19.1 ps, as in 1.2. Every new and rewired path end
+  keeps at least 20.8 ps at FF on the flow's own extraction.
+- A bench request raised at a rising `cfg_clk` edge is taken at that edge
+  in Verilator and at the next one in the four-state simulator. The timed
+  clears of the `EVENTS` test therefore raise their request at a falling
+  edge; the 1.2 checks are not affected.
+- Carried from 1.2: 753 one-leaf scan links need one cell each and 1,295
+  delay cells remain on macro pins; timing, power and IR drop through the
+  SRAM macros are estimates (typical views only); mutants 29 of 30 and 15
+  of 20 in control logic, with survivors 93, 94, 99, 103 and 106 argued in
+  [runs/mutants.rst](runs/mutants.rst), not proved; the line buffer's read
+  word must stay on the macro outputs while no read is issued; `LANES` is 8
+  for throughput.
 
 ## Targets and results
 
-Figures from the release run of commit 18d7455. The sign-off command
-measures the rows without a note; "own" marks the project's own scripts.
+Figures of the 1.3 layout from `signoff run signoff/aln_eco.toml` on the
+development build of the release candidate. The sign-off command measures
+the rows without a note; "own" marks the project's own scripts.
 
-| Target | Specification | Measured (release 1.2) |
-|---|---|---|
-| core_clk setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV | +30.8 ps, +740.1 ps |
-| Setup at TT and FF (func) | | +155.4 ps, +223.4 ps |
-| Hold at SS, TT, FF (func and scan alike) | 10 ps uncertainty | +43.2 ps, +29.0 ps, +19.1 ps |
-| cfg_clk and crossings | 250 MHz, crossings bounded at 1.0 ns | met (slack, crossings, constrained) |
-| Port budgets and port skew | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met; port register skew 10.4 ps at SS (limit 50) |
-| core_clk insertion at SS (own) | at most 350 ps | 286.1 ps (mean 272.7 ps; macros 257.7 to 262.7 ps); 180.0 ps at FF |
-| core_clk skew (own) | at most 80 ps | 28.4 ps at SS, 23.3 ps at FF |
-| Static IR drop | at most 3% per rail, 2 mW per macro | VDD 1.31% (9.15 mV), VSS 1.22% (8.53 mV), estimate |
-| Power (typical, workload) | | 87.5 mW, estimate |
-| SLVT share (own) | at most 35% of cells | 6.2% (4,249 of 68,337) |
-| Throughput (bench_tile_cycles) | at most 32,896 cycles a tile | 32,864 (every workload tile uses the 96 stall cycles) |
-| Cells | about 50,000 placed; 100,000 ceiling | 59,464 synthesized (14,081 flops), 68,337 placed with 3,080 hold buffers and delay cells and 969 spare cells (own), 10 macros |
-| Spare cells (own) | 1% to 2% of the placed cells, a group within 30 um of every site | 57 groups, 969 cells (1.42%), 122.2 um2 (1.13% of the cell area); worst site 27.4 um from a group |
-| Outline | square to 1.3:1, 53% starting utilization, frozen | core 175.07 x 178.20 um (1.02), die 179.39 x 182.52 um (32,742 um2), 60.8% placed, 61.9% final (own) |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 judged markers, LVS clean, 0 router violations |
-| Scan | full scan, shift at 100 MHz | 16 chains (934 to 935 flops, and 61), 14,081 flops, shift simulated through every chain (own); the 114 spare flops are on no chain |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 98.2% branches; 29 of 30 and 15 of 20 |
+| Target | Specification | 1.2 (18d7455) | 1.3 |
+|---|---|---|---|
+| core_clk setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV; not below 1.2 | +30.8 ps, +740.1 ps | +30.8 ps, +739.6 ps |
+| Setup at TT and FF (func) | | +155.4 ps, +223.4 ps | +155.2 ps, +223.2 ps |
+| Hold at SS, TT, FF (func and scan alike) | 10 ps uncertainty; FF not below 1.2 | +43.2, +29.0, +19.1 ps | +43.2, +29.0, +19.1 ps |
+| New and rewired path ends at FF (own) | at least 19 ps of hold | | worst +20.8 ps (scan link into `EVENTS[0]`) |
+| cfg_clk and crossings | 250 MHz, crossings bounded at 1.0 ns | met | met |
+| Port budgets and port skew | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met; 10.4 ps at SS | met; 10.4 ps at SS |
+| core_clk insertion at SS (own) | at most 350 ps | 286.1 ps; 180.0 ps at FF | 286.1 ps; 180.0 ps at FF |
+| core_clk skew (own) | at most 80 ps | 28.4 ps SS, 23.3 ps FF | 28.4 ps SS, 23.3 ps FF |
+| Static IR drop | at most 3% per rail | VDD 1.31%, VSS 1.22%, estimate | VDD 1.31% (9.15 mV), VSS 1.22% (8.53 mV), estimate |
+| Power (typical, same workload) | | 87.5 mW, estimate | 87.5 mW (87.506), estimate |
+| SLVT share (own) | at most 35% of cells | 6.2% | 6.2% (4,249 of 68,337) |
+| Throughput (bench_tile_cycles) | at most 32,896 cycles a tile | 32,864 | 32,864 |
+| Frozen base | cells, pins, outline and clock tree of 1.2; M1 and V4 to M9 unchanged | | base layers, pins, outline, clock tree (2 new sinks excepted), V4 to M9: 0 changes; M1: open, `tool:` (mask unchanged, own) |
+| Metal fix | spares and metal only | | 34 spare cells, 63 nets rerouted (34 new, 21 extended, 8 routed again); masks changed V1, M2, V2, M3, V3, M4 (own) |
+| Cells | about 50,000 placed; 100,000 ceiling | 68,337 placed | 68,337 placed, 14,083 registers |
+| Spare cells (own) | 1% to 2% of the placed cells | 969 (1.42%) | 969 (1.42%), 935 left unused |
+| DRC, LVS, routing | no error beyond a stock block's | clean | 0 judged markers, LVS clean, 0 router violations |
+| Scan | full scan, shift at 100 MHz | 16 chains | 16 chains, chain 11 at 937 flops, shift simulated through every chain (own) |
+| Four-state reset check (own) | no control output unknown after reset | pass | pass, on the patched RTL |
+| Equivalence | final netlist equal to the RTL | pass | pass (`equiv`, `rtl`; own proof of the fix's netlist against the patched synthesis) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8%, 98.2%; 29 of 30, 15 of 20 | 99.8%, 98.2%; 29 of 30, 15 of 20; own mutants of the new logic 10 of 10 caught |
+| Views check (own) | models within the bounds of the flat block | pass, worst -18.0 ps | pass at SS and FF, worst -18.0 ps |
 
 ## Releases
 
 | Release | Commit | What changed | Sign-off |
 |---|---|---|---|
 | 1.0 | ed65642 | first release | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release.rst](runs/release.rst)) |
-| 1.1 | 4d16787 | layout only: chains ordered along the clock tree, hold repaired under the margins, 2,931 hold buffers in place of 13,516, input buffers at their pins | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.1.rst](runs/release-1.1.rst)) |
-| 1.2 | 18d7455 | layout only: 57 spare groups (969 cells) for metal-only fixes, spare list in the views, scan-out buffers at their pins | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
+| 1.1 | 4d16787 | layout only: chains ordered along the clock tree, hold repaired under the margins, input buffers at their pins | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.1.rst](runs/release-1.1.rst)) |
+| 1.2 | 18d7455 | layout only: 57 spare groups (969 cells) for metal-only fixes | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
+| 1.3 | see [runs/release-1.3.rst](runs/release-1.3.rst) | metal only: `EVENTS` at 0x0D on 34 spare cells, RTL and bench as patches | one item open, see Status |
 
-Each commit builds as it is (a clean checkout of 4d16787 gave the placed
-DEF of its release run again). The hand-off views (`make views`) are GDS,
-LEF, Liberty at SS and FF (core_clk insertion carried 286.4 ps and
-180.2 ps in 1.2), netlist, SPEF, the func and scan SDC and, from 1.2, the
-spare list; their check passed in every release, with a worst
-model-against-flat gap of -18.0 ps in 1.2
-([doc/integration.rst](doc/integration.rst)).
+`make all` in a clean checkout of each of ed65642, 4d16787 and 18d7455
+gives its final DEF again (checked today: 18d7455 gives its release
+build's DEF, 4d16787 an earlier clean build's, ed65642 the cell count of
+its release record). In those commits plain `make` runs synthesis only.
+Beside today's lock their sign-off misses only the locked
+`signoff/aln_eco.limits.toml`, which they predate.
 
 ## Using the repository
 
 The project needs the sign-off command `signoff`, which judges every build,
-and the four tools listed with their versions and steps in
+`patch`, which forms the 1.3 copies, and the four tools listed with their versions and steps in
 [tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures
 and extracts the routed layout for the ECO and the hand-off SPEF, KLayout's Python module merges the GDS, Verilator runs the testbench, and
 Python 3 runs the reference model and its tests (pytest). The ASAP7 platform
@@ -124,15 +132,15 @@ is read where it is installed (`PLATFORM_DIR`, default
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, the testbench with coverage and mutants, the four-state reset check, and the flow through placement with its floorplan and spare check, the two failure demonstrations, the equivalence proof and early sign-off |
-| `make` | Synthesis, floorplan, placement, clock tree, routing, ECO and the GDS in `build/aln/final/` |
-| `make views` | Hand-off views in `build/aln/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, spare list |
-| `make signoff` | The whole build, the sign-off command, then the project's own checks |
-| `make hold-classes`, `make port-nets` | Hold buffers by endpoint class, cell count and area; the longest port nets (`STAGE=7_eco` by default) |
-| `make check-final` | The floorplan, scan and spare check on the final layout, with the chains as ordered along the tree |
-| `make check-spares-broken`, `make endpoints-broken` | The spare rules and the endpoint check, each shown failing on broken copies of the placed design |
-| `make spare-join`, `make spare-picture` | A spare flip-flop of five groups joined to a clock leaf and a chain in memory and timed; a picture of the spare groups |
-| `make views-spares-broken` | The views check's spare rules shown failing on a broken list and netlist |
+| `make ci` | The test command: model unit tests, the testbench with coverage and mutants on the 1.2 RTL and on the patched 1.3 copies, the four-state reset check of both, the mutants of the `EVENTS` logic, and the flow through placement with its floorplan and spare check, the failure demonstrations, the equivalence proof and early sign-off |
+| `make` | The 1.2 layout in `build/aln/final/`, then the metal fix of 1.3 in `build/aln_eco/final/` |
+| `make views` | Hand-off views of 1.2 in `build/aln/views/` and of 1.3 in `build/aln_eco/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, spare list |
+| `make signoff` | The whole build, the sign-off command on `aln` and on `aln_eco`, and the project's own checks of each |
+| `make eco-layout`, `make eco-timing`, `make eco-masks`, `make eco-picture` | The metal fix on the 1.2 database; its new and rewired path ends at SS and FF; the masks it changes; a picture of its new wires |
+| `make check-eco`, `make check-eco-spares-broken` | The floorplan and spare check of the fix with its used list, and the spare rules shown failing on broken copies |
+| `make eco-mutants`, `make eco-equiv` | Ten mutants of the `EVENTS` logic against the bench; equivalence of the patched RTL, its synthesis and the fix's netlist |
+| `make check-final`, `make check-spares-broken`, `make endpoints-broken` | The 1.2 checks of the final and placed layout and their failure demonstrations |
+| `make hold-classes`, `make port-nets`, `make spare-join`, `make spare-picture` | 1.2 measurements: hold buffers by class, port nets, the spare join trial, the spare groups |
 
 Each stage reruns only when the content of its inputs changes. Make
 `build/` a link to a folder outside the checkout; nothing under it is
