@@ -144,10 +144,10 @@ eco-equiv: eco-synth eco-layout
 	  FINAL_NETLIST=$(ECO_FINAL)/$(DESIGN).v ECO_REGISTER_MAP=$(ECO_BUILD)/register_map.txt
 
 eco-own-checks: eco-timing eco-masks eco-mutants check-eco check-eco-spares-broken views-eco-spares-broken \
-  eco-scan-shift eco-reset-x eco-vt-share eco-equiv
+  eco-scan-shift eco-reset-x eco-vt-share eco-equiv eco-picture
 	$(MAKE) eco-clock-report
 
-eco-all: eco-sources eco-synth eco-gds eco-views
+eco-all: eco-sources eco-synth eco-gds
 
 # Mutants of the EVENTS logic, each against the bench's events run
 eco-mutants: eco-sources
