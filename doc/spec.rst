@@ -484,7 +484,8 @@ then waits, and a longer stall of the sink stops the extractor.
 Writing 1 to a bit clears it. An event in the access cycle of that write
 sets the bit again in the same cycle, so the set wins and no event is
 lost. The access cycle is given exactly in the Franeker-ALN interface
-document (Register port). A core reset clears both bits. A configuration
+document (Register port). The reference model holds these rules in its
+``EventRegister``, one ``core_clk`` cycle a step. A core reset clears both bits. A configuration
 reset leaves them, like every other register. The bits are set whatever
 ``CTRL.ENABLE`` is and feed nothing but the read data.
 

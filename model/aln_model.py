@@ -25,6 +25,7 @@ TILES = 0x09
 POINTS_DROPPED = 0x0A
 EDGES_DROPPED = 0x0B
 FRAMING_ERRORS = 0x0C
+EVENTS = 0x0D
 ID = 0x0F
 
 REGISTER_RESET = {CTRL: 0, MAG_THRESHOLD: 256, WEIGHT_SCALE: 16, CAPTURE: 128, K_FACTOR: 12}
@@ -560,6 +561,47 @@ class RegisterFile:
 
     def config(self):
         return Config.from_registers(self.values)
+
+
+# EVENTS (revision 1.3)
+EVENT_SINK_WAIT = 0
+EVENT_BACKLOG = 1
+
+# core_clk edges from the cfg_clk edge after the one that samples s_cfg_req
+# to the end of the access cycle
+ACCESS_CORE_EDGES = 4
+
+
+class EventRegister:
+    """EVENTS, one core_clk cycle at a time.
+
+    A bit is set in every cycle of its event and cleared by a write of 1 in
+    its access cycle; an event in that cycle wins, so no event is lost.
+    """
+
+    def __init__(self):
+        self.bits = 0
+
+    def cycle(self, sink_wait, backlog, clear=0):
+        events = (int(bool(sink_wait)) << EVENT_SINK_WAIT) | (int(bool(backlog)) << EVENT_BACKLOG)
+        self.bits = (self.bits & ~clear & 0x3) | events
+
+    def core_reset(self):
+        self.bits = 0
+
+    def cfg_reset(self):
+        pass
+
+    def read(self):
+        return self.bits
+
+
+def sink_wait_event(res_valid, res_ready):
+    return bool(res_valid) and not res_ready
+
+
+def backlog_event(refit_holds_result, output_register_full):
+    return bool(refit_holds_result) and bool(output_register_full)
 
 
 def run_stream(sources, writes, initial_writes, keep_detail=False):

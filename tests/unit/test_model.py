@@ -271,3 +271,32 @@ def test_regions_are_64_by_32_pixels():
     assert [model.region(p) for p in corners] == [
         0, 0, 1, 7, 0, 0, 1, 7, 8, 8, 9, 15, 120, 120, 121, 127,
         128, 128, 129, 135, 128, 128, 129, 135, 136, 136, 137, 143, 248, 248, 249, 255]
+
+
+def test_events_set_wins_over_clear():
+    # one-cycle events before, in and after the access cycle of a clear
+    for offset, expected in ((-1, 0), (0, 1), (1, 1)):
+        events = model.EventRegister()
+        for cycle in range(-3, 4):
+            clear = 1 << model.EVENT_SINK_WAIT if cycle == 0 else 0
+            events.cycle(sink_wait=cycle == offset, backlog=False, clear=clear)
+        assert events.read() == expected
+
+
+def test_events_clear_one_bit_and_resets():
+    events = model.EventRegister()
+    events.cycle(sink_wait=True, backlog=True)
+    events.cycle(False, False, clear=1 << model.EVENT_BACKLOG)
+    assert events.read() == 1 << model.EVENT_SINK_WAIT
+    events.cycle(False, True)
+    events.cfg_reset()
+    assert events.read() == 0x3
+    events.core_reset()
+    assert events.read() == 0
+
+
+def test_event_conditions():
+    assert model.sink_wait_event(res_valid=True, res_ready=False)
+    assert not model.sink_wait_event(res_valid=True, res_ready=True)
+    assert model.backlog_event(refit_holds_result=True, output_register_full=True)
+    assert not model.backlog_event(refit_holds_result=True, output_register_full=False)
