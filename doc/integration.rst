@@ -14,7 +14,8 @@ The ports, registers and result beat are defined in the Franeker-ALN
 interface. The function, the resets and the flow of tiles are defined in
 the Franeker-ALN specification. This guide gives what you need to place the
 block in the chip top, connect it and time it. Figures that come from a
-build name their run. Release 1.2 is commit 18d7455, release 1.1 is
+build name their run. Release 1.3 (commit eaa1a89) is described in its
+own section below. Release 1.2 is commit 18d7455, release 1.1 is
 commit 4d16787 and release 1.0 is commit ed65642, each signed off from a
 clean checkout. Releases 1.1 and 1.2 change the layout only: the ports,
 pins, registers and function are those of 1.0, and 1.2 adds the spare
@@ -421,7 +422,7 @@ arrive:
 Release 1.3
 -----------
 
-Release 1.3 is a metal-only revision of release 1.2. It adds the
+Release 1.3 is commit eaa1a89, a metal-only revision of release 1.2. It adds the
 ``EVENTS`` register at 0x0D and changes nothing else that you see at the
 ports. The cells, their places and the fill are those of 1.2, and so are
 the die, the pins, the LEF abstract and the supply grid. The revision

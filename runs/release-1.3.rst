@@ -8,11 +8,18 @@ database, and ``signoff/aln_eco.toml`` signs it off with the locked limits
 of ``aln``. The method and the map of the new logic are in the floorplan
 document (Metal fix of release 1.3).
 
-The figures below come from the development build of the release
-candidate (the build folder of the working tree, whose base is the 1.2
-layout rebuilt), by ``signoff run signoff/aln_eco.toml --record``,
-``signoff run signoff/aln.toml --record`` and the project's own targets.
-The release run from a clean checkout is recorded at the end.
+The release commit is eaa1a89. It was built from a clean checkout of that
+commit, beside the lock folder, with an empty build folder, by ``make
+signoff THREADS=8``: synthesis and the flow of the 1.2 base, the base
+check, the metal fix, both sets of hand-off views with their checks, the
+sign-off command on ``aln`` and on ``aln_eco``, and the project's own
+checks of each. ``signoff run signoff/aln_eco.toml --release`` then ran on
+the same build. The recorded figures in ``signoff.csv`` come from the
+development build of 27c698d, which differs from eaa1a89 in the reference
+model, its tests and a sentence of the specification, and which gave the
+same final DEF of the fix (SHA-256 ``679cdb59...`` in both builds). Lines
+below come from the release build unless a section names the development
+build.
 
 Base
 ----
@@ -126,10 +133,40 @@ The links out of the two new flip-flops carry the group's ``BUFx2`` and
 keep 39 ps. The links into them keep 20.8 and 22.5 ps, over the 19 ps
 margin (review finding E3).
 
-Sign-off on the development build
----------------------------------
+Sign-off
+--------
 
-``signoff run signoff/aln_eco.toml --record`` (32 minutes on 4 jobs)::
+``make signoff`` took 48 minutes on 8 threads. The base gave SIGNOFF PASS
+as in 1.2, with its recorded figures met::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS aln: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the fix left only the M1 item open::
+
+  PASS  equiv        6 of 6 items passed, 220 s
+  OPEN  frozen       15 of 16 items passed, 221 s
+  PASS  gatesim      24 of 24 items passed, 604 s
+  PASS  drc          3 of 3 items passed, 650 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_tile_cycles=32864 bench_cycles=1.3989e+05 synth_cells=59657 die_area_um2=32742 core_area_um2=29350 cell_area_um2=10816 wire_length_um=4.6308e+05 power_mw=87.506 period_ns=1 setup_slack_ns=0.030803 hold_slack_ns=0.019072 timed_endpoints=58796 exceptions=14 excepted_endpoints=236 max_delays_ns=1
+  SIGNOFF OPEN aln_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+
+``signoff run signoff/aln_eco.toml --release`` then took 31 minutes on the
+same build. A release run allows nothing open, so the pending M1 item
+counts as failed there, and nothing else failed::
+
+  FAIL  frozen       15 of 16 items passed
+          fail layer/M1: 60 changes: _0100_ (VIA12 new at 77.409 27.621), ... and 55 more
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL aln_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is therefore not signed off as a whole. Every other check of
+the command passed in both runs, the base is signed off, and the M1 item
+is a fault of the command that ``make eco-masks`` stands in for.
+
+The recording run on the development build
+(``signoff run signoff/aln_eco.toml --record``, 32 minutes on 4 jobs)::
 
   OPEN  frozen       15 of 16 items passed, 119 s
   PASS  equiv        6 of 6 items passed, 164 s

@@ -32,7 +32,8 @@ fix, nets rerouted     c2627a6  metal fix     +25.2 ps  0       +19.1 ps   0    
 fix, branches*         none     metal fix     n/a       n/a     n/a        n/a       56 (router)         n/a
 fix, M2 to M5*         none     metal fix     +25.2 ps  0       +19.1 ps   0         0 (router)          68,337, 10,816 um2
 fix, sources on M4     4d8136e  metal fix     +25.2 ps  0       +19.1 ps   0         0 (router)          68,337, 10,816 um2
-record 1.3             RELEASE  sign-off      +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
+record 1.3             27c698d  sign-off      +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
+release-1.3            eaa1a89  release       +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 The scan-hold trial (*) was built from 638b06b with the margin split that

@@ -33,11 +33,19 @@ locked limits and a `[frozen]` table whose start is the 1.2 final layout.
 The method and the map of the new logic are in
 [doc/floorplan.rst](doc/floorplan.rst) (Metal fix of release 1.3).
 
-Figures below are from the build of the release candidate on the
-development build folder, which the release run repeats: `signoff run
-signoff/aln_eco.toml` passed 28 checks and left one item open, and
-`signoff run signoff/aln.toml` still gives SIGNOFF PASS on the base. The
-1.3 release record is [runs/release-1.3.rst](runs/release-1.3.rst).
+Release 1.3 is commit eaa1a89. From a clean checkout of that commit with
+an empty build folder, `make signoff` gave SIGNOFF PASS for the base
+(`aln`, 29 checks passed) and SIGNOFF OPEN for the fix (`aln_eco`, 29
+checks passed and one item open, below), and every own check of both
+passed (floorplan and spare checks with their failure demonstrations, the
+fix's used-spare check, new-path timing, mask comparison, EVENTS mutants,
+scan shift through all 16 chains, the four-state reset check, SLVT share,
+clock report, both equivalence chains and both views checks). `signoff run
+signoff/aln_eco.toml --release` on the same build gave SIGNOFF FAIL on that
+item alone, since a release run allows nothing open (29 checks passed). The
+record is [runs/release-1.3.rst](runs/release-1.3.rst), and the recorded
+figures of both configurations are in [runs/signoff.csv](runs/signoff.csv).
+Later commits change documents only.
 
 Open items and known weaknesses:
 
@@ -75,9 +83,10 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures of the 1.3 layout from `signoff run signoff/aln_eco.toml` on the
-development build of the release candidate. The sign-off command measures
-the rows without a note; "own" marks the project's own scripts.
+Figures of the 1.3 layout from the release build of eaa1a89 (`make
+signoff`, sign-off command on `aln_eco`, and own scripts), against the 1.2
+release run. The sign-off command measures the rows without a note; "own"
+marks the project's own scripts.
 
 | Target | Specification | 1.2 (18d7455) | 1.3 |
 |---|---|---|---|
@@ -111,7 +120,7 @@ the rows without a note; "own" marks the project's own scripts.
 | 1.0 | ed65642 | first release | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release.rst](runs/release.rst)) |
 | 1.1 | 4d16787 | layout only: chains ordered along the clock tree, hold repaired under the margins, input buffers at their pins | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.1.rst](runs/release-1.1.rst)) |
 | 1.2 | 18d7455 | layout only: 57 spare groups (969 cells) for metal-only fixes | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
-| 1.3 | see [runs/release-1.3.rst](runs/release-1.3.rst) | metal only: `EVENTS` at 0x0D on 34 spare cells, RTL and bench as patches | one item open, see Status |
+| 1.3 | eaa1a89 | metal only: `EVENTS` at 0x0D on 34 spare cells in V1 and M2 to M4, RTL and bench as patches in `eco/` | `aln` SIGNOFF PASS, `aln_eco` one item open (`frozen` M1, `tool:`), see Status ([runs/release-1.3.rst](runs/release-1.3.rst)) |
 
 `make all` in a clean checkout of each of ed65642, 4d16787 and 18d7455
 gives its final DEF again (checked today: 18d7455 gives its release
