@@ -113,5 +113,11 @@ reason = "no register has a writable bit above 12, and the register port keeps t
 start = "build/aln/final/aln.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 except = ["spare_g46_flop_0", "spare_g54_flop_0"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+# M1 is left out: the command counts the wires, vias and fill on a listed
+# layer, keying each via to both metals that it joins, and every new
+# connection to a cell lands a V1 via whose enclosure is on M1, since the
+# kit's pins are on M1. The M1 mask is held by the project's mask
+# comparison (make eco-masks), which merges the cells' shapes with the
+# wiring and fails on any M1 polygon that differs.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the two EVENTS flops are spare flops that the fix joins to core_clk leaves, so the tree gains two sinks"
