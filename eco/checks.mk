@@ -7,7 +7,7 @@ ECO_CHECK_DB ?= $(ECO_BUILD)/8_eco.odb
 ECO_USED ?= $(ECO_BUILD)/spares_used.txt
 ECO_VIEWS_DIR = $(ECO_BUILD)/views
 
-.PHONY: check-eco check-eco-spares-broken eco-spare-view check-eco-views-spares views-eco-spares-broken
+.PHONY: check-eco check-eco-spares-broken eco-spare-view check-eco-views-spares views-eco-spares-broken eco-masks-broken
 
 # Check the fix against the floorplan and scan targets, its spares against the used list
 check-eco:
@@ -37,3 +37,11 @@ check-eco-views-spares: eco-spare-view
 views-eco-spares-broken: eco-spare-view
 	$(PYTHON) tests/views/spares_broken.py --spares $(ECO_VIEWS_DIR)/$(DESIGN)_spares.txt --used $(ECO_USED) \
 	  --netlist $(ECO_BUILD)/final/$(DESIGN).v --def $(ECO_BUILD)/final/$(DESIGN).def --work $(ECO_BUILD)/views_spares_broken
+
+# Show that the mask comparison fails on broken copies of the fix's GDS: an
+# M1 shape added beside a used spare, and an M5 wire moved
+ECO_MASK_SPARE ?= spare_g46_nand_0
+eco-masks-broken: eco-masks
+	$(PYTHON) tests/masks/broken.py --base $(FINAL_DIR)/$(DESIGN).gds --final $(ECO_BUILD)/final/$(DESIGN).gds \
+	  --def $(ECO_BUILD)/final/$(DESIGN).def --spare $(ECO_MASK_SPARE) --platform $(PLATFORM_DIR) \
+	  --held $(ECO_HELD_LAYERS) --work $(ECO_BUILD)/masks_broken

@@ -143,7 +143,7 @@ eco-equiv: eco-synth eco-layout
 	$(MAKE) equiv-eco-final SYNTH_DIR=$(ECO_BUILD)/synth EQUIV_DIR=$(ECO_BUILD)/equiv \
 	  FINAL_NETLIST=$(ECO_FINAL)/$(DESIGN).v ECO_REGISTER_MAP=$(ECO_BUILD)/register_map.txt
 
-eco-own-checks: eco-timing eco-masks eco-mutants check-eco check-eco-spares-broken views-eco-spares-broken \
+eco-own-checks: eco-timing eco-masks eco-masks-broken eco-mutants check-eco check-eco-spares-broken views-eco-spares-broken \
   eco-scan-shift eco-reset-x eco-vt-share eco-equiv eco-picture
 	$(MAKE) eco-clock-report
 
