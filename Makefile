@@ -54,7 +54,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci eco-bench-check check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: power-classes all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci eco-bench-check check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
 # The release: the 1.2 base and the metal fix of 1.3 on it
 all: gds eco-gds
@@ -225,6 +225,12 @@ signoff: gds eco-all views
 	$(MAKE) own-checks
 	signoff run signoff/$(DESIGN)_eco.toml
 	$(MAKE) eco-own-checks
+	$(MAKE) power-classes
+
+# Workload power by class and unit, from the fix's sign-off power report
+power-classes:
+	$(PYTHON) scripts/power_classes.py build/signoff/$(DESIGN)_eco --limits signoff/$(DESIGN)_eco.limits.toml \
+	  --units 10 --out $(ECO_BUILD)/power_classes.txt
 
 # Continuous integration: model, bench, coverage and mutants, then the flow
 # through placement with its checks
