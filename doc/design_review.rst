@@ -263,7 +263,8 @@ writing 1, built from the 1.2 spares in metal alone, with the RTL and bench
 changes as patches and a sign-off configuration of its own) was read once
 against the requirements and the released design. The read hunted across
 ordinary operation, limits, resets and mode changes, and the budgets, and
-found E1 to E5. The plan was corrected for each.
+found E1 to E5. The plan was corrected for each. E6 was found at the
+release run of 1.3 and corrected in release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +340,26 @@ found E1 to E5. The plan was corrected for each.
        sign-off now misses only that file.
      - Clean builds of ed65642, 4d16787 and 18d7455, recorded in the 1.3
        run record.
+   * - E6
+     - Release 1.3 listed M1 in the ``[frozen]`` layers. The sign-off
+       command keys every via to both metals that it joins (its frozen
+       report lists a VIA12 under M1 and M2) and counts the wires, vias
+       and fill on a listed layer, as its help describes. Every cell pin
+       of the kit is on M1, so every new connection lands a V1 via with
+       its enclosure on M1, and ``layer/M1`` failed on 60 new VIA12s.
+       ``aln_eco`` stood OPEN under a pending row that blamed the command,
+       and the release run failed. No metal fix on this kit can meet that
+       table and SIGNOFF PASS at once; the fault was the plan's.
+     - Serious
+     - The ``[frozen]`` layers name what the fix leaves alone in the
+       database, V4 and M5 to M9. M1 is held at the mask level by the
+       project's mask comparison, which merges the cells' shapes with the
+       wiring and finds no M1 polygon changed; it is shown failing on two
+       broken copies of the fix's GDS (an M1 shape added beside a used
+       spare, an M5 wire moved). The pending row is removed.
+     - The frozen check with M1 left out (15 of 15 items on the 1.3
+       build), ``make eco-masks`` and ``make eco-masks-broken``, and the
+       release runs of 1.3.1, recorded in its run record.
 
 One risk was noted without a fault. The core_clk insertion delay of an LVT
 tree of this size, with the clock gates and the derate, is expected close to

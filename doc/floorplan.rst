@@ -652,6 +652,23 @@ M3, V3 and M4. M1 and every layer from V4 up are the same as in 1.2: each
 new V1 via has an M1 enclosure, but it lies inside the cell's M1 pin, so
 the M1 mask does not change.
 
+The two checks share the held layers between them. The sign-off
+command's ``[frozen]`` table in ``signoff/aln_eco.toml`` names V4 and M5
+to M9, the layers that the fix leaves alone in the database. It keys every
+via to both metals that it joins and counts the wires, vias and fill on a
+listed layer, so a new V1 via is an M1 change there; every pin of the
+kit's cells is on M1, so no fix that joins a cell can leave M1 unchanged
+in the database. Release 1.3 listed M1 in the table and stood open on 60
+new V1 vias; release 1.3.1 leaves M1 out (the specification's section
+Release). The M1 mask is held by the mask comparison, which merges the
+cells' shapes with the wiring. ``make eco-masks`` fails on any held layer
+(M1 and V4 to M9) whose mask differs, and ``make eco-masks-broken``
+(``tests/masks/broken.py``) shows it failing on two broken copies of the
+fix's GDS: one with an M1 rectangle added, mostly in free space, beside
+the used spare ``spare_g46_nand_0``, which it fails on M1 alone, and one
+with the M5 signal wire nearest that spare moved by 0.1 um, which it
+fails on M5 alone.
+
 Floorplan check
 ---------------
 

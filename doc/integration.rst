@@ -14,8 +14,8 @@ The ports, registers and result beat are defined in the Franeker-ALN
 interface. The function, the resets and the flow of tiles are defined in
 the Franeker-ALN specification. This guide gives what you need to place the
 block in the chip top, connect it and time it. Figures that come from a
-build name their run. Release 1.3 (commit eaa1a89) is described in its
-own section below. Release 1.2 is commit 18d7455, release 1.1 is
+build name their run. Releases 1.3 (commit eaa1a89) and 1.3.1, the same
+layout signed off as a whole, are described in their own section below. Release 1.2 is commit 18d7455, release 1.1 is
 commit 4d16787 and release 1.0 is commit ed65642, each signed off from a
 clean checkout. Releases 1.1 and 1.2 change the layout only: the ports,
 pins, registers and function are those of 1.0, and 1.2 adds the spare
@@ -267,25 +267,59 @@ block's sign-off analysis feeds each rail at its M9 pins and loads it with
 the block's power at the typical corner (0.7 V). The power comes from the
 sustained workload bench run (``case=workload``, four tiles of random
 layouts back to back at 1.0 GHz) on the final netlist with its parasitics.
-Of the total, 64.4 mW is the ten macros' power, as their typical Liberty
-views and the specification's 2 mW for each macro give it.
 
-===============================  =========================  ===========
+===============================  =========================  ===============
 Figure                           Value                      Run
-===============================  =========================  ===========
-Power, typical, workload         87.3 mW                    release 1.1
-Static IR drop, VDD              1.31% (9.15 mV)            release 1.1
-Static IR drop, VSS              1.31% (9.20 mV)            release 1.1
-Left to the chip grid            1.69% (about 11.8 mV)      release 1.1
-===============================  =========================  ===========
+===============================  =========================  ===============
+Power, typical, workload         87.5 mW                    release 1.3.1
+Static IR drop, VDD              1.31% (9.15 mV)            release 1.3.1
+Static IR drop, VSS              1.22% (8.53 mV)            release 1.3.1
+Left to the chip grid            1.69% (about 11.8 mV)      release 1.3.1
+===============================  =========================  ===============
 
 Plan your grid for at most 1.69% of the supply up to the block's M9 pins.
 All of these figures are estimates, because the macros have typical-only
-views. The worst VDD drop lies at line buffer 5 at the west edge of the
-core, and the worst VSS drop at a clock leaf buffer near the north edge
-(x 116.6, y 179.8 um). Release 1.0 drew 88.4 mW, with 1.31% and 1.22% of
-drop; the 10,585 hold buffers that release 1.1 no longer needs drew
-1.0 mW of it.
+views. The worst VDD drop lies at line buffer 5 and the worst VSS drop at
+line buffer 2, both at the west edge of the core (x 6.34 um). Release 1.0
+drew 88.4 mW, with 1.31% and 1.22% of drop; the 10,585 hold buffers that
+release 1.1 no longer needs drew 1.0 mW of it. The 1.2 base of release
+1.3 draws the same 87.5 mW, with the same drop.
+
+The sign-off power report gives each instance's power on the workload.
+``make power-classes`` (``scripts/power_classes.py``) sorts it by class,
+with the clock-tree and register cells as the command's own clock report
+names them, and fails unless the classes add up to the run's figures:
+
+===============================  ==========  ======================================
+Class                            Power       Note
+===============================  ==========  ======================================
+Macros, their Liberty views      44.4 mW     six line buffers 33.1, two candidate
+                                             RAMs 5.6, two bin RAMs 5.6
+Macros, specification allowance  20.0 mW     2 mW for each of the ten
+Registers (14,195 instances)     13.7 mW     the extractor 9.9, the compactor 2.1
+Clock tree (689 cells)           6.1 mW
+Other logic                      3.3 mW      the extractor 2.3
+Total                            87.5 mW
+===============================  ==========  ======================================
+
+By unit, the six line buffers draw 33.1 mW, the extractor 12.1 mW (9.9 mW
+of it in its registers), the clock tree 6.1 mW, the candidate
+RAMs and the bin RAMs 5.6 mW each pair, the compactor 2.2 mW and the
+match and refit engine 0.9 mW; every other unit draws less than 0.4 mW.
+Figures are from the release 1.3.1 run of ``signoff/aln_eco.toml``.
+
+The macros' views charge their clock pins on every edge, whatever the
+chip enable: 1.345 pJ on each rising and each falling edge, so 2.69 pJ a
+cycle and 2.69 mW at 1.0 GHz for each clock pin, whether the macro is
+accessed or idle. The line buffers' register files have two clock pins
+(read and write), the other macros one, so 16 clock pins give 43.0 mW of
+the views' 44.4 mW; leakage is 1.3 mW (0.13 mW a macro) and the data pins
+draw less than 0.1 mW. The macros' power therefore hardly depends on how
+often they are accessed: an idle macro draws what a busy one does. A
+compiled SRAM that charges less on a
+deselected edge draws less, but what it charges is not known here: renew
+the macro rows with the real views. The 20 mW allowance is on top of the
+views in every figure above, the IR drop included.
 
 Resets
 ------
@@ -419,8 +453,13 @@ arrive:
   is issued, because the compactor's stall relies on it. The project's own
   macro model behaves so, and a real macro must too.
 
-Release 1.3
------------
+Releases 1.3 and 1.3.1
+----------------------
+
+Release 1.3.1 is the layout of release 1.3, signed off as a whole: only
+its sign-off configuration and documents changed, and its final DEF, GDS
+and views are those of 1.3. Take the 1.3.1 views; the 1.3 views are the
+same files.
 
 Release 1.3 is commit eaa1a89, a metal-only revision of release 1.2. It adds the
 ``EVENTS`` register at 0x0D and changes nothing else that you see at the

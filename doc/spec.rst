@@ -605,6 +605,17 @@ database (the Franeker-ALN floorplan document, Metal fix of release 1.3),
 and ``signoff/aln_eco.toml`` signs it off with the same limits. The
 README names the release commit and gives its figures.
 
+Release 1.3.1 is the layout of release 1.3, signed off as a whole. Its
+layout, RTL, patches, bench, cases, limits and flow are those of 1.3, and
+its final DEF has the same SHA-256. Only the fix's sign-off configuration
+and the documents change. In 1.3 the ``[frozen]`` table listed M1 among
+the layers that must stay unchanged in the database, which no metal fix on
+this kit can meet: the sign-off command counts a via on both metals that
+it joins, and every new connection to a cell lands a V1 via on the cell's
+M1 pin. The table now names V4 and M5 to M9, and the M1 mask is held by
+the project's mask comparison (the Franeker-ALN floorplan document, Metal
+fix of release 1.3), which is shown failing on broken copies of the GDS.
+
 Release 1.2 of the block is commit 18d7455. It keeps the RTL, the
 testbench and the cases of release 1.0 and the layout method of release
 1.1, and adds the spare cells above and a spare list to the hand-off

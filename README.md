@@ -30,8 +30,21 @@ GDS hash with its time stamps cleared) before it runs. The fix is a script
 on the base's routed database (`make eco-layout`, scripts in [eco/](eco/)),
 and [signoff/aln_eco.toml](signoff/aln_eco.toml) signs it off with the same
 locked limits and a `[frozen]` table whose start is the 1.2 final layout.
+The table names the layers that the fix leaves alone in the database, V4
+and M5 to M9. M1 is held at the mask level by the project's mask
+comparison (`make eco-masks`), which merges the cells' shapes with the
+wiring and fails on any M1 polygon that differs; `make eco-masks-broken`
+shows it failing on two broken copies of the fix's GDS.
 The method and the map of the new logic are in
 [doc/floorplan.rst](doc/floorplan.rst) (Metal fix of release 1.3).
+
+Release 1.3.1 is the layout of 1.3 signed off as a whole. Only the fix's
+sign-off configuration and documents change: release 1.3 listed M1 in the
+`[frozen]` layers, which no metal fix on this kit can meet, because the
+command counts a via on both metals that it joins and every new
+connection lands a V1 via on a cell's M1 pin. The layout, RTL, patches,
+bench, cases, limits and flow are those of 1.3, and the fix's final DEF
+keeps 1.3's SHA-256 (679cdb59…).
 
 Release 1.3 is commit eaa1a89. From a clean checkout of that commit with
 an empty build folder, `make signoff` gave SIGNOFF PASS for the base
@@ -49,14 +62,10 @@ Later commits change documents only.
 
 Open items and known weaknesses:
 
-- **Not signed off as a whole: one item open.** `frozen` holds M1 as the
-  specification of the fix asks, and the command fails `layer/M1` on 60 new
-  V1 vias, because it counts each via's M1 enclosure as an M1 change. Every
-  enclosure lies inside its cell's M1 pin, so the M1 mask does not change:
-  `make eco-masks` (scripts/mask_diff.py) merges the cells' shapes around
-  every change and finds 0 polygons differing on M1, and it holds M1 and
-  every layer from V4 up. The item stands in [signoff/pending](signoff/pending)
-  with a `tool:` reason, so the release run cannot give SIGNOFF PASS.
+- Release 1.3 itself stays open on `frozen` `layer/M1` (60 new V1 vias):
+  its table asked for M1 unchanged in the database, a fault of the plan
+  (review finding E6), corrected in 1.3.1. M1 is held by the project's mask
+  comparison, not by the command.
 - The command reports `cells_added` 2 for the two spare flip-flops that
   became registers; `base_layers` finds 0 changes, so no cell was added,
   removed, moved or resized.
@@ -102,7 +111,7 @@ marks the project's own scripts.
 | Power (typical, same workload) | | 87.5 mW, estimate | 87.5 mW (87.506), estimate |
 | SLVT share (own) | at most 35% of cells | 6.2% | 6.2% (4,249 of 68,337) |
 | Throughput (bench_tile_cycles) | at most 32,896 cycles a tile | 32,864 | 32,864 |
-| Frozen base | cells, pins, outline and clock tree of 1.2; M1 and V4 to M9 unchanged | | base layers, pins, outline, clock tree (2 new sinks excepted), V4 to M9: 0 changes; M1: open, `tool:` (mask unchanged, own) |
+| Frozen base | cells, pins, outline and clock tree of 1.2; V4 to M9 unchanged; M1 mask unchanged | | base layers, pins, outline, clock tree (2 new sinks excepted), V4 to M9: 0 changes; M1 mask: 0 polygons differ (own) |
 | Metal fix | spares and metal only | | 34 spare cells, 63 nets rerouted (34 new, 21 extended, 8 routed again); masks changed V1, M2, V2, M3, V3, M4 (own) |
 | Cells | about 50,000 placed; 100,000 ceiling | 68,337 placed | 68,337 placed, 14,083 registers |
 | Spare cells (own) | 1% to 2% of the placed cells | 969 (1.42%) | 969 (1.42%), 935 left unused |
@@ -145,7 +154,8 @@ is read where it is installed (`PLATFORM_DIR`, default
 | `make` | The 1.2 layout in `build/aln/final/`, then the metal fix of 1.3 in `build/aln_eco/final/` |
 | `make views` | Hand-off views of 1.2 in `build/aln/views/` and of 1.3 in `build/aln_eco/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, spare list |
 | `make signoff` | The whole build, the sign-off command on `aln` and on `aln_eco`, and the project's own checks of each |
-| `make eco-layout`, `make eco-timing`, `make eco-masks`, `make eco-picture` | The metal fix on the 1.2 database; its new and rewired path ends at SS and FF; the masks it changes; a picture of its new wires |
+| `make eco-layout`, `make eco-timing`, `make eco-masks`, `make eco-picture` | The metal fix on the 1.2 database; its new and rewired path ends at SS and FF; the masks it changes, failing on a held layer; a picture of its new wires |
+| `make eco-masks-broken`, `make power-classes` | The mask comparison shown failing on broken copies of the fix's GDS; the workload power by class and unit from the fix's sign-off power report |
 | `make check-eco`, `make check-eco-spares-broken` | The floorplan and spare check of the fix with its used list, and the spare rules shown failing on broken copies |
 | `make eco-mutants`, `make eco-equiv` | Ten mutants of the `EVENTS` logic against the bench; equivalence of the patched RTL, its synthesis and the fix's netlist |
 | `make check-final`, `make check-spares-broken`, `make endpoints-broken` | The 1.2 checks of the final and placed layout and their failure demonstrations |
