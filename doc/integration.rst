@@ -14,8 +14,8 @@ The ports, registers and result beat are defined in the Franeker-ALN
 interface. The function, the resets and the flow of tiles are defined in
 the Franeker-ALN specification. This guide gives what you need to place the
 block in the chip top, connect it and time it. Figures that come from a
-build name their run. Releases 1.3 (commit eaa1a89) and 1.3.1, the same
-layout signed off as a whole, are described in their own section below. Release 1.2 is commit 18d7455, release 1.1 is
+build name their run. Releases 1.3 (commit eaa1a89) and 1.3.1 (commit
+cedc778), the same layout signed off as a whole, are described in their own section below. Release 1.2 is commit 18d7455, release 1.1 is
 commit 4d16787 and release 1.0 is commit ed65642, each signed off from a
 clean checkout. Releases 1.1 and 1.2 change the layout only: the ports,
 pins, registers and function are those of 1.0, and 1.2 adds the spare
@@ -456,7 +456,8 @@ arrive:
 Releases 1.3 and 1.3.1
 ----------------------
 
-Release 1.3.1 is the layout of release 1.3, signed off as a whole: only
+Release 1.3.1 is commit cedc778, the layout of release 1.3 signed off as
+a whole (SIGNOFF PASS in the release run): only
 its sign-off configuration and documents changed, and its final DEF, GDS
 and views are those of 1.3. Take the 1.3.1 views; the 1.3 views are the
 same files.

@@ -605,7 +605,8 @@ database (the Franeker-ALN floorplan document, Metal fix of release 1.3),
 and ``signoff/aln_eco.toml`` signs it off with the same limits. The
 README names the release commit and gives its figures.
 
-Release 1.3.1 is the layout of release 1.3, signed off as a whole. Its
+Release 1.3.1 (commit cedc778) is the layout of release 1.3, signed off
+as a whole, in the whole sign-off run and in the release run. Its
 layout, RTL, patches, bench, cases, limits and flow are those of 1.3, and
 its final DEF has the same SHA-256. Only the fix's sign-off configuration
 and the documents change. In 1.3 the ``[frozen]`` table listed M1 among

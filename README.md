@@ -46,6 +46,21 @@ connection lands a V1 via on a cell's M1 pin. The layout, RTL, patches,
 bench, cases, limits and flow are those of 1.3, and the fix's final DEF
 keeps 1.3's SHA-256 (679cdb59…).
 
+Release 1.3.1 is commit cedc778, and it is signed off. From a clean
+checkout of that commit with an empty build folder, `make signoff` gave
+SIGNOFF PASS for the base (`aln`, 29 checks passed) and for the fix
+(`aln_eco`, 30 checks passed, `frozen` 15 of 15), and every own check of
+both passed (floorplan and spare checks with their failure
+demonstrations, the fix's used-spare check, new-path timing, the mask
+comparison and its broken copies, EVENTS mutants, scan shift through all
+16 chains, the four-state reset check, SLVT share, clock report, both
+equivalence chains and both views checks). `signoff run
+signoff/aln_eco.toml --release` and `signoff run signoff/aln.toml
+--release` on the same build both gave SIGNOFF PASS. The record is
+[runs/release-1.3.1.rst](runs/release-1.3.1.rst); no recorded figure
+moved, so [runs/signoff.csv](runs/signoff.csv) is as recorded for 1.3.
+Later commits change records and documents only.
+
 Release 1.3 is commit eaa1a89. From a clean checkout of that commit with
 an empty build folder, `make signoff` gave SIGNOFF PASS for the base
 (`aln`, 29 checks passed) and SIGNOFF OPEN for the fix (`aln_eco`, 29
@@ -56,9 +71,7 @@ scan shift through all 16 chains, the four-state reset check, SLVT share,
 clock report, both equivalence chains and both views checks). `signoff run
 signoff/aln_eco.toml --release` on the same build gave SIGNOFF FAIL on that
 item alone, since a release run allows nothing open (29 checks passed). The
-record is [runs/release-1.3.rst](runs/release-1.3.rst), and the recorded
-figures of both configurations are in [runs/signoff.csv](runs/signoff.csv).
-Later commits change documents only.
+record is [runs/release-1.3.rst](runs/release-1.3.rst).
 
 Open items and known weaknesses:
 
@@ -92,12 +105,13 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures of the 1.3 layout from the release build of eaa1a89 (`make
-signoff`, sign-off command on `aln_eco`, and own scripts), against the 1.2
-release run. The sign-off command measures the rows without a note; "own"
+Figures of the 1.3 layout from the release build of 1.3.1, cedc778 (`make
+signoff` and the release run, sign-off command on `aln_eco`, and own
+scripts), against the 1.2 release run. The release build of 1.3 (eaa1a89)
+gave the same figures. The sign-off command measures the rows without a note; "own"
 marks the project's own scripts.
 
-| Target | Specification | 1.2 (18d7455) | 1.3 |
+| Target | Specification | 1.2 (18d7455) | 1.3.1 (cedc778) |
 |---|---|---|---|
 | core_clk setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV; not below 1.2 | +30.8 ps, +740.1 ps | +30.8 ps, +739.6 ps |
 | Setup at TT and FF (func) | | +155.4 ps, +223.4 ps | +155.2 ps, +223.2 ps |
@@ -129,7 +143,8 @@ marks the project's own scripts.
 | 1.0 | ed65642 | first release | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release.rst](runs/release.rst)) |
 | 1.1 | 4d16787 | layout only: chains ordered along the clock tree, hold repaired under the margins, input buffers at their pins | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.1.rst](runs/release-1.1.rst)) |
 | 1.2 | 18d7455 | layout only: 57 spare groups (969 cells) for metal-only fixes | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
-| 1.3 | eaa1a89 | metal only: `EVENTS` at 0x0D on 34 spare cells in V1 and M2 to M4, RTL and bench as patches in `eco/` | `aln` SIGNOFF PASS, `aln_eco` one item open (`frozen` M1, `tool:`), see Status ([runs/release-1.3.rst](runs/release-1.3.rst)) |
+| 1.3 | eaa1a89 | metal only: `EVENTS` at 0x0D on 34 spare cells in V1 and M2 to M4, RTL and bench as patches in `eco/` | `aln` SIGNOFF PASS, `aln_eco` one item open (`frozen` M1, a fault of the plan), see Status ([runs/release-1.3.rst](runs/release-1.3.rst)) |
+| 1.3.1 | cedc778 | the 1.3 layout, signed off: `[frozen]` layers V4 to M9, M1 held by the mask comparison | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_eco` from a clean checkout ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)) |
 
 `make all` in a clean checkout of each of ed65642, 4d16787 and 18d7455
 gives its final DEF again (checked today: 18d7455 gives its release
