@@ -109,17 +109,6 @@ equiv-placed: equiv $(PLACED_NETLIST)
 equiv-final: equiv $(FINAL_NETLIST)
 	$(call layout_equiv,final,$(FINAL_NETLIST))
 
-# The metal fix's final netlist against the patched RTL's synthesis
-# The fix implements two registers with spare flops, which keep their spare
-# names in the layout. A copy of the final netlist gives them the names that
-# synthesis gave the registers, so that the registers still pair one to one.
-ECO_REGISTER_MAP ?= build/aln_eco/register_map.txt
-
-.PHONY: equiv-eco-final
-equiv-eco-final: $(FINAL_NETLIST)
-	python3 tools/eqcheck/rename_registers.py $(ECO_REGISTER_MAP) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(EQUIV_DIR)/final_renamed.v
-	$(call layout_equiv,final,$(EQUIV_DIR)/final_renamed.v)
-
 # One sign-off mutant against the clean RTL
 # Both designs come from the mutant netlist of a sign-off mutant run, with
 # the select tied to no mutant (clean) or to MUTANT, so registers keep one
