@@ -54,10 +54,10 @@ define stage
 	fi
 endef
 
-.PHONY: power-classes all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci eco-bench-check check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: power-classes all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
-# The release: the 1.2 base and the metal fix of 1.3 on it
-all: gds eco-gds
+# The release layout
+all: gds
 
 floorplan: $(NETLIST)
 	$(call stage,2_floorplan,$(FLOORPLAN_INPUTS),,$(PNR) flow/floorplan.tcl)
@@ -193,7 +193,6 @@ views: gds
 	done
 	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	$(MAKE) check-views
-	$(MAKE) eco-views
 
 # Check the views against the layout, the clock report and the flat block
 check-views:
@@ -220,17 +219,15 @@ own-checks: check check-final check-spares-broken endpoints-broken vt-share scan
 	$(MAKE) views-spares-broken
 	$(MAKE) spare-picture
 
-signoff: gds eco-all views
+signoff: gds views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) own-checks
-	signoff run signoff/$(DESIGN)_eco.toml
-	$(MAKE) eco-own-checks
 	$(MAKE) power-classes
 
-# Workload power by class and unit, from the fix's sign-off power report
+# Workload power by class and unit, from the sign-off power report
 power-classes:
-	$(PYTHON) scripts/power_classes.py build/signoff/$(DESIGN)_eco --limits signoff/$(DESIGN)_eco.limits.toml \
-	  --units 10 --out $(ECO_BUILD)/power_classes.txt
+	$(PYTHON) scripts/power_classes.py build/signoff/$(DESIGN) --limits signoff/$(DESIGN).limits.toml \
+	  --units 10 --out $(BUILD)/power_classes.txt
 
 # Continuous integration: model, bench, coverage and mutants, then the flow
 # through placement with its checks
@@ -240,18 +237,11 @@ unit-tests:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
-# The metal fix's RTL and bench, from the patched copies
-eco-bench-check: eco-sources
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco
-
-ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early eco-bench-check eco-reset-x eco-mutants
+ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
-	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt $(BUILD)/spares.txt $(BUILD)/scratch $(FINAL_DIR) \
-	  $(ECO_BUILD)
+	  $(BUILD)/*.png $(BUILD)/scan_chains.txt $(BUILD)/slices.txt $(BUILD)/spares.txt $(BUILD)/scratch $(FINAL_DIR)
 
 # Outputs of the later stages
 -include flow/stages.mk
-include eco/eco.mk
-include eco/checks.mk

@@ -69,7 +69,7 @@
       "+case=corner",
       "+case=sq20,sq60,burst,dense,stop,flush",
       "+case=b2b +valid_pct=70 +ready_pct=60 +seed=2",
-      "+test=port_reset"
+      "+test=port_reset +events"
     ]
   },
   "spec": "doc/spec.rst",

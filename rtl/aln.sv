@@ -140,6 +140,8 @@ module aln #(
   logic [63:0] loop_res_data;
   logic        result_handoff;
   logic        result_taken;
+  logic        result_sink_wait;
+  logic        result_backlog;
 
   // Macro pins
   logic [63:0]  cand_rdata [2];
@@ -207,7 +209,9 @@ module aln #(
     .result_taken   (result_taken),
     .points_dropped (drop_count),
     .edge_dropped   (edge_dropped),
-    .busy           (busy)
+    .busy           (busy),
+    .sink_wait      (result_sink_wait),
+    .backlog        (result_backlog)
   );
 
   // Tile control
@@ -538,7 +542,9 @@ module aln #(
     .e_res_ready (e_res_ready),
     .e_res_data  (e_res_data),
     .handoff     (result_handoff),
-    .taken       (result_taken)
+    .taken       (result_taken),
+    .sink_wait   (result_sink_wait),
+    .backlog     (result_backlog)
   );
 
   // Tie the scan outputs until the chains are stitched after synthesis

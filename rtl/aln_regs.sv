@@ -24,7 +24,9 @@ module aln_regs (
   input  logic        result_taken,
   input  logic [3:0]  points_dropped,
   input  logic        edge_dropped,
-  input  logic        busy
+  input  logic        busy,
+  input  logic        sink_wait,
+  input  logic        backlog
 );
 
   localparam logic [7:0]  AddrCtrl          = 8'h00;
@@ -37,6 +39,7 @@ module aln_regs (
   localparam logic [7:0]  AddrPointsDropped = 8'h0A;
   localparam logic [7:0]  AddrEdgesDropped  = 8'h0B;
   localparam logic [7:0]  AddrFramingErrors = 8'h0C;
+  localparam logic [7:0]  AddrEvents        = 8'h0D;
   localparam logic [7:0]  AddrId            = 8'h0F;
   localparam logic [31:0] BlockId           = 32'h414C_4E01;
 
@@ -65,6 +68,8 @@ module aln_regs (
   logic [31:0] edges_dropped_count_q;
   logic [31:0] framing_errors_q;
   logic [32:0] points_dropped_sum;
+  logic [1:0]  events_q;
+  logic [1:0]  events_clear;
 
   aln_sync u_request_sync (
     .clk (clk),
@@ -148,6 +153,7 @@ module aln_regs (
       AddrPointsDropped: read_value       = points_dropped_count_q;
       AddrEdgesDropped:  read_value       = edges_dropped_count_q;
       AddrFramingErrors: read_value       = framing_errors_q;
+      AddrEvents:        read_value[1:0]  = events_q;
       AddrId:            read_value       = BlockId;
       default:           read_value       = '0;
     endcase
@@ -204,6 +210,18 @@ module aln_regs (
       if (framing_error && !(&framing_errors_q)) begin
         framing_errors_q <= framing_errors_q + 32'd1;
       end
+    end
+  end
+
+  // Record the sink events on the ungated clock
+  // The set wins over a clear in the same cycle, so no event is lost.
+  assign events_clear = command_wdata_q[1:0] & {2{write_strobe && command_addr_q == AddrEvents}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events_q <= '0;
+    end else begin
+      events_q <= (events_q & ~events_clear) | {backlog, sink_wait};
     end
   end
 

@@ -12,7 +12,9 @@ module aln_result_out (
   input  logic        e_res_ready,
   output logic [63:0] e_res_data,
   output logic        handoff,
-  output logic        taken
+  output logic        taken,
+  output logic        sink_wait,
+  output logic        backlog
 );
 
   logic        valid_q;
@@ -23,6 +25,10 @@ module aln_result_out (
   assign handoff     = res_valid && !valid_q;
   assign e_res_valid = valid_q && !rst;
   assign taken       = e_res_valid && e_res_ready;
+
+  // Events for the EVENTS register
+  assign sink_wait = e_res_valid && !e_res_ready;
+  assign backlog   = res_valid && !res_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -78,7 +78,7 @@ def read_instances(path, macros, groups):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run", help="a sign-off run's folder, such as build/signoff/aln_eco")
+    parser.add_argument("run", help="a sign-off run's folder, such as build/signoff/aln")
     parser.add_argument("--limits", required=True, help="the limits file with [power] macro_mw")
     parser.add_argument("--units", type=int, default=8, help="units to list, largest first")
     parser.add_argument("--out", help="write the table here as well")

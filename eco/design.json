@@ -1,97 +1,0 @@
-{
-  "top": "aln",
-  "files": [
-    "build/aln_eco/rtl/aln_sync.sv",
-    "build/aln_eco/rtl/aln_clock_gate.sv",
-    "build/aln_eco/rtl/aln_lb_ram.sv",
-    "build/aln_eco/rtl/aln_cand_ram.sv",
-    "build/aln_eco/rtl/aln_bin_ram.sv",
-    "build/aln_eco/rtl/aln_cfg_port.sv",
-    "build/aln_eco/rtl/aln_regs.sv",
-    "build/aln_eco/rtl/aln_tile_control.sv",
-    "build/aln_eco/rtl/aln_edge_loader.sv",
-    "build/aln_eco/rtl/aln_result_out.sv",
-    "build/aln_eco/rtl/aln_subpixel.sv",
-    "build/aln_eco/rtl/aln_lane.sv",
-    "build/aln_eco/rtl/aln_extractor.sv",
-    "build/aln_eco/rtl/aln_compactor.sv",
-    "build/aln_eco/rtl/aln_edge_compare.sv",
-    "build/aln_eco/rtl/aln_pair_unit.sv",
-    "build/aln_eco/rtl/aln_refit.sv",
-    "build/aln_eco/rtl/aln_solver.sv",
-    "build/aln_eco/rtl/aln_match_refit.sv",
-    "build/aln_eco/rtl/aln.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "aln_tb",
-    "files": [
-      "build/aln_eco/tb/aln_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+case=workload",
-      "+case=random +valid_pct=70 +ready_pct=60 +seed=1",
-      "+case=r1",
-      "+case=r2",
-      "+case=r3",
-      "+case=r4",
-      "+case=r9",
-      "+case=reset",
-      "+case=corner",
-      "+case=sq20,sq60,burst,dense,stop,flush",
-      "+case=b2b +valid_pct=70 +ready_pct=60 +seed=2",
-      "+test=port_reset +events"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/aln_model.py",
-  "macros": [
-    "fakeregfile_64x64",
-    "fakeram_256x64",
-    "fakeram7_256x256"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/aln_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_tile_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
