@@ -220,6 +220,7 @@ module aln #(
   ) u_tile_control (
     .clk                (core_clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .w_pix_valid        (w_pix_valid),
     .w_pix_ready        (w_pix_ready),
     .w_pix_data         (w_pix_data),
@@ -340,69 +341,76 @@ module aln #(
   end
 
   aln_lb_ram u_lb_ram0 (
-    .clk   (core_clk),
-    .ren   (lb_macro_ren[0]),
-    .raddr (lb_raddr[5:0]),
-    .rdata (lb_macro_rdata[0]),
-    .wen   (lb_macro_wen[0]),
-    .waddr (lb_waddr[5:0]),
-    .wdata (lb_macro_wdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ren     (lb_macro_ren[0]),
+    .raddr   (lb_raddr[5:0]),
+    .rdata   (lb_macro_rdata[0]),
+    .wen     (lb_macro_wen[0]),
+    .waddr   (lb_waddr[5:0]),
+    .wdata   (lb_macro_wdata[0])
   );
 
   aln_lb_ram u_lb_ram1 (
-    .clk   (core_clk),
-    .ren   (lb_macro_ren[1]),
-    .raddr (lb_raddr[5:0]),
-    .rdata (lb_macro_rdata[1]),
-    .wen   (lb_macro_wen[1]),
-    .waddr (lb_waddr[5:0]),
-    .wdata (lb_macro_wdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ren     (lb_macro_ren[1]),
+    .raddr   (lb_raddr[5:0]),
+    .rdata   (lb_macro_rdata[1]),
+    .wen     (lb_macro_wen[1]),
+    .waddr   (lb_waddr[5:0]),
+    .wdata   (lb_macro_wdata[1])
   );
 
   aln_lb_ram u_lb_ram2 (
-    .clk   (core_clk),
-    .ren   (lb_macro_ren[2]),
-    .raddr (lb_raddr[5:0]),
-    .rdata (lb_macro_rdata[2]),
-    .wen   (lb_macro_wen[2]),
-    .waddr (lb_waddr[5:0]),
-    .wdata (lb_macro_wdata[2])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ren     (lb_macro_ren[2]),
+    .raddr   (lb_raddr[5:0]),
+    .rdata   (lb_macro_rdata[2]),
+    .wen     (lb_macro_wen[2]),
+    .waddr   (lb_waddr[5:0]),
+    .wdata   (lb_macro_wdata[2])
   );
 
   aln_lb_ram u_lb_ram3 (
-    .clk   (core_clk),
-    .ren   (lb_macro_ren[3]),
-    .raddr (lb_raddr[5:0]),
-    .rdata (lb_macro_rdata[3]),
-    .wen   (lb_macro_wen[3]),
-    .waddr (lb_waddr[5:0]),
-    .wdata (lb_macro_wdata[3])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ren     (lb_macro_ren[3]),
+    .raddr   (lb_raddr[5:0]),
+    .rdata   (lb_macro_rdata[3]),
+    .wen     (lb_macro_wen[3]),
+    .waddr   (lb_waddr[5:0]),
+    .wdata   (lb_macro_wdata[3])
   );
 
   aln_lb_ram u_lb_ram4 (
-    .clk   (core_clk),
-    .ren   (lb_macro_ren[4]),
-    .raddr (lb_raddr[5:0]),
-    .rdata (lb_macro_rdata[4]),
-    .wen   (lb_macro_wen[4]),
-    .waddr (lb_waddr[5:0]),
-    .wdata (lb_macro_wdata[4])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ren     (lb_macro_ren[4]),
+    .raddr   (lb_raddr[5:0]),
+    .rdata   (lb_macro_rdata[4]),
+    .wen     (lb_macro_wen[4]),
+    .waddr   (lb_waddr[5:0]),
+    .wdata   (lb_macro_wdata[4])
   );
 
   aln_lb_ram u_lb_ram5 (
-    .clk   (core_clk),
-    .ren   (lb_macro_ren[5]),
-    .raddr (lb_raddr[5:0]),
-    .rdata (lb_macro_rdata[5]),
-    .wen   (lb_macro_wen[5]),
-    .waddr (lb_waddr[5:0]),
-    .wdata (lb_macro_wdata[5])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ren     (lb_macro_ren[5]),
+    .raddr   (lb_raddr[5:0]),
+    .rdata   (lb_macro_rdata[5]),
+    .wen     (lb_macro_wen[5]),
+    .waddr   (lb_waddr[5:0]),
+    .wdata   (lb_macro_wdata[5])
   );
 
   // Compactor
   aln_compactor u_compactor (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .grp_valid    (grp_valid),
     .grp_parity   (grp_parity),
     .grp_point    (grp_point),
@@ -493,39 +501,43 @@ module aln #(
   assign loop_owns[1] = pair_owns && pair_parity;
 
   aln_cand_ram u_cand_ram0 (
-    .clk   (core_clk),
-    .ce    (loop_owns[0] ? loop_cand_ce : compact_we && !compact_parity),
-    .we    (loop_owns[0] ? loop_cand_we : compact_we && !compact_parity),
-    .addr  (loop_owns[0] ? loop_cand_addr : compact_addr),
-    .wdata (loop_owns[0] ? loop_cand_wdata : compact_wdata),
-    .rdata (cand_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (loop_owns[0] ? loop_cand_ce : compact_we && !compact_parity),
+    .we      (loop_owns[0] ? loop_cand_we : compact_we && !compact_parity),
+    .addr    (loop_owns[0] ? loop_cand_addr : compact_addr),
+    .wdata   (loop_owns[0] ? loop_cand_wdata : compact_wdata),
+    .rdata   (cand_rdata[0])
   );
 
   aln_cand_ram u_cand_ram1 (
-    .clk   (core_clk),
-    .ce    (loop_owns[1] ? loop_cand_ce : compact_we && compact_parity),
-    .we    (loop_owns[1] ? loop_cand_we : compact_we && compact_parity),
-    .addr  (loop_owns[1] ? loop_cand_addr : compact_addr),
-    .wdata (loop_owns[1] ? loop_cand_wdata : compact_wdata),
-    .rdata (cand_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (loop_owns[1] ? loop_cand_ce : compact_we && compact_parity),
+    .we      (loop_owns[1] ? loop_cand_we : compact_we && compact_parity),
+    .addr    (loop_owns[1] ? loop_cand_addr : compact_addr),
+    .wdata   (loop_owns[1] ? loop_cand_wdata : compact_wdata),
+    .rdata   (cand_rdata[1])
   );
 
   aln_bin_ram u_bin_ram0 (
-    .clk   (core_clk),
-    .ce    (loop_owns[0] ? loop_bin_ce : loader_ce && !loader_parity),
-    .we    (!loop_owns[0] && loader_we && !loader_parity),
-    .addr  (loop_owns[0] ? loop_bin_addr : loader_addr),
-    .wdata (loader_wdata),
-    .rdata (bin_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (loop_owns[0] ? loop_bin_ce : loader_ce && !loader_parity),
+    .we      (!loop_owns[0] && loader_we && !loader_parity),
+    .addr    (loop_owns[0] ? loop_bin_addr : loader_addr),
+    .wdata   (loader_wdata),
+    .rdata   (bin_rdata[0])
   );
 
   aln_bin_ram u_bin_ram1 (
-    .clk   (core_clk),
-    .ce    (loop_owns[1] ? loop_bin_ce : loader_ce && loader_parity),
-    .we    (!loop_owns[1] && loader_we && loader_parity),
-    .addr  (loop_owns[1] ? loop_bin_addr : loader_addr),
-    .wdata (loader_wdata),
-    .rdata (bin_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (loop_owns[1] ? loop_bin_ce : loader_ce && loader_parity),
+    .we      (!loop_owns[1] && loader_we && loader_parity),
+    .addr    (loop_owns[1] ? loop_bin_addr : loader_addr),
+    .wdata   (loader_wdata),
+    .rdata   (bin_rdata[1])
   );
 
   assign loop_cand_rdata = pair_parity ? cand_rdata[1] : cand_rdata[0];
@@ -535,6 +547,7 @@ module aln #(
   aln_result_out u_result_out (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .res_valid   (loop_res_valid),
     .res_ready   (loop_res_ready),
     .res_data    (loop_res_data),

@@ -2,6 +2,7 @@
 
 module aln_cand_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -9,8 +10,20 @@ module aln_cand_ram (
   output logic [63:0] rdata
 );
 
+  // Clock the macro only in a cycle with an access: the gate's enable is the
+  // chip enable that the macro samples, so a cycle without a clock edge is a
+  // cycle in which the macro does nothing.
+  logic gated_clk;
+
+  aln_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -3,6 +3,7 @@
 module aln_compactor (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // Steps from the extractor
   input  logic          grp_valid,
@@ -194,6 +195,23 @@ module aln_compactor (
     if (op) begin
       op_parity_q <= grp_parity;
     end
+  end
+
+  // The slots are read only through a queue write in the next cycle, which
+  // needs a step with a point in this one, so they are clocked only then.
+  logic slot_load;
+  logic slot_clk;
+
+  assign slot_load = fire && grp_point != 8'd0;
+
+  aln_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     for (int k = 0; k < 8; k++) begin
       op_slot_q[k] <= slot[k];
     end
@@ -210,11 +228,19 @@ module aln_compactor (
   assign take      = op_pop_q || (drain_q && count_q != 6'd0);
   assign drain_end = drain_q && count_q == 6'd0;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (op_mask_q[i]) begin
-        queue_q[i] <= op_slot_q[i % 8];
-      end
+  // Each entry is clocked only in a cycle that writes it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic entry_clk;
+
+    aln_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (op_mask_q[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_q[i] <= op_slot_q[i % 8];
     end
   end
 
@@ -251,8 +277,22 @@ module aln_compactor (
   end
 
   always_ff @(posedge clk) begin
-    out_entry_q <= queue_q[head_q];
     out_parity_q <= op_parity_q;
+  end
+
+  // The entry is read only while out_valid_q is set, so it is clocked only
+  // on a take.
+  logic entry_clk;
+
+  aln_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    out_entry_q <= queue_q[head_q];
   end
 
   // Mark the first point of each axis in each 64 x 32 px region
@@ -271,7 +311,18 @@ module aln_compactor (
   logic [33:0]  class_record_q;
   logic         class_parity_q;
 
-  always_ff @(posedge clk) begin
+  // The region flags change only on a reset, a tile end or a point, and the
+  // gate opens on each, the core reset included.
+  logic seen_clk;
+
+  aln_clock_gate u_seen_gate (
+    .clk         (clk),
+    .enable      (rst || class_end_q || out_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (seen_clk)
+  );
+
+  always_ff @(posedge seen_clk) begin
     if (rst || class_end_q) begin
       seen_q <= '0;
     end else if (out_valid_q) begin
@@ -290,9 +341,23 @@ module aln_compactor (
   end
 
   always_ff @(posedge clk) begin
+    class_parity_q <= out_parity_q;
+  end
+
+  // The class and the record are read only while class_valid_q is set, so
+  // they are clocked only with a point.
+  logic class_clk;
+
+  aln_clock_gate u_class_gate (
+    .clk         (clk),
+    .enable      (out_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
     class_primary_q <= !seen_q[out_region];
     class_record_q <= {out_entry_q.weight, out_y, out_x};
-    class_parity_q <= out_parity_q;
   end
 
   // Place primaries from the bottom and surplus from the top
@@ -359,9 +424,23 @@ module aln_compactor (
   end
 
   always_ff @(posedge clk) begin
+    cand_parity_q <= class_parity_q;
+  end
+
+  // The address and data are read only with cand_we_q, so they are clocked
+  // only on a write.
+  logic write_clk;
+
+  aln_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     cand_addr_q <= write_address;
     cand_wdata_q <= {30'd0, class_record_q};
-    cand_parity_q <= class_parity_q;
   end
 
   assign cand_we = cand_we_q;

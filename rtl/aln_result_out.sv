@@ -3,6 +3,7 @@
 module aln_result_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        res_valid,
   output logic        res_ready,
@@ -40,10 +41,18 @@ module aln_result_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handoff) begin
-      data_q <= res_data;
-    end
+  // The result register is clocked only on a hand-off
+  logic data_clk;
+
+  aln_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= res_data;
   end
 
   assign e_res_data = data_q;

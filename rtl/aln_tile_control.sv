@@ -5,6 +5,7 @@ module aln_tile_control #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Pixel stream
   input  logic        w_pix_valid,
@@ -168,19 +169,33 @@ module aln_tile_control #(
   // Copy the configuration at the first beat
   assign capture_limited = capture > 9'd256 ? 9'd256 : capture;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int bank = 0; bank < 2; bank++) begin
+  // Each bank's copy is clocked only on the core reset, which it takes, and
+  // on the first beat of a tile of its parity
+  for (genvar bank = 0; bank < 2; bank++) begin : g_copy
+    logic copy_load;
+    logic copy_clk;
+
+    assign copy_load = start && next_parity_q == bank[0];
+
+    aln_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst || copy_load),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (rst) begin
         mag_threshold_q[bank] <= '0;
         weight_scale_q[bank]  <= '0;
         capture_q[bank]       <= '0;
         k_q[bank]             <= '0;
+      end else begin
+        mag_threshold_q[bank] <= mag_threshold;
+        weight_scale_q[bank]  <= weight_scale;
+        capture_q[bank]       <= capture_limited;
+        k_q[bank]             <= k;
       end
-    end else if (start) begin
-      mag_threshold_q[next_parity_q] <= mag_threshold;
-      weight_scale_q[next_parity_q]  <= weight_scale;
-      capture_q[next_parity_q]       <= capture_limited;
-      k_q[next_parity_q]             <= k;
     end
   end
 
