@@ -222,6 +222,7 @@ own-checks: check check-final check-spares-broken endpoints-broken vt-share scan
 signoff: gds views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) own-checks
+	$(MAKE) gate-duty gate-duty-broken
 	$(MAKE) power-classes
 
 # Workload power by class and unit, from the sign-off power report
@@ -237,7 +238,7 @@ unit-tests:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
-ci: unit-tests bench-check reset-x check check-spares-broken endpoints-broken equiv-placed early
+ci: unit-tests bench-check reset-x gate-duty gate-duty-broken check check-spares-broken endpoints-broken equiv-placed early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
@@ -245,3 +246,4 @@ clean:
 
 # Outputs of the later stages
 -include flow/stages.mk
+include tests/duty/duty.mk

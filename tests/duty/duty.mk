@@ -1,0 +1,19 @@
+# Clock-gate duty on the workload run
+
+DUTY_DIR = $(BUILD)/duty
+
+.PHONY: gate-duty gate-duty-broken
+
+# Compare with the synthesized netlist's clock gates only where one has been built
+gate-duty:
+	@mkdir -p $(DUTY_DIR)
+	@if [ -f $(SYNTH_NETLIST) ]; then \
+	  $(PYTHON) scripts/gate_duty.py --work $(DUTY_DIR)/rtl --simulator "$(SIM)" --netlist $(SYNTH_NETLIST); \
+	else \
+	  echo "gate-duty: no $(SYNTH_NETLIST), so the clock gates are not compared with a netlist"; \
+	  $(PYTHON) scripts/gate_duty.py --work $(DUTY_DIR)/rtl --simulator "$(SIM)"; \
+	fi
+
+gate-duty-broken:
+	@mkdir -p $(DUTY_DIR)
+	$(PYTHON) tests/duty/broken.py --work $(DUTY_DIR)/broken --simulator "$(SIM)"
