@@ -3,9 +3,6 @@
 source [file join [file dirname [info script]] read_design.tcl]
 
 read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,6 +15,15 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Read the constraints after the parasitics
+# The port budgets count from the register clock pin nearest the mean
+# arrival, which the SDC chooses as it is read. Chosen on the extracted tree,
+# it is the pin that sign-off chooses; chosen before, it arrived 5.7 ps later
+# at FF and hid a 14.4 ps hold slack from scan_in[0].
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -32,6 +38,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+
+# Repair the scan enable tree with scan_en free
+# The functional constraints hold scan_en at 0, so its tree has no slew in
+# them, while sign-off limits it in both modes. An INVx1 there drove nine
+# INVx4 at 336 ps against the 320 ps limit.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin $eco_scan_hold_margin
 
