@@ -218,7 +218,7 @@ module aln_compactor (
   end
 
   // Point queue; each entry is written from one fixed slot
-  entry_t     queue_q [DEPTH];
+  entry_t     queue [DEPTH];
   logic [4:0] head_q;
   logic [5:0] count_q;
   logic       drain_q;
@@ -229,8 +229,11 @@ module aln_compactor (
   assign drain_end = drain_q && count_q == 6'd0;
 
   // Each entry is clocked only in a cycle that writes it
+  // The entries are registers of their own, not an array written from 32
+  // processes, which the RTL reader would take as a memory with 32 clocks.
   for (genvar i = 0; i < DEPTH; i++) begin : g_queue
-    logic entry_clk;
+    logic   entry_clk;
+    entry_t entry_q;
 
     aln_clock_gate u_clock_gate (
       .clk         (clk),
@@ -240,8 +243,10 @@ module aln_compactor (
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_q[i] <= op_slot_q[i % 8];
+      entry_q <= op_slot_q[i % 8];
     end
+
+    assign queue[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -292,7 +297,7 @@ module aln_compactor (
   );
 
   always_ff @(posedge entry_clk) begin
-    out_entry_q <= queue_q[head_q];
+    out_entry_q <= queue[head_q];
   end
 
   // Mark the first point of each axis in each 64 x 32 px region

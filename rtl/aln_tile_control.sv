@@ -91,10 +91,10 @@ module aln_tile_control #(
   logic [1:0]  points_dropped_q;
   logic [8:0]  point_p_q [2];
   logic [8:0]  point_s_q [2];
-  logic [12:0] mag_threshold_q [2];
-  logic [7:0]  weight_scale_q [2];
-  logic [8:0]  capture_q [2];
-  logic [4:0]  k_q [2];
+  logic [12:0] copy_mag_threshold [2];
+  logic [7:0]  copy_weight_scale [2];
+  logic [8:0]  copy_capture [2];
+  logic [4:0]  copy_k [2];
   logic [8:0]  capture_limited;
 
   // Pairing
@@ -172,8 +172,12 @@ module aln_tile_control #(
   // Each bank's copy is clocked only on the core reset, which it takes, and
   // on the first beat of a tile of its parity
   for (genvar bank = 0; bank < 2; bank++) begin : g_copy
-    logic copy_load;
-    logic copy_clk;
+    logic        copy_load;
+    logic        copy_clk;
+    logic [12:0] mag_threshold_q;
+    logic [7:0]  weight_scale_q;
+    logic [8:0]  capture_q;
+    logic [4:0]  k_q;
 
     assign copy_load = start && next_parity_q == bank[0];
 
@@ -186,17 +190,22 @@ module aln_tile_control #(
 
     always_ff @(posedge copy_clk) begin
       if (rst) begin
-        mag_threshold_q[bank] <= '0;
-        weight_scale_q[bank]  <= '0;
-        capture_q[bank]       <= '0;
-        k_q[bank]             <= '0;
+        mag_threshold_q <= '0;
+        weight_scale_q  <= '0;
+        capture_q       <= '0;
+        k_q             <= '0;
       end else begin
-        mag_threshold_q[bank] <= mag_threshold;
-        weight_scale_q[bank]  <= weight_scale;
-        capture_q[bank]       <= capture_limited;
-        k_q[bank]             <= k;
+        mag_threshold_q <= mag_threshold;
+        weight_scale_q  <= weight_scale;
+        capture_q       <= capture_limited;
+        k_q             <= k;
       end
     end
+
+    assign copy_mag_threshold[bank] = mag_threshold_q;
+    assign copy_weight_scale[bank]  = weight_scale_q;
+    assign copy_capture[bank]       = capture_q;
+    assign copy_k[bank]             = k_q;
   end
 
   // Track candidate banks
@@ -288,8 +297,8 @@ module aln_tile_control #(
   assign tile_start         = tile_start_q;
   assign tile_end           = tile_end_q;
   assign tile_parity        = tile_parity_q;
-  assign tile_mag_threshold = mag_threshold_q[tile_parity_q];
-  assign tile_weight_scale  = weight_scale_q[tile_parity_q];
+  assign tile_mag_threshold = copy_mag_threshold[tile_parity_q];
+  assign tile_weight_scale  = copy_weight_scale[tile_parity_q];
 
   assign tile_owned         = cand_busy_q;
   assign next_parity        = next_parity_q;
@@ -299,8 +308,8 @@ module aln_tile_control #(
   assign pair_owns          = pair_owns_q;
   assign pair_point_p       = point_p_q[pair_active_q];
   assign pair_point_s       = point_s_q[pair_active_q];
-  assign pair_capture       = capture_q[pair_active_q];
-  assign pair_k             = k_q[pair_active_q];
+  assign pair_capture       = copy_capture[pair_active_q];
+  assign pair_k             = copy_k[pair_active_q];
   assign pair_status        = pair_status_q;
   assign pair_tile_number   = pair_tile_q;
   assign busy               = tiles_in_block_q != 3'd0;
