@@ -106,7 +106,7 @@ source $flow_dir/scan_order.tcl
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 # Give the flops with setup slack to spare the regular Vt
 # An LVT flop launches about 7 ps sooner than an RVT one at FF, which costs a
@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped flops moved to the regular Vt"
 estimate_parasitics -placement
-repair_hold $hold_margin $scan_hold_margin
+repair_hold $hold_margin $scan_hold_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -47,13 +47,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold $eco_hold_margin $eco_scan_hold_margin
+repair_hold $eco_hold_margin $eco_scan_hold_margin $eco_setup_margin
 
 # Repair the slew of the new hold cells, then hold where that took it away
 # The delay cells drive weakly, and their nets are timed on estimates until
 # they are routed, so the slew limits keep 10% in hand here.
 repair_design -slew_margin 10
-repair_hold $eco_hold_margin $eco_scan_hold_margin
+repair_hold $eco_hold_margin $eco_scan_hold_margin $eco_setup_margin
 
 # Hold unchanged cells in place while the new ones are legalised
 set changed {}

@@ -36,7 +36,7 @@ proc corner_slack {min_max corner} {
 # buffers (HB*xp67) with every other xp cell, and they are freed here only, so
 # that a pin that needs 30 ps gets one delay cell rather than a stack of
 # buffers.
-proc repair_hold {margin scan_margin} {
+proc repair_hold {margin scan_margin setup_margin} {
   set scan_inputs [get_pins -quiet */SI]
   if {![llength $scan_inputs]} {
     error "repair_hold: no scan input pins"
@@ -48,9 +48,9 @@ proc repair_hold {margin scan_margin} {
   source $::env(HOLD_REPAIR_HOOK)
   unset_dont_use $delay_cells
   set_false_path -hold -to $scan_inputs
-  hold_repair_pass $margin
+  hold_repair_pass $margin $setup_margin
   unset_path_exceptions -hold -to $scan_inputs
-  hold_repair_pass $scan_margin
+  hold_repair_pass $scan_margin $setup_margin
   set_dont_use $delay_cells
 }
 

@@ -27,8 +27,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design
-repair_timing -setup -setup_margin 0
-repair_hold $hold_margin $scan_hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin $scan_hold_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -85,8 +85,14 @@ set hold_margin 25
 set scan_arrival_step 0.5
 set scan_hold_margin 20
 
+# Repair setup to 20 ps after the tree and on the global routes, and to
+# 28 ps in the ECO. The release target is 25 ps at SS in sign-off, and
+# repairs to 0 and 5 ps left the routed block at 12 to 24 ps on the flow's
+# extraction, with an extractor path whose capture leaf arrives 45 ps early.
+set setup_margin 20
+
 # Timing ECO on the extracted design
-set eco_setup_margin 5
+set eco_setup_margin 28
 set eco_hold_margin 20
 set eco_scan_hold_margin 19
 
