@@ -122,6 +122,12 @@ def main():
     if abs(total - figures["power_mw"]) > TOLERANCE_MW:
         fail(f"the classes add up to {total:.3f} mW, the run's power_mw to {figures['power_mw']:.3f} mW")
     lines.append(f"{'total':30s} {sum(count.values()):7d} {total:8.3f}")
+
+    # Split the modelled draw into the part that rests on the macro views and the rest
+    logic = by_class["register"] + by_class["clock tree"] + by_class["other logic"]
+    lines.append(f"# registers, clock tree and other logic {logic:.3f} mW, independent of the macro views")
+    lines.append(f"# macros {by_class['macro']:.3f} mW from their views, an upper bound where a view charges a "
+                 f"deselected clock edge, and {allowance:.3f} mW of allowance apart")
     lines.append("# instances include fill, decap and taps, which draw nothing")
     lines.append(f"# units, largest first ({args.units} of {len(by_unit)}): total, then by class in mW")
     ranked = sorted(by_unit.items(), key=lambda item: -sum(item[1].values()))
