@@ -33,6 +33,40 @@ around it. A trial that took them off before the tree and joined them to
 the nearest register leaf afterwards made them arrive up to 80 ps late,
 and hold at the macro inputs then failed by 73 ps.
 
+Clock gates
+-----------
+
+Revision 1.4 has 60 clock gates on ``core_clk``, all ``ICGx1`` cells in
+LVT behind the ``aln_clock_gate`` wrapper: the four of earlier releases
+(extractor, edge-bin loader, pairing and refit datapath, register file),
+one on each candidate and edge-bin macro, one on each line-buffer read
+clock and write clock, and 38 on register banks of the compactor, the tile
+control and the result register. The specification lists each gate with
+its enable and expected duty (section Clock gating).
+
+Each gate is a sink of the register tree, and the tree builder builds a
+tree of its own below every gate that drives more than a few clock pins,
+then balances each gated branch against the free ones. A macro gate drives
+only its macro's clock pin, so the gate stands where the macro's leaf
+buffer stood, one ICG stage earlier in the tree, and the macro's clock
+arrives about where it did in release 1.3: the earliest macro pin 4.8 ps
+earlier and the latest 11.5 ps later at SS. No macro pin was taken off the
+tree or joined by hand. The hold cells on macro inputs stay at 1,301 (1,295
+in 1.3).
+
+===========================  ========================  ========================
+Clock pins, SS / FF          Release 1.3.1             Release 1.4
+===========================  ========================  ========================
+Register mean                272.7 / 168.2 ps          271.2 / 167.3 ps
+Macro clock pins             257.7 to 262.7 ps (SS)    252.9 to 274.2 ps (SS)
+Macro clock pins             159.6 to 164.7 ps (FF)    155.6 to 174.2 ps (FF)
+Insertion                    286.1 / 180.0 ps          285.6 / 184.4 ps
+Skew                         28.4 / 23.3 ps            32.7 / 29.3 ps
+===========================  ========================  ========================
+
+The enables of the new gates are register outputs or a few gates from one,
+so each settles long before the clock edge at its gate.
+
 Insertion budget
 ----------------
 
@@ -93,15 +127,16 @@ q3           ``7_eco``    extracted                 275.5 ps         30.5 ps    
 4d16787      ``7_eco``    extracted, OpenROAD       267.8 ps         26.8 ps     22.2 ps
 18d7455      ``7_eco``    extracted, OpenROAD       286.1 ps         28.4 ps     23.3 ps
 1.3 fix      ``8_eco``    extracted, OpenROAD       286.1 ps         28.4 ps     23.3 ps
+1.4          ``7_eco``    extracted, OpenROAD       285.6 ps         32.7 ps     29.3 ps
 ===========  ===========  ========================  ===============  ==========  ==========
 
-The metal fix of release 1.3 joins the two ``EVENTS`` flip-flops to the
+In releases 1.3 and 1.3.1, the metal fix joined the two ``EVENTS`` flip-flops to the
 ungated leaves ``clknet_leaf_64_core_clk`` and ``clknet_leaf_54_core_clk``
-and changes no other part of the tree. The router extends each leaf's
-wiring to the new clock pin on M2 to M4 and keeps the rest of it. The tree
-then drives 14,032 register clock pins, and the insertion, the mean and the
-skew are those of 1.2 to 0.1 ps at both corners (``make eco-clock-report``
-on the fix's final layout).
+and changed no other part of the tree. The router extended each leaf's
+wiring to the new clock pin on M2 to M4 and kept the rest of it. The tree
+then drove 14,032 register clock pins, and the insertion, the mean and the
+skew were those of 1.2 to 0.1 ps at both corners, on the fix's final
+layout.
 
 The first tree on the full design came in at 272 ps, under the planned
 345 ps, so the LVT buffers and the M5 and M6 trunk were kept. With the point

@@ -361,6 +361,82 @@ release run of 1.3 and corrected in release 1.3.1.
        build), ``make eco-masks`` and ``make eco-masks-broken``, and the
        release runs of 1.3.1, recorded in its run record.
 
+Revision 1.4
+------------
+
+The plan for release 1.4 (an all-layer revision of 1.3 with a clock gate
+on each candidate and edge-bin macro, on the line-buffer read and write
+clocks and on rarely loaded register banks) was read once against the
+requirements and the released design, across ordinary operation, limits
+and mode changes, and the budgets. It found no failing case in the
+function of the macro gates, whose enable is the macro's own chip enable,
+and found P1 to P3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Gating the four 256-word macros at 3.1% to 3.5% duty removes about
+       10.4 mW and the line-buffer gaps about 2.1 mW, all of it the
+       1.345 pJ that the macro views charge on a deselected clock edge.
+       The register banks are worth about 1 mW. The report would show
+       about 74 mW against 87.5 mW, while a compiled SRAM that charges a
+       tenth of that on a deselected edge would save about 2.3 mW in
+       all. The 87.5 mW also holds the 20 mW IR allowance, which no gate
+       changes.
+     - Serious
+     - The saving is reported in two parts. The registers, clock tree
+       and other logic do not depend on the macro views and have their
+       own target (at most 22.5 mW). The macro part is an upper bound
+       that rests on the views, because a compiled SRAM's deselected
+       energy is not known here. The IR allowance is shown apart from
+       the modelled draw.
+     - The release run's power report split by class, before and after
+       (``make power-classes``), in the 1.4 run record and the
+       integration notes.
+   * - P2
+     - A candidate gate enabled by bank ownership instead of the access
+       keeps the bank's clock running far more often than the access
+       needs. The bench passes, a mutant doing the same is set aside as a
+       change to a RAM's pins while idle, equivalence compares against
+       the same RTL and timing is unchanged. Power rises and nothing
+       fails.
+     - Moderate
+     - The specification gives each gate's reference enable and
+       expected duty on the workload (section Clock gating). A project
+       script counts each gated clock's edges on the workload run and
+       fails on any edge above or outside its reference enable's high
+       cycles, or on a duty above the expected one.
+     - ``make gate-duty`` in CI and in ``make signoff``, and ``make
+       gate-duty-broken``, which fails it on a copy with both candidate
+       gates enabled by ``loop_owns`` as well (9,499 edges against 4,406
+       chip-enable cycles on ``u_cand_ram0``).
+   * - P3
+     - The core-side read-data hold of the register port loads once a
+       read and is reset from ``cfg_rst_n`` through its synchroniser.
+       Gated with the core reset ORed in, a core reset that starts just
+       after a read opens the gate every cycle, the hold reloads before
+       the acknowledge reaches ``cfg_clk``, and ``s_cfg_rdata`` returns
+       the register's reset value.
+     - Moderate
+     - Each gate gets the reset that its own registers use, and every
+       gated bank with reset state is reset by the core reset. The
+       handshake half runs on the ungated clock. The read-data hold
+       behind the register file's gate keeps its load enable (a
+       performed access), so the core reset that opens the gate does not
+       reload it.
+     - The bench run ``test=port_reset,events`` (core reset at 14
+       phases of a read and a write, configuration reset at 10 phases
+       with a read in its first cycle after) on the RTL, and on the
+       synthesized and final netlists in the sign-off command's gate
+       runs.
+
 One risk was noted without a fault. The core_clk insertion delay of an LVT
 tree of this size, with the clock gates and the derate, is expected close to
 the 350 ps limit. The first clock tree run reports it, and SLVT clock

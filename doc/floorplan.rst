@@ -60,9 +60,7 @@ Target                    Result in ``build/aln/``
 ``signoff``               the sign-off run on ``final/``, then the own checks
 ========================  ====================================================
 
-``make`` alone builds everything up to ``final/aln.gds``, and then the
-metal fix of release 1.3 up to ``build/aln_eco/final/aln.gds`` (see Metal
-fix of release 1.3). The sign-off
+``make`` alone builds everything up to ``final/aln.gds``. The sign-off
 reads ``final/aln.def``, ``final/aln.gds`` and the synthesized netlist,
 and ``final/`` also holds the routed netlist, its SDC and its SPEF.
 
@@ -544,6 +542,11 @@ wires and uses no extraction for them, so the figures are estimates.
 
 Metal fix of release 1.3
 ------------------------
+
+This section describes releases 1.3 and 1.3.1. From release 1.4 on, the
+``EVENTS`` logic is ordinary RTL and the metal-fix flow is no longer in the
+working tree. You rebuild 1.3 and 1.3.1 from their own commits (eaa1a89
+and cedc778), where ``make`` gives the final DEFs of 1.3.1 again.
 
 Release 1.3 builds the ``EVENTS`` register (the specification's section
 Event register) from the spares of release 1.2, in V1 and M2 to M4 alone.

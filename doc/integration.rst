@@ -271,55 +271,58 @@ layouts back to back at 1.0 GHz) on the final netlist with its parasitics.
 ===============================  =========================  ===============
 Figure                           Value                      Run
 ===============================  =========================  ===============
-Power, typical, workload         87.5 mW                    release 1.3.1
-Static IR drop, VDD              1.31% (9.15 mV)            release 1.3.1
-Static IR drop, VSS              1.22% (8.53 mV)            release 1.3.1
-Left to the chip grid            1.69% (about 11.8 mV)      release 1.3.1
+Power, typical, workload         72.2 mW                    release 1.4
+Static IR drop, VDD              1.25% (8.72 mV)            release 1.4
+Static IR drop, VSS              1.16% (8.15 mV)            release 1.4
+Left to the chip grid            1.75% (about 12.3 mV)      release 1.4
 ===============================  =========================  ===============
 
-Plan your grid for at most 1.69% of the supply up to the block's M9 pins.
+Plan your grid for at most 1.75% of the supply up to the block's M9 pins.
 All of these figures are estimates, because the macros have typical-only
 views. The worst VDD drop lies at line buffer 5 and the worst VSS drop at
-line buffer 2, both at the west edge of the core (x 6.34 um). Release 1.0
-drew 88.4 mW, with 1.31% and 1.22% of drop; the 10,585 hold buffers that
-release 1.1 no longer needs drew 1.0 mW of it. The 1.2 base of release
-1.3 draws the same 87.5 mW, with the same drop.
+line buffer 2, both at the west edge of the core (x 6.34 um). The drop
+hardly moved from release 1.3.1 (1.31% and 1.22% at 87.5 mW), because it
+is set by the 2 mW allowance of each macro, which sits on the west edge,
+and no clock gate changes that allowance.
 
 The sign-off power report gives each instance's power on the workload.
 ``make power-classes`` (``scripts/power_classes.py``) sorts it by class,
 with the clock-tree and register cells as the command's own clock report
-names them, and fails unless the classes add up to the run's figures:
+names them, and fails unless the classes add up to the run's figures.
+The table gives the two parts apart. The registers, the clock tree and
+the other logic do not depend on the macro views. The macro part rests on
+the views, and the allowance is shown on its own line.
 
-===============================  ==========  ======================================
-Class                            Power       Note
-===============================  ==========  ======================================
-Macros, their Liberty views      44.4 mW     six line buffers 33.1, two candidate
-                                             RAMs 5.6, two bin RAMs 5.6
-Macros, specification allowance  20.0 mW     2 mW for each of the ten
-Registers (14,195 instances)     13.7 mW     the extractor 9.9, the compactor 2.1
-Clock tree (689 cells)           6.1 mW
-Other logic                      3.3 mW      the extractor 2.3
-Total                            87.5 mW
-===============================  ==========  ======================================
+===================================  ==========  ==========  ==========================
+Class                                1.3.1       1.4         Note
+===================================  ==========  ==========  ==========================
+Registers                            13.7 mW     11.8 mW     extractor 9.9 in both
+Clock tree                           6.1 mW      5.2 mW
+Other logic                          3.3 mW      3.4 mW
+Registers, clock tree and logic      23.1 mW     20.3 mW     target at most 22.5 mW
+Macros, their Liberty views          44.4 mW     31.9 mW     an upper bound, see below
+Macros, specification allowance      20.0 mW     20.0 mW     2 mW for each of the ten
+Total                                87.5 mW     72.2 mW     target at most 78.0 mW
+===================================  ==========  ==========  ==========================
 
-By unit, the six line buffers draw 33.1 mW, the extractor 12.1 mW (9.9 mW
-of it in its registers), the clock tree 6.1 mW, the candidate
-RAMs and the bin RAMs 5.6 mW each pair, the compactor 2.2 mW and the
-match and refit engine 0.9 mW; every other unit draws less than 0.4 mW.
-Figures are from the release 1.3.1 run of ``signoff/aln_eco.toml``.
+The figures of 1.4 are from its release build's run of
+``signoff/aln.toml``, those of 1.3.1 from the release run of the metal
+fix's configuration on the same workload.
 
 The macros' views charge their clock pins on every edge, whatever the
 chip enable: 1.345 pJ on each rising and each falling edge, so 2.69 pJ a
-cycle and 2.69 mW at 1.0 GHz for each clock pin, whether the macro is
-accessed or idle. The line buffers' register files have two clock pins
-(read and write), the other macros one, so 16 clock pins give 43.0 mW of
-the views' 44.4 mW; leakage is 1.3 mW (0.13 mW a macro) and the data pins
-draw less than 0.1 mW. The macros' power therefore hardly depends on how
-often they are accessed: an idle macro draws what a busy one does. A
-compiled SRAM that charges less on a
-deselected edge draws less, but what it charges is not known here: renew
-the macro rows with the real views. The 20 mW allowance is on top of the
-views in every figure above, the IR drop included.
+cycle and 2.69 mW at 1.0 GHz for each clock pin that receives the clock.
+In release 1.3.1 every one of the 16 clock pins ran in every cycle, and
+gave 43.0 mW of the views' 44.4 mW. In release 1.4 each candidate and
+edge-bin macro is clocked in 3.2% to 3.5% of the workload's cycles and
+each line-buffer port in about 93.5% (the specification, section Clock
+gating), so the views draw 31.9 mW, 31.0 mW of it in the line buffers.
+The saving of 12.5 mW in the macro part is what the views charge for a
+deselected edge. A compiled SRAM charges less on such an edge, but how
+much is not known here, so treat the macro part of both columns as an
+upper bound and renew it with the real views. The 20 mW allowance is on
+top of the views in every figure above, the IR drop included, and no
+clock gate changes it.
 
 Resets
 ------
@@ -453,6 +456,22 @@ arrive:
   is issued, because the compactor's stall relies on it. The project's own
   macro model behaves so, and a real macro must too.
 
+Release 1.4
+-----------
+
+Release 1.4 is an all-layer revision of 1.3 that gates the clocks of the
+macros and of rarely loaded register banks. Its function, ports,
+registers, die, pin places and supply straps are those of 1.3, and the
+``EVENTS`` register is ordinary logic. You replace all views, the LEF
+abstract included, because every cell and wire may have moved.
+
+Each macro's clock pin is now driven by a clock gate in its wrapper, so
+the macro sees a clock edge only in a cycle with an access. A real SRAM
+that replaces a fake one must accept a clock that stops between accesses,
+and its chip enable must meet setup at the gate, which sits just ahead of
+the macro in the tree. The line buffer's read word stays on the macro
+outputs between reads, as it must (section SRAM macros).
+
 Releases 1.3 and 1.3.1
 ----------------------
 
@@ -468,11 +487,11 @@ ports. The cells, their places and the fill are those of 1.2, and so are
 the die, the pins, the LEF abstract and the supply grid. The revision
 changes six masks: V1, M2, V2, M3, V3 and M4. M1 and every layer from V4
 up are the same as in 1.2 (``make eco-masks`` compares the two GDS files
-layer by layer). The logic is built from 34 spare cells of four groups
+layer by layer in that commit). The logic is built from 34 spare cells of four groups
 beside the register file, and the ``EVENTS`` flip-flops joined two
 ``core_clk`` leaves and scan chain 11, which now holds 937 flip-flops.
-You take the 1.3 views from ``build/aln_eco/views/``, which ``make views``
-writes after the 1.2 views. The spare list there marks the 34 used cells
+You build the 1.3 views in a checkout of cedc778, where ``make views``
+writes them to ``build/aln_eco/views/`` after the 1.2 views. The spare list there marks the 34 used cells
 with the block of the fix that uses them, and every other cell ``free``.
 
 ``EVENTS`` tells the chip's firmware whether the defect classifier held

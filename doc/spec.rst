@@ -432,7 +432,8 @@ Resets
 Each domain has its own active-low reset, synchronised in that domain by a
 two-stage synchroniser. No flip-flop has an asynchronous reset. Control
 state has a synchronous reset and datapath registers have none. The
-synchronised reset is ORed into every clock-gate enable.
+synchronised core reset is ORed into the enable of every clock gate that
+clocks reset state (section Clock gating).
 
 Core reset alone
    ``core_rst_n`` clears all tile state, bank ownership, edge counts,
@@ -502,24 +503,92 @@ Clocking and scan
 asynchronous to it) runs only the pin side of the register port. In the
 ``scan`` mode both clocks shift at 100 MHz from their ports. Every clock
 gate is an ASAP7 ICG cell behind the ``aln_clock_gate`` wrapper, with
-``scan_en`` on its test enable. The extractor, the loader, the pairing and
-refit datapath and the register file each have their own gates. Scan chains
-0 to 14 hold ``core_clk`` registers and chain 15 holds ``cfg_clk``
-registers. No chain crosses a clock domain or ends on a synchroniser's first
-stage.
+``scan_en`` on its test enable, so every gate is open while the chains
+shift. Scan chains 0 to 14 hold ``core_clk`` registers and chain 15 holds
+``cfg_clk`` registers. No chain crosses a clock domain or ends on a
+synchroniser's first stage.
+
+Clock gating
+------------
+
+Revision 1.4 gates the clocks of the macros and of the register banks that
+load in a small share of cycles. The function is that of 1.3 exactly. A
+cycle in which a gate is closed is a cycle in which nothing behind it would
+have changed, because each gate's enable is the condition under which its
+macro or bank samples or loads.
+
+Each candidate and edge-bin macro is clocked through a gate in its SRAM
+wrapper that is enabled by the macro's chip enable (``ce``). Each
+line-buffer register file has one gate on its read clock, enabled by the
+read enable, and one on its write clock, enabled by the write enable.
+The macros have no reset, so no reset enters these gates.
+
+The register banks are gated where one load enable covers enough
+flip-flops to pay for a gate:
+
+- Each of the 32 point-queue entries (31 bits) has its own gate, enabled by
+  the entry's write mask bit, which is a register output.
+- The eight queue slots (248 bits) are clocked only on a step that carries
+  a point, because a slot is read only by a queue write in the next cycle.
+- The compactor's output entry (31 bits), its class and record (35 bits)
+  and the candidate write address and data (72 bits) are clocked only when
+  they are loaded with a value that is used: on a queue take, on a point
+  leaving the queue, and on a candidate write.
+- The region flags (256 bits) are clocked on a point, on the end of a
+  tile's classification and on the core reset.
+- Each of the two configuration copies (35 bits) is clocked on the first
+  beat of a tile of its parity and on the core reset.
+- The result register (64 bits) is clocked only on a hand-off.
+
+The four gates of earlier releases stay as they were: the extractor
+pipeline (enabled while a group is in flight and the compactor does not
+stall), the edge-bin loader (on a record read or merge), the pairing and
+refit datapath (while the loop is busy) and the register file (on a
+performed access).
+
+A gate in front of reset state has that state's own reset ORed into its
+enable. Every such bank is reset by the core reset. The core half of the
+register-port handshake, which ``cfg_rst_n`` resets through its
+synchroniser, runs on the ungated ``core_clk``. The read-data hold behind
+the register file's gate keeps its load enable (a performed access), so a
+core reset, which opens that gate, never reloads a read value that is on
+its way to ``cfg_clk``.
+
+A gate's enable must settle before the clock edge at the gate, which
+arrives earlier than at the registers or the macro behind it. Every enable
+above is a register output or a few gates from one. The match-refit loop
+keeps its 11-cycle path from candidate read address to accumulator
+update, because the candidate gate is enabled by the same chip enable
+that the macro samples.
+
+The table below gives every gate with the flip-flops behind it, the
+reference enable (the condition under which its macro or bank needs an
+edge) and its expected duty, the share of ``core_clk`` cycles of the
+workload run (``+case=workload``) in which the reference enable is high.
+A gate must give no more edges than its reference enable's high cycles, no
+edge in a cycle in which that enable is low, and a duty no higher than the
+expected one by more than 0.5 percentage points or a tenth of it, whichever
+is larger. ``make gate-duty`` checks this on the workload run.
+
+.. csv-table:: Clock gates and their duty on the workload run
+   :file: clock_gates.csv
+   :header-rows: 1
 
 Sizing
 ------
 
-``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gives
-59,464 standard cells at 8 lanes (14,081 registers). The point compactor
+``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gave
+59,464 standard cells at 8 lanes (14,081 registers) in release 1.2, and
+gives 58,811 in release 1.4, with 60 clock gates and the ``EVENTS``
+logic. The point compactor
 takes 5,968 of them, 4,356 more than the one-point-a-group compactor that it
 replaced, which gave 54,541 cells in all (46,354 at 4 lanes). Placement,
 scan, the port buffers, taps and the clock tree bring the block to 64,000
 cells, and hold repair adds 3,080 buffers and delay cells (13,516 in
 release 1.0). With the 969 spare cells of release 1.2 the block holds
 68,337 placed cells at 60.8% utilization after placement and 61.9% in the
-final layout, inside the frozen outline. Four lanes would save about 8,000
+final layout, inside the frozen outline. Release 1.4 holds 67,758 placed
+cells, 3,162 of them hold buffers and delay cells. Four lanes would save about 8,000
 cells and come nearer the planned 50,000, but a beat would then take two
 cycles and a tile 65,536 cycles, twice the required throughput of one tile
 per 32,768 cycles plus line fill. The throughput is the
@@ -593,17 +662,26 @@ change needs a reason from a report, a review finding or a failing test.
 Release
 -------
 
+Release 1.4 of the block is an all-layer revision of release 1.3 that
+gates the clocks of the macros and of rarely loaded register banks
+(section Clock gating). Its function is that of 1.3 exactly. The
+``EVENTS`` logic is ordinary RTL, and the testbench is the 1.3 bench, which
+is the 1.2 bench with its ``EVENTS`` checks. The cases, the outline, the
+floorplan, the pins, the spare-cell plan, the modes, the clocks and the
+port budgets are those of 1.3. The metal-fix flow of 1.3 is no longer in
+the working tree, and releases 1.3 and 1.3.1 are rebuilt from their own
+commits. The README names the release commit and gives its figures.
+
 Release 1.3 of the block is a metal-only revision of release 1.2 that adds
 the ``EVENTS`` register (section Event register). The RTL, the testbench,
-the cases, the constraints and the flow of 1.2 are kept as they are and
-rebuild the 1.2 layout exactly. The RTL of 1.3 is that of 1.2 with
-``eco/rtl.patch`` applied, and its testbench is 1.2's with
-``eco/tb.patch``, which only adds checks. Both are applied by ``make`` to
-copies under ``build/aln_eco/``. The logic is built from 34 spare cells of
+the cases, the constraints and the flow of 1.2 were kept as they were and
+rebuilt the 1.2 layout exactly. The RTL of 1.3 was that of 1.2 with
+``eco/rtl.patch`` applied, and its testbench was 1.2's with
+``eco/tb.patch``, which only added checks. Both were applied by ``make`` to
+copies under ``build/aln_eco/`` (commit eaa1a89). The logic is built from 34 spare cells of
 the 1.2 layout, in V1 and M2 to M4 alone, by a script on the base's routed
 database (the Franeker-ALN floorplan document, Metal fix of release 1.3),
-and ``signoff/aln_eco.toml`` signs it off with the same limits. The
-README names the release commit and gives its figures.
+and ``signoff/aln_eco.toml`` signed it off with the same limits.
 
 Release 1.3.1 (commit cedc778) is the layout of release 1.3, signed off
 as a whole, in the whole sign-off run and in the release run. Its
