@@ -151,7 +151,47 @@ because ``loop_owns`` covers only the pairing of a tile.
 Release build
 -------------
 
-@RELEASE_BUILD@
+The release commit is 0a0aaaa. It was built from a clean checkout of that
+commit, beside the lock folder, with an empty build folder, by ``make
+signoff THREADS=8`` in 33 minutes (a CI run of the same tree shared the
+machine for 14 of them). The final DEF has the SHA-256
+``25427c33c15964f9299efe6511b3ffe6ac2257d26e771b2eee964683af556fe1``, the
+same as the development build from which ``runs/signoff.csv`` was
+recorded, so the ``record`` check compares the same layout. From the
+sign-off run of ``make signoff``::
+
+  PASS  slack        36 of 36 items passed
+  PASS  power        4 of 4 items passed
+          pass total: 72.17 mW on the run case=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed
+          pass drop/VDD: 1.246 % (at most 3), 8.72 mV at u_lb_ram5.u_macro (6.34, 166.272)
+          pass drop/VSS: 1.1643 % (at most 3), 8.15 mV at u_lb_ram2.u_macro (6.34, 77.712)
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  SIGNOFF PASS aln: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check of ``make signoff`` passed: the floorplan and spare
+checks of the placed and final layout and their broken copies, the
+endpoint check and its broken copy, the views check at SS and FF, the
+SLVT share, scan shift through all 16 chains, the four-state reset check,
+both equivalence proofs, the clock report, the hold classes, the port
+nets, the spare join trial, the duty check and its broken copy, and the
+power by class. The own figures::
+
+  clock_report: slow mean  271.2 ps, skew  32.7 ps, macros  252.9 to  274.2 ps
+  clock_report: fast mean  167.3 ps, skew  29.3 ps, macros  155.6 to  174.2 ps
+  hold_classes: macro pins                        1301       848        -
+  hold_classes: 3162 hold buffers in 7_eco
+  vt_share: SLVT 8.7% (limit 35%)
+  check: ok   969 spare cells, 1.43% of 67758 placed cells (range 1.0% to 2.0%), 122.17 um2, 1.13% of their area
+
+``signoff run signoff/aln.toml --release`` on the same build, with its own
+``--out``, in 15 minutes, while the own checks ran::
+
+  SIGNOFF PASS aln: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME) passed on the same tree in 14
+minutes.
 
 Figures
 -------

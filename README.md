@@ -41,12 +41,15 @@ checkout of cedc778 with an empty build folder (2026-12-23, 7 minutes)
 gave the base's final DEF (SHA-256 ef84e467…) and the fix's final DEF
 (679cdb59…) of the 1.3.1 release build again.
 
-Release 1.4 is commit @REL@, and it is signed off. From a clean checkout of that
+Release 1.4 is commit 0a0aaaa, and it is signed off. From a clean checkout of that
 commit with an empty build folder, `make signoff THREADS=8` gave SIGNOFF
-PASS for `aln` (28 checks passed, `record` against
-[runs/signoff.csv](runs/signoff.csv)), and every own check passed. `signoff
+PASS for `aln` (29 checks passed, `record` against
+[runs/signoff.csv](runs/signoff.csv) among them) in 33 minutes, and every
+own check passed. The final DEF (SHA-256 25427c33…) is the development
+build's, from which `runs/signoff.csv` was recorded. `signoff
 run signoff/aln.toml --release` on the same build gave SIGNOFF PASS. The
-record is [runs/release-1.4.rst](runs/release-1.4.rst).
+record is [runs/release-1.4.rst](runs/release-1.4.rst). Later commits
+change records and documents only.
 
 Open items and known weaknesses:
 
@@ -77,12 +80,12 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures of release 1.4 (@REL@, `make signoff` and the release run from a
+Figures of release 1.4 (0a0aaaa, `make signoff` and the release run from a
 clean checkout, sign-off command and own scripts) against the release
 build of 1.3.1 (cedc778). The sign-off command measures the rows without a
 note; "own" marks the project's own scripts.
 
-| Target | Specification | 1.3.1 (cedc778) | 1.4 (@REL@) |
+| Target | Specification | 1.3.1 (cedc778) | 1.4 (0a0aaaa) |
 |---|---|---|---|
 | core_clk setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV; at least +25.0 ps | +30.8 ps, +739.6 ps | +39.6 ps, +735.7 ps |
 | Setup at TT and FF (func) | | +155.2 ps, +223.2 ps | +161.8 ps, +229.7 ps |
@@ -118,7 +121,7 @@ note; "own" marks the project's own scripts.
 | 1.2 | 18d7455 | layout only: 57 spare groups (969 cells) for metal-only fixes | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
 | 1.3 | eaa1a89 | metal only: `EVENTS` at 0x0D on 34 spare cells in V1 and M2 to M4, RTL and bench as patches in `eco/` | `aln` SIGNOFF PASS, `aln_eco` one item open (`frozen` M1, a fault of the plan) ([runs/release-1.3.rst](runs/release-1.3.rst)) |
 | 1.3.1 | cedc778 | the 1.3 layout, signed off: `[frozen]` layers V4 to M9, M1 held by the mask comparison | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_eco` from a clean checkout ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)) |
-| 1.4 | @REL@ | all layers: 60 clock gates on the macros and rarely loaded register banks, `EVENTS` as RTL, metal-fix flow retired | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.rst](runs/release-1.4.rst)) |
+| 1.4 | 0a0aaaa | all layers: 60 clock gates on the macros and rarely loaded register banks, `EVENTS` as RTL, metal-fix flow retired | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.rst](runs/release-1.4.rst)) |
 
 Each release builds from its own commit. In a clean checkout of cedc778
 (1.3.1) `make` gives both final DEFs of 1.3.1 again (checked for 1.4, see
