@@ -12,6 +12,7 @@
 #   PNR            the layout tool, followed by a script of OpenROAD commands
 #   SIM            the simulator, four-state; add SIM_NETLIST_FLAGS for netlists
 #   SCAN_SIM       the simulator for the scan shift test
+#   BENCH_BUILD    builds the testbench once: OUT TOP FILE... gives OUT/bench
 #   LANES (8 or 4), SYNTH_THREADS, RTL_SOURCES (from design.json), SYNTH_SDC,
 #   SYNTH_DIR, SYNTH_NETLIST, SYNTH_SDC_COPY, EQUIV_DIR, PLACED_NETLIST,
 #   FINAL_NETLIST
@@ -151,6 +152,8 @@ SIM = poppy sim --threads 1
 SIM_CELL_MODELS = build/aln/sim/cells.v
 SIM_NETLIST_FLAGS = -nospecify -v $(SIM_CELL_MODELS)
 SCAN_SIM = $(SIM) -nospecify --top scan_shift_tb
+# The testbench built once in the compiled mode, for runs at other periods
+BENCH_BUILD = sh tools/bench_build.sh
 
 .PHONY: sim-models
 sim-models: $(SIM_CELL_MODELS)
