@@ -223,6 +223,7 @@ signoff: gds views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) own-checks
 	$(MAKE) gate-duty gate-duty-broken
+	$(MAKE) bench-periods bench-periods-broken
 	$(MAKE) power-classes
 
 # Workload power by class and unit, from the sign-off power report
@@ -238,7 +239,7 @@ unit-tests:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
-ci: unit-tests bench-check reset-x gate-duty gate-duty-broken check check-spares-broken endpoints-broken equiv-placed early
+ci: unit-tests bench-check bench-periods bench-periods-broken reset-x gate-duty gate-duty-broken check check-spares-broken endpoints-broken equiv-placed early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
@@ -247,3 +248,4 @@ clean:
 # Outputs of the later stages
 -include flow/stages.mk
 include tests/duty/duty.mk
+include tests/periods/periods.mk

@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=random +valid_pct=70 +ready_pct=60 +seed=1",
-      "+case=r1",
-      "+case=r2",
-      "+case=r3",
-      "+case=r4",
-      "+case=r9",
-      "+case=reset",
-      "+case=corner",
-      "+case=sq20,sq60,burst,dense,stop,flush",
-      "+case=b2b +valid_pct=70 +ready_pct=60 +seed=2",
-      "+test=port_reset +events"
+      "+case=random +valid_pct=70 +ready_pct=60 +seed=1 +cfg_ppm=310",
+      "+case=r1 +cfg_ppm=-270",
+      "+case=r2 +cfg_ppm=450",
+      "+case=r3 +cfg_ppm=-380",
+      "+case=r4 +cfg_ppm=220",
+      "+case=r9 +cfg_ppm=-460",
+      "+case=reset +cfg_ppm=340",
+      "+case=corner +cfg_ppm=-290",
+      "+case=sq20,sq60,burst,dense,stop,flush +cfg_ppm=410",
+      "+case=b2b +valid_pct=70 +ready_pct=60 +seed=2 +cfg_ppm=-350",
+      "+test=port_reset +events +cfg_ppm=280"
     ]
   },
   "spec": "doc/spec.rst",

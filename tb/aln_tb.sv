@@ -131,10 +131,43 @@ module aln_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // Start cfg_clk at an odd offset so that its edges never meet core_clk edges.
+  // cfg_clk runs at 250 MHz plus an offset of +cfg_ppm=N parts per million
+  // (0 by default), from an odd start. At the nominal 4.0 ns and a core_clk
+  // period that divides it, every cfg_clk edge meets core_clk at one phase;
+  // with an offset the phase sweeps all of core_clk's period in the course
+  // of a run. Each toggle is scheduled from the start time, so the rounding
+  // of a delay to 1 ps never adds up.
+  int cfg_ppm = 0;
+  real cfg_half_ns = 2.0;
+
   initial begin
+    real start_ns;
+    real next_ns;
+    longint unsigned toggles;
+    void'($value$plusargs("cfg_ppm=%d", cfg_ppm));
+    cfg_half_ns = 2.0 / (1.0 + real'(cfg_ppm) * 1.0e-6);
     #1.37;
-    forever #2.0 cfg_clk = ~cfg_clk;
+    start_ns = $realtime;
+    toggles = 0;
+    forever begin
+      toggles++;
+      next_ns = start_ns + real'(toggles) * cfg_half_ns;
+      #(next_ns - $realtime) cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // Edge times as seen, for the cycles that the bench aims at
+  realtime core_first_edge = 0;
+  realtime core_edge_time = 0;
+  realtime cfg_first_edge = 0;
+  realtime cfg_edge_time = 0;
+  longint unsigned cfg_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edges++;
+    cfg_edge_time = $realtime;
+    if (cfg_edges == 1)
+      cfg_first_edge = $realtime;
   end
 
   // Error reporting
@@ -146,6 +179,10 @@ module aln_tb;
   endtask
 
   task automatic finish_run();
+    if (cycle > 1 && cfg_edges > 1)
+      $display("[%0d] clock periods seen: core_clk %0.6f ns, cfg_clk %0.6f ns", cycle,
+               (core_edge_time - core_first_edge) / real'(cycle - 1),
+               (cfg_edge_time - cfg_first_edge) / real'(cfg_edges - 1));
     $display("[%0d] %0d errors, %0d result mismatches", cycle, errors, mismatches);
     if (errors == 0 && mismatches == 0)
       $display("BENCH PASS");
@@ -540,6 +577,61 @@ module aln_tb;
     port_rdata_seen = s_cfg_rdata;
   end
 
+  // Aiming at a core_clk cycle from the edges seen. The interface document
+  // counts an access cycle in core_clk edges after cfg_clk edge 1, and an
+  // edge within a flip-flop's window of edge 1 can be counted either way, so
+  // the bench aims only from an edge 1 that lies at least AIM_CLEARANCE_NS
+  // from every core_clk rising edge.
+  localparam real AIM_CLEARANCE_NS = 0.1;
+  localparam int AIM_TRIES = 4000;
+
+  // Mean periods over the whole run; read at a core_clk falling edge
+  function automatic real core_period_seen();
+    return (core_edge_time - core_first_edge) / real'(cycle - 1);
+  endfunction
+
+  function automatic real cfg_period_seen();
+    return (cfg_edge_time - cfg_first_edge) / real'(cfg_edges - 1);
+  endfunction
+
+  // The cycle that ends at the last core_clk rising edge before time_ns, and
+  // the distance from time_ns to the nearest core_clk rising edge
+  function automatic longint unsigned core_cycle_at(input real time_ns, output real clearance);
+    real period;
+    real edges;
+    real since;
+    period = core_period_seen();
+    edges = $floor((time_ns - core_first_edge) / period);
+    since = time_ns - (core_first_edge + edges * period);
+    clearance = since < period - since ? since : period - since;
+    return longint'(edges) + 1;
+  endfunction
+
+  // At a cfg_clk rising edge, plan edge 1 `ahead` cfg_clk periods later, and
+  // go on to the next edge until that edge 1 lies clear of core_clk. Returns
+  // at the core_clk falling edge after the planning edge, with the cycle that
+  // holds edge 1; the request is to be raised at the falling cfg_clk edge
+  // before the rising edge `ahead - 1` periods after the planning edge.
+  task automatic plan_edge_one(input int ahead, output longint unsigned edge_one_cycle);
+    real seen;
+    real clearance;
+    int tries;
+    tries = 0;
+    forever begin
+      @(posedge cfg_clk);
+      seen = $realtime;
+      @(negedge core_clk);
+      if (cycle < 2 || cfg_edges < 2)
+        abort_run("too few clock edges seen to aim at a cycle");
+      edge_one_cycle = core_cycle_at(seen + real'(ahead) * cfg_period_seen(), clearance);
+      if (clearance >= AIM_CLEARANCE_NS)
+        break;
+      tries++;
+      if (tries > AIM_TRIES)
+        abort_run($sformatf("no cfg_clk edge clear of core_clk by %0.3f ns in %0d tries", AIM_CLEARANCE_NS, tries));
+    end
+  endtask
+
   // Result sink
   int results_received = 0;
   int epoch_results = 0;
@@ -648,6 +740,9 @@ module aln_tb;
 
   always @(posedge core_clk) begin
     cycle++;
+    core_edge_time = $realtime;
+    if (cycle == 1)
+      core_first_edge = $realtime;
     core_reset_samples = {core_reset_samples[1:0], core_rst_n};
     // The synchronised reset is surely asserted when core_rst_n was low two edges ago.
     in_reset = !core_reset_samples[2];
@@ -814,6 +909,9 @@ module aln_tb;
   bit edge_burst = 1'b0;
   bit edge_jump = 1'b0;
   int edge_jump_index = 0;
+  // A one-beat edge record offered while edge_probe is set, outside the case's sets
+  bit edge_probe = 1'b0;
+  localparam logic [71:0] EDGE_PROBE_DATA = 72'h2A_0123_4567_89AB_CDEF;
 
   always @(posedge core_clk) begin
     bit fresh;
@@ -827,7 +925,11 @@ module aln_tb;
       edge_jump = 1'b0;
       fresh = 1'b1;
     end
-    if (edge_hold || edge_index >= edge_total)
+    if (edge_probe) begin
+      n_edge_data <= EDGE_PROBE_DATA;
+      n_edge_last <= 1'b1;
+      n_edge_valid <= 1'b1;
+    end else if (edge_hold || edge_index >= edge_total)
       n_edge_valid <= 1'b0;
     else if (fresh) begin
       if (edge_burst || roll(1, valid_pct)) begin
@@ -1024,10 +1126,37 @@ module aln_tb;
     end
   endtask
 
+  // A cfg reset of four cycles on an idle port, then an access. cfg_rst_n
+  // rises after edge C0, the synchroniser ends the reset at C2, and the first
+  // cycle out of it ends at C3. With start 0 the request rises with
+  // cfg_rst_n and is held through the synchroniser; with start 2 it rises
+  // at the falling edge in the first cycle out of reset and is first sampled
+  // at C3; with start 3 the same a cycle later.
+  task automatic cfg_reset_then_access(input int start, input bit write, input logic [7:0] address,
+                                       input logic [31:0] data, output logic [31:0] value, output bit done);
+    cfg_rst_n <= 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    if (start != 0) begin
+      repeat (start) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+    end
+    port_access(write, address, data, value, done);
+  endtask
+
+  function automatic string cfg_start_name(input int start);
+    return start == 0 ? "held through the cfg reset" : start == 2 ? "in the first cycle after a cfg reset"
+                      : "in the second cycle after a cfg reset";
+  endfunction
+
   // Mid-traffic cfg reset on an idle port, then an access in its first cycle
   task automatic cfg_reset_in_traffic();
     logic [31:0] value;
+    logic [31:0] saved;
+    logic [31:0] pattern;
     bit done;
+    int started;
+    int start;
     port_take();
     $display("[%0d] cfg reset in mid-traffic", cycle);
     cfg_rst_n <= 1'b0;
@@ -1038,6 +1167,37 @@ module aln_tb;
     @(posedge cfg_clk);
     port_access(1'b0, ADDR_STATUS, '0, value, done);
     check_read("STATUS.BUSY in mid-tile", ADDR_STATUS, 32'h2, 32'h2, value);
+
+    // A write and a read after each start, with the tile running. The tile
+    // copied its configuration at its first beat, and the value is put back
+    // before the next tile starts.
+    started = tiles_started;
+    @(posedge cfg_clk);
+    port_access(1'b0, ADDR_MAG_THRESHOLD, '0, saved, done);
+    for (int index = 0; index < 3; index++) begin
+      start = index == 0 ? 0 : index + 1;
+      pattern = 32'h1555 ^ 32'(index);
+      @(posedge cfg_clk);
+      cfg_reset_then_access(start, 1'b1, ADDR_MAG_THRESHOLD, pattern, value, done);
+      if (!done)
+        report_error($sformatf("write %s in mid-traffic abandoned", cfg_start_name(start)));
+      @(posedge cfg_clk);
+      cfg_reset_then_access(start, 1'b0, ADDR_MAG_THRESHOLD, '0, value, done);
+      $display("[%0d] cfg reset in mid-traffic, write and read %s: MAG_THRESHOLD 0x%04h", cycle,
+               cfg_start_name(start), value);
+      if (!done)
+        report_error($sformatf("read %s in mid-traffic abandoned", cfg_start_name(start)));
+      else
+        check_read($sformatf("write and read %s in mid-traffic", cfg_start_name(start)),
+                   ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, pattern, value);
+    end
+    @(posedge cfg_clk);
+    port_access(1'b1, ADDR_MAG_THRESHOLD, saved, value, done);
+    @(posedge cfg_clk);
+    port_access(1'b0, ADDR_STATUS, '0, value, done);
+    check_read("STATUS.BUSY in mid-tile after the cfg resets", ADDR_STATUS, 32'h2, 32'h2, value);
+    if (tiles_started != started)
+      report_error("a tile started while MAG_THRESHOLD held a trial value");
     port_give();
   endtask
 
@@ -1433,6 +1593,125 @@ module aln_tb;
     end
   endtask
 
+  // An access aimed at the release of a core reset. The reset is planned
+  // around the access, from the edges seen, so that the access cycle lies
+  // `offset` cycles after the first core_clk cycle out of the synchronised
+  // reset (-1 is its last cycle in reset). In that first cycle a pixel beat
+  // and an edge record are offered, which must be refused while CTRL.ENABLE
+  // is 0, and e_res_ready is high, with no result to give. MAG_THRESHOLD
+  // holds 0x0AAA before the reset, so a read returns the reset value and a
+  // write must hold its value after it.
+  localparam int AIMED_RESET_CYCLES = 6;
+  localparam logic [79:0] PIXEL_PROBE_DATA = 80'h3FF_0155_02AA_03C3_0F0F;
+  longint unsigned aimed_edge_one = 0;
+
+  task automatic core_reset_aimed(input bit write, input int offset, input string round_label);
+    longint unsigned edge_one_cycle;
+    longint unsigned access_cycle;
+    longint unsigned first_cycle;
+    longint unsigned release_edge;
+    logic [31:0] value;
+    logic [31:0] after;
+    bit done;
+    bit model_in_reset;
+    bit model_out;
+    string label;
+    string kind;
+    string aim;
+    kind = write ? "write" : "read";
+    aim = offset < 0 ? "the last cycle in reset" : offset == 0 ? "the first cycle out of reset"
+                     : "the second cycle out of reset";
+    label = $sformatf("%s, %s aimed at %s of a core reset", round_label, kind, aim);
+    queue_write(ADDR_MAG_THRESHOLD, 32'h0AAA, "MAG_THRESHOLD before an aimed core reset");
+    drain_queue();
+    port_take();
+    pixel_quiet = 1'b1;
+    edge_quiet = 1'b1;
+
+    // Edge 0 is two cfg_clk edges after the planning edge, edge 1 three
+    plan_edge_one(3, edge_one_cycle);
+    access_cycle = edge_one_cycle + 4;
+    first_cycle = access_cycle - longint'(offset);
+    // core_rst_n rises after release_edge; the synchroniser ends the reset
+    // two edges later, and the first cycle out of it ends at first_cycle
+    release_edge = first_cycle - 3;
+    if (release_edge < cycle + 1 + AIMED_RESET_CYCLES)
+      abort_run($sformatf("%s: reset planned to end in cycle %0d, too soon after cycle %0d", label, release_edge, cycle));
+    model_in_reset = 1'b0;
+    model_out = 1'b0;
+    fork
+      begin
+        // Reset around the access, with the offers in the first cycle out of it
+        @(core_sampled);
+        core_rst_n <= 1'b0;
+        while (cycle < release_edge)
+          @(core_sampled);
+        core_rst_n <= 1'b1;
+        @(core_sampled);
+        @(negedge core_clk);
+        edge_probe = 1'b1;
+        @(core_sampled);
+        model_in_reset = in_reset;
+        w_pix_data <= PIXEL_PROBE_DATA;
+        w_pix_last <= 1'b0;
+        w_pix_valid <= 1'b1;
+        @(negedge core_clk);
+        edge_probe = 1'b0;
+        @(core_sampled);
+        model_out = !in_reset;
+        w_pix_valid <= 1'b0;
+        if (cycle != first_cycle || !model_in_reset || !model_out)
+          abort_run($sformatf("%s: the bench's reset plan missed, first cycle %0d planned %0d", label, cycle, first_cycle));
+      end
+      begin
+        // Raise the request before edge 0, as the clear trials do
+        @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        s_cfg_write <= write;
+        s_cfg_addr <= ADDR_MAG_THRESHOLD;
+        s_cfg_wdata <= write ? 32'h0555 : 32'h0;
+        s_cfg_req <= 1'b1;
+        @(posedge cfg_clk);
+        fork
+          begin
+            @(posedge cfg_clk);
+            aimed_edge_one = cycle;
+          end
+        join_none
+        port_access(write, ADDR_MAG_THRESHOLD, 32'h0555, value, done);
+      end
+    join
+    if (aimed_edge_one != edge_one_cycle)
+      report_error($sformatf("%s: cfg_clk edge 1 in cycle %0d, planned %0d", label, aimed_edge_one, edge_one_cycle));
+    if (!done)
+      report_error($sformatf("%s: access abandoned", label));
+    @(posedge cfg_clk);
+    port_access(1'b0, ADDR_MAG_THRESHOLD, '0, after, done);
+    port_give();
+    if (write)
+      $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, read back 0x%03h", cycle, label,
+               access_cycle, release_edge, after);
+    else
+      $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, read 0x%03h", cycle, label,
+               access_cycle, release_edge, value);
+    if (write)
+      check_read(label, ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, 32'h0555, after);
+    else begin
+      check_read(label, ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, RESET_MAG_THRESHOLD, value);
+      check_read({label, ", read again"}, ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, RESET_MAG_THRESHOLD, after);
+    end
+
+    // A beat kept from the first cycle would start a tile once ENABLE is set
+    queue_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {label, ": STATUS"});
+    queue_write(ADDR_CTRL, 32'h1, {label, ": CTRL.ENABLE"});
+    queue_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {label, ": no tile from the refused beat"});
+    queue_read(ADDR_TILES, 32'hFFFF_FFFF, 32'h0, {label, ": TILES"});
+    queue_write(ADDR_CTRL, 32'h0, {label, ": CTRL cleared"});
+    drain_queue();
+    pixel_quiet = 1'b0;
+    edge_quiet = 1'b0;
+  endtask
+
   // Register-port handshake against a core reset
   task automatic core_reset_port_test();
     logic [31:0] value;
@@ -1487,6 +1766,10 @@ module aln_tb;
           else if (after != 32'h0555 && after != RESET_MAG_THRESHOLD)
             report_error($sformatf("write, core reset at %s: read back 0x%08h", phase_name(phase, delay), after));
         end
+
+        // Accesses aimed at the release of a core reset
+        for (int offset = -1; offset <= 1; offset++)
+          core_reset_aimed(write[0], offset, $sformatf("round %0d", round));
       end
     end
 
@@ -1633,7 +1916,7 @@ module aln_tb;
   // cycle. The held result is taken in cycle T, the finished one is offered
   // from T+2, and ready is low in T+2 alone.
   task automatic clear_trial(input int held, input int offset);
-    longint unsigned period;
+    longint unsigned edge_one_cycle;
     longint unsigned access_cycle;
     longint unsigned event_cycle;
     longint unsigned take_cycle;
@@ -1644,14 +1927,12 @@ module aln_tb;
     label = offset < 0 ? "one cycle before" : offset == 0 ? "in" : "one cycle after";
     label = {"event ", label, " the access cycle of a clear"};
 
-    // Count core_clk edges in a cfg_clk period
+    // Plan the access from the edges seen: edge 0 is the next cfg_clk rising
+    // edge and edge 1 the one after, and the access cycle ends at the fourth
+    // core_clk rising edge after edge 1
     port_take();
-    period = cycle;
-    @(posedge cfg_clk);
-    period = cycle - period;
-
-    // Plan the access from this edge: edge 0 is the next and edge 1 the one after
-    access_cycle = cycle + 2 * period + 4;
+    plan_edge_one(2, edge_one_cycle);
+    access_cycle = edge_one_cycle + 4;
     event_cycle = access_cycle + longint'(offset);
     take_cycle = event_cycle - 2;
     trace_count = 0;
@@ -1831,13 +2112,14 @@ module aln_tb;
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("seed=%d", seed));
     events_run = $test$plusargs("events");
+    void'($value$plusargs("cfg_ppm=%d", cfg_ppm));
     if (valid_pct < 1 || valid_pct > 100 || ready_pct < 1 || ready_pct > 100)
       abort_run("valid_pct and ready_pct must lie in 1 to 100");
     seed_word = 32'(seed);
     for (int stream = 0; stream < 3; stream++)
       random_state[stream] = (seed_word * 32'h9E3779B1) ^ (32'h1234_5678 + 32'(stream) * 32'h6A09E667) | 32'h1;
-    $display("aln_tb: case '%s' test '%s' valid %0d%% ready %0d%% seed %0d core_clk %0.3f ns",
-             case_name, test_name, valid_pct, ready_pct, seed, period_ns);
+    $display("aln_tb: case '%s' test '%s' valid %0d%% ready %0d%% seed %0d core_clk %0.3f ns cfg_clk %0.6f ns (%0d ppm)",
+             case_name, test_name, valid_pct, ready_pct, seed, period_ns, 4.0 / (1.0 + real'(cfg_ppm) * 1.0e-6), cfg_ppm);
 
     if (case_name != "")
       run_cases();
