@@ -74,13 +74,73 @@ edge 1. Counting the ``core_clk`` rising edges after edge 1 from 1, the
 access cycle is the cycle that ends at ``core_clk`` edge 4. A write takes
 effect at that edge, so the register holds the new value from edge 4 on,
 and a read returns the value that the register holds in the access cycle.
-This holds for an access that starts with ``s_cfg_ack`` low, at the
-specified clock frequencies, while the core is out of reset. A
-``core_clk`` edge that falls within a flip-flop's setup and hold window
-around ``cfg_clk`` edge 1 can be counted either way, so a testbench that
-aims at the access cycle keeps the clock edges apart (half a ``core_clk``
-period serves). During a core reset the access waits, as the
+This holds for an access that starts with ``s_cfg_ack`` low, with
+``cfg_clk`` at 250 MHz and ``core_clk`` at any period from 0.8 to 1.0 ns,
+at any phase between the two clocks, while the core is out of reset.
+Edges count at their times at the flip-flops. A ``core_clk`` edge that
+falls within the setup and hold window of the request synchroniser's first
+flip-flop around edge 1 can be counted either way, so the access cycle is
+exact only where no ``core_clk`` edge lies within that window. A testbench
+computes it from the times of the two clocks' edges and aims at an access
+cycle only where edge 1 lies clear of every ``core_clk`` edge; the
+Franeker-ALN testbench keeps 100 ps (the specification's section
+Verification). During a core reset the access waits, as the
 specification's section on resets says.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin passes through a two-stage synchroniser in its domain. Call
+the first rising edge of the domain's clock that samples the pin high R1.
+The synchronised reset ends at the next edge, R2, and the first cycle out
+of reset is the cycle that ends at R3. For the core reset these are
+``core_clk`` edges and for the configuration reset ``cfg_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Port
+     - What an access or beat in the first cycle out of reset gets
+   * - Core
+     - Register port
+     - An access whose access cycle is that cycle is performed in it: a read
+       returns the reset value, and a write holds its value from R3 on. An
+       access whose access cycle falls in the last cycle of reset waits and
+       is performed in the same first cycle; one a cycle later is performed
+       a cycle later.
+   * - Core
+     - ``w_pix``
+     - A beat offered in that cycle is refused: ``CTRL.ENABLE`` is 0 and no
+       tile is in progress. The block keeps nothing of it, so no tile starts
+       when ``ENABLE`` is set later without a new beat.
+   * - Core
+     - ``n_edge``
+     - A record offered in that cycle is refused, as no started tile owns an
+       edge set.
+   * - Core
+     - ``e_res``
+     - ``e_res_valid`` stays low whatever ``e_res_ready`` is: a core reset
+       leaves no result to give.
+   * - Configuration
+     - Register port
+     - A request first sampled at R3 (raised in the first cycle out of
+       reset) starts a new access, performed as usual: a read returns the
+       value that the configuration reset left, and a write takes effect. A
+       request held through the reset is also first sampled at R3 and taken
+       the same way; one raised a cycle later is taken a cycle later.
+   * - Configuration
+     - ``w_pix``, ``n_edge``, ``e_res``
+     - Not affected: beats, records and results go on through the reset and
+       its first cycle.
+
+The testbench applies each row: the core-reset rows in each of the 14
+phase rounds of its port-reset run, with the access cycle aimed at the last
+cycle in reset, the first cycle out of it and the one after, for a read and
+a write; the configuration-reset rows in every case run, halfway through
+the first tile, with a write and a read for a request held through the
+reset, one first sampled at R3 and one a cycle later.
 
 Registers
 ~~~~~~~~~

@@ -652,6 +652,58 @@ within 80 ps, because the deskew block and the classifier are balanced to
 that latency at their interface flip-flops. The budget and the tree are
 derived in the Franeker-ALN clock tree document.
 
+Verification
+------------
+
+The testbench ``tb/aln_tb.sv`` drives the block at its ports alone and
+checks every result against the reference model's, with the cases in
+``tests/cases/``. Its list of twelve runs stands in ``design.json``, and the
+sign-off command runs it on the RTL, the synthesized netlist and the final
+netlist at a ``core_clk`` period of 1.0 ns (``+period_ns``).
+
+``cfg_clk`` runs at 250 MHz plus an offset of ``+cfg_ppm=N`` parts per
+million, from an odd start of 1.37 ns. The workload run keeps the nominal
+4.0 ns. The other eleven runs, each of which uses the register port, run at
+offsets between -460 and +450 ppm, so ``cfg_clk``'s edges drift against
+``core_clk`` by 0.9 to 1.8 ps a cycle and sweep every phase of its period
+within each run (at +280 ppm, the port-reset run's, one sweep takes 893
+``cfg_clk`` cycles, and the run lasts about 75 sweeps). Each toggle of
+``cfg_clk`` is scheduled from the clock's start, so the rounding of a delay
+to 1 ps never adds up. ``make bench-periods`` builds the bench once and
+runs the whole list at 0.9, 0.833 and 0.8 ns as well, each run with its
+offset. In a zero-delay simulation only the order of the two clocks' edges
+counts. At 1.0 and 0.8 ns, which divide 4.0 ns, the offset changes that
+order only where edges come within its drift of each other; 0.9 and
+0.833 ns change it from one ``cfg_clk`` cycle to the next.
+
+Where the bench aims at an exact ``core_clk`` cycle, it computes it from
+the edges that it has seen: the mean period of each clock since the run
+began and the times of the last edges give the time of ``cfg_clk`` edge 1
+and the count of ``core_clk`` edges after it, as the Franeker-ALN interface
+document defines the access cycle (Register port). It aims only from an
+edge 1 at least 100 ps from every ``core_clk`` edge, and waits a
+``cfg_clk`` cycle at a time for one. The timed clears of ``EVENTS``
+(section Event register) and the accesses aimed at the end of a core reset
+are planned this way, and each checks that edge 1 fell in the planned
+cycle.
+
+The port-reset run applies a core reset at 14 phases of a read and of a
+write, and in each of those rounds aims three more accesses at a core reset
+of its own: with the access cycle in the last cycle of the reset, in the
+first cycle out of it and in the one after, for a read and a write. In the
+first cycle out of reset it offers a pixel beat and an edge record, which
+must be refused, holds ``e_res_ready`` high, and then sets ``CTRL.ENABLE``
+to show that no tile starts from the refused beat. Every case run applies
+configuration resets halfway through its first tile, with a write and a
+read for a request held through the reset, one first sampled at the edge
+that ends the first cycle out of it and one a cycle later. The outcomes are
+in the interface document's table (First access after a reset).
+
+``make bench-periods-broken`` shows the bench failing on a copy of the RTL
+whose acknowledge to ``cfg_clk`` is a pulse of four ``core_clk`` cycles.
+The whole list passes on it at the nominal relation, and runs at the
+shorter periods fail on an acknowledge that no ``cfg_clk`` edge sampled.
+
 RTL freeze
 ----------
 
