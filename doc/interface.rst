@@ -75,17 +75,20 @@ access cycle is the cycle that ends at ``core_clk`` edge 4. A write takes
 effect at that edge, so the register holds the new value from edge 4 on,
 and a read returns the value that the register holds in the access cycle.
 This holds for an access that starts with ``s_cfg_ack`` low, with
-``cfg_clk`` at 250 MHz and ``core_clk`` at any period from 0.8 to 1.0 ns,
-at any phase between the two clocks, while the core is out of reset.
-Edges count at their times at the flip-flops. A ``core_clk`` edge that
-falls within the setup and hold window of the request synchroniser's first
-flip-flop around edge 1 can be counted either way, so the access cycle is
-exact only where no ``core_clk`` edge lies within that window. A testbench
-computes it from the times of the two clocks' edges and aims at an access
-cycle only where edge 1 lies clear of every ``core_clk`` edge; the
-Franeker-ALN testbench keeps 100 ps (the specification's section
-Verification). During a core reset the access waits, as the
-specification's section on resets says.
+``cfg_clk`` at 250 MHz and ``core_clk`` at any period from 0.8 to 1.0 ns
+(in function; the layout is timed at 1.0 ns), at any phase between the two
+clocks, while the core is out of reset.
+Counting the ``cfg_clk`` rising edges after the ``core_clk`` edge that
+ends the cycle in which the core performs the access from 1, ``s_cfg_ack``
+rises at edge 3, with the read data. Edges count at their times at the
+flip-flops. A rising edge of one clock that falls within the setup and
+hold window of a synchroniser's first flip-flop around a rising edge of
+the other can be counted either way, so both counts are exact only where
+the edges lie apart. A testbench computes them from the times of the two
+clocks' edges, and aims at an access cycle only where edge 1 lies clear of
+every ``core_clk`` rising edge; the Franeker-ALN testbench keeps 100 ps (the
+specification's section Verification). During a core reset the access
+waits, as the specification's section on resets says.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,20 +112,24 @@ of reset is the cycle that ends at R3. For the core reset these are
        returns the reset value, and a write holds its value from R3 on. An
        access whose access cycle falls in the last cycle of reset waits and
        is performed in the same first cycle; one a cycle later is performed
-       a cycle later.
+       a cycle later. ``s_cfg_ack`` rises at the third ``cfg_clk`` edge after
+       the cycle in which the access is performed.
    * - Core
      - ``w_pix``
-     - A beat offered in that cycle is refused: ``CTRL.ENABLE`` is 0 and no
-       tile is in progress. The block keeps nothing of it, so no tile starts
+     - A beat offered in that cycle is refused, even where ``CTRL.ENABLE``
+       was set and a tile was in progress when the reset started: the reset
+       clears both. The block keeps nothing of the beat, so no tile starts
        when ``ENABLE`` is set later without a new beat.
    * - Core
      - ``n_edge``
-     - A record offered in that cycle is refused, as no started tile owns an
-       edge set.
+     - A record offered in that cycle is refused, even where an edge set was
+       being loaded when the reset started, as no started tile owns an edge
+       set.
    * - Core
      - ``e_res``
-     - ``e_res_valid`` stays low whatever ``e_res_ready`` is: a core reset
-       leaves no result to give.
+     - ``e_res_valid`` is low, with ``e_res_ready`` high or low. A result
+       that was offered and held when the reset started is withdrawn and is
+       not offered again.
    * - Configuration
      - Register port
      - A request first sampled at R3 (raised in the first cycle out of
@@ -135,12 +142,14 @@ of reset is the cycle that ends at R3. For the core reset these are
      - Not affected: beats, records and results go on through the reset and
        its first cycle.
 
-The testbench applies each row: the core-reset rows in each of the 14
-phase rounds of its port-reset run, with the access cycle aimed at the last
-cycle in reset, the first cycle out of it and the one after, for a read and
-a write; the configuration-reset rows in every case run, halfway through
-the first tile, with a write and a read for a request held through the
-reset, one first sampled at R3 and one a cycle later.
+The testbench applies each row. Its port-reset run aims, in each of its
+14 phase rounds, a read and a write at the last cycle of a core reset, the
+first cycle out of it (with a tile and an edge set in flight) and the one
+after, and holds a result over one more core reset. Every case run applies
+configuration resets halfway through its first tile, with a write and a
+read for a request held through the reset, one first sampled at R3 and one
+a cycle later, and then one after another from the end of the first tile
+until a result transfers while one is in progress, each with a read.
 
 Registers
 ~~~~~~~~~

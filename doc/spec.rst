@@ -667,9 +667,10 @@ million, from an odd start of 1.37 ns. The workload run keeps the nominal
 offsets between -460 and +450 ppm, so ``cfg_clk``'s edges drift against
 ``core_clk`` by 0.9 to 1.8 ps a cycle and sweep every phase of its period
 within each run (at +280 ppm, the port-reset run's, one sweep takes 893
-``cfg_clk`` cycles, and the run lasts about 75 sweeps). Each toggle of
-``cfg_clk`` is scheduled from the clock's start, so the rounding of a delay
-to 1 ps never adds up. ``make bench-periods`` builds the bench once and
+``cfg_clk`` cycles, and the run lasts about 88 sweeps). Each toggle of
+either clock is scheduled from the clock's start, so the rounding of a
+delay to 1 ps never adds up (at 0.833 ns each half period is 416 or
+417 ps). ``make bench-periods`` builds the bench once and
 runs the whole list at 0.9, 0.833 and 0.8 ns as well, each run with its
 offset. In a zero-delay simulation only the order of the two clocks' edges
 counts. At 1.0 and 0.8 ns, which divide 4.0 ns, the offset changes that
@@ -679,25 +680,33 @@ order only where edges come within its drift of each other; 0.9 and
 Where the bench aims at an exact ``core_clk`` cycle, it computes it from
 the edges that it has seen: the mean period of each clock since the run
 began and the times of the last edges give the time of ``cfg_clk`` edge 1
-and the count of ``core_clk`` edges after it, as the Franeker-ALN interface
-document defines the access cycle (Register port). It aims only from an
-edge 1 at least 100 ps from every ``core_clk`` edge, and waits a
-``cfg_clk`` cycle at a time for one. The timed clears of ``EVENTS``
-(section Event register) and the accesses aimed at the end of a core reset
-are planned this way, and each checks that edge 1 fell in the planned
-cycle.
+and the count of ``core_clk`` rising edges after it, as the Franeker-ALN
+interface document defines the access cycle (Register port). It aims only
+from an edge 1 at least 100 ps from every ``core_clk`` rising edge, and
+waits a ``cfg_clk`` cycle at a time for one. The timed clears of
+``EVENTS`` (section Event register) and the accesses aimed at the end of a
+core reset are planned this way, and each checks that edge 1 fell in the
+planned cycle.
 
 The port-reset run applies a core reset at 14 phases of a read and of a
-write, and in each of those rounds aims three more accesses at a core reset
-of its own: with the access cycle in the last cycle of the reset, in the
-first cycle out of it and in the one after, for a read and a write. In the
-first cycle out of reset it offers a pixel beat and an edge record, which
-must be refused, holds ``e_res_ready`` high, and then sets ``CTRL.ENABLE``
-to show that no tile starts from the refused beat. Every case run applies
-configuration resets halfway through its first tile, with a write and a
-read for a request held through the reset, one first sampled at the edge
-that ends the first cycle out of it and one a cycle later. The outcomes are
-in the interface document's table (First access after a reset).
+write. In each of those rounds it aims three more reads and writes at a
+core reset of its own, with ``CTRL.ENABLE`` set before it: the access cycle
+falls in the last cycle of the reset, in the first cycle out of it (with
+eight pixel beats and three edge records taken before the reset) or in the
+one after. The bench checks that ``s_cfg_ack`` rises at the third
+``cfg_clk`` edge after the cycle in which the access is performed, which
+it also keeps clear of ``cfg_clk`` edges. In the first cycle out of reset
+it offers a pixel beat and an edge record, which must be refused, with
+``e_res_ready`` high, and it then sets ``CTRL.ENABLE`` to show that no
+tile starts from the refused beat. Last, it holds the result of a flat
+tile over one more core reset and checks that the result is not offered
+again. Every case run applies configuration resets halfway through its
+first tile, with a write and a read for a request held through the reset,
+one first sampled at the edge that ends the first cycle out of it and one
+a cycle later. From the end of the first tile it repeats configuration
+resets, each with a read of ``ID``, until a result transfers during one.
+The outcomes are in the interface document's table (First access after a
+reset).
 
 ``make bench-periods-broken`` shows the bench failing on a copy of the RTL
 whose acknowledge to ``cfg_clk`` is a pulse of four ``core_clk`` cycles.
@@ -713,6 +722,14 @@ change needs a reason from a report, a review finding or a failing test.
 
 Release
 -------
+
+Release 1.4.1 of the block is the layout of release 1.4 with a new
+testbench (section Verification). The RTL, the cases, the constraints and
+the flow are those of 1.4, and the final DEF has 1.4's SHA-256. The bench
+drives ``cfg_clk`` with a frequency offset in eleven of its twelve runs,
+aims at exact cycles from the edges that it sees, and applies an access in
+the first cycle out of each reset, and its list passes at ``core_clk``
+periods of 1.0, 0.9, 0.833 and 0.8 ns.
 
 Release 1.4 of the block is an all-layer revision of release 1.3 that
 gates the clocks of the macros and of rarely loaded register banks

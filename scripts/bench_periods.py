@@ -1,12 +1,4 @@
-"""The testbench's list of runs at other core_clk periods.
-
-The bench is built once from design.json's sources, the macro models and
-the bench files, and every entry of the bench list runs at each period given,
-with +period_ns added last as the sign-off command adds it. A run passes
-when its last printed line is BENCH PASS and no line says BENCH FAIL or
-ERROR. A build that fails, a run that crashes, runs past its time limit or
-prints no verdict fails the check.
-"""
+"""Testbench list at other core_clk periods."""
 
 import argparse
 import concurrent.futures

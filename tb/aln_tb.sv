@@ -126,9 +126,16 @@ module aln_tb;
   longint unsigned idle_allowance = 0;
 
   // Clocks
+  // Schedule each toggle from time 0, as for cfg_clk below, so that a period
+  // such as 0.833 ns keeps its mean
   initial begin
+    longint unsigned toggles;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    toggles = 0;
+    forever begin
+      toggles++;
+      #(real'(toggles) * period_ns / 2.0 - $realtime) core_clk = ~core_clk;
+    end
   end
 
   // cfg_clk runs at 250 MHz plus an offset of +cfg_ppm=N parts per million
@@ -577,11 +584,10 @@ module aln_tb;
     port_rdata_seen = s_cfg_rdata;
   end
 
-  // Aiming at a core_clk cycle from the edges seen. The interface document
-  // counts an access cycle in core_clk edges after cfg_clk edge 1, and an
-  // edge within a flip-flop's window of edge 1 can be counted either way, so
-  // the bench aims only from an edge 1 that lies at least AIM_CLEARANCE_NS
-  // from every core_clk rising edge.
+  // Aim at core_clk cycles from the edges seen. An access cycle is counted
+  // in core_clk edges after cfg_clk edge 1, and an edge within a flip-flop's
+  // window of edge 1 can be counted either way, so aim only from an edge 1
+  // at least AIM_CLEARANCE_NS from every core_clk rising edge.
   localparam real AIM_CLEARANCE_NS = 0.1;
   localparam int AIM_TRIES = 4000;
 
@@ -608,22 +614,37 @@ module aln_tb;
   endfunction
 
   // At a cfg_clk rising edge, plan edge 1 `ahead` cfg_clk periods later, and
-  // go on to the next edge until that edge 1 lies clear of core_clk. Returns
-  // at the core_clk falling edge after the planning edge, with the cycle that
-  // holds edge 1; the request is to be raised at the falling cfg_clk edge
-  // before the rising edge `ahead - 1` periods after the planning edge.
-  task automatic plan_edge_one(input int ahead, output longint unsigned edge_one_cycle);
+  // go on to the next edge until that edge 1 lies clear of core_clk. The
+  // request is then raised at the falling edge before edge 0. With
+  // perform_after 0 or more, the edge that ends the cycle in which the core
+  // performs the access (the access cycle's, plus perform_after) must lie
+  // clear of cfg_clk too, and ack_time is the third cfg_clk rising edge
+  // after it, at which s_cfg_ack rises. Returns at a core_clk falling edge.
+  task automatic plan_edge_one(input int ahead, input int perform_after, output longint unsigned edge_one_cycle,
+                               output real ack_time);
     real seen;
     real clearance;
+    real cfg_period;
+    real perform_time;
+    real after_perform;
     int tries;
     tries = 0;
+    ack_time = 0.0;
     forever begin
       @(posedge cfg_clk);
       seen = $realtime;
       @(negedge core_clk);
       if (cycle < 2 || cfg_edges < 2)
         abort_run("too few clock edges seen to aim at a cycle");
-      edge_one_cycle = core_cycle_at(seen + real'(ahead) * cfg_period_seen(), clearance);
+      cfg_period = cfg_period_seen();
+      edge_one_cycle = core_cycle_at(seen + real'(ahead) * cfg_period, clearance);
+      if (clearance >= AIM_CLEARANCE_NS && perform_after >= 0) begin
+        perform_time = core_first_edge + real'(edge_one_cycle + 4 + longint'(perform_after) - 1) * core_period_seen();
+        after_perform = $ceil((perform_time - seen) / cfg_period) * cfg_period + seen - perform_time;
+        if (after_perform < AIM_CLEARANCE_NS || cfg_period - after_perform < AIM_CLEARANCE_NS)
+          clearance = 0.0;
+        ack_time = perform_time + after_perform + 2.0 * cfg_period;
+      end
       if (clearance >= AIM_CLEARANCE_NS)
         break;
       tries++;
@@ -715,6 +736,9 @@ module aln_tb;
   bit pixel_fire;
   bit edge_fire;
   bit result_fire;
+  longint unsigned pixel_transfers = 0;
+  longint unsigned edge_transfers = 0;
+  longint unsigned result_transfers = 0;
   bit in_reset;
   bit reset_near;
   event core_sampled;
@@ -783,6 +807,12 @@ module aln_tb;
       compare_result(e_res_data_s);
       results_received++;
     end
+    if (pixel_fire)
+      pixel_transfers++;
+    if (edge_fire)
+      edge_transfers++;
+    if (result_fire)
+      result_transfers++;
 
     // Count the cycles in which an offered beat is refused
     if (stall_window >= 0 && reset_acted && !reset_near && w_pix_valid_s && !w_pix_ready_s)
@@ -909,8 +939,12 @@ module aln_tb;
   bit edge_burst = 1'b0;
   bit edge_jump = 1'b0;
   int edge_jump_index = 0;
-  // A one-beat edge record offered while edge_probe is set, outside the case's sets
+  // Records outside the case's sets: one offered in each cycle while
+  // edge_probe is set, and edge_feed more offered until they transfer, the
+  // last of them with n_edge_last if edge_feed_last is set
   bit edge_probe = 1'b0;
+  int edge_feed = 0;
+  bit edge_feed_last = 1'b0;
   localparam logic [71:0] EDGE_PROBE_DATA = 72'h2A_0123_4567_89AB_CDEF;
 
   always @(posedge core_clk) begin
@@ -925,9 +959,15 @@ module aln_tb;
       edge_jump = 1'b0;
       fresh = 1'b1;
     end
+    if (edge_feed != 0 && n_edge_valid_s && n_edge_ready_s)
+      edge_feed--;
     if (edge_probe) begin
       n_edge_data <= EDGE_PROBE_DATA;
       n_edge_last <= 1'b1;
+      n_edge_valid <= 1'b1;
+    end else if (edge_feed != 0) begin
+      n_edge_data <= EDGE_PROBE_DATA;
+      n_edge_last <= edge_feed == 1 && edge_feed_last;
       n_edge_valid <= 1'b1;
     end else if (edge_hold || edge_index >= edge_total)
       n_edge_valid <= 1'b0;
@@ -1127,15 +1167,18 @@ module aln_tb;
   endtask
 
   // A cfg reset of four cycles on an idle port, then an access. cfg_rst_n
-  // rises after edge C0, the synchroniser ends the reset at C2, and the first
-  // cycle out of it ends at C3. With start 0 the request rises with
-  // cfg_rst_n and is held through the synchroniser; with start 2 it rises
-  // at the falling edge in the first cycle out of reset and is first sampled
-  // at C3; with start 3 the same a cycle later.
+  // falls and rises at falling edges, so that every simulator first samples
+  // it high at C1; the synchroniser ends the reset at C2, and the first cycle
+  // out of it ends at C3. With start 0 the request rises with cfg_rst_n and
+  // is held through the synchroniser; with start 2 it rises at the falling
+  // edge in the first cycle out of reset and is first sampled at C3; with
+  // start 3 the same a cycle later.
   task automatic cfg_reset_then_access(input int start, input bit write, input logic [7:0] address,
                                        input logic [31:0] data, output logic [31:0] value, output bit done);
+    @(negedge cfg_clk);
     cfg_rst_n <= 1'b0;
     repeat (4) @(posedge cfg_clk);
+    @(negedge cfg_clk);
     cfg_rst_n <= 1'b1;
     if (start != 0) begin
       repeat (start) @(posedge cfg_clk);
@@ -1157,7 +1200,13 @@ module aln_tb;
     bit done;
     int started;
     int start;
+    longint unsigned pixels;
+    longint unsigned edges;
+    longint unsigned results;
     port_take();
+    pixels = pixel_transfers;
+    edges = edge_transfers;
+    results = result_transfers;
     $display("[%0d] cfg reset in mid-traffic", cycle);
     cfg_rst_n <= 1'b0;
     repeat (4) @(posedge cfg_clk);
@@ -1168,20 +1217,18 @@ module aln_tb;
     port_access(1'b0, ADDR_STATUS, '0, value, done);
     check_read("STATUS.BUSY in mid-tile", ADDR_STATUS, 32'h2, 32'h2, value);
 
-    // A write and a read after each start, with the tile running. The tile
-    // copied its configuration at its first beat, and the value is put back
-    // before the next tile starts.
+    // Try each start with a write and a read. The tile copied its
+    // configuration at its first beat, and the value is put back before the
+    // next tile starts.
     started = tiles_started;
     @(posedge cfg_clk);
     port_access(1'b0, ADDR_MAG_THRESHOLD, '0, saved, done);
     for (int index = 0; index < 3; index++) begin
       start = index == 0 ? 0 : index + 1;
       pattern = 32'h1555 ^ 32'(index);
-      @(posedge cfg_clk);
       cfg_reset_then_access(start, 1'b1, ADDR_MAG_THRESHOLD, pattern, value, done);
       if (!done)
         report_error($sformatf("write %s in mid-traffic abandoned", cfg_start_name(start)));
-      @(posedge cfg_clk);
       cfg_reset_then_access(start, 1'b0, ADDR_MAG_THRESHOLD, '0, value, done);
       $display("[%0d] cfg reset in mid-traffic, write and read %s: MAG_THRESHOLD 0x%04h", cycle,
                cfg_start_name(start), value);
@@ -1198,8 +1245,53 @@ module aln_tb;
     check_read("STATUS.BUSY in mid-tile after the cfg resets", ADDR_STATUS, 32'h2, 32'h2, value);
     if (tiles_started != started)
       report_error("a tile started while MAG_THRESHOLD held a trial value");
+    $display("[%0d] cfg resets done: %0d pixel beats, %0d edge records and %0d results transferred meanwhile",
+             cycle, pixel_transfers - pixels, edge_transfers - edges, result_transfers - results);
     port_give();
   endtask
+
+  // After the first tile ends, repeat a cfg reset and a read of ID, with
+  // the three starts in turn, until a result transfers during one of them
+  localparam int CFG_RESET_TRIES = 400;
+  bit cfg_loop_busy = 1'b0;
+
+  task automatic cfg_reset_at_result();
+    logic [31:0] value;
+    bit done;
+    bit result_seen;
+    int start;
+    int tries;
+    longint unsigned pixels;
+    longint unsigned edges;
+    longint unsigned results;
+    cfg_loop_busy = 1'b1;
+    while (tile_end_cycle.size() == 0)
+      @(core_sampled);
+    $display("[%0d] cfg resets until a result transfers", cycle);
+    pixels = pixel_transfers;
+    edges = edge_transfers;
+    results = result_transfers;
+    result_seen = 1'b0;
+    tries = 0;
+    while (!result_seen && tries < CFG_RESET_TRIES && results_received < expect_count) begin
+      start = tries % 3 == 0 ? 0 : tries % 3 + 1;
+      port_take();
+      results = result_transfers;
+      cfg_reset_then_access(start, 1'b0, ADDR_ID, '0, value, done);
+      if (!done)
+        report_error($sformatf("read of ID %s abandoned", cfg_start_name(start)));
+      else
+        check_read($sformatf("ID %s", cfg_start_name(start)), ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, value);
+      result_seen = result_transfers != results;
+      port_give();
+      tries++;
+    end
+    $display("[%0d] %0d cfg resets: %0d pixel beats, %0d edge records and %0d results transferred meanwhile%s",
+             cycle, tries, pixel_transfers - pixels, edge_transfers - edges, result_transfers - results,
+             result_seen ? ", the last during a reset and its access" : ", none during a reset and its access");
+    cfg_loop_busy = 1'b0;
+  endtask
+
 
   // Source stop: no beat is offered until the results owed so far arrive
   task automatic stop_source(input int tile);
@@ -1296,6 +1388,11 @@ module aln_tb;
     start_epoch();
     enable_and_start(0);
 
+    // Reset the port around the first results
+    fork
+      cfg_reset_at_result();
+    join_none
+
     tile = 0;
     stuck = 1'b0;
     while (tile < tile_count) begin
@@ -1351,6 +1448,8 @@ module aln_tb;
 
     // Collect the remaining results
     wait_results(expect_count);
+    while (cfg_loop_busy)
+      @(posedge core_clk);
     w_pix_valid <= 1'b0;
     pixel_quiet = 1'b0;
     idle_allowance = 0;
@@ -1596,40 +1695,80 @@ module aln_tb;
   // An access aimed at the release of a core reset. The reset is planned
   // around the access, from the edges seen, so that the access cycle lies
   // `offset` cycles after the first core_clk cycle out of the synchronised
-  // reset (-1 is its last cycle in reset). In that first cycle a pixel beat
-  // and an edge record are offered, which must be refused while CTRL.ENABLE
-  // is 0, and e_res_ready is high, with no result to give. MAG_THRESHOLD
-  // holds 0x0AAA before the reset, so a read returns the reset value and a
-  // write must hold its value after it.
+  // reset (-1 is its last cycle in reset). CTRL.ENABLE is set before the
+  // reset, and with `traffic` a tile and an edge set are in flight, so that
+  // only the reset can make the block refuse the pixel beat and the edge
+  // record offered in the first cycle out of it. MAG_THRESHOLD holds 0x0AAA
+  // before the reset, so a read returns the reset value and a write must
+  // hold its value after it. s_cfg_ack must rise at the third cfg_clk edge
+  // after the access is performed, which fixes the cycle it was performed in.
   localparam int AIMED_RESET_CYCLES = 6;
+  localparam int TRAFFIC_BEATS = 8;
+  localparam int TRAFFIC_RECORDS = 3;
+  localparam int FEED_LIMIT = 200;
   localparam logic [79:0] PIXEL_PROBE_DATA = 80'h3FF_0155_02AA_03C3_0F0F;
   longint unsigned aimed_edge_one = 0;
+  real aimed_ack_seen = 0.0;
 
-  task automatic core_reset_aimed(input bit write, input int offset, input string round_label);
+  // Offer beats of one flat tile until `count` transfer
+  task automatic feed_pixels(input int count, input string label);
+    int taken;
+    int waited;
+    taken = 0;
+    waited = 0;
+    w_pix_data <= PIXEL_PROBE_DATA;
+    w_pix_last <= 1'b0;
+    w_pix_valid <= 1'b1;
+    while (taken < count) begin
+      @(core_sampled);
+      if (pixel_fire) begin
+        taken++;
+        waited = 0;
+        w_pix_last <= count == TILE_BEATS && taken == TILE_BEATS - 1;
+      end else if (++waited > FEED_LIMIT)
+        abort_run($sformatf("%s: pixel beat %0d not taken in %0d cycles", label, taken, FEED_LIMIT));
+    end
+    w_pix_valid <= 1'b0;
+    w_pix_last <= 1'b0;
+  endtask
+
+  task automatic core_reset_aimed(input bit write, input int offset, input bit traffic, input string round_label);
     longint unsigned edge_one_cycle;
     longint unsigned access_cycle;
     longint unsigned first_cycle;
     longint unsigned release_edge;
+    real ack_time;
     logic [31:0] value;
     logic [31:0] after;
     bit done;
     bit model_in_reset;
     bit model_out;
+    bit first_offers;
     string label;
     string kind;
     string aim;
+    string flight;
     kind = write ? "write" : "read";
     aim = offset < 0 ? "the last cycle in reset" : offset == 0 ? "the first cycle out of reset"
                      : "the second cycle out of reset";
-    label = $sformatf("%s, %s aimed at %s of a core reset", round_label, kind, aim);
+    flight = traffic ? " with a tile in flight" : "";
+    label = $sformatf("%s, %s aimed at %s of a core reset%s", round_label, kind, aim, flight);
     queue_write(ADDR_MAG_THRESHOLD, 32'h0AAA, "MAG_THRESHOLD before an aimed core reset");
+    queue_write(ADDR_CTRL, 32'h1, "CTRL.ENABLE before an aimed core reset");
     drain_queue();
     port_take();
-    pixel_quiet = 1'b1;
-    edge_quiet = 1'b1;
+
+    // Start a tile and an edge set
+    if (traffic) begin
+      edge_feed_last = 1'b0;
+      edge_feed = TRAFFIC_RECORDS;
+      feed_pixels(TRAFFIC_BEATS, label);
+      while (edge_feed != 0)
+        @(core_sampled);
+    end
 
     // Edge 0 is two cfg_clk edges after the planning edge, edge 1 three
-    plan_edge_one(3, edge_one_cycle);
+    plan_edge_one(3, offset < 0 ? 1 : 0, edge_one_cycle, ack_time);
     access_cycle = edge_one_cycle + 4;
     first_cycle = access_cycle - longint'(offset);
     // core_rst_n rises after release_edge; the synchroniser ends the reset
@@ -1639,11 +1778,15 @@ module aln_tb;
       abort_run($sformatf("%s: reset planned to end in cycle %0d, too soon after cycle %0d", label, release_edge, cycle));
     model_in_reset = 1'b0;
     model_out = 1'b0;
+    first_offers = 1'b0;
+    aimed_ack_seen = 0.0;
     fork
       begin
         // Reset around the access, with the offers in the first cycle out of it
         @(core_sampled);
         core_rst_n <= 1'b0;
+        pixel_quiet = 1'b1;
+        edge_quiet = 1'b1;
         while (cycle < release_edge)
           @(core_sampled);
         core_rst_n <= 1'b1;
@@ -1659,8 +1802,9 @@ module aln_tb;
         edge_probe = 1'b0;
         @(core_sampled);
         model_out = !in_reset;
+        first_offers = w_pix_valid_s && n_edge_valid_s && e_res_ready_s;
         w_pix_valid <= 1'b0;
-        if (cycle != first_cycle || !model_in_reset || !model_out)
+        if (cycle != first_cycle || !model_in_reset || !model_out || !first_offers)
           abort_run($sformatf("%s: the bench's reset plan missed, first cycle %0d planned %0d", label, cycle, first_cycle));
       end
       begin
@@ -1677,6 +1821,12 @@ module aln_tb;
             @(posedge cfg_clk);
             aimed_edge_one = cycle;
           end
+          begin
+            do
+              @(negedge cfg_clk);
+            while (!s_cfg_ack);
+            aimed_ack_seen = $realtime;
+          end
         join_none
         port_access(write, ADDR_MAG_THRESHOLD, 32'h0555, value, done);
       end
@@ -1685,15 +1835,18 @@ module aln_tb;
       report_error($sformatf("%s: cfg_clk edge 1 in cycle %0d, planned %0d", label, aimed_edge_one, edge_one_cycle));
     if (!done)
       report_error($sformatf("%s: access abandoned", label));
+    else if (aimed_ack_seen <= ack_time || aimed_ack_seen >= ack_time + cfg_period_seen())
+      report_error($sformatf("%s: s_cfg_ack first seen high at %0.3f ns, planned to rise at %0.3f ns", label,
+                             aimed_ack_seen, ack_time));
     @(posedge cfg_clk);
     port_access(1'b0, ADDR_MAG_THRESHOLD, '0, after, done);
     port_give();
     if (write)
-      $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, read back 0x%03h", cycle, label,
-               access_cycle, release_edge, after);
+      $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, acknowledged as planned, read back 0x%03h",
+               cycle, label, access_cycle, release_edge, after);
     else
-      $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, read 0x%03h", cycle, label,
-               access_cycle, release_edge, value);
+      $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, acknowledged as planned, read 0x%03h",
+               cycle, label, access_cycle, release_edge, value);
     if (write)
       check_read(label, ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, 32'h0555, after);
     else begin
@@ -1702,6 +1855,7 @@ module aln_tb;
     end
 
     // A beat kept from the first cycle would start a tile once ENABLE is set
+    queue_read(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, {label, ": CTRL"});
     queue_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {label, ": STATUS"});
     queue_write(ADDR_CTRL, 32'h1, {label, ": CTRL.ENABLE"});
     queue_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {label, ": no tile from the refused beat"});
@@ -1710,6 +1864,54 @@ module aln_tb;
     drain_queue();
     pixel_quiet = 1'b0;
     edge_quiet = 1'b0;
+  endtask
+
+  // A result offered and held when a core reset starts is withdrawn, and
+  // the first cycle out of reset offers nothing while e_res_ready is high
+  localparam int RESULT_WAIT = 20000;
+
+  task automatic core_reset_result_held();
+    longint unsigned release_edge;
+    int waited;
+    $display("[%0d] core reset with a result held", cycle);
+    queue_write(ADDR_CTRL, 32'h1, "CTRL.ENABLE before a held result");
+    drain_queue();
+    sink_ready_from = '1;
+    sink_low_cycle = 0;
+    sink_planned = 1'b1;
+
+    // Give one flat tile and a one-record edge set
+    edge_feed_last = 1'b1;
+    edge_feed = 1;
+    feed_pixels(TILE_BEATS, "tile before a held result");
+    waited = 0;
+    while (!e_res_valid_s) begin
+      @(core_sampled);
+      if (++waited > RESULT_WAIT)
+        abort_run($sformatf("no result %0d cycles after the flat tile", RESULT_WAIT));
+    end
+    $display("[%0d] result offered and held", cycle);
+
+    // Reset with the result held, and raise e_res_ready from the release on
+    repeat (10) @(core_sampled);
+    core_rst_n <= 1'b0;
+    release_edge = cycle + 1 + AIMED_RESET_CYCLES;
+    sink_ready_from = release_edge;
+    while (cycle < release_edge)
+      @(core_sampled);
+    core_rst_n <= 1'b1;
+    repeat (3) @(core_sampled);
+    if (in_reset || !e_res_ready_s || e_res_valid_s)
+      report_error($sformatf("first cycle out of a core reset with a result held: e_res_valid %0b, e_res_ready %0b",
+                             e_res_valid_s, e_res_ready_s));
+    repeat (200) @(core_sampled);
+    if (results_received != 0)
+      report_error("a result held over a core reset transferred after it");
+    sink_planned = 1'b0;
+    ready_pct = 100;
+    queue_read(ADDR_TILES, 32'hFFFF_FFFF, 32'h0, "TILES after a held result and a core reset");
+    queue_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a held result and a core reset");
+    drain_queue();
   endtask
 
   // Register-port handshake against a core reset
@@ -1769,7 +1971,7 @@ module aln_tb;
 
         // Accesses aimed at the release of a core reset
         for (int offset = -1; offset <= 1; offset++)
-          core_reset_aimed(write[0], offset, $sformatf("round %0d", round));
+          core_reset_aimed(write[0], offset, offset == 0, $sformatf("round %0d", round));
       end
     end
 
@@ -1816,6 +2018,9 @@ module aln_tb;
       end
       port_give();
     end
+
+    // A result held over a core reset
+    core_reset_result_held();
   endtask
 
   // EVENTS against a held sink, a clear and both resets
@@ -1917,6 +2122,7 @@ module aln_tb;
   // from T+2, and ready is low in T+2 alone.
   task automatic clear_trial(input int held, input int offset);
     longint unsigned edge_one_cycle;
+    real ack_time;
     longint unsigned access_cycle;
     longint unsigned event_cycle;
     longint unsigned take_cycle;
@@ -1931,7 +2137,7 @@ module aln_tb;
     // edge and edge 1 the one after, and the access cycle ends at the fourth
     // core_clk rising edge after edge 1
     port_take();
-    plan_edge_one(2, edge_one_cycle);
+    plan_edge_one(2, -1, edge_one_cycle, ack_time);
     access_cycle = edge_one_cycle + 4;
     event_cycle = access_cycle + longint'(offset);
     take_cycle = event_cycle - 2;

@@ -1,15 +1,4 @@
-"""The bench on a copy of the RTL whose fault shows only at some clock phases.
-
-The copy's register file sends its acknowledge to the cfg_clk side as a pulse
-of four core_clk cycles instead of a level held until the request falls. At
-the nominal clocks four core_clk cycles are one cfg_clk period, so some
-cfg_clk edge always falls within the pulse and every access completes. At a
-shorter core_clk period the pulse is shorter than a cfg_clk period, and an
-acknowledge that no cfg_clk edge samples leaves its access hanging. The
-check passes when the whole list passes at the nominal relation (1.0 ns,
-+cfg_ppm=0 first, so that the offset of each run is overridden) and some run
-fails at the shorter periods on a missing acknowledge.
-"""
+"""Bench periods on a copy with a pulsed acknowledge."""
 
 import argparse
 import json
