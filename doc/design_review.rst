@@ -91,9 +91,12 @@ residuals in the cases are in pixels unless a unit is given.
      - The core half of the handshake is reset by ``cfg_rst_n``
        synchronised into core_clk, not by ``core_rst_n``. A core reset can
        then only delay the answer to a new request.
-     - Bench run ``reset`` (core reset at each phase of a read and a write,
-       and an access in the first cycle after each reset ends). Four-state
-       simulation after reset.
+     - Bench run ``test=port_reset`` (core reset at 14 phases of a read
+       and a write; in each round, accesses aimed at the last cycle in a
+       core reset, the first cycle out of it and the one after; a read
+       raised as each of 10 configuration resets ends) and the
+       configuration resets of every case run. Four-state simulation after
+       reset.
    * - R6
      - ``s_cfg_addr``, ``s_cfg_wdata`` and ``s_cfg_write`` went straight to
        core_clk registers. An input delay of 1.6 ns (40% of 4 ns) against

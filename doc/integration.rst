@@ -456,6 +456,19 @@ arrive:
   is issued, because the compactor's stall relies on it. The project's own
   macro model behaves so, and a real macro must too.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes only the testbench and the documents. Its RTL and
+layout are those of 1.4 (the final DEF has the same SHA-256), so the views
+of 1.4 stand and nothing is to be replaced at the top. The interface
+document now gives what an access or beat gets in the first cycle out of
+each reset (First access after a reset), and states that the access cycle
+holds at any ``core_clk`` period from 0.8 to 1.0 ns and any phase between
+the two clocks; the bench's list passes on the RTL at 1.0, 0.9, 0.833 and
+0.8 ns. That is function alone: the layout is timed and signed off at
+1.0 ns.
+
 Release 1.4
 -----------
 

@@ -86,6 +86,6 @@ macro clock pin one level up the tree gave 3,841 at the tree but 7,980 in
 the end, because the long clock wire to each macro left hold at the macro
 inputs at 6.8 ps in the routed stage.
 
-Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), release-1.3.1 (the 1.3 layout signed off), release-1.4 (clock gating, with its builds), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
+Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), release-1.3.1 (the 1.3 layout signed off), release-1.4 (clock gating, with its builds), release-1.4.1 (the bench at every clock phase and at shorter core_clk periods), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
 the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.

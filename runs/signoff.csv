@@ -9,7 +9,7 @@ aln,exceptions,14
 aln,hold_slack_ns,0.019152
 aln,max_delays_ns,1
 aln,period_ns,1
-aln,power_mw,72.174
+aln,power_mw,72.1737
 aln,setup_slack_ns,0.039604
 aln,synth_cells,58811
 aln,timed_endpoints,58908

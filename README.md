@@ -12,44 +12,63 @@ between the image deskew block (west) and the defect classifier (east).
 
 ## Status
 
-Release 1.4 is an all-layer revision of release 1.3 that saves power by
-clock gating. Each candidate and edge-bin macro is clocked through a gate
-enabled by its chip enable, each line-buffer register file through gates
-on its read and write enables, and 38 gates clock rarely loaded register
-banks of the compactor, the tile control and the result register (60
-clock gates in all, listed with their enables and expected duties in the
-specification, section Clock gating, and in
-[doc/clock_gates.csv](doc/clock_gates.csv)). The function is that of 1.3:
-the `EVENTS` register is now ordinary RTL, and the testbench is the 1.3
-bench, locked as released. The outline, pins, floorplan, spare-cell plan,
-modes, clocks and port budgets are those of 1.3.
+Release 1.4.1 is the layout of release 1.4 with a new testbench. The RTL,
+cases, constraints and flow are those of 1.4, and a clean build gives 1.4's
+final DEF (SHA-256 25427c33…). The 1.4 bench ran `cfg_clk` at exactly four
+`core_clk` periods, so every `cfg_clk` edge met `core_clk` at one phase,
+and its timed clears of `EVENTS` assumed a whole number of `core_clk`
+cycles in a `cfg_clk` period: at 0.833 ns it failed (`[182781] ERROR event
+in the access cycle of a clear: cfg_clk edge 1 in cycle 182752 gives
+access cycle 182756, planned 182757`), and at 0.9 ns too. The 1.4.1 bench:
 
-On the workload the block draws 72.2 mW against 87.5 mW in release 1.3.1.
-The registers, clock tree and other logic, which do not depend on the
-macro views, fell from 23.1 to 20.3 mW. The macros' views fell from 44.4
-to 31.9 mW; that part is an upper bound, because it rests on the 1.345 pJ
-that a view charges for a deselected clock edge, which a compiled SRAM's
-would not match. The 2 mW a macro that the specification allows for IR is
-on top in both releases. `make gate-duty` counts every gated clock's edges
-on the workload run against its reference enable and fails on any excess
-(design review P2), and `make gate-duty-broken` shows it failing on a copy
-with the candidate gates enabled by bank ownership.
+- runs `cfg_clk` with an offset of `+cfg_ppm=N` (-460 to +450 ppm) in eleven
+  of its twelve runs, so that its edges sweep every phase of `core_clk`; the
+  workload run keeps the nominal 4.0 ns;
+- computes every exact cycle that it aims at from the edge times that it has
+  seen, and aims only where `cfg_clk` edge 1 lies at least 100 ps from every
+  `core_clk` rising edge;
+- aims a read and a write, in each of the 14 phase rounds of the
+  port-reset run, at the last cycle in a core reset, the first cycle out of
+  it and the one after, with `CTRL.ENABLE` set before the reset (and a tile
+  and an edge set in flight for the first cycle). In the first cycle out of
+  reset it offers a pixel beat and an edge record, which must be refused,
+  with `e_res_ready` high, checks that `s_cfg_ack` rises at the third
+  `cfg_clk` edge after the cycle in which the access is performed, and
+  shows that no tile starts from the refused beat when `CTRL.ENABLE` is set
+  again. It then holds a result over a core reset, which must not be
+  offered again;
+- applies, in every case run, configuration resets halfway through the
+  first tile with a write and a read for a request held through the reset,
+  one first sampled at the edge that ends the first cycle out of it and one
+  a cycle later, and from the end of the first tile repeats configuration
+  resets with a read until a result transfers during one.
 
-The metal-fix flow of release 1.3 has left the working tree. Releases 1.3
-and 1.3.1 are rebuilt from their own commits: `make THREADS=6` in a clean
-checkout of cedc778 with an empty build folder (2026-12-23, 7 minutes)
-gave the base's final DEF (SHA-256 ef84e467…) and the fix's final DEF
-(679cdb59…) of the 1.3.1 release build again.
+The outcomes are in the interface document's table (First access after a
+reset), and the specification's section Verification says how the bench
+drives the two clocks. `make bench-periods` builds the bench once and runs
+the whole list at 0.9, 0.833 and 0.8 ns; `make bench-periods-broken` shows
+the bench failing at the shorter periods on a copy whose acknowledge to
+`cfg_clk` is a pulse of four `core_clk` cycles, while the whole list
+passes on it at the nominal relation. Both run in `make ci` and `make
+signoff`.
 
-Release 1.4 is commit 0a0aaaa, and it is signed off. From a clean checkout of that
-commit with an empty build folder, `make signoff THREADS=8` gave SIGNOFF
-PASS for `aln` (29 checks passed, `record` against
-[runs/signoff.csv](runs/signoff.csv) among them) in 33 minutes, and every
-own check passed. The final DEF (SHA-256 25427c33…) is the development
-build's, from which `runs/signoff.csv` was recorded. `signoff
-run signoff/aln.toml --release` on the same build gave SIGNOFF PASS. The
-record is [runs/release-1.4.rst](runs/release-1.4.rst). Later commits
-change records and documents only.
+Release 1.4 (0a0aaaa, [runs/release-1.4.rst](runs/release-1.4.rst)) is
+the all-layer revision of release 1.3 that saves power by clock gating: 60
+clock gates on the macros and on rarely loaded register banks, listed with
+their enables and expected duties in the specification (section Clock
+gating) and in [doc/clock_gates.csv](doc/clock_gates.csv). On the workload
+the block draws 72.2 mW against 87.5 mW in release 1.3.1; the registers,
+clock tree and other logic fell from 23.1 to 20.3 mW, and the macros'
+views from 44.4 to 31.9 mW, an upper bound that rests on the 1.345 pJ that
+a view charges for a deselected clock edge. `make gate-duty` counts every
+gated clock's edges on the workload run against its reference enable, and
+`make gate-duty-broken` shows it failing on a copy with the candidate
+gates enabled by bank ownership. Releases 1.3 and 1.3.1 are rebuilt from
+their own commits (cedc778 gave both 1.3.1 final DEFs again on
+2026-12-23).
+
+Release 1.4.1 is signed off from a clean checkout of its release commit,
+as recorded in [runs/release-1.4.1.rst](runs/release-1.4.1.rst).
 
 Open items and known weaknesses:
 
@@ -60,10 +79,19 @@ Open items and known weaknesses:
   expression as the gate's own enable, so it catches a later edit to one
   of them, not a wrong definition of both. For the macros it compares
   with the pin that the macro samples.
-- The sign-off RTL check proves 13,152 of 14,099 register next states
-  and rests the other 953 on 20,000 random cycles; the outputs, clocks,
-  resets and macro inputs are all proved. The final netlist is proved
-  equal to the synthesized one register by register (own check).
+- The sign-off RTL check prints "not a full proof: 947 of 43913 compare
+  points rest on 20000 random cycles (u_compactor.class_primary_q,
+  u_compactor.op_mask_q[17], u_compactor.op_mask_q[20] and 944 more)"
+  in the sign-off run of the development build on 2026-12-24; the rest is
+  proved. The 1.4 README gave 953 of 14,099 register next states, figures
+  that the command's note does not print. The final netlist is proved equal to the synthesized one
+  register by register (own check).
+- The shorter `core_clk` periods run on the RTL alone. The command's gate
+  runs on the synthesized and final netlists are at 1.0 ns, which divides
+  4.0 ns, so in their zero-delay simulation the `cfg_clk` offset changes
+  the order of the two clocks' edges only where edges come within its
+  drift. The broken copy of `make bench-periods-broken` is caught at 0.9,
+  0.833 and 0.8 ns, not at 1.0 ns.
 - Hold at FF is met by +19.2 ps, 0.2 ps above the target, held by the ECO
   margin of 19 ps on scan links.
 - The macro clock pins arrive at 252.9 to 274.2 ps at SS, against 257.7
@@ -80,12 +108,13 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures of release 1.4 (0a0aaaa, `make signoff` and the release run from a
-clean checkout, sign-off command and own scripts) against the release
-build of 1.3.1 (cedc778). The sign-off command measures the rows without a
-note; "own" marks the project's own scripts.
+Figures of releases 1.4 (0a0aaaa) and 1.4.1, which share one layout (the
+same final DEF), from `make signoff` and the release run of each from a
+clean checkout, against the release build of 1.3.1 (cedc778). Where the
+two releases differ, the cell says so. The sign-off command measures the
+rows without a note; "own" marks the project's own scripts.
 
-| Target | Specification | 1.3.1 (cedc778) | 1.4 (0a0aaaa) |
+| Target | Specification | 1.3.1 (cedc778) | 1.4 (0a0aaaa) and 1.4.1 |
 |---|---|---|---|
 | core_clk setup at SS (func, scan) | 1.0 GHz, 30 ps uncertainty, 5% OCV; at least +25.0 ps | +30.8 ps, +739.6 ps | +39.6 ps, +735.7 ps |
 | Setup at TT and FF (func) | | +155.2 ps, +223.2 ps | +161.8 ps, +229.7 ps |
@@ -110,6 +139,7 @@ note; "own" marks the project's own scripts.
 | Four-state reset check (own) | no control output unknown after reset | pass | pass |
 | Equivalence | final netlist equal to the RTL | pass | pass (`equiv`, `rtl`; own proofs of synthesis and final netlist) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8%, 98.2%; 29 of 30, 15 of 20 | 99.8%, 98.0%; 29 of 30, 15 of 20 |
+| Bench at other core_clk periods (own) | whole list at 0.9, 0.833 and 0.8 ns | not run | 1.4: fails at 0.9 and 0.833 ns; 1.4.1: 36 of 36 runs pass, broken copy fails |
 | Views check (own) | models within the bounds of the flat block | pass, worst -18.0 ps | pass at SS and FF, worst -18.6 ps |
 
 ## Releases
@@ -121,6 +151,7 @@ note; "own" marks the project's own scripts.
 | 1.2 | 18d7455 | layout only: 57 spare groups (969 cells) for metal-only fixes | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
 | 1.3 | eaa1a89 | metal only: `EVENTS` at 0x0D on 34 spare cells in V1 and M2 to M4, RTL and bench as patches in `eco/` | `aln` SIGNOFF PASS, `aln_eco` one item open (`frozen` M1, a fault of the plan) ([runs/release-1.3.rst](runs/release-1.3.rst)) |
 | 1.3.1 | cedc778 | the 1.3 layout, signed off: `[frozen]` layers V4 to M9, M1 held by the mask comparison | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_eco` from a clean checkout ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)) |
+| 1.4.1 | named in the record | bench only: `cfg_clk` offset in eleven runs, exact cycles from the edges seen, accesses in the first cycle out of each reset, the list at 0.9, 0.833 and 0.8 ns; layout of 1.4 | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.1.rst](runs/release-1.4.1.rst)) |
 | 1.4 | 0a0aaaa | all layers: 60 clock gates on the macros and rarely loaded register banks, `EVENTS` as RTL, metal-fix flow retired | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.rst](runs/release-1.4.rst)) |
 
 Each release builds from its own commit. In a clean checkout of cedc778
@@ -136,17 +167,19 @@ The project needs the sign-off command `signoff`, which judges every build,
 and the four tools listed with their versions and steps in
 [tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures
 and extracts the routed layout for the ECO and the hand-off SPEF,
-KLayout's Python module merges the GDS, Verilator runs the testbench, and
-Python 3 runs the reference model and its tests (pytest). The ASAP7
+KLayout's Python module merges the GDS, Verilator runs the testbench in
+the sign-off command (the simulator of the tools list runs it at the
+shorter periods), and Python 3 runs the reference model and its tests (pytest). The ASAP7
 platform is read where it is installed (`PLATFORM_DIR`, default
 `/opt/orfs/flow/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and script unit tests, the testbench with coverage and mutants, the four-state reset check, the clock-gate duty check and its broken copy, and the flow through placement with its floorplan and spare check, the failure demonstrations, the equivalence proof and early sign-off |
+| `make ci` | The test command: model and script unit tests, the testbench with coverage and mutants, its list at three shorter `core_clk` periods and the broken copy that fails there, the four-state reset check, the clock-gate duty check and its broken copy, and the flow through placement with its floorplan and spare check, the failure demonstrations, the equivalence proof and early sign-off |
 | `make` | The layout in `build/aln/final/` |
 | `make views` | Hand-off views in `build/aln/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, spare list |
-| `make signoff` | The whole build, the sign-off command on `aln`, the project's own checks, the duty check and the power by class |
+| `make signoff` | The whole build, the sign-off command on `aln`, the project's own checks, the duty check, the bench at the shorter periods with its broken copy, and the power by class |
+| `make bench-periods`, `make bench-periods-broken` | The testbench built once and its whole list run at `core_clk` periods of 0.9, 0.833 and 0.8 ns (`BENCH_PERIODS`); the list on a copy whose acknowledge is a four-cycle pulse, passing at the nominal relation and failing at the shorter periods |
 | `make gate-duty`, `make gate-duty-broken` | Each gated clock's edges on the workload run against its reference enable and expected duty; the same check failing on a copy with the candidate gates enabled by bank ownership |
 | `make power-classes` | The workload power by class and unit from the sign-off power report, with the macro part and the allowance apart |
 | `make check-final`, `make check-spares-broken`, `make endpoints-broken` | Checks of the final and placed layout and their failure demonstrations |
