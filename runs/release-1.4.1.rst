@@ -188,9 +188,34 @@ kept in the repository.
 Release build
 -------------
 
-The release commit is built from a clean checkout with an empty build
-folder, by ``make signoff THREADS=8`` and ``signoff run signoff/aln.toml
---release``; the commit after it records the result here.
+The release commit is 80d4fbf. It was built from a clean checkout of that
+commit, beside the lock folder, with an empty build folder, by ``make
+signoff THREADS=8`` in 28 minutes, and then ``signoff run signoff/aln.toml
+--release --out build/signoff/release`` ran on the same build in 17
+minutes. Both gave SIGNOFF PASS with 29 checks passed, ``record`` against
+``runs/signoff.csv`` among them, and every own check of ``make signoff``
+passed. The final DEF has the SHA-256
+``25427c33c15964f9299efe6511b3ffe6ac2257d26e771b2eee964683af556fe1``,
+1.4's. From the release run::
+
+  PASS  bench        16 of 16 items passed, 75 s
+  PASS  coverage     3 of 3 items passed, 100 s
+  PASS  gatesim      24 of 24 items passed, 645 s
+  PASS  mutants      2 of 2 items passed, 735 s
+  PASS  rtl          7 of 7 items passed, 1004 s
+          note: not a full proof: 947 of 43913 compare points rest on 20000 random cycles (u_compactor.class_primary_q, u_compactor.op_mask_q[17], u_compactor.op_mask_q[20] and 944 more)
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS aln: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+From ``make signoff``::
+
+  gate_duty: PASS, 60 gates, none above its enable or its expected duty, netlist compared
+  bench_periods: PASS, 36 of 36 runs passed at 0.9, 0.833, 0.8 ns
+  bench_periods_broken: PASS, the list passes at the nominal relation and 3 runs fail on a missing acknowledge at other phases
+
+The timing, power, IR drop, clock tree and cell figures are 1.4's, as the
+layout is: setup at SS +39.6 ps, hold at FF +19.2 ps, 72.17 mW on the
+workload (20.30 mW registers, clock tree and logic), 3,162 hold cells.
 
 Not checked, or weak
 --------------------

@@ -67,8 +67,15 @@ gates enabled by bank ownership. Releases 1.3 and 1.3.1 are rebuilt from
 their own commits (cedc778 gave both 1.3.1 final DEFs again on
 2026-12-23).
 
-Release 1.4.1 is signed off from a clean checkout of its release commit,
-as recorded in [runs/release-1.4.1.rst](runs/release-1.4.1.rst).
+Release 1.4.1 is commit 80d4fbf, and it is signed off. From a clean
+checkout of that commit with an empty build folder, `make signoff
+THREADS=8` gave SIGNOFF PASS for `aln` (29 checks passed, `record` against
+[runs/signoff.csv](runs/signoff.csv) among them) in 28 minutes, and every
+own check passed, the bench at the three shorter periods and its broken
+copy among them. The final DEF has 1.4's SHA-256 (25427c33…). `signoff run
+signoff/aln.toml --release` on the same build gave SIGNOFF PASS. The
+record is [runs/release-1.4.1.rst](runs/release-1.4.1.rst). Later commits
+change records and documents only.
 
 Open items and known weaknesses:
 
@@ -82,8 +89,7 @@ Open items and known weaknesses:
 - The sign-off RTL check prints "not a full proof: 947 of 43913 compare
   points rest on 20000 random cycles (u_compactor.class_primary_q,
   u_compactor.op_mask_q[17], u_compactor.op_mask_q[20] and 944 more)"
-  in the sign-off run of the development build on 2026-12-24; the rest is
-  proved. The 1.4 README gave 953 of 14,099 register next states, figures
+  in the 1.4.1 release run; the rest is proved. The 1.4 README gave 953 of 14,099 register next states, figures
   that the command's note does not print. The final netlist is proved equal to the synthesized one
   register by register (own check).
 - The shorter `core_clk` periods run on the RTL alone. The command's gate
@@ -151,7 +157,7 @@ rows without a note; "own" marks the project's own scripts.
 | 1.2 | 18d7455 | layout only: 57 spare groups (969 cells) for metal-only fixes | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
 | 1.3 | eaa1a89 | metal only: `EVENTS` at 0x0D on 34 spare cells in V1 and M2 to M4, RTL and bench as patches in `eco/` | `aln` SIGNOFF PASS, `aln_eco` one item open (`frozen` M1, a fault of the plan) ([runs/release-1.3.rst](runs/release-1.3.rst)) |
 | 1.3.1 | cedc778 | the 1.3 layout, signed off: `[frozen]` layers V4 to M9, M1 held by the mask comparison | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_eco` from a clean checkout ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)) |
-| 1.4.1 | named in the record | bench only: `cfg_clk` offset in eleven runs, exact cycles from the edges seen, accesses in the first cycle out of each reset, the list at 0.9, 0.833 and 0.8 ns; layout of 1.4 | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.1.rst](runs/release-1.4.1.rst)) |
+| 1.4.1 | 80d4fbf | bench only: `cfg_clk` offset in eleven runs, exact cycles from the edges seen, accesses in the first cycle out of each reset, the list at 0.9, 0.833 and 0.8 ns; layout of 1.4 | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.1.rst](runs/release-1.4.1.rst)) |
 | 1.4 | 0a0aaaa | all layers: 60 clock gates on the macros and rarely loaded register banks, `EVENTS` as RTL, metal-fix flow retired | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.rst](runs/release-1.4.rst)) |
 
 Each release builds from its own commit. In a clean checkout of cedc778
