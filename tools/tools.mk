@@ -29,7 +29,7 @@ export HOLD_REPAIR_HOOK := tools/hooks/hold_repair.tcl
 
 # Synthesis
 SYNTH_SDC ?= constraints/aln_func.sdc
-SYNTH_DIR ?= build/aln/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/aln.v
 SYNTH_SDC_COPY = $(SYNTH_DIR)/aln.sdc
 
@@ -41,7 +41,7 @@ SYNTH_INPUTS = $(RTL_SOURCES) $(SYNTH_SDC) tools/synth.tcl
 
 $(SYNTH_NETLIST): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@hash=$$( (cat $(SYNTH_INPUTS); echo LANES=$(LANES)) | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( (cat $(SYNTH_INPUTS); echo LANES=$(LANES) LEVEL=$(LEVEL) CORE_PERIOD_PS=$(CORE_PERIOD_PS) CROSSING_BOUND_PS=$(CROSSING_BOUND_PS)) | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $@ ] && [ -f $(SYNTH_DIR)/inputs.sha256 ] && [ "$$hash" = "$$(cat $(SYNTH_DIR)/inputs.sha256)" ]; then \
 	  echo "synth: inputs unchanged, keeping $@"; \
 	else \
@@ -62,7 +62,7 @@ $(SYNTH_SDC_COPY): $(SYNTH_NETLIST)
 # Equivalence
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with its inputs one level below.
-EQUIV_DIR ?= build/aln/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_WALL_S ?= 3600
 EQUIV_LIBERTY = $(shell sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, -)
 
@@ -86,8 +86,8 @@ equiv: $(SYNTH_NETLIST)
 # answer in 47 minutes.
 # scan_out is taken off both netlists and scan_en is held low, so the check
 # covers the functional mode. Layout may take flops of any Vt.
-PLACED_NETLIST ?= build/aln/3_place.v
-FINAL_NETLIST ?= build/aln/final/aln.v
+PLACED_NETLIST ?= $(BUILD)/3_place.v
+FINAL_NETLIST ?= $(BUILD)/final/aln.v
 LAYOUT_EQUIV_WALL_S ?= 300
 PLACED_FLOPS = $(foreach vt,RVT SLVT,/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 PLACED_LIBERTY = $(EQUIV_LIBERTY),$(shell printf "'%s'\n" $(PLACED_FLOPS) | paste -sd, -)
@@ -118,7 +118,7 @@ equiv-final: equiv $(FINAL_NETLIST)
 # pairs registers one to one; MUTANT_MODE=replace frees them for a mutant
 # that changes only registers that no output reads.
 MUTANT ?=
-MUTANTS_DIR ?= build/signoff/aln/mutants
+MUTANTS_DIR ?= build/signoff/$(LEVEL)/mutants
 MUTANT_MODE ?= strict
 MUTANT_WALL_S ?= 300
 MUTANT_EQUIV_DIR = $(EQUIV_DIR)/mutant$(MUTANT)
@@ -149,7 +149,7 @@ equiv-mutant:
 
 # Simulation, four-state; netlists also need the cell models
 SIM = poppy sim --threads 1
-SIM_CELL_MODELS = build/aln/sim/cells.v
+SIM_CELL_MODELS = $(BUILD)/sim/cells.v
 SIM_NETLIST_FLAGS = -nospecify -v $(SIM_CELL_MODELS)
 SCAN_SIM = $(SIM) -nospecify --top scan_shift_tb
 # The testbench built once in the compiled mode, for runs at other periods
@@ -163,7 +163,7 @@ $(SIM_CELL_MODELS): $(SYNTH_NETLIST)
 	gatesyn models $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) -o $@
 
 # Four-state reset check of the RTL
-RESET_X_DIR = build/aln/reset_x
+RESET_X_DIR = $(BUILD)/reset_x
 
 .PHONY: reset-x
 reset-x:
