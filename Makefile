@@ -1,7 +1,19 @@
 # Franeker-ALN build
 
 DESIGN := aln
-BUILD := build/$(DESIGN)
+
+# Levels: the 1.0 GHz block (aln) and its 1.2 GHz grade (aln_1g2), laid out
+# from one RTL in folders of their own
+LEVEL ?= aln
+LEVELS := aln aln_1g2
+core_period_aln := 1000
+core_period_aln_1g2 := 833
+CORE_PERIOD_PS := $(core_period_$(LEVEL))
+CROSSING_BOUND_PS := $(CORE_PERIOD_PS)
+$(if $(CORE_PERIOD_PS),,$(error LEVEL $(LEVEL) is none of $(LEVELS)))
+export LEVEL CORE_PERIOD_PS CROSSING_BOUND_PS
+
+BUILD := build/$(LEVEL)
 FINAL_DIR = $(BUILD)/final
 THREADS ?= 6
 
@@ -9,6 +21,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 MACRO_LIBS ?= $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram_256x64.lib fakeram7_256x256.lib)
 SDC_FILE ?= constraints/aln_func.sdc
 PLACED_NETLIST ?= $(BUILD)/3_place.v
+CONFIG := signoff/$(LEVEL).toml
 
 # make alone builds the release layouts
 .DEFAULT_GOAL := all
@@ -42,7 +55,7 @@ ECO_INPUTS := $(SETTINGS) flow/eco.tcl $(HOLD_REPAIR_HOOK)
 define stage
 	$(need_pnr)
 	@mkdir -p $(BUILD)
-	@hash=$$( (cat $(2); cat $(if $(3),$(BUILD)/$(3).sha256,/dev/null)) | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( (cat $(2); cat $(if $(3),$(BUILD)/$(3).sha256,/dev/null); echo $(LEVEL) $(CORE_PERIOD_PS) $(CROSSING_BOUND_PS)) | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(BUILD)/$(1).sha256 ] && [ -f $(BUILD)/$(1).odb ] && [ "$$hash" = "$$(cat $(BUILD)/$(1).sha256)" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(BUILD)/$(1).odb"; \
 	else \
@@ -54,10 +67,11 @@ define stage
 	fi
 endef
 
-.PHONY: power-classes all floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: power-classes all signoff-level ci-layout floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
-# The release layout
-all: gds
+# The hand-off views of both levels
+all:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views &&) true
 
 floorplan: $(NETLIST)
 	$(call stage,2_floorplan,$(FLOORPLAN_INPUTS),,$(PNR) flow/floorplan.tcl)
@@ -152,7 +166,7 @@ picture: place
 	@echo "picture: $(BUILD)/place.png"
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+	signoff run $(CONFIG) --early $(BUILD)/3_place.def
 
 # Stream the final layout and draw it
 gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -198,7 +212,8 @@ views: gds
 check-views:
 	-$(MAKE) clock-report STAGE=7_eco
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
-	  --clock-report $(BUILD)/clock_report.log --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
+	  --clock-report $(BUILD)/clock_report.log --limits signoff/$(LEVEL).limits.toml \
+	  --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
 
 # Show that the spare check fails on a list with a line dropped, on a moved
 # cell and on a netlist with a loaded spare output
@@ -219,16 +234,20 @@ own-checks: check check-final check-spares-broken endpoints-broken vt-share scan
 	$(MAKE) views-spares-broken
 	$(MAKE) spare-picture
 
-signoff: gds views
-	signoff run signoff/$(DESIGN).toml
+# Both levels, then the bench at the shorter periods, which has no layout
+signoff:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) signoff-level &&) true
+	$(MAKE) bench-periods bench-periods-broken
+
+signoff-level: gds views
+	signoff run $(CONFIG)
 	$(MAKE) own-checks
 	$(MAKE) gate-duty gate-duty-broken
-	$(MAKE) bench-periods bench-periods-broken
 	$(MAKE) power-classes
 
 # Workload power by class and unit, from the sign-off power report
 power-classes:
-	$(PYTHON) scripts/power_classes.py build/signoff/$(DESIGN) --limits signoff/$(DESIGN).limits.toml \
+	$(PYTHON) scripts/power_classes.py build/signoff/$(LEVEL) --limits signoff/$(LEVEL).limits.toml \
 	  --units 10 --out $(BUILD)/power_classes.txt
 
 # Continuous integration: model, bench, coverage and mutants, then the flow
@@ -237,9 +256,13 @@ unit-tests:
 	python3 -m pytest -q tests/unit
 
 bench-check:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/aln.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/aln_1g2.toml --only design,bench --out build/signoff/ci_aln_1g2
 
-ci: unit-tests bench-check bench-periods bench-periods-broken reset-x gate-duty gate-duty-broken check check-spares-broken endpoints-broken equiv-placed early
+ci: unit-tests bench-check bench-periods bench-periods-broken reset-x gate-duty gate-duty-broken
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) ci-layout &&) true
+
+ci-layout: check check-spares-broken endpoints-broken equiv-placed early
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \

@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
+# Grade
+# The level gives the core_clk period and the bound on every crossing, in ps:
+# 1000 for aln and 833 for the 1.2 GHz grade aln_1g2.
+set core_period $::env(CORE_PERIOD_PS)
+set crossing_bound $::env(CROSSING_BOUND_PS)
+
 # core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -17,8 +23,8 @@ set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 # the two-flop synchronisers and the held address, data and read data stay
 # within one core_clk cycle. The clocks are asynchronous and hold is
 # meaningless across them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
@@ -44,7 +50,7 @@ set_load 10 [get_ports {n_edge_ready s_cfg_ack s_cfg_rdata[*] scan_out[*]}]
 # Bound the reset inputs like a crossing. Both are asynchronous to every
 # clock and pass a two-stage synchroniser in each domain that they reach.
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Port budgets count from the mean clock arrival at the registers.

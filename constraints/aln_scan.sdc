@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
+# Grade
+# The level gives the core_clk period and the bound on every crossing, in ps:
+# 1000 for aln and 833 for the 1.2 GHz grade aln_1g2.
+set core_period $::env(CORE_PERIOD_PS)
+set crossing_bound $::env(CROSSING_BOUND_PS)
+
 # core_clk from the tester
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period0 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -14,8 +20,8 @@ set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
 # Bound the crossings as in the functional mode. The tester runs the two
 # clocks without a fixed phase, and no chain crosses between them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
@@ -40,7 +46,7 @@ set_load 10 [all_outputs]
 # Bound the reset inputs like a crossing. cfg_rst_n also reaches the core_clk
 # synchroniser, so no single tester clock times it.
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -10,10 +10,12 @@ gds = "build/aln/final/aln.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/aln_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000", CROSSING_BOUND_PS = "1000" }
 
 [[mode]]
 name = "scan"
 sdc = ["constraints/aln_scan.sdc"]
+vars = { CORE_PERIOD_PS = "1000", CROSSING_BOUND_PS = "1000" }
 
 # Ports that the interface limits leave out, driven as the interfaces are
 [[timing.port]]
