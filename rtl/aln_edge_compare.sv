@@ -48,23 +48,37 @@ module aln_edge_compare (
   end
 
   // Cycle 3: q - s
+  // Each multiplier of cycle 4 gets its own copy of both factors, so that
+  // no register drives the partial products of two multipliers.
   logic        [12:0] start_x;
   logic        [12:0] start_y;
-  logic signed [14:0] delta_x_q;
-  logic signed [14:0] delta_y_q;
-  logic signed [11:0] normal_x3_q;
-  logic signed [11:0] normal_y3_q;
+  logic signed [14:0] delta_x;
+  logic signed [14:0] delta_y;
+  logic signed [14:0] delta_x_for_nx_q;
+  logic signed [14:0] delta_x_for_ny_q;
+  logic signed [14:0] delta_y_for_nx_q;
+  logic signed [14:0] delta_y_for_ny_q;
+  logic signed [11:0] normal_x_for_dx_q;
+  logic signed [11:0] normal_x_for_dy_q;
+  logic signed [11:0] normal_y_for_dx_q;
+  logic signed [11:0] normal_y_for_dy_q;
   logic        [12:0] length3_q;
   logic               valid3_q;
 
   assign start_x = edge_record[12:0];
   assign start_y = edge_record[25:13];
+  assign delta_x = held_x_q - $signed({2'b00, start_x});
+  assign delta_y = held_y_q - $signed({2'b00, start_y});
 
   always_ff @(posedge clk) begin
-    delta_x_q <= held_x_q - $signed({2'b00, start_x});
-    delta_y_q <= held_y_q - $signed({2'b00, start_y});
-    normal_x3_q <= $signed(edge_record[37:26]);
-    normal_y3_q <= $signed(edge_record[49:38]);
+    delta_x_for_nx_q <= delta_x;
+    delta_x_for_ny_q <= delta_x;
+    delta_y_for_nx_q <= delta_y;
+    delta_y_for_ny_q <= delta_y;
+    normal_x_for_dx_q <= $signed(edge_record[37:26]);
+    normal_x_for_dy_q <= $signed(edge_record[37:26]);
+    normal_y_for_dx_q <= $signed(edge_record[49:38]);
+    normal_y_for_dy_q <= $signed(edge_record[49:38]);
     length3_q <= edge_record[62:50];
     valid3_q <= edge_valid;
   end
@@ -80,12 +94,12 @@ module aln_edge_compare (
   logic               valid4_q;
 
   always_ff @(posedge clk) begin
-    nx_dx_q <= 27'(normal_x3_q * delta_x_q);
-    ny_dy_q <= 27'(normal_y3_q * delta_y_q);
-    ny_dx_q <= 27'(normal_y3_q * delta_x_q);
-    nx_dy_q <= 27'(normal_x3_q * delta_y_q);
-    normal_x4_q <= normal_x3_q;
-    normal_y4_q <= normal_y3_q;
+    nx_dx_q <= 27'(normal_x_for_dx_q * delta_x_for_nx_q);
+    ny_dy_q <= 27'(normal_y_for_dy_q * delta_y_for_ny_q);
+    ny_dx_q <= 27'(normal_y_for_dx_q * delta_x_for_ny_q);
+    nx_dy_q <= 27'(normal_x_for_dy_q * delta_y_for_nx_q);
+    normal_x4_q <= normal_x_for_dx_q;
+    normal_y4_q <= normal_y_for_dy_q;
     length4_q <= length3_q;
     valid4_q <= valid3_q;
   end

@@ -124,13 +124,15 @@ module aln_edge_loader (
     end
   end
 
+  // Load the record registers in every cycle, so that edge_valid reaches only
+  // the fill state and the port's data has no gate in front of its flops.
+  // They are read only while read_q is set, in the cycle after the edge that
+  // accepted the record.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      read_parity_q <= fill_parity_q;
-      read_first_q  <= !in_set_q;
-      read_bin_q    <= edge_data[71:64];
-      read_record_q <= edge_data[63:0];
-    end
+    read_parity_q <= fill_parity_q;
+    read_first_q  <= !in_set_q;
+    read_bin_q    <= edge_data[71:64];
+    read_record_q <= edge_data[63:0];
   end
 
   // Look up the bin's slot; the first record of a set sees cleared counts
