@@ -52,9 +52,8 @@ puts [format "route: global route setup %.1f ps, hold %.1f ps" $setup_slack $hol
 # Stop before detailed routing unless timing is nearly met
 # Detailed routing takes most of the run and rarely gains more than the
 # wires lose, so a miss beyond 2% of the period is mended earlier.
-set slack_floor -20.0
-if {$setup_slack < $slack_floor || $hold_slack < $slack_floor} {
-  error "route: timing at global route is short of $slack_floor ps"
+if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
+  error "route: timing at global route is short of $route_slack_floor ps"
 }
 
 # Repair antennas on the global routes

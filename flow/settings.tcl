@@ -1,5 +1,14 @@
 # Layout settings by stage
 
+# Level
+# aln is the 1.0 GHz block and aln_1g2 its 1.2 GHz grade. The settings that
+# differ between them are chosen by level at their stage below.
+set level $::env(LEVEL)
+set core_period $::env(CORE_PERIOD_PS)
+if {$level ni {aln aln_1g2}} {
+  error "settings: unknown level $level"
+}
+
 # Platform
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
@@ -90,6 +99,9 @@ set scan_hold_margin 20
 # repairs to 0 and 5 ps left the routed block at 12 to 24 ps on the flow's
 # extraction, with an extractor path whose capture leaf arrives 45 ps early.
 set setup_margin 20
+
+# Stop before detailed routing on a miss beyond 2% of the period
+set route_slack_floor [expr {-0.02 * $core_period}]
 
 # Timing ECO on the extracted design
 set eco_setup_margin 28
