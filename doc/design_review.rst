@@ -444,3 +444,82 @@ One risk was noted without a fault. The core_clk insertion delay of an LVT
 tree of this size, with the clock gates and the derate, is expected close to
 the 350 ps limit. The first clock tree run reports it, and SLVT clock
 buffers and a wider trunk are the planned remedies.
+
+Revision 1.5
+------------
+
+The plan for release 1.5 (a second level, ``aln_1g2``, with ``core_clk``
+at 833 ps, laid out from the same RTL as ``aln``, with the RTL's long paths
+restructured for it) was read once against the requirements, the released
+design and its 1.4 timing reports, across the budgets, the limits and the
+mode and reset changes. It found G1 to G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A comparator stage added before the pair record moves
+       ``record_valid`` from read+9 to read+10, an even offset from the
+       read, where the single-port candidate bank takes its next read.
+       The write-back and the read collide, the read is lost, and each
+       pass pairs only its first points.
+     - Serious
+     - A stage before the record must add one register on the
+       write-back path, which is not on the 11-cycle path. In 1.5 no
+       stage was added to the loop: each multiplier's own copies of its
+       factors are registers of cycle 3, and the loop keeps its 10
+       cycles.
+     - The loop's assertions in the RTL (no read in the cycle of a
+       write-back, every accumulator update within 11 cycles of its
+       read) in every bench run, and the workload and corner cases
+       bit-exact on the RTL and on both levels' synthesized and final
+       netlists (sign-off gate runs).
+   * - G2
+     - ``n_edge_ready`` as a bare flop computed a cycle ahead is loaded
+       in the cycle before the synchronised reset reaches the logic, so
+       it is high in the first cycle of reset.
+     - Serious
+     - A ready flop's output must be ANDed with the synchronised reset.
+       In 1.5 ``n_edge_ready`` is still formed from registered state and
+       the synchronised reset, as in 1.4. The north port's data and bin
+       registers load in every cycle instead, so that ``n_edge_valid``
+       reaches only the fill state, and no ready flop was added.
+     - The bench's check of ``n_edge_ready`` in every reset cycle, and
+       ``+test=port_reset``, on the RTL and on both levels' netlists.
+   * - G3
+     - The scan SDC and the reset lines bounded their crossings at a
+       literal 1000 ps, while the sign-off command holds the longest
+       ``set_max_delay`` of each mode to 0.833 ns in the grade.
+     - Serious
+     - Both modes' SDCs take the core_clk period and the crossing bound
+       from one variable each, which the level's configuration sets,
+       and every ``set_max_delay`` uses the bound.
+     - The ``sdc`` check of ``aln_1g2`` in both modes, and
+       ``tests/unit/test_levels.py``, which fails on a literal bound.
+   * - G4
+     - The command adds the first clock's ``period_ns`` of the design
+       file to every bench run, so a grade that reused ``design.json``
+       was simulated at 1.0 ns only.
+     - Serious
+     - ``aln_1g2`` names ``design_aln_1g2.json``, whose core_clk period
+       is 0.833 ns. The bench of release 1.4.1 aims every exact cycle
+       from the edges that it sees.
+     - The bench and gate runs of the ``aln_1g2`` sign-off run at
+       0.833 ns, ``make bench-periods``, and
+       ``tests/unit/test_levels.py``, which holds the two design files
+       equal but for the period.
+   * - G5
+     - Scaling the 1.4 total of 78.0 mW by 1.2 gives 93.6 mW, which
+       multiplies the fixed allowance of 2 mW a macro as well.
+     - Moderate
+     - The grade's power target keeps 1.4's energy a cycle: 20.0 +
+       58.0 x 1.2 = 89.6 mW in all, and 22.5 x 1.2 = 27.0 mW for the
+       registers, clock tree and other logic.
+     - ``make power-classes LEVEL=aln_1g2`` on the grade's release run,
+       at 1.2 GHz.

@@ -43,13 +43,19 @@ module aln_edge_loader (
   logic [1:0]   full_q;
   logic [1:0]   dropped_q;
   logic         may_take;
-  logic         accept;
+  logic         last_taken;
+  logic         set_open;
+  logic         parity_after;
+  logic [1:0]   full_after;
   logic         discard;
 
-  // Read stage
-  logic         read_q;
-  logic         read_parity_q;
-  logic         read_first_q;
+  // Port registers and read stage
+  logic         port_valid_q;
+  logic         port_last_q;
+  logic         ready_q;
+  logic         reading;
+  logic         read_parity;
+  logic         read_first;
   logic [7:0]   read_bin_q;
   logic [63:0]  read_record_q;
   logic [2:0]   read_count;
@@ -81,11 +87,34 @@ module aln_edge_loader (
 
   // Take one record every two cycles, and none in the cycle before a write
   assign may_take   = (enable || tile_owned[fill_parity_q]) && (in_set_q || !full_q[fill_parity_q]);
-  assign edge_ready = !rst && !read_q && !pending_q && may_take;
-  assign accept     = edge_valid && edge_ready;
+  assign edge_ready = !rst && !reading && !pending_q && may_take;
+
+  // Register the port in every cycle
+  // The inputs reach nothing but these flops. A record accepted in one cycle
+  // is read in the next, when the registered valid and ready are both set.
+  always_ff @(posedge clk) begin
+    port_valid_q  <= edge_valid;
+    port_last_q   <= edge_last;
+    ready_q       <= edge_ready;
+    read_bin_q    <= edge_data[71:64];
+    read_record_q <= edge_data[63:0];
+  end
+
+  assign reading     = port_valid_q && ready_q;
+  assign read_parity = fill_parity_q;
+  assign read_first  = !in_set_q;
+
+  // Apply the record to the fill state in its read cycle
+  assign last_taken   = reading && port_last_q;
+  assign set_open     = reading ? !port_last_q : in_set_q;
+  assign parity_after = last_taken ? !fill_parity_q : fill_parity_q;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_full
+    assign full_after[bank] = full_q[bank] || (last_taken && fill_parity_q == bank[0]);
+  end
 
   // Drop every set that no started tile owns when the enable rises
-  assign discard = enable_rise && ((in_set_q && !tile_owned[fill_parity_q]) || |(full_q & ~tile_owned));
+  assign discard = enable_rise && ((set_open && !tile_owned[parity_after]) || |(full_after & ~tile_owned));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,19 +122,15 @@ module aln_edge_loader (
       in_set_q      <= 1'b0;
       full_q        <= '0;
     end else begin
-      if (accept) begin
-        in_set_q <= !edge_last;
-        if (edge_last) begin
-          fill_parity_q <= !fill_parity_q;
-        end
-      end
+      in_set_q      <= set_open;
+      fill_parity_q <= parity_after;
       for (int bank = 0; bank < 2; bank++) begin
-        if (accept && edge_last && fill_parity_q == bank[0]) begin
-          full_q[bank] <= 1'b1;
-        end else if (release_bank && release_parity == bank[0]) begin
+        if (release_bank && release_parity == bank[0]) begin
           full_q[bank] <= 1'b0;
         end else if (enable_rise && !tile_owned[bank]) begin
           full_q[bank] <= 1'b0;
+        end else begin
+          full_q[bank] <= full_after[bank];
         end
       end
       if (discard) begin
@@ -115,42 +140,22 @@ module aln_edge_loader (
     end
   end
 
-  // Register the accepted record
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_q <= 1'b0;
-    end else begin
-      read_q <= accept;
-    end
-  end
-
-  // Load the record registers in every cycle, so that edge_valid reaches only
-  // the fill state and the port's data has no gate in front of its flops.
-  // They are read only while read_q is set, in the cycle after the edge that
-  // accepted the record.
-  always_ff @(posedge clk) begin
-    read_parity_q <= fill_parity_q;
-    read_first_q  <= !in_set_q;
-    read_bin_q    <= edge_data[71:64];
-    read_record_q <= edge_data[63:0];
-  end
-
   // Look up the bin's slot; the first record of a set sees cleared counts
-  assign read_count = read_first_q ? 3'd0 : count_q[read_parity_q][read_bin_q];
+  assign read_count = read_first ? 3'd0 : count_q[read_parity][read_bin_q];
   assign read_store = read_record_q[63] && read_count != 3'd4;
-  assign read_drop  = read_q && read_record_q[63] && read_count == 3'd4;
+  assign read_drop  = reading && read_record_q[63] && read_count == 3'd4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_q <= 1'b0;
     end else begin
-      merge_q <= read_q;
+      merge_q <= reading;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_q) begin
-      merge_parity_q <= read_parity_q;
+    if (reading) begin
+      merge_parity_q <= read_parity;
       merge_store_q  <= read_store;
       merge_bin_q    <= read_bin_q;
       merge_slot_q   <= read_count[1:0];
@@ -162,17 +167,17 @@ module aln_edge_loader (
   always_ff @(posedge clk) begin
     if (rst) begin
       dropped_q <= '0;
-    end else if (read_q && read_first_q) begin
-      dropped_q[read_parity_q] <= 1'b0;
+    end else if (reading && read_first) begin
+      dropped_q[read_parity] <= 1'b0;
     end else if (read_drop) begin
-      dropped_q[read_parity_q] <= 1'b1;
+      dropped_q[read_parity] <= 1'b1;
     end
   end
 
   // Gate the counts and the write data
   aln_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst || read_q || merge_q),
+    .enable      (rst || reading || merge_q),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -181,13 +186,13 @@ module aln_edge_loader (
   always_ff @(posedge gated_clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int bin = 0; bin < 256; bin++) begin
-        if (rst || (read_q && read_first_q && read_parity_q == bank[0])) begin
+        if (rst || (reading && read_first && read_parity == bank[0])) begin
           count_q[bank][bin] <= 3'd0;
         end
       end
     end
-    if (!rst && read_q && read_store) begin
-      count_q[read_parity_q][read_bin_q] <= read_count + 3'd1;
+    if (!rst && reading && read_store) begin
+      count_q[read_parity][read_bin_q] <= read_count + 3'd1;
     end
   end
 
@@ -225,9 +230,9 @@ module aln_edge_loader (
   end
 
   // Drive the bank port
-  assign ram_ce     = (read_q && read_record_q[63]) || write_q;
+  assign ram_ce     = (reading && read_record_q[63]) || write_q;
   assign ram_we     = write_q;
-  assign ram_parity = write_q ? write_parity_q : read_parity_q;
+  assign ram_parity = write_q ? write_parity_q : read_parity;
   assign ram_addr   = write_q ? write_bin_q : read_bin_q;
   assign ram_wdata  = bin_wdata_q;
 
@@ -235,7 +240,7 @@ module aln_edge_loader (
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_complete[bank] = full_q[bank]
-                         && !(read_q && read_parity_q == bank[0])
+                         && !(reading && read_parity == bank[0])
                          && !(merge_q && merge_parity_q == bank[0])
                          && !(pending_q && pending_parity_q == bank[0])
                          && !(write_q && write_parity_q == bank[0]);
