@@ -50,8 +50,8 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: global route setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # Stop before detailed routing unless timing is nearly met
-# Detailed routing takes most of the run and rarely gains more than the
-# wires lose, so a miss beyond 2% of the period is mended earlier.
+# Detailed routing takes most of the run, so a miss that the ECO does not
+# make up is mended earlier.
 if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
   error "route: timing at global route is short of $route_slack_floor ps"
 }

@@ -100,8 +100,11 @@ set scan_hold_margin 20
 # extraction, with an extractor path whose capture leaf arrives 45 ps early.
 set setup_margin 20
 
-# Stop before detailed routing on a miss beyond 2% of the period
-set route_slack_floor [expr {-0.02 * $core_period}]
+# Stop before detailed routing on a miss beyond 20 ps at global route
+# The ECO on the extracted layout gains 30 to 35 ps at 833 ps: a grade run
+# at -17.3 ps on the global routes ended the ECO at +16.4 ps, so 2% of the
+# grade's period (16.7 ps) would stop a run that closes.
+set route_slack_floor -20.0
 
 # Timing ECO on the extracted design
 set eco_setup_margin 28
