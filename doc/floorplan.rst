@@ -28,10 +28,14 @@ Running the flow
 
 The layout scripts are in ``flow/``, one for each step, and their settings
 are in ``flow/settings.tcl``, grouped by stage. The Makefile runs them
-through the router named in ``tools/``:
+through the router named in ``tools/``. ``LEVEL`` picks the level, ``aln``
+(the default, 1.0 GHz) or its 1.2 GHz grade ``aln_1g2``, and each level
+is built in a folder of its own, ``build/LEVEL/``. The two share every
+script and every setting but the few that ``flow/settings.tcl`` chooses by
+level at their stage:
 
 ========================  ====================================================
-Target                    Result in ``build/aln/``
+Target                    Result in ``build/LEVEL/``
 ========================  ====================================================
 ``floorplan``             ``2_floorplan.odb`` and ``.def``: outline, macros,
                           pins, taps, power grid, scan flip-flops
@@ -60,13 +64,15 @@ Target                    Result in ``build/aln/``
 ``signoff``               the sign-off run on ``final/``, then the own checks
 ========================  ====================================================
 
-``make`` alone builds everything up to ``final/aln.gds``. The sign-off
+``make`` alone builds the hand-off views of both levels, and ``make
+signoff`` signs off both. A target for one level takes ``LEVEL``, as in
+``make LEVEL=aln_1g2 place``. The sign-off
 reads ``final/aln.def``, ``final/aln.gds`` and the synthesized netlist,
 and ``final/`` also holds the routed netlist, its SDC and its SPEF.
 
 A stage runs again only when the content of one of its inputs changed.
-Each stage writes the SHA-256 of its inputs, and of the stage before it, to
-``STAGE.sha256``, so an edit to ``flow/pins.tcl`` reruns the floorplan and
+Each stage writes the SHA-256 of its inputs, of the stage before it and of
+the level's period to ``STAGE.sha256``, so an edit to ``flow/pins.tcl`` reruns the floorplan and
 everything after it, while a second ``make place`` does nothing. Every
 stage takes its thread count from ``THREADS`` (6 by default).
 

@@ -76,7 +76,7 @@ effect at that edge, so the register holds the new value from edge 4 on,
 and a read returns the value that the register holds in the access cycle.
 This holds for an access that starts with ``s_cfg_ack`` low, with
 ``cfg_clk`` at 250 MHz and ``core_clk`` at any period from 0.8 to 1.0 ns
-(in function; the layout is timed at 1.0 ns), at any phase between the two
+(in function; ``aln`` is laid out for 1.0 ns and ``aln_1g2`` for 0.833 ns), at any phase between the two
 clocks, while the core is out of reset.
 Counting the ``cfg_clk`` rising edges after the ``core_clk`` edge that
 ends the cycle in which the core performs the access from 1, ``s_cfg_ack``
@@ -187,6 +187,11 @@ Address  Name            Bits  Reset       Function
                                            transferred (write 1 to clear)
 0x0F     ID              31:0  0x414C4E01  Block identity (read only)
 =======  ==============  ====  ==========  =======================================
+
+``TILES`` counts a result beat at the ``core_clk`` edge that ends the
+cycle in which it transfers, so a read whose access cycle is that cycle
+returns the count without it, and a read whose access cycle is any later
+cycle returns it.
 
 Unused bits read as 0. ``MAG_THRESHOLD``, ``WEIGHT_SCALE``, ``CAPTURE`` and
 ``K`` are copied for each tile at its first beat.

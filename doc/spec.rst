@@ -206,6 +206,16 @@ read-modify-write, one record every two cycles. A fifth record for one bin
 is dropped and counted. A beat whose record has the valid bit clear carries
 no edge. ``n_edge_last`` ends the set, with or without an edge.
 
+The port is registered at the pins. ``n_edge_valid``, ``n_edge_last`` and
+``n_edge_data`` load flip-flops beside the pins in every cycle, and
+``n_edge_ready`` is loaded into a register of its own. A record that
+transfers in one cycle is taken in the next, when the registered valid and
+ready are both set, and the set's fill state is updated there. The loader
+lowers ``n_edge_ready`` in the cycle after a transfer and in the cycle
+before a write of the bank, as it did when it took the record in the
+transfer cycle, so the port behaves cycle for cycle as before and no input
+reaches anything but its own flip-flop.
+
 The rasterizer must list an edge in every bin that holds a point which can
 lie within the capture range of that edge, after the largest offset that
 is expected. The pairing unit reads only the bin of a point's measured
@@ -370,7 +380,9 @@ Cycle  Work
 =====  ==========================================================
 
 The offset is registered once for each comparator and once in the refit
-engine. The solve uses a sequential multiplier and divider after the last
+engine. In cycle 3 each of a comparator's four multipliers gets its own
+copy of ``q - s`` and of the normal component that it multiplies, so that
+no register drives two multipliers. The solve uses a sequential multiplier and divider after the last
 pair of a pass; its cycle count is not part of the result.
 
 Tiles, banks and flow control
@@ -424,7 +436,10 @@ read and write back the 256 candidate entries, the pipeline drain and the
 sequential solve. Once the tile's last beat is accepted, its edge set is
 complete and the refit engine holds no earlier result, the tile's result
 is therefore finished within 5,200 cycles (5,044 is the longest seen in
-the testbench's cases).
+the testbench's cases). Release 1.5 adds no cycle between a tile's last
+beat and its result: the north port's registers take the place of the
+loader's read stage, and the comparators' factor copies stand in cycle 3,
+so the 156 cycles between 5,044 and 5,200 are still unspent.
 
 Resets
 ------
@@ -722,6 +737,25 @@ change needs a reason from a report, a review finding or a failing test.
 
 Release
 -------
+
+Release 1.5 of the block adds a 1.2 GHz grade, ``aln_1g2``, laid out
+from the same RTL as the 1.0 GHz block ``aln``. The two levels share the
+function, the pins, the outline, the floorplan, the power grid, the
+spare-cell plan, ``cfg_clk`` (250 MHz), scan shift (100 MHz) and the port
+budgets, which are absolute times. They differ in the ``core_clk`` period
+(1,000 and 833 ps) and in the bound on every crossing, which equals that
+period, and each is set by one variable of both modes' constraints. Each
+level is built in ``build/LEVEL`` and signed off by ``signoff/LEVEL.toml``
+against its own limits, and the grade's configuration names
+``design_aln_1g2.json``, whose ``core_clk`` period is 0.833 ns, so that
+the testbench runs at the grade's period. The testbench and the cases are
+those of release 1.4.1.
+
+Two RTL changes came from the timing of the 1.4 layout at 833 ps (the
+1.5 run record). The edge-bin loader registers the north port at its pins
+(section Edge-bin loader), and each pairing multiplier has its own copy of
+its factors (section The loop's pipeline). Neither moves a cycle at a port
+or in the loop, and the result latency is unchanged.
 
 Release 1.4.1 of the block is the layout of release 1.4 with a new
 testbench (section Verification). The RTL, the cases, the constraints and
