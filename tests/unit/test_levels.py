@@ -53,6 +53,28 @@ def test_design_check_fails_on_a_changed_bench_list():
     assert design_differences(base, grade, 0.833) == ["key bench differs"]
 
 
+def undefined_variables(text):
+    """Return the variables that an SDC reads but never sets."""
+    known = {"::env"}
+    for match in re.finditer(r"^\s*(?:set|lappend)\s+(\w+)|\bfor\s+\{set\s+(\w+)", text, re.M):
+        known.add(match.group(1) or match.group(2))
+    used = set(re.findall(r"\$(::env|\w+)", text))
+    return sorted(used - known)
+
+
+def test_constraints_set_every_variable_they_read():
+    for mode in ("func", "scan"):
+        text = (ROOT / "constraints" / f"aln_{mode}.sdc").read_text()
+        assert undefined_variables(text) == [], mode
+    scan = (ROOT / "constraints" / "aln_scan.sdc").read_text()
+    assert "create_clock -name core_clk -period 10000 " in scan
+
+
+def test_variable_check_fails_on_a_misspelt_name():
+    text = "set core_period 833\ncreate_clock -period $core_period0 [get_ports core_clk]\n"
+    assert undefined_variables(text) == ["core_period0"]
+
+
 def test_every_crossing_bound_is_the_variable():
     for mode in ("func", "scan"):
         text = (ROOT / "constraints" / f"aln_{mode}.sdc").read_text()
