@@ -583,7 +583,11 @@ workload run (``+case=workload``) in which the reference enable is high.
 A gate must give no more edges than its reference enable's high cycles, no
 edge in a cycle in which that enable is low, and a duty no higher than the
 expected one by more than 0.5 percentage points or a tenth of it, whichever
-is larger. ``make gate-duty`` checks this on the workload run.
+is larger. ``make gate-duty`` checks this on the workload run. The
+flip-flop counts are those of the synthesized netlist. Where the two levels
+differ, the cell gives a count for each (the grade keeps two low product
+bits of one lane's subpixel stage that the 1.0 GHz synthesis drops), and
+``make gate-duty LEVEL=NAME`` compares the level's own netlist.
 
 .. csv-table:: Clock gates and their duty on the workload run
    :file: clock_gates.csv
@@ -595,7 +599,9 @@ Sizing
 ``LANES`` is 8. Synthesis at the SS corner with the 1.0 ns clock gave
 59,464 standard cells at 8 lanes (14,081 registers) in release 1.2, and
 gives 58,811 in release 1.4, with 60 clock gates and the ``EVENTS``
-logic. The point compactor
+logic. Release 1.5 gives 59,305 cells with 14,299 registers for ``aln``
+and 63,585 with 14,301 registers for the grade, mapped for 833 ps; the
+comparators' factor copies add 216 registers. The point compactor
 takes 5,968 of them, 4,356 more than the one-point-a-group compactor that it
 replaced, which gave 54,541 cells in all (46,354 at 4 lanes). Placement,
 scan, the port buffers, taps and the clock tree bring the block to 64,000

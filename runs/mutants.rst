@@ -141,3 +141,32 @@ cannot use. Survivors 2 and 14 of run 4 are not in the draw of runs 5 and
 6, which moved with the RTL of the point queue. Run 6 is one control mutant
 above the bar of 14 of 20 and three above the bar of 26 of 30 in the all
 draw, so one more survivor in control logic would leave no margin.
+
+Release 1.5
+-----------
+
+The RTL of release 1.5 moved the draw: the edge-bin loader's fill state is
+now written from the registered port, so its expressions have new text, and
+the numbers after them shifted by one or two. The sign-off run of ``aln``
+on the development build caught 29 of 30 mutants in the all draw and 14 of
+20 in control logic, against 29 of 30 and 15 of 20 in release 1.4.1. The
+survivors are 24, 93, 94, 100, 104 and 108, which are 24, 93, 94, 99, 103
+and 106 of release 1.4.1 with the same change and the same argument, and
+one new one:
+
+* 106 inverts ``!tile_owned[parity_after]`` in the loader's discard, so a
+  rise of ``CTRL.ENABLE`` would keep a partly loaded set that no started
+  tile owns and drop one that a tile owns. ``make equiv-mutant MUTANT=106``
+  ends with exit 1: the next state of two fill-state registers differs.
+  The fault is real. No case of the bench raises ``CTRL.ENABLE`` while an
+  edge set is partly loaded, because every restart waits for the results
+  owed and holds the edge source first, so the term is never 1 in either
+  design at a rise. The same term stood in the 1.4 loader as
+  ``!tile_owned[fill_parity_q]`` and was not drawn there.
+
+The bench and its cases stay as released in this release, so the survivor
+is listed in ``signoff/pending`` (key ``control-mutants``) and not answered
+with a test. A restart of the sources in the middle of an edge set, with
+the enable raised while the set is partly loaded, is the test that it
+needs. The run is at the bar of 14 of 20, so any further survivor in
+control logic fails the check.

@@ -138,7 +138,22 @@ def hierarchical(expression, scope):
 
 # Gate table
 
-def expand(row):
+def level_width(width, level):
+    """Return the flip-flop count of a level: one count for all, or LEVEL:COUNT pairs."""
+    if re.fullmatch(r"\d+", width):
+        return int(width)
+    counts = {}
+    for pair in width.split():
+        match = re.fullmatch(r"(\w+):(\d+)", pair)
+        if not match:
+            raise ValueError(f"flip-flop count '{width}' is neither a whole number nor LEVEL:COUNT pairs")
+        counts[match.group(1)] = int(match.group(2))
+    if level not in counts:
+        raise ValueError(f"flip-flop count '{width}' names no count for level {level}")
+    return counts[level]
+
+
+def expand(row, level="aln"):
     name, clocks, width, enable, expected = (field.strip() for field in row)
     ranges = RANGE.findall(name)
     if len(ranges) > 1:
@@ -153,8 +168,7 @@ def expand(row):
     else:
         indices = [None]
 
-    if not re.fullmatch(r"\d+", width):
-        raise ValueError(f"flip-flop count '{width}' is not a whole number")
+    flops = level_width(width, level)
     try:
         duty = float(expected)
     except ValueError:
@@ -170,12 +184,12 @@ def expand(row):
         if not re.fullmatch(SIGNAL, gate_name):
             raise ValueError(f"gate path '{gate_name}' is not a path under the design top")
         check_grammar(tokenize(gate_enable))
-        gates.append(Gate(gate_name, gate_clocks, int(width), gate_enable, duty))
+        gates.append(Gate(gate_name, gate_clocks, flops, gate_enable, duty))
     return gates
 
 
-def read_gates(path):
-    """Return the expanded gates and a list of errors, one for each bad row."""
+def read_gates(path, level="aln"):
+    """Return the expanded gates of a level and a list of errors, one for each bad row."""
     gates = []
     errors = []
     with open(path, newline="") as handle:
@@ -189,7 +203,7 @@ def read_gates(path):
             errors.append(f"{path}:{number}: {len(row)} fields, {len(HEADER)} expected")
             continue
         try:
-            gates.extend(expand(row))
+            gates.extend(expand(row, level))
         except ValueError as error:
             errors.append(f"{path}:{number}: {error}")
     seen = set()
@@ -495,6 +509,7 @@ def main():
     parser.add_argument("--extra", action="append", default=[], help="another source file")
     parser.add_argument("--case", default="workload")
     parser.add_argument("--netlist", help="synthesized netlist whose clock gates must match the table")
+    parser.add_argument("--level", default="aln", help="level whose flip-flop counts the netlist must match")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     args = parser.parse_args()
 
@@ -511,7 +526,7 @@ def main():
             failures.add("file", f"{path} does not exist")
     if failures:
         failures.stop()
-    gates, errors = read_gates(table)
+    gates, errors = read_gates(table, args.level)
     for error in errors:
         failures.add("csv", error)
     if errors:

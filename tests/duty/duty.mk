@@ -8,7 +8,8 @@ DUTY_DIR = $(BUILD)/duty
 gate-duty:
 	@mkdir -p $(DUTY_DIR)
 	@if [ -f $(SYNTH_NETLIST) ]; then \
-	  $(PYTHON) scripts/gate_duty.py --work $(DUTY_DIR)/rtl --simulator "$(SIM)" --netlist $(SYNTH_NETLIST); \
+	  $(PYTHON) scripts/gate_duty.py --work $(DUTY_DIR)/rtl --simulator "$(SIM)" --netlist $(SYNTH_NETLIST) \
+	    --level $(LEVEL); \
 	else \
 	  echo "gate-duty: no $(SYNTH_NETLIST), so the clock gates are not compared with a netlist"; \
 	  $(PYTHON) scripts/gate_duty.py --work $(DUTY_DIR)/rtl --simulator "$(SIM)"; \

@@ -284,3 +284,20 @@ def test_width_differing_from_netlist_fails(tmp_path):
     failures = gate_duty.Failures()
     gate_duty.compare_netlist(gates, gate_duty.read_netlist(NETLIST), failures)
     assert kinds(failures.lines) == ["width"]
+
+
+
+def test_flip_flop_counts_by_level(tmp_path):
+    table = TABLE.replace("queue_q[i],2,", "queue_q[i],aln:2 aln_1g2:4,")
+    assert table != TABLE
+    gates, errors = gate_duty.read_gates(write_table(tmp_path, table), "aln_1g2")
+    assert errors == []
+    assert [gate.width for gate in gates if "g_queue" in gate.name] == [4, 4]
+    gates, errors = gate_duty.read_gates(write_table(tmp_path, table), "aln")
+    assert [gate.width for gate in gates if "g_queue" in gate.name] == [2, 2]
+
+
+def test_flip_flop_count_without_the_level_fails(tmp_path):
+    table = TABLE.replace("queue_q[i],2,", "queue_q[i],aln:2,")
+    _, errors = gate_duty.read_gates(write_table(tmp_path, table), "aln_1g2")
+    assert len(errors) == 1 and "names no count for level aln_1g2" in errors[0]
