@@ -67,7 +67,7 @@ define stage
 	fi
 endef
 
-.PHONY: power-classes all signoff-level ci-layout floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: power-classes all signoff-level ci-layout setup-groups floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
 # The hand-off views of both levels
 all:
@@ -154,6 +154,12 @@ spare-join:
 	$(need_pnr)
 	STAGE=$(or $(STAGE),7_eco) $(PNR) scripts/spare_join.tcl > $(BUILD)/spare_join.log 2>&1; \
 	  status=$$?; grep '^spare_join:' $(BUILD)/spare_join.log; exit $$status
+
+# Count setup endpoints by unit under steps of slack (STAGE=7_eco by default)
+setup-groups:
+	$(need_pnr)
+	STAGE=$(or $(STAGE),7_eco) $(PNR) scripts/setup_groups.tcl > $(BUILD)/setup_groups.log 2>&1; \
+	  status=$$?; sed -n '/^setup_groups:/,$$p' $(BUILD)/setup_groups.log; exit $$status
 
 port-nets:
 	$(need_pnr)

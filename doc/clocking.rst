@@ -128,7 +128,20 @@ q3           ``7_eco``    extracted                 275.5 ps         30.5 ps    
 18d7455      ``7_eco``    extracted, OpenROAD       286.1 ps         28.4 ps     23.3 ps
 1.3 fix      ``8_eco``    extracted, OpenROAD       286.1 ps         28.4 ps     23.3 ps
 1.4          ``7_eco``    extracted, OpenROAD       285.6 ps         32.7 ps     29.3 ps
+1.5 aln      ``7_eco``    extracted, OpenROAD       288.5 ps         29.2 ps     29.3 ps
+1.5 aln_1g2  ``7_eco``    extracted, OpenROAD       293.2 ps         35.6 ps     21.7 ps
 ===========  ===========  ========================  ===============  ==========  ==========
+
+Both levels of release 1.5 build the tree with the same settings. The
+grade's tree (``aln_1g2``) drives 14,250 register clock pins and the 16
+macro clock pins, which arrive at 257.6 to 272.0 ps at SS and 157.2 to
+169.8 ps at FF against a register mean of 271.0 and 166.8 ps, so the
+macros keep the arrival of release 1.4 (252.9 to 274.2 ps at SS). In
+``aln`` they arrive at 259.2 to 266.8 ps at SS against a mean of 274.3 ps.
+The north-port registers stand at the far end of the tree from the
+south-centre root, and their leaves arrived about 45 ps before the mean at
+SS and 28 ps after it at FF in the grade's trial runs, which is why that
+port is registered at its pins with nothing in front of the flip-flops.
 
 In releases 1.3 and 1.3.1, the metal fix joined the two ``EVENTS`` flip-flops to the
 ungated leaves ``clknet_leaf_64_core_clk`` and ``clknet_leaf_54_core_clk``

@@ -23,12 +23,47 @@ cells.
 Run q3 is a clean build of commit fbf030c and has the same layout and
 figures as release 1.0.
 
+Speed grades
+------------
+
+Release 1.5 ships the block in two grades from one RTL, each with a
+layout and views of its own. ``aln`` runs ``core_clk`` at 1.0 GHz and
+``aln_1g2`` at 1.2 GHz (833 ps). Both have the top module ``aln``, the same
+pins on the same edges, the same outline (179.388 x 182.520 um), the same
+power pins, ``cfg_clk`` at 250 MHz, scan shift at 100 MHz and the same
+port budgets, which are absolute times. Drop in the grade that your
+``core_clk`` needs, with that grade's views. A grade's views are timed only
+at its own period.
+
+========================================  ====================  ====================
+Figure (development builds of 1.5)        ``aln``               ``aln_1g2``
+========================================  ====================  ====================
+``core_clk`` period                       1,000 ps              833 ps
+Crossing bound inside the block           1,000 ps              833 ps
+Views                                     ``build/aln/views/``  ``build/aln_1g2/views/``
+Insertion carried by the SS model         288.7 ps              293.5 ps
+Insertion carried by the FF model         185.6 ps              179.1 ps
+Register mean arrival, SS and FF          274.3 and 169.4 ps    271.0 and 166.8 ps
+Power on the workload, typical            72.1 mW               82.4 mW
+Registers, clock tree and logic           20.2 mW               24.4 mW
+Static IR drop, VDD and VSS               1.25% and 1.16%       1.43% and 1.33%
+Placed cells                              68,039                72,137
+========================================  ====================  ====================
+
+The grade draws more because it runs 20% faster and carries more SLVT
+cells and larger drivers, so plan the chip grid for its drop (1.43%) where
+you place it. Its timing model carries its own insertion delay, and the
+neighbours' interface flops are balanced to the latency that the views
+check reports for the grade you drop in. All power, drop and macro timing
+figures are estimates, because the macros have typical views only.
+
 Hand-off views
 --------------
 
-You build the views from a checkout with ``make views``, which runs the
-whole flow to the GDS first and writes the views into
-``build/aln/views/``. Each mode's constraints and each corner's timing
+You build the views of both grades from a checkout with ``make``, or of
+one with ``make LEVEL=NAME views``, which runs the whole flow to the GDS
+first and writes the views into ``build/NAME/views/``. The file names are
+the same in both folders. Each mode's constraints and each corner's timing
 model are written in a session of their own by ``flow/views.tcl``, from the
 final database after the ECO (``7_eco``).
 
@@ -455,6 +490,16 @@ arrive:
 * The line buffer's read word must stay on the macro outputs while no read
   is issued, because the compactor's stall relies on it. The project's own
   macro model behaves so, and a real macro must too.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the grade ``aln_1g2`` (section Speed grades) and changes
+the RTL of both grades in two places that no port shows: the north port's
+inputs load flip-flops beside the pins in every cycle, and each pairing
+multiplier has its own copy of its factors. ``n_edge_ready`` and every
+other port behave cycle for cycle as in 1.4, and the result latency is
+unchanged. The layout of ``aln`` is new, so replace all its views.
 
 Release 1.4.1
 -------------

@@ -158,14 +158,13 @@ one new one:
   rise of ``CTRL.ENABLE`` would keep a partly loaded set that no started
   tile owns and drop one that a tile owns. ``make equiv-mutant MUTANT=106``
   ends with exit 1: the next state of two fill-state registers differs.
-  The fault is real. No case of the bench raises ``CTRL.ENABLE`` while an
-  edge set is partly loaded, because every restart waits for the results
-  owed and holds the edge source first, so the term is never 1 in either
-  design at a rise. The same term stood in the 1.4 loader as
+  The fault is real. The bench's restarts wait for the results owed and
+  hold the edge source before they set ``CTRL.ENABLE``, and no run showed
+  a difference at a port. The same term stood in the 1.4 loader as
   ``!tile_owned[fill_parity_q]`` and was not drawn there.
 
 The bench and its cases stay as released in this release, so the survivor
-is listed in ``signoff/pending`` (key ``control-mutants``) and not answered
+is listed in ``tb/pending`` (key ``control-mutants``) and not answered
 with a test. A restart of the sources in the middle of an edge set, with
 the enable raised while the set is partly loaded, is the test that it
 needs. The run is at the bar of 14 of 20, so any further survivor in

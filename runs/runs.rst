@@ -34,7 +34,23 @@ fix, M2 to M5*         none     metal fix     +25.2 ps  0       +19.1 ps   0    
 fix, sources on M4     4d8136e  metal fix     +25.2 ps  0       +19.1 ps   0         0 (router)          68,337, 10,816 um2
 record 1.3             27c698d  sign-off      +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
 release-1.3            eaa1a89  release       +30.8 ps  0       +19.1 ps   0         0 (deck)            68,337, 10,816 um2
+g0, 833 ps*            none     final (ECO)   +14.1 ps  0       +7.3 ps    0         0 (router)          n/a
+a1, 1.0 GHz*           none     global route  -30.6 ps  n/a     +20.0 ps   0         n/a                 n/a
+g1, 833 ps*            none     global route  -25.9 ps  n/a     +9.1 ps    0         n/a                 n/a
+a2, 1.0 GHz*           none     final (ECO)   +34.6 ps  0       +19.4 ps   0         0 (router)          n/a
+g2, 833 ps*            none     final (ECO)   +22.9 ps  0       +8.8 ps    0         0 (router)          n/a
+g3, 833 ps*            none     final (ECO)   +10.9 ps  0       +8.8 ps    0         0 (router)          n/a
+a4, 1.0 GHz            85929a0  final (ECO)   +30.1 ps  0       +19.4 ps   0         0 (router)          n/a
+g4, 833 ps             85929a0  final (ECO)   +15.0 ps  0       +4.5 ps    0         0 (router)          n/a
+a5, 1.0 GHz            7e85279  final (ECO)   +41.7 ps  0       +19.3 ps   0         0 (router)          n/a
+g5, 833 ps             7e85279  global route  -17.3 ps  n/a     +20.0 ps   0         n/a                 n/a
+g6, 833 ps             2ed4dae  final (ECO)   +16.4 ps  0       +19.5 ps   0         0 (router)          n/a
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
+
+Rows a1 to g6 are the builds of release 1.5 (its record gives each
+change); a row marked * was built from uncommitted edits that the record
+describes, and g0 from the RTL of release 1.4.1 with the grade's
+constraints. Their cell counts are in the sign-off rows.
 
 The scan-hold trial (*) was built from 638b06b with the margin split that
 its record describes, which was not committed. The first whole sign-off
@@ -86,6 +102,6 @@ macro clock pin one level up the tree gave 3,841 at the tree but 7,980 in
 the end, because the long clock wire to each macro left hold at the macro
 inputs at 6.8 ps in the routed stage.
 
-Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), release-1.3.1 (the 1.3 layout signed off), release-1.4 (clock gating, with its builds), release-1.4.1 (the bench at every clock phase and at shorter core_clk periods), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
+Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), release-1.3.1 (the 1.3 layout signed off), release-1.4 (clock gating, with its builds), release-1.4.1 (the bench at every clock phase and at shorter core_clk periods), release-1.5 (the 1.2 GHz grade, the 1.4 layout at 833 ps and the runs above), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
 the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.
