@@ -28,7 +28,10 @@ CONFIG := signoff/$(LEVEL).toml
 
 # Tool commands and synthesis (PNR, synth, SYNTH_NETLIST)
 -include tools/tools.mk
-NETLIST ?= $(SYNTH_NETLIST)
+# Each level reads its own netlist. The make of one level exports NETLIST
+# to the make of the next (signoff, ci), so the environment must not set it;
+# the command line still may.
+NETLIST := $(SYNTH_NETLIST)
 need_pnr = $(if $(PNR),,$(error PNR is not set: tools/tools.mk is missing))
 
 # Pictures from the DEF, and the GDS merge in KLayout's Python module

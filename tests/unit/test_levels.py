@@ -2,8 +2,10 @@
 
 import copy
 import json
+import os
 import pathlib
 import re
+import subprocess
 import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -102,3 +104,25 @@ def test_configurations_name_their_level():
         limits = tomllib.loads((ROOT / config["include"]).read_text())
         assert limits["timing"]["max_delay_ns"] == period
         assert limits["timing"]["clock"][0]["period_ns"] == period
+
+
+def floorplan_netlist(level, environment):
+    """Return the netlist that the level's floorplan stage reads, from a dry run of make."""
+    env = dict(os.environ)
+    env.update(environment)
+    env.pop("MAKEFLAGS", None)
+    env.pop("MAKELEVEL", None)
+    run = subprocess.run(["make", "-n", f"LEVEL={level}", "floorplan"], cwd=ROOT, env=env,
+                         capture_output=True, text=True, timeout=120)
+    assert run.returncode == 0, run.stderr
+    names = re.findall(r"\bcat (build/\S+/synth/aln\.v)", run.stdout)
+    assert names, "the floorplan stage names no netlist"
+    return names[0]
+
+
+def test_each_level_floorplans_its_own_netlist():
+    # A parent make of one level exports NETLIST to the make of the next
+    for level in LEVELS:
+        for parent in LEVELS:
+            inherited = {"NETLIST": f"build/{parent}/synth/aln.v"}
+            assert floorplan_netlist(level, inherited) == f"build/{level}/synth/aln.v", (level, parent)
