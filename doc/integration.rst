@@ -36,7 +36,7 @@ port budgets, which are absolute times. Drop in the grade that your
 at its own period.
 
 ========================================  ====================  ====================
-Figure (development builds of 1.5)        ``aln``               ``aln_1g2``
+Figure (release runs of 1.5, 3427ce6)     ``aln``               ``aln_1g2``
 ========================================  ====================  ====================
 ``core_clk`` period                       1,000 ps              833 ps
 Crossing bound inside the block           1,000 ps              833 ps

@@ -129,3 +129,111 @@ same 10% late derate. The optimization settings that the reference papers
 support (a long joint search over the cover and the cell sizes, and fan-out
 buffering during mapping, ``tools/README.rst``) serve both levels
 unchanged, and nothing in them was changed for the grade.
+
+Continuous integration and the release commit
+---------------------------------------------
+
+The documents of the release were first committed at 5956b4b and 2882e85.
+The CI run of 2882e85 (``.ci/run`` with an empty HOME, on a clean clone)
+failed at the proof of the grade's placed netlist against its synthesized
+one: two registers of lane 7's subpixel product had no partner. Under
+``make ci`` and ``make signoff`` the make of ``aln`` exported ``NETLIST``
+to the make of ``aln_1g2``, so the grade was floorplanned from the 1.0 GHz
+netlist, and only its synthesis and the proof used its own. The
+development builds ran each level's make on its own and were not touched.
+Commit 3427ce6 takes each level's netlist from its own synthesis unless
+the command line names one, and adds a unit test that dry-runs each
+level's floorplan with the other level's netlist in the environment; the
+test failed on the Makefile of 2882e85.
+
+The CI run of 3427ce6 from a clean clone passed in 37 minutes 20 seconds,
+with the release build running beside it on the same machine. It was not
+timed alone. With the flow of both levels through placement it is over the
+20-minute aim; the grade's part stays in, because it is the part that
+found the fault above.
+
+Release build
+-------------
+
+The release commit is 3427ce6. It was built from a clean checkout of that
+commit, beside the lock folder, with an empty build folder, by ``make
+signoff THREADS=8`` in 116 minutes (beside the CI run), which built both
+levels' layouts and hand-off views and ran the whole sign-off and the own
+checks of each. Both levels gave SIGNOFF PASS with 29 checks passed,
+``record`` against ``runs/signoff.csv`` among them, and every own check
+passed. Then ``signoff run signoff/LEVEL.toml --release --out
+build/signoff/release-LEVEL`` ran on the same build for each level, one
+at a time.
+
+The final DEFs have the SHA-256
+``25e5a084c17c213dd033fbf843a04d1ad21a121512bdcf65f3ae14c1a76826db``
+(``aln``) and
+``ad3337b7e8c6fb2702d452f9f388983a3dd7d5cd4d7942afd759199ba3dcf1db``
+(``aln_1g2``). Every figure of both release runs equals the one that
+``runs/signoff.csv`` holds from the development builds at 0d895a3, to the
+digits that the file keeps, and so do the own checks' figures in the
+README.
+
+``aln``, release run, 29 minutes::
+
+  PASS  slack        36 of 36 items passed, 564 s
+  PASS  gatesim      24 of 24 items passed, 1385 s
+  PASS  mutants      2 of 2 items passed, 1514 s
+          note: survivor 106 (control): rtl/aln_edge_loader.sv:117: '!tile_owned[parity_after]' inverted, in the logic of u_edge_loader.discard
+  PASS  power        4 of 4 items passed, 1518 s
+  PASS  rtl          7 of 7 items passed, 1644 s
+          note: not a full proof: 975 of 44561 compare points rest on 20000 random cycles (u_compactor.class_primary_q, u_edge_loader.dropped_q[0], u_edge_loader.dropped_q[1] and 972 more)
+  PASS  ir           2 of 2 items passed, 1685 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_tile_cycles=32864 bench_cycles=1.3989e+05 synth_cells=59305 die_area_um2=32742 core_area_um2=29350 cell_area_um2=10797 wire_length_um=4.6361e+05 power_mw=72.115 period_ns=1 setup_slack_ns=0.050118 hold_slack_ns=0.019099 timed_endpoints=59772 exceptions=14 excepted_endpoints=236 max_delays_ns=1
+  SIGNOFF PASS aln: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``aln_1g2``, release run, 25 minutes::
+
+  PASS  slack        36 of 36 items passed, 358 s
+  PASS  power        4 of 4 items passed, 944 s
+  PASS  gatesim      24 of 24 items passed, 1031 s
+  PASS  mutants      2 of 2 items passed, 1256 s
+          note: survivor 106 (control): rtl/aln_edge_loader.sv:117: '!tile_owned[parity_after]' inverted, in the logic of u_edge_loader.discard
+  PASS  ir           2 of 2 items passed, 1283 s
+  PASS  rtl          7 of 7 items passed, 1448 s
+          note: not a full proof: 975 of 44567 compare points rest on 20000 random cycles (u_compactor.class_primary_q, u_compactor.op_mask_q[0], u_compactor.op_mask_q[1] and 972 more)
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_tile_cycles=32864 bench_cycles=1.3998e+05 synth_cells=63585 die_area_um2=32742 core_area_um2=29350 cell_area_um2=11111 wire_length_um=4.6218e+05 power_mw=82.376 period_ns=0.833 setup_slack_ns=0.021798 hold_slack_ns=0.019105 timed_endpoints=59780 exceptions=14 excepted_endpoints=236 max_delays_ns=0.833
+  SIGNOFF PASS aln_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+From ``make signoff``::
+
+  bench_periods: PASS, 36 of 36 runs passed at 0.9, 0.833, 0.8 ns
+  bench_periods_broken: PASS, the list passes at the nominal relation and 3 runs fail on a missing acknowledge at other phases
+  gate_duty: PASS, 60 gates, none above its enable or its expected duty, netlist compared   (each level)
+  vt_share: SLVT 6.6% (limit 35%)                       (aln)
+  vt_share: SLVT 10.3% (limit 35%)                      (aln_1g2)
+  RESETX checked 423 clock edges, 0 with an unknown control output   (each level)
+
+The grade's power by class at 1.2 GHz, from ``make power-classes
+LEVEL=aln_1g2`` on its sign-off run (G5)::
+
+  class                            insts       mW
+  macros, their views                 10   37.979
+  register                         14413   14.091
+  clock tree                         851    6.136
+  other logic                     149646    4.169
+  macros, allowance                   10   20.000
+  total                           164920   82.376
+  # registers, clock tree and other logic 24.397 mW, independent of the macro views
+
+Not checked, or weak
+--------------------
+
+* Hold at FF is met by 0.1 ps in both levels, held by the ECO's margin of
+  19 ps on scan links.
+* The grade's setup at SS rests on the ECO on OpenROAD's extraction, which
+  gained 34 ps over global routing in run g6.
+* The control mutants stand at 14 of 20, the bar, against 15 of 20 in
+  1.4.1; survivor 106 needs a restart of the sources with an edge set
+  partly loaded, which the released bench has no case for.
+* The shorter periods of ``make bench-periods`` run on the RTL alone.
+* The macro part of the power is an upper bound from the views, and timing,
+  power and IR drop through the macros are estimates.
+* The CI run's time was measured beside a release build only.

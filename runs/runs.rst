@@ -45,9 +45,13 @@ g4, 833 ps             85929a0  final (ECO)   +15.0 ps  0       +4.5 ps    0    
 a5, 1.0 GHz            7e85279  final (ECO)   +41.7 ps  0       +19.3 ps   0         0 (router)          n/a
 g5, 833 ps             7e85279  global route  -17.3 ps  n/a     +20.0 ps   0         n/a                 n/a
 g6, 833 ps             2ed4dae  final (ECO)   +16.4 ps  0       +19.5 ps   0         0 (router)          n/a
+record 1.5, aln        0d895a3  sign-off      +50.1 ps  0       +19.1 ps   0         0 (deck)            68,039, 10,797 um2
+record 1.5, aln_1g2    0d895a3  sign-off      +21.8 ps  0       +19.1 ps   0         0 (deck)            72,137, 11,111 um2
+release-1.5, aln       3427ce6  release       +50.1 ps  0       +19.1 ps   0         0 (deck)            68,039, 10,797 um2
+release-1.5, aln_1g2   3427ce6  release       +21.8 ps  0       +19.1 ps   0         0 (deck)            72,137, 11,111 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
-Rows a1 to g6 are the builds of release 1.5 (its record gives each
+Rows a1 to g6 and the 1.5 sign-off rows are the builds of release 1.5 (its record gives each
 change); a row marked * was built from uncommitted edits that the record
 describes, and g0 from the RTL of release 1.4.1 with the grade's
 constraints. Their cell counts are in the sign-off rows.

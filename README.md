@@ -35,11 +35,13 @@ each pairing multiplier has its own copy of its factors. The runs that
 decided them, failed ones too, are in
 [runs/release-1.5.rst](runs/release-1.5.rst).
 
-The figures below come from the development builds of both levels at
-commit 0d895a3 (the RTL, constraints and flow of the release), each signed
-off by a whole run of `signoff` with `--record`: SIGNOFF PASS for `aln` and
-for `aln_1g2`, 28 checks each. The release run from a clean checkout is
-recorded in the commit after the release commit.
+Release 1.5 is commit 3427ce6. From a clean checkout of it with an empty
+build folder, `make signoff` built both levels and gave SIGNOFF PASS for
+`aln` and for `aln_1g2` (29 checks each) with every own check passed, and
+`signoff run signoff/LEVEL.toml --release` gave SIGNOFF PASS for both
+levels. The figures below are those release runs'; they equal, to the
+digits kept, the figures of the development builds at 0d895a3 that
+`runs/signoff.csv` records ([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 Open items and known weaknesses:
 
@@ -61,6 +63,9 @@ Open items and known weaknesses:
   points rest on 20000 random cycles" for `aln` (44,567 for the grade); the
   rest is proved, and the final netlists are proved equal to the
   synthesized ones register by register (own check).
+- The CI run (`make ci`) takes both levels through placement and ran 37
+  minutes beside a release build, over its 20-minute aim; it was not timed
+  alone.
 - Carried from earlier releases: mutants 93, 94, 100, 104 and 108 argued,
   not proved (93, 94, 99, 103 and 106 of 1.4.1); the line buffer's read
   word must stay on the macro outputs while no read is issued; the shorter
@@ -70,8 +75,8 @@ Open items and known weaknesses:
 
 ## Targets and results
 
-Figures of the development builds of release 1.5 (0d895a3) against release
-1.4.1 (80d4fbf, the layout of 1.4). The sign-off command measures the rows
+Figures of the release runs of 1.5 (3427ce6, from a clean checkout) against
+release 1.4.1 (80d4fbf, the layout of 1.4). The sign-off command measures the rows
 without a note; "own" marks the project's own scripts. The grade's targets
 are those of the architecture's revision 1.5.
 
@@ -102,7 +107,7 @@ are those of the architecture's revision 1.5.
 | Four-state reset check (own) | no control output unknown after reset | pass | pass | pass |
 | Equivalence | final netlist equal to the RTL | pass | pass (`equiv`, `rtl`; own proofs) | pass (`equiv`, `rtl`; own proofs) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8%, 98.0%; 29 of 30, 15 of 20 | 99.8%, 98.0%; 29 of 30, 14 of 20 | same RTL and draw |
-| Bench at other core_clk periods (own) | whole list at 0.9, 0.833 and 0.8 ns | 36 of 36 | see the release record | see the release record |
+| Bench at other core_clk periods (own) | whole list at 0.9, 0.833 and 0.8 ns | 36 of 36 | 36 of 36 | same RTL and list |
 | Views check (own) | models within the bounds of the flat block | pass | pass at SS and FF | pass at SS and FF |
 
 ## Releases
@@ -116,7 +121,7 @@ are those of the architecture's revision 1.5.
 | 1.3.1 | cedc778 | the 1.3 layout, signed off: `[frozen]` layers V4 to M9, M1 held by the mask comparison | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_eco` from a clean checkout ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)) |
 | 1.4 | 0a0aaaa | all layers: 60 clock gates on the macros and rarely loaded register banks, `EVENTS` as RTL, metal-fix flow retired | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.rst](runs/release-1.4.rst)) |
 | 1.4.1 | 80d4fbf | bench only: `cfg_clk` offset in eleven runs, exact cycles from the edges seen, accesses in the first cycle out of each reset, the list at 0.9, 0.833 and 0.8 ns; layout of 1.4 | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.1.rst](runs/release-1.4.1.rst)) |
-| 1.5 | see the release record | all layers, two levels: the 1.2 GHz grade `aln_1g2` beside `aln`, the north port registered at its pins, the comparators' factor copies | development builds: SIGNOFF PASS for both levels ([runs/release-1.5.rst](runs/release-1.5.rst)) |
+| 1.5 | 3427ce6 | all layers, two levels: the 1.2 GHz grade `aln_1g2` beside `aln`, the north port registered at its pins, the comparators' factor copies | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_1g2` from a clean checkout ([runs/release-1.5.rst](runs/release-1.5.rst)) |
 
 Each release builds from its own commit. Beside today's lock, releases
 before 1.5 miss only the grade's limits file, which they predate.
