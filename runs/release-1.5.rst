@@ -202,6 +202,13 @@ README.
   figures: bench_tile_cycles=32864 bench_cycles=1.3998e+05 synth_cells=63585 die_area_um2=32742 core_area_um2=29350 cell_area_um2=11111 wire_length_um=4.6218e+05 power_mw=82.376 period_ns=0.833 setup_slack_ns=0.021798 hold_slack_ns=0.019105 timed_endpoints=59780 exceptions=14 excepted_endpoints=236 max_delays_ns=0.833
   SIGNOFF PASS aln_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+After the release runs, ``signoff run signoff/LEVEL.toml --record`` ran
+on the same build for each level (``aln`` 30 minutes, ``aln_1g2`` 30
+minutes): SIGNOFF PASS with 28 checks passed, the record check not
+applicable in a recording run. The file that they wrote, 15 figures for
+each level, is byte for byte the ``runs/signoff.csv`` of the development
+builds, so the committed file stands as the release runs' record.
+
 From ``make signoff``::
 
   bench_periods: PASS, 36 of 36 runs passed at 0.9, 0.833, 0.8 ns

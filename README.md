@@ -41,7 +41,9 @@ build folder, `make signoff` built both levels and gave SIGNOFF PASS for
 `signoff run signoff/LEVEL.toml --release` gave SIGNOFF PASS for both
 levels. The figures below are those release runs'; they equal, to the
 digits kept, the figures of the development builds at 0d895a3 that
-`runs/signoff.csv` records ([runs/release-1.5.rst](runs/release-1.5.rst)).
+`runs/signoff.csv` records, and a `--record` run of each level on the
+release build rewrote that file unchanged
+([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 Open items and known weaknesses:
 
