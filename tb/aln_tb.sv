@@ -310,9 +310,8 @@ module aln_tb;
   longint rect_y0 [MAX_RECTS];
   longint rect_x1 [MAX_RECTS];
   longint rect_y1 [MAX_RECTS];
-  int active_count = 0;
-  int active_rect [MAX_RECTS];
-  int active_cover [MAX_RECTS];
+  localparam int ROW_PIXELS = 512;
+  int unsigned row_area [ROW_PIXELS];
   int active_row = -1;
   int unsigned render_lo;
   int unsigned render_hi;
@@ -355,15 +354,26 @@ module aln_tb;
     active_row = -1;
   endtask
 
+  // Sum each column's covered area once a row. A rectangle covers nothing
+  // outside the columns from x0 / 16 to (x1 - 1) / 16, rounded down, and
+  // only those columns are visited.
   function automatic void prepare_row(input int row);
     int height;
-    active_count = 0;
+    longint first;
+    longint last;
+    foreach (row_area[column])
+      row_area[column] = 0;
     for (int rect = 0; rect < rect_count; rect++) begin
       height = coverage(rect_y0[rect], rect_y1[rect], row);
       if (height != 0) begin
-        active_rect[active_count] = rect;
-        active_cover[active_count] = height;
-        active_count++;
+        first = rect_x0[rect] >>> 4;
+        last = (rect_x1[rect] - 1) >>> 4;
+        if (first < 0)
+          first = 0;
+        if (last > ROW_PIXELS - 1)
+          last = ROW_PIXELS - 1;
+        for (longint column = first; column <= last; column++)
+          row_area[column] += coverage(rect_x0[rect], rect_x1[rect], int'(column)) * height;
       end
     end
     active_row = row;
@@ -382,10 +392,7 @@ module aln_tb;
       prepare_row(row);
     for (int lane = 0; lane < 8; lane++) begin
       column = 8 * (beat & 63) + lane;
-      area = 0;
-      for (int item = 0; item < active_count; item++)
-        area += coverage(rect_x0[active_rect[item]], rect_x1[active_rect[item]], column)
-                * active_cover[item];
+      area = row_area[column];
       if (area > 256)
         area = 256;
       level = render_lo + (((render_hi - render_lo) * area) >> 8);
