@@ -15,7 +15,7 @@ export LEVEL CORE_PERIOD_PS CROSSING_BOUND_PS
 
 BUILD := build/$(LEVEL)
 FINAL_DIR = $(BUILD)/final
-THREADS ?= 6
+THREADS ?= 8
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 MACRO_LIBS ?= $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram_256x64.lib fakeram7_256x256.lib)
@@ -70,7 +70,7 @@ define stage
 	fi
 endef
 
-.PHONY: power-classes all signoff-level ci-layout setup-groups floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: $(CI_PARTS) power-classes all signoff-level ci-layout setup-groups floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
 # The hand-off views of both levels
 all:
@@ -265,13 +265,66 @@ unit-tests:
 	python3 -m pytest -q tests/unit
 
 bench-check:
-	signoff run signoff/aln.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/aln.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/ci
 	signoff run signoff/aln_1g2.toml --only design,bench --out build/signoff/ci_aln_1g2
 
-ci: unit-tests bench-check bench-periods bench-periods-broken reset-x gate-duty gate-duty-broken
-	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) ci-layout &&) true
-
 ci-layout: check check-spares-broken endpoints-broken equiv-placed early
+
+# The parts of CI run side by side, each with its output in build/ci/PART.log
+# and one line when it ends. The mutants take the longest, so they get the
+# most cores; each level's placement keeps the THREADS of make signoff, since
+# its result depends on the thread count.
+CI_DIR := build/ci
+comma := ,
+MUTANT_JOBS ?= 6
+CI_PARTS := ci-unit ci-bench ci-bench-grade ci-periods ci-periods-broken ci-reset-duty \
+  $(addprefix ci-layout-,$(LEVELS))
+
+# $(1) the part's command
+define ci_part
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $@ started"
+	@start=$$(date +%s); \
+	if ( $(1) ) > $(CI_DIR)/$@.log 2>&1; then \
+	  echo "ci: $@ passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "ci: $@ FAILED after $$(( $$(date +%s) - start )) s, the end of $(CI_DIR)/$@.log:"; \
+	  tail -40 $(CI_DIR)/$@.log; \
+	  exit 1; \
+	fi
+endef
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $(words $(CI_PARTS)) parts side by side, logs in $(CI_DIR)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS); status=$$?; \
+	echo "ci: all parts ended in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+ci-unit:
+	$(call ci_part,python3 -m pytest -q tests/unit)
+
+ci-bench:
+	$(call ci_part,signoff run signoff/aln.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(MUTANT_JOBS) --out build/signoff/ci)
+
+ci-bench-grade:
+	$(call ci_part,signoff run signoff/aln_1g2.toml --only design$(comma)bench --out build/signoff/ci_aln_1g2)
+
+ci-periods:
+	$(call ci_part,$(MAKE) LEVEL=aln bench-periods)
+
+ci-periods-broken:
+	$(call ci_part,$(MAKE) LEVEL=aln bench-periods-broken)
+
+# The duty check runs on the RTL alone here, as the synthesized netlist of
+# the layout part may be half written
+ci-reset-duty:
+	$(call ci_part,$(MAKE) LEVEL=aln reset-x gate-duty gate-duty-broken DUTY_NETLIST=)
+
+$(addprefix ci-layout-,$(LEVELS)): ci-layout-%:
+	$(call ci_part,$(MAKE) LEVEL=$* ci-layout)
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
