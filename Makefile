@@ -84,6 +84,10 @@ place: floorplan
 	@ln -sf 3_place.odb $(BUILD)/placed.odb
 	@ln -sf 3_place.def $(BUILD)/placed.def
 
+# The placed netlist comes with the placement, which a parallel make must
+# finish before the netlist's proof starts
+$(PLACED_NETLIST): place
+
 cts: place
 	$(call stage,4_cts,$(CTS_INPUTS),3_place,$(PNR) flow/cts.tcl)
 
