@@ -341,6 +341,80 @@ def load_edges(beats):
     return EdgeBank(bins, dropped)
 
 
+# edge sets and their owners
+
+def spec_discards(owned, complete):
+    """A rise of CTRL.ENABLE discards every set that no started tile owns."""
+    return not owned
+
+
+@dataclass
+class EdgeSet:
+    tile: int
+    beats: list = field(default_factory=list)
+    complete: bool = False
+
+
+class EdgeLoader:
+    """The edge sets that the loader holds, one bank each, and the tiles that own them.
+
+    Edge set N belongs to tile N, so a set is owned once tile N has started.
+    Sets arrive in tile order, one ahead of the pixels at most, and a tile is
+    paired with its own set once that set is complete.
+    """
+
+    def __init__(self, discards=spec_discards):
+        self.discards = discards
+        self.reset()
+
+    def reset(self):
+        self.sets = []
+        self.started = 0
+        self.paired = 0
+
+    def owned(self, edge_set):
+        return edge_set.tile < self.started
+
+    def next_tile(self):
+        return self.sets[-1].tile + 1 if self.sets else self.paired
+
+    def offer(self, beat, enable):
+        """Take one record (bin, word, last); return False where the port refuses it."""
+        if self.sets and not self.sets[-1].complete:
+            edge_set = self.sets[-1]
+        else:
+            edge_set = EdgeSet(self.next_tile())
+
+        # refuse a set that no started tile owns while ENABLE is clear
+        if not enable and not self.owned(edge_set):
+            return False
+        if edge_set not in self.sets:
+            if len(self.sets) == 2:
+                raise ValueError("edge set %d has no free bank" % edge_set.tile)
+            self.sets.append(edge_set)
+        edge_set.beats.append(beat)
+        edge_set.complete = bool(beat[2])
+        return True
+
+    def start_tile(self):
+        self.started += 1
+
+    def enable_rise(self):
+        """Discard the sets that the rule names, and return them."""
+        dropped = [s for s in self.sets if self.discards(self.owned(s), s.complete)]
+        self.sets = [s for s in self.sets if s not in dropped]
+        return dropped
+
+    def take(self, tile):
+        """Hand the tile's complete set to the pairing unit."""
+        if not self.sets or self.sets[0].tile != tile or not self.sets[0].complete:
+            raise ValueError("tile %d has no complete edge set" % tile)
+        if tile >= self.started:
+            raise ValueError("tile %d is paired before it started" % tile)
+        self.paired = tile + 1
+        return self.sets.pop(0).beats
+
+
 # pairing unit
 
 @dataclass
@@ -549,6 +623,8 @@ class SourceTile:
     restart: bool = False
     core_reset: bool = False
     abandon_beat: int = 0
+    set_only: int = 0
+    owned_records: int = 0
 
 
 class RegisterFile:
@@ -604,31 +680,69 @@ def backlog_event(refit_holds_result, output_register_full):
     return bool(refit_holds_result) and bool(output_register_full)
 
 
-def run_stream(sources, writes, initial_writes, keep_detail=False):
+def run_stream(sources, writes, initial_writes, keep_detail=False, discards=spec_discards):
     """Return the expected results of a source sequence.
 
     writes maps a source tile index to a list of (beat, address, data); a
     write issued at a beat of tile t is seen from tile t + 1 on.
+
+    A source tile with set_only = K offers the first K records of its edge
+    set and no pixel beat, after every earlier result, and CTRL.ENABLE is
+    then cleared. One with owned_records = K starts once K records of its set
+    are loaded (all of them for a complete set), and CTRL.ENABLE is cleared
+    and set again before the rest.
     """
     registers = RegisterFile()
+    loader = EdgeLoader(discards)
+
+    def write_ctrl(value):
+        rise = value & 1 and not registers.values[CTRL] & 1
+        registers.write(CTRL, value)
+        if rise:
+            loader.enable_rise()
+
+    def load(beats):
+        for beat in beats:
+            if not loader.offer(beat, registers.values[CTRL] & 1):
+                raise ValueError("edge record refused while ENABLE is clear")
 
     def start_after_reset():
         registers.values = dict(REGISTER_RESET)
+        loader.reset()
         for address, data in initial_writes:
             registers.write(address, data)
-        registers.write(CTRL, 1)
+        write_ctrl(1)
 
     start_after_reset()
     tile_number = 0
     results = []
     for index, source in enumerate(sources):
         if source.restart:
-            registers.write(CTRL, 1)
+            write_ctrl(1)
         if not registers.values[CTRL] & 1:
             raise ValueError("tile %d would never start: ENABLE is clear" % index)
 
+        # offer part of an edge set that no tile will own, then clear ENABLE
+        if source.set_only:
+            if source.set_only >= len(source.edge_beats) or index in writes:
+                raise ValueError("tile %d offers no partial set" % index)
+            load(source.edge_beats[:source.set_only])
+            write_ctrl(0)
+            continue
+
+        # start the tile with its set loaded, or with part of it around an ENABLE rise
+        held = source.owned_records
+        if held > len(source.edge_beats):
+            raise ValueError("tile %d holds more records than its set has" % index)
+        load(source.edge_beats[:held] if held else source.edge_beats)
+
         # copy the configuration at the first beat
+        loader.start_tile()
         config = registers.config()
+        if held:
+            write_ctrl(0)
+            write_ctrl(1)
+            load(source.edge_beats[held:])
         end_beat = min(source.last_beat, TILE_BEATS - 1)
         accepted = source.abandon_beat + 1 if source.core_reset else end_beat + 1
         if source.beats < accepted:
@@ -648,12 +762,12 @@ def run_stream(sources, writes, initial_writes, keep_detail=False):
 
         framing_error = source.last_beat != TILE_BEATS - 1
         result = process_tile(source.pixels() if callable(source.pixels) else source.pixels,
-                              source.edge_beats, config, tile_number % 128, framing_error)
+                              loader.take(tile_number), config, tile_number % 128, framing_error)
         result.source = index
         if not keep_detail:
             result.extraction = None
         results.append(result)
         tile_number += 1
         if framing_error:
-            registers.write(CTRL, 0)
+            write_ctrl(0)
     return results

@@ -300,3 +300,122 @@ def test_event_conditions():
     assert not model.sink_wait_event(res_valid=True, res_ready=True)
     assert model.backlog_event(refit_holds_result=True, output_register_full=True)
     assert not model.backlog_event(refit_holds_result=True, output_register_full=False)
+
+
+def set_beats(bin_index, count, last=True):
+    """count records in one bin, the last with n_edge_last."""
+    beats = [(bin_index, model.Edge(16 * i, 100, 1024, 0, 64).pack(), False) for i in range(count)]
+    if last:
+        beats[-1] = beats[-1][:2] + (True,)
+    return beats
+
+
+def loaded(loader, beats, enable=True):
+    return [loader.offer(beat, enable) for beat in beats]
+
+
+def test_enable_rise_discards_unowned_partial_set():
+    loader = model.EdgeLoader()
+    loaded(loader, set_beats(3, 2))
+    loader.start_tile()
+    assert len(loader.take(0)) == 2
+
+    # three records of set 1 with no tile started, then a restart with another set
+    assert loaded(loader, set_beats(5, 3, last=False)) == [True] * 3
+    assert loader.offer(set_beats(5, 1)[0], enable=False) is False
+    dropped = loader.enable_rise()
+    assert [(s.tile, len(s.beats), s.complete) for s in dropped] == [(1, 3, False)]
+    loaded(loader, set_beats(9, 2))
+    loader.start_tile()
+    assert [beat[0] for beat in loader.take(1)] == [9, 9]
+
+
+def test_enable_rise_keeps_owned_records_set():
+    loader = model.EdgeLoader()
+    beats = set_beats(4, 5)
+    loaded(loader, beats[:2])
+    loader.start_tile()
+    assert loader.enable_rise() == []
+
+    # the rest of the set is taken while ENABLE is clear, because tile 0 owns it
+    assert loaded(loader, beats[2:], enable=False) == [True] * 3
+    assert loader.take(0) == beats
+
+
+def test_enable_rise_by_loader_state():
+    # no set
+    loader = model.EdgeLoader()
+    assert loader.enable_rise() == [] and loader.next_tile() == 0
+
+    # a complete set that tile 0 owns stays, and the one ahead of the pixels goes
+    loaded(loader, set_beats(1, 2))
+    loader.start_tile()
+    loaded(loader, set_beats(2, 2))
+    assert [s.tile for s in loader.enable_rise()] == [1]
+    assert [s.tile for s in loader.sets] == [0] and loader.next_tile() == 1
+
+    # an owned set stays whether complete or not
+    loaded(loader, set_beats(6, 1, last=False))
+    loader.start_tile()
+    assert loader.enable_rise() == [] and [s.complete for s in loader.sets] == [True, False]
+
+
+def test_loader_holds_two_sets_at_most():
+    loader = model.EdgeLoader()
+    loaded(loader, set_beats(1, 1) + set_beats(2, 1))
+    with pytest.raises(ValueError):
+        loader.offer(set_beats(3, 1)[0], True)
+
+
+def test_broken_discards_pair_other_sets():
+    # keeping the unowned partial set puts its records ahead of the restarted set's
+    stale = set_beats(5, 3, last=False)
+    fresh = set_beats(5, 2)
+    keep = model.EdgeLoader(gen_cases.keeps_unowned_partial)
+    loaded(keep, stale)
+    keep.enable_rise()
+    loaded(keep, fresh)
+    keep.start_tile()
+    assert keep.take(0) == stale + fresh
+
+    # dropping an owned partial set leaves the tile only the records after the rise
+    drop = model.EdgeLoader(gen_cases.drops_owned_partial)
+    loaded(drop, fresh[:1])
+    drop.start_tile()
+    drop.enable_rise()
+    loaded(drop, fresh[1:])
+    assert drop.take(0) == fresh[1:]
+
+
+def test_stream_skips_a_set_only_source():
+    flat = np.full((512, 512), 300)
+    beats = set_beats(7, 3)
+    sources = [model.SourceTile(flat, beats, owned_records=1), model.SourceTile(flat, beats, set_only=2),
+               model.SourceTile(flat, beats, restart=True, owned_records=2), model.SourceTile(flat, beats)]
+    results = model.run_stream(sources, {}, [])
+    assert [(r.tile, r.source) for r in results] == [(0, 0), (1, 2), (2, 3)]
+
+    # a set-only source clears ENABLE, so the next tile needs a restart
+    with pytest.raises(ValueError):
+        model.run_stream(sources[:2] + [model.SourceTile(flat, beats)], {}, [])
+
+
+def test_restart_case_shows_each_broken_discard():
+    case = gen_cases.case_restart()
+    results = model.run_stream(gen_cases.source_tiles(case), case.writes, case.initial)
+    assert [r.source for r in results] == [0, 2, 4]
+    assert gen_cases.restart_problems(case, results) == []
+    assert [(w, m) for w, m in expected_words("restart")] == [(r.word(), r.mask()) for r in results]
+
+
+def test_restart_check_fails_where_a_trial_shows_nothing():
+    # records that no tile owns, listed where the next tiles have no point
+    case = gen_cases.case_restart()
+    for tile in case.tiles:
+        if tile.set_only:
+            tile.edges = [gen_cases.side((16 * (40 + 32 * i), 16 * 500), (0, -1024), 16 * 8) for i in range(6)]
+    results = model.run_stream(gen_cases.source_tiles(case), case.writes, case.initial)
+    problems = gen_cases.restart_problems(case, results)
+    assert any("tile 2" in p and "keeps_unowned_partial" in p for p in problems)
+    assert any("tile 4" in p and "keeps_unowned_partial" in p for p in problems)
+    assert not any("drops_owned_partial" in p for p in problems)
