@@ -61,7 +61,7 @@
       "+case=workload",
       "+case=random +valid_pct=70 +ready_pct=60 +seed=1 +cfg_ppm=310",
       "+case=r1 +cfg_ppm=-270",
-      "+case=r2 +cfg_ppm=450",
+      "+case=r2,restart +cfg_ppm=450",
       "+case=r3 +cfg_ppm=-380",
       "+case=r4 +cfg_ppm=220",
       "+case=r9 +cfg_ppm=-460",

@@ -230,6 +230,21 @@ module aln_tb;
   int expect_count = 0;
   bit regs_touch_ctrl = 1'b0;
 
+  // Partial-set trials from restart.hex, where a case has one
+  localparam logic [31:0] TRIAL_NONE = 32'd0;
+  localparam logic [31:0] TRIAL_SET_ONLY = 32'd1;
+  localparam logic [31:0] TRIAL_OWNED = 32'd2;
+  localparam logic [31:0] TRIAL_UNREAD = 32'hFFFF_FFFF;
+  logic [31:0] trial_words [0:2*MAX_TILES+1];
+  logic [31:0] trial_kind [MAX_TILES];
+  int trial_records [MAX_TILES];
+  // The edge source offers no record at or past edge_stop_index, which is
+  // the lowest hold of the trials not yet released
+  int edge_stop_index = EDGE_WORDS;
+  int hold_count = 0;
+  int hold_index [2 * MAX_TILES];
+  bit hold_released [2 * MAX_TILES];
+
   function automatic bit file_exists(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -286,6 +301,47 @@ module aln_tb;
         abort_run($sformatf("edges.hex ends before edge set %0d", tile));
     end
     set_start[tile_count] = index;
+
+    // Read the partial-set trials
+    edge_stop_index = EDGE_WORDS;
+    foreach (trial_kind[i]) begin
+      trial_kind[i] = TRIAL_NONE;
+      trial_records[i] = 0;
+    end
+    if (file_exists({folder, "restart.hex"})) begin
+      foreach (trial_words[i])
+        trial_words[i] = TRIAL_UNREAD;
+      $readmemh({folder, "restart.hex"}, trial_words);
+      if (trial_words[0] != 32'(tile_count) || trial_words[2 * tile_count + 1] != TRIAL_UNREAD)
+        abort_run($sformatf("restart.hex does not hold exactly two words for each of %0d tiles", tile_count));
+      for (int tile = 0; tile < tile_count; tile++) begin
+        trial_kind[tile] = trial_words[2 * tile + 1];
+        trial_records[tile] = int'(trial_words[2 * tile + 2]);
+        if (trial_kind[tile] > TRIAL_OWNED || trial_words[2 * tile + 2] == TRIAL_UNREAD
+            || (trial_kind[tile] == TRIAL_SET_ONLY
+                && (trial_records[tile] < 1 || trial_records[tile] >= set_start[tile + 1] - set_start[tile]))
+            || (trial_kind[tile] == TRIAL_OWNED
+                && (trial_records[tile] < 1 || trial_records[tile] > set_start[tile + 1] - set_start[tile])))
+          abort_run($sformatf("restart.hex: tile %0d has kind %0d with %0d records", tile, trial_kind[tile],
+                              trial_records[tile]));
+      end
+      $display("case %s: partial-set trials read from restart.hex", name);
+    end
+
+    // Hold a set-only trial before its set and after its records, an owned one after its records
+    hold_count = 0;
+    for (int tile = 0; tile < tile_count; tile++) begin
+      if (trial_kind[tile] == TRIAL_SET_ONLY) begin
+        hold_index[hold_count] = set_start[tile];
+        hold_released[hold_count] = 1'b0;
+        hold_count++;
+      end
+      if (trial_kind[tile] != TRIAL_NONE) begin
+        hold_index[hold_count] = set_start[tile] + trial_records[tile];
+        hold_released[hold_count] = 1'b0;
+        hold_count++;
+      end
+    end
 
     // Count register writes and results
     while (reg_count * 4 < REG_WORDS && reg_words[reg_count * 4] != TILE_END_OF_LIST) begin
@@ -969,7 +1025,7 @@ module aln_tb;
       n_edge_data <= EDGE_PROBE_DATA;
       n_edge_last <= edge_feed == 1 && edge_feed_last;
       n_edge_valid <= 1'b1;
-    end else if (edge_hold || edge_index >= edge_total)
+    end else if (edge_hold || edge_index >= edge_total || edge_index >= edge_stop_index)
       n_edge_valid <= 1'b0;
     else if (fresh) begin
       if (edge_burst || roll(1, valid_pct)) begin
@@ -1077,13 +1133,47 @@ module aln_tb;
     epoch_edges_flag = 1'b0;
   endtask
 
+  // Lowest hold of the edge source at or after a record
+  function automatic int edge_stop_from(input int index);
+    int stop;
+    stop = EDGE_WORDS;
+    for (int hold = 0; hold < hold_count; hold++)
+      if (!hold_released[hold] && hold_index[hold] >= index && hold_index[hold] < stop)
+        stop = hold_index[hold];
+    return stop;
+  endfunction
+
+  // Release the first hold at a record and stop at the next
+  function automatic void release_hold(input int index);
+    for (int hold = 0; hold < hold_count; hold++)
+      if (!hold_released[hold] && hold_index[hold] == index) begin
+        hold_released[hold] = 1'b1;
+        break;
+      end
+    edge_stop_index = edge_stop_from(index);
+  endfunction
+
+  // Transfers counted when a trial's loader state was set up, checked at the next ENABLE rise
+  bit rise_check = 1'b0;
+  string rise_label = "";
+  longint unsigned rise_edges = 0;
+  longint unsigned rise_pixels = 0;
+
   // Write CTRL.ENABLE and start both sources at a tile
   task automatic enable_and_start(input int tile);
     queue_write(ADDR_CTRL, 32'h1, "CTRL.ENABLE");
     queue_read(ADDR_STATUS, 32'h1, 32'h0, "FRAMING_HALT after ENABLE");
     drain_queue();
+    if (rise_check) begin
+      if (edge_transfers != rise_edges || pixel_transfers != rise_pixels)
+        report_error($sformatf("%s: %0d edge records and %0d pixel beats transferred before ENABLE rose, expected none",
+                               rise_label, edge_transfers - rise_edges, pixel_transfers - rise_pixels));
+      $display("[%0d] %s: CTRL.ENABLE set with the partial set held and no tile started", cycle, rise_label);
+      rise_check = 1'b0;
+    end
     frame_enable = 1'b1;
     frame_halt = 1'b0;
+    edge_stop_index = edge_stop_from(set_start[tile]);
     edge_jump_index = set_start[tile];
     edge_jump = 1'b1;
     edge_hold = 1'b0;
@@ -1098,6 +1188,7 @@ module aln_tb;
     edge_hold = 1'b1;
     repeat (2) @(posedge core_clk);
     pixel_quiet = 1'b0;
+    edge_quiet = 1'b0;
     if (!regs_touch_ctrl) begin
       queue_read(ADDR_CTRL, 32'h1, {31'h0, frame_enable}, "CTRL before restart");
       queue_read(ADDR_STATUS, 32'h3, {31'h0, frame_halt}, "STATUS before restart");
@@ -1293,6 +1384,121 @@ module aln_tb;
   endtask
 
 
+  // Partial-set trials. The bench sets up the loader state from what it
+  // sees at the ports and fails when a transfer would have changed it.
+  localparam int TRIAL_WAIT = 2000;
+  localparam int REFUSAL_CYCLES = 64;
+
+  // Wait until the tile's trial records have transferred and the source holds
+  task automatic wait_trial_records(input int tile, input string label);
+    int waited;
+    waited = 0;
+    while (edge_jump)
+      @(core_sampled);
+    while (edge_index < set_start[tile] + trial_records[tile]) begin
+      @(core_sampled);
+      if (++waited > TRIAL_WAIT)
+        abort_run($sformatf("%s: %0d of %0d records taken in %0d cycles", label, edge_index - set_start[tile],
+                            trial_records[tile], TRIAL_WAIT));
+    end
+    repeat (4) @(core_sampled);
+    if (edge_index != set_start[tile] + trial_records[tile] || n_edge_valid_s)
+      abort_run($sformatf("%s: the edge source did not hold after %0d records", label, trial_records[tile]));
+  endtask
+
+  // Wait for results owed, each due within the result bound of its tile's
+  // last beat and its set's last record
+  task automatic wait_results_bounded(input int count, input string label);
+    longint unsigned start;
+    while (results_received < count) begin
+      @(core_sampled);
+      start = 0;
+      if (tile_end_cycle.size() != 0)
+        start = tile_end_cycle[tile_end_cycle.size() - 1];
+      if (edge_set_cycle.size() != 0 && edge_set_cycle[edge_set_cycle.size() - 1] > start)
+        start = edge_set_cycle[edge_set_cycle.size() - 1];
+      if (start != 0 && cycle > start + RESULT_BOUND)
+        abort_run($sformatf("%s: result %0d not taken %0d cycles after the last tile and edge set ended", label,
+                            results_received, RESULT_BOUND));
+    end
+  endtask
+
+  // Load K records of a set that no tile will own, clear ENABLE and offer
+  // one more record, which must be refused. The next tile restarts both sources.
+  task automatic unowned_partial_set(input int tile);
+    string label;
+    label = $sformatf("tile %0d, %0d records of a set that no started tile owns", tile, trial_records[tile]);
+    w_pix_valid <= 1'b0;
+    stall_window = -1;
+    $display("[%0d] %s: waiting for %0d results", cycle, label, owed_results());
+    wait_results_bounded(owed_results(), label);
+    if (frame_position != 0 || !frame_enable || tiles_started != results_received)
+      abort_run($sformatf("%s: a tile is in progress or CTRL.ENABLE is clear", label));
+
+    // Take the records while ENABLE is set
+    release_hold(set_start[tile]);
+    wait_trial_records(tile, label);
+    rise_edges = edge_transfers;
+    rise_pixels = pixel_transfers;
+
+    // Clear ENABLE and offer the next record
+    queue_write(ADDR_CTRL, 32'h0, {label, ": CTRL cleared"});
+    drain_queue();
+    frame_enable = 1'b0;
+    edge_quiet = 1'b1;
+    edge_stop_index = set_start[tile] + trial_records[tile] + 1;
+    repeat (REFUSAL_CYCLES) @(core_sampled);
+    if (!n_edge_valid_s || edge_index != set_start[tile] + trial_records[tile])
+      report_error($sformatf("%s: record %0d was not held offered and refused", label, trial_records[tile]));
+    $display("[%0d] %s: records taken, CTRL.ENABLE cleared, record %0d refused for %0d cycles", cycle, label,
+             trial_records[tile], REFUSAL_CYCLES);
+    rise_label = label;
+    rise_check = 1'b1;
+  endtask
+
+  // With K records of the tile's own set taken and its first beat accepted,
+  // clear and set ENABLE, then let the rest of the set go
+  task automatic owned_set_restart(input int tile);
+    string label;
+    longint unsigned edges;
+    longint unsigned pixels;
+    w_pix_valid <= 1'b0;
+    label = $sformatf("tile %0d, started with %0d of the %0d records of its set", tile, trial_records[tile],
+                      set_start[tile + 1] - set_start[tile]);
+    if (frame_position != 1 || !tile_started[tile] || edge_index != set_start[tile] + trial_records[tile]
+        || n_edge_valid_s)
+      abort_run($sformatf("%s: the loader state before the ENABLE rise was missed", label));
+    edges = edge_transfers;
+    pixels = pixel_transfers;
+    queue_write(ADDR_CTRL, 32'h0, {label, ": CTRL cleared"});
+    queue_read(ADDR_STATUS, 32'h2, 32'h2, {label, ": BUSY"});
+    queue_write(ADDR_CTRL, 32'h1, {label, ": CTRL.ENABLE set"});
+    drain_queue();
+    if (edge_transfers != edges || pixel_transfers != pixels)
+      report_error($sformatf("%s: %0d edge records and %0d pixel beats transferred before ENABLE rose, expected none",
+                             label, edge_transfers - edges, pixel_transfers - pixels));
+    $display("[%0d] %s: CTRL.ENABLE cleared and set with the set held", cycle, label);
+    release_hold(set_start[tile] + trial_records[tile]);
+    fork
+      watch_set_rest(tile, label);
+    join_none
+  endtask
+
+  // The loader must take the rest of a set that a started tile owns
+  task automatic watch_set_rest(input int tile, input string label);
+    int waited;
+    waited = 0;
+    while (edge_index < set_start[tile + 1]) begin
+      @(core_sampled);
+      if (++waited > TRIAL_WAIT) begin
+        report_error($sformatf("%s: %0d more records taken in %0d cycles after ENABLE rose, expected %0d", label,
+                               edge_index - set_start[tile] - trial_records[tile], TRIAL_WAIT,
+                               set_start[tile + 1] - set_start[tile] - trial_records[tile]));
+        break;
+      end
+    end
+  endtask
+
   // Source stop: no beat is offered until the results owed so far arrive
   task automatic stop_source(input int tile);
     int owed;
@@ -1397,6 +1603,11 @@ module aln_tb;
     stuck = 1'b0;
     while (tile < tile_count) begin
       read_header(tile);
+      if (trial_kind[tile] == TRIAL_SET_ONLY) begin
+        unowned_partial_set(tile);
+        tile++;
+        continue;
+      end
       if (tile > 0 && header_flags[0] && !tile_restarted[tile]) begin
         restart_sources(tile);
         stuck = 1'b0;
@@ -1417,6 +1628,8 @@ module aln_tb;
       idle_allowance = longint'(header_gap);
       repeat (header_gap) @(posedge core_clk);
       prepare_tile(tile);
+      if (trial_kind[tile] == TRIAL_OWNED)
+        wait_trial_records(tile, $sformatf("tile %0d, records of its own set", tile));
 
       // Stream the beats
       for (beat = 0; beat < header_beats; beat++) begin
@@ -1432,6 +1645,8 @@ module aln_tb;
         end
         send_beat(beat);
         beat_accepted(tile, beat);
+        if (beat == 0 && trial_kind[tile] == TRIAL_OWNED)
+          owned_set_restart(tile);
         if (tile == 0 && beat == TILE_BEATS / 2)
           fork
             cfg_reset_in_traffic();
