@@ -266,7 +266,28 @@ Event against a clear of EVENTS
 
 CTRL.ENABLE against a tile in progress
    Clearing ``ENABLE`` stops tiles from starting, never one already started.
-   Setting it while 0 discards edge sets that no started tile owns.
+   Setting it while 0 discards edge sets that no started tile owns. Edge set
+   ``N`` is owned from the acceptance of tile ``N``'s first beat until the
+   tile's pairing ends. The loader holds at most two sets, and a record of a
+   set that no started tile owns is refused while ``ENABLE`` is 0. The rise
+   of ``ENABLE`` (its write's access cycle) has this outcome for each state
+   of the loader:
+
+   ========================  ==================================================
+   Loader holds              Outcome of setting ``ENABLE`` from 0 to 1
+   ========================  ==================================================
+   No set                    Nothing is discarded. The next record starts the
+                             set of the first tile without one.
+   Partial set, owned        Kept. The records that follow complete it, and
+                             its tile is paired with the whole set.
+   Partial set, not owned    Discarded with all its records. The next record
+                             starts the set of the first tile without one.
+   Complete set, owned       Kept, and paired with its tile.
+   Complete set, not owned   Discarded, as a partial set that no tile owns.
+   ========================  ==================================================
+
+   The testbench's ``restart`` case sets up the first four rows, each
+   partial row in both banks. No directed trial sets up the last row.
 
 Reset against traffic
    See the specification's section on resets. In short, a core reset loses
