@@ -559,10 +559,11 @@ def case_restart():
     margin = 192
     case = Case("restart")
 
-    # tile 0 (bank 0) starts with 3 records of its set loaded
+    # 3 records for bank 0 that no tile owns, then tile 0 with its whole set loaded
     tile = layout_tile(restart_rects(120, 90), (-19, 27), margin, noise_mask=0x7, seed=92)
-    tile.owned_records = 3
-    case.tiles.append(tile)
+    tile.scene.restart = True
+    tile.owned_records = len(tile.records())
+    case.tiles += [unowned_set(tile, 3), tile]
 
     # 5 records for bank 1 that no tile owns, then tile 1 with 4 of its own loaded
     tile = layout_tile(restart_rects(260, 200), (22, -9), margin, noise_mask=0x7, seed=93)
@@ -570,11 +571,10 @@ def case_restart():
     tile.owned_records = 4
     case.tiles += [unowned_set(tile, 5), tile]
 
-    # 3 records for bank 0 that no tile owns, then tile 2 with its whole set loaded
+    # tile 2 (bank 0) starts with 3 records of its set loaded during tile 1
     tile = layout_tile(restart_rects(80, 300), (13, 17), margin, noise_mask=0x7, seed=94)
-    tile.scene.restart = True
-    tile.owned_records = len(tile.records())
-    case.tiles += [unowned_set(tile, 3), tile]
+    tile.owned_records = 3
+    case.tiles.append(tile)
     return case
 
 

@@ -403,7 +403,7 @@ def test_stream_skips_a_set_only_source():
 def test_restart_case_shows_each_broken_discard():
     case = gen_cases.case_restart()
     results = model.run_stream(gen_cases.source_tiles(case), case.writes, case.initial)
-    assert [r.source for r in results] == [0, 2, 4]
+    assert [r.source for r in results] == [1, 3, 4]
     assert gen_cases.restart_problems(case, results) == []
     assert [(w, m) for w, m in expected_words("restart")] == [(r.word(), r.mask()) for r in results]
 
@@ -416,6 +416,6 @@ def test_restart_check_fails_where_a_trial_shows_nothing():
             tile.edges = [gen_cases.side((16 * (40 + 32 * i), 16 * 500), (0, -1024), 16 * 8) for i in range(6)]
     results = model.run_stream(gen_cases.source_tiles(case), case.writes, case.initial)
     problems = gen_cases.restart_problems(case, results)
-    assert any("tile 2" in p and "keeps_unowned_partial" in p for p in problems)
-    assert any("tile 4" in p and "keeps_unowned_partial" in p for p in problems)
+    assert any("tile 1" in p and "keeps_unowned_partial" in p for p in problems)
+    assert any("tile 3" in p and "keeps_unowned_partial" in p for p in problems)
     assert not any("drops_owned_partial" in p for p in problems)
