@@ -1484,18 +1484,37 @@ module aln_tb;
     join_none
   endtask
 
-  // The loader must take the rest of a set that a started tile owns
+  // The loader must take the rest of a set that a started tile owns, and
+  // the tile's result must follow within the result bound
   task automatic watch_set_rest(input int tile, input string label);
     int waited;
+    int end_index;
+    int target;
+    longint unsigned start;
+    end_index = tile_end_cycle.size();
+    target = tiles_started;
     waited = 0;
     while (edge_index < set_start[tile + 1]) begin
       @(core_sampled);
-      if (++waited > TRIAL_WAIT) begin
-        report_error($sformatf("%s: %0d more records taken in %0d cycles after ENABLE rose, expected %0d", label,
-                               edge_index - set_start[tile] - trial_records[tile], TRIAL_WAIT,
-                               set_start[tile + 1] - set_start[tile] - trial_records[tile]));
-        break;
-      end
+      if (++waited > TRIAL_WAIT)
+        abort_run($sformatf("%s: %0d more records taken in %0d cycles after ENABLE rose, expected %0d", label,
+                            edge_index - set_start[tile] - trial_records[tile], TRIAL_WAIT,
+                            set_start[tile + 1] - set_start[tile] - trial_records[tile]));
+    end
+
+    // Time the result from the tile's last beat or its set's last record
+    while (tile_end_cycle.size() <= end_index && !in_reset)
+      @(core_sampled);
+    if (in_reset)
+      return;
+    start = tile_end_cycle[end_index];
+    if (edge_set_cycle.size() != 0 && edge_set_cycle[edge_set_cycle.size() - 1] > start)
+      start = edge_set_cycle[edge_set_cycle.size() - 1];
+    while (results_received < target) begin
+      @(core_sampled);
+      if (cycle > start + RESULT_BOUND)
+        abort_run($sformatf("%s: result %0d not taken %0d cycles after the tile and its set ended", label,
+                            target - 1, RESULT_BOUND));
     end
   endtask
 
@@ -1689,10 +1708,10 @@ module aln_tb;
     check_drop_counters();
     check_stalls();
 
-    // Report the tile period
+    // Report the tile period, leaving out a tile held for a trial after its first beat
     for (int index = 1; index < tile_count; index++)
       if (tile_started[index] && tile_started[index - 1] && !tile_restarted[index]
-          && (header(index, 8) & 32'h4) == 0) begin
+          && (header(index, 8) & 32'h4) == 0 && trial_kind[index - 1] == TRIAL_NONE) begin
         have_tile_cycles = 1'b1;
         if (tile_start_cycle[index] - tile_start_cycle[index - 1] > tile_cycles_figure)
           tile_cycles_figure = tile_start_cycle[index] - tile_start_cycle[index - 1];
