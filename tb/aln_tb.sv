@@ -1237,12 +1237,32 @@ module aln_tb;
       else
         check_read($sformatf("write and read %s in mid-traffic", cfg_start_name(start)),
                    ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, pattern, value);
+
+      // Read STATUS and CTRL at the same start, and write STATUS
+      cfg_reset_then_access(start, 1'b0, ADDR_STATUS, '0, value, done);
+      if (!done)
+        report_error($sformatf("read of STATUS %s in mid-traffic abandoned", cfg_start_name(start)));
+      else
+        check_read($sformatf("STATUS %s in mid-tile", cfg_start_name(start)), ADDR_STATUS, 32'hFFFF_FFFF,
+                   32'h2, value);
+      cfg_reset_then_access(start, 1'b1, ADDR_STATUS, 32'hFFFF_FFFF, value, done);
+      if (!done)
+        report_error($sformatf("write to STATUS %s in mid-traffic abandoned", cfg_start_name(start)));
+      if (!regs_touch_ctrl) begin
+        cfg_reset_then_access(start, 1'b0, ADDR_CTRL, '0, value, done);
+        if (!done)
+          report_error($sformatf("read of CTRL %s in mid-traffic abandoned", cfg_start_name(start)));
+        else
+          check_read($sformatf("CTRL %s in mid-tile", cfg_start_name(start)), ADDR_CTRL, 32'hFFFF_FFFF,
+                     32'h1, value);
+      end
     end
     @(posedge cfg_clk);
     port_access(1'b1, ADDR_MAG_THRESHOLD, saved, value, done);
     @(posedge cfg_clk);
     port_access(1'b0, ADDR_STATUS, '0, value, done);
     check_read("STATUS.BUSY in mid-tile after the cfg resets", ADDR_STATUS, 32'h2, 32'h2, value);
+    check_read("STATUS after the writes in mid-tile", ADDR_STATUS, 32'hFFFF_FFFF, 32'h2, value);
     if (tiles_started != started)
       report_error("a tile started while MAG_THRESHOLD held a trial value");
     $display("[%0d] cfg resets done: %0d pixel beats, %0d edge records and %0d results transferred meanwhile",
@@ -1698,33 +1718,37 @@ module aln_tb;
   // reset (-1 is its last cycle in reset). CTRL.ENABLE is set before the
   // reset, and with `traffic` a tile and an edge set are in flight, so that
   // only the reset can make the block refuse the pixel beat and the edge
-  // record offered in the first cycle out of it. MAG_THRESHOLD holds 0x0AAA
-  // before the reset, so a read returns the reset value and a write must
-  // hold its value after it. s_cfg_ack must rise at the third cfg_clk edge
-  // after the access is performed, which fixes the cycle it was performed in.
+  // record offered in the first cycle out of it. The register that the
+  // access aims at holds a value other than its reset value before the
+  // reset, so a read returns the reset value and a write must leave the
+  // value that the register table gives after it. s_cfg_ack must rise at
+  // the third cfg_clk edge after the access is performed, which fixes the
+  // cycle it was performed in.
   localparam int AIMED_RESET_CYCLES = 6;
   localparam int TRAFFIC_BEATS = 8;
   localparam int TRAFFIC_RECORDS = 3;
   localparam int FEED_LIMIT = 200;
+  localparam int RESULT_WAIT = 20000;
   localparam logic [79:0] PIXEL_PROBE_DATA = 80'h3FF_0155_02AA_03C3_0F0F;
   longint unsigned aimed_edge_one = 0;
   real aimed_ack_seen = 0.0;
 
-  // Offer beats of one flat tile until `count` transfer
-  task automatic feed_pixels(input int count, input string label);
+  // Offer beats of one flat tile until `count` transfer, the last of them
+  // with w_pix_last if `last` is set
+  task automatic feed_pixels(input int count, input bit last, input string label);
     int taken;
     int waited;
     taken = 0;
     waited = 0;
     w_pix_data <= PIXEL_PROBE_DATA;
-    w_pix_last <= 1'b0;
+    w_pix_last <= last && count == 1;
     w_pix_valid <= 1'b1;
     while (taken < count) begin
       @(core_sampled);
       if (pixel_fire) begin
         taken++;
         waited = 0;
-        w_pix_last <= count == TILE_BEATS && taken == TILE_BEATS - 1;
+        w_pix_last <= last && taken == count - 1;
       end else if (++waited > FEED_LIMIT)
         abort_run($sformatf("%s: pixel beat %0d not taken in %0d cycles", label, taken, FEED_LIMIT));
     end
@@ -1732,28 +1756,140 @@ module aln_tb;
     w_pix_last <= 1'b0;
   endtask
 
-  task automatic core_reset_aimed(input bit write, input int offset, input bit traffic, input string round_label);
+  // Wait for a result offer after a tile fed by the bench
+  task automatic wait_result_offer(input string label);
+    int waited;
+    waited = 0;
+    while (!e_res_valid_s) begin
+      @(core_sampled);
+      if (++waited > RESULT_WAIT)
+        abort_run($sformatf("%s: no result %0d cycles after the tile", label, RESULT_WAIT));
+    end
+  endtask
+
+  // A tile that w_pix_last ends at its eighth beat, with a one-record edge
+  // set, gives its result within a few hundred cycles. The result carries
+  // FRAMING_ERROR, counts in FRAMING_ERRORS, and the block clears
+  // CTRL.ENABLE and sets STATUS.FRAMING_HALT. With `take` the sink takes
+  // the result, so TILES counts it; otherwise the sink holds it, which sets
+  // EVENTS.SINK_WAIT and keeps STATUS.BUSY set.
+  task automatic short_tile(input bit take, input string label);
+    int received;
+    received = results_received;
+    sink_ready_from = take ? 64'd0 : '1;
+    sink_low_cycle = 0;
+    sink_planned = 1'b1;
+    if (take) begin
+      expect_words[2 * received] = 64'h0100_0000_0000_0000;
+      expect_words[2 * received + 1] = 64'hFF80_0000_0000_0000;
+      expect_count = received + 1;
+    end
+    edge_feed_last = 1'b1;
+    edge_feed = 1;
+    feed_pixels(TRAFFIC_BEATS, 1'b1, label);
+    while (edge_feed != 0)
+      @(core_sampled);
+    wait_result_offer(label);
+    if (take)
+      while (results_received == received)
+        @(core_sampled);
+  endtask
+
+  // Kinds of register that the first-cycle accesses aim at
+  typedef enum int {
+    KIND_MAG_THRESHOLD,
+    KIND_CTRL,
+    KIND_TILES,
+    KIND_STATUS,
+    KIND_EVENTS,
+    KIND_COUNT
+  } register_kind_t;
+
+  function automatic logic [7:0] kind_address(input register_kind_t kind);
+    case (kind)
+      KIND_MAG_THRESHOLD: return ADDR_MAG_THRESHOLD;
+      KIND_CTRL: return ADDR_CTRL;
+      KIND_TILES: return ADDR_TILES;
+      KIND_STATUS: return ADDR_STATUS;
+      default: return ADDR_EVENTS;
+    endcase
+  endfunction
+
+  function automatic string kind_name(input register_kind_t kind);
+    case (kind)
+      KIND_MAG_THRESHOLD: return "MAG_THRESHOLD";
+      KIND_CTRL: return "CTRL";
+      KIND_TILES: return "TILES";
+      KIND_STATUS: return "STATUS";
+      default: return "EVENTS";
+    endcase
+  endfunction
+
+  // Write data: a new threshold, ENABLE, ones to the read-only registers
+  // and a clear of both EVENTS bits
+  function automatic logic [31:0] kind_write_data(input register_kind_t kind);
+    case (kind)
+      KIND_MAG_THRESHOLD: return 32'h0555;
+      KIND_CTRL: return 32'h1;
+      KIND_TILES: return 32'hFFFF_FFFF;
+      KIND_STATUS: return 32'hFFFF_FFFF;
+      default: return EVENT_SINK_WAIT | EVENT_BACKLOG;
+    endcase
+  endfunction
+
+  // Value after a core reset, and after a write in or after its first cycle
+  function automatic logic [31:0] kind_reset_value(input register_kind_t kind);
+    return kind == KIND_MAG_THRESHOLD ? RESET_MAG_THRESHOLD : 32'h0;
+  endfunction
+
+  function automatic logic [31:0] kind_written_value(input register_kind_t kind);
+    case (kind)
+      KIND_MAG_THRESHOLD: return 32'h0555;
+      KIND_CTRL: return 32'h1;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic core_reset_aimed(input register_kind_t kind, input bit write, input int offset, input bit traffic,
+                                  input string round_label);
     longint unsigned edge_one_cycle;
     longint unsigned access_cycle;
     longint unsigned first_cycle;
     longint unsigned release_edge;
     real ack_time;
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
     logic [31:0] value;
     logic [31:0] after;
     bit done;
     bit model_in_reset;
     bit model_out;
     bit first_offers;
+    int received;
     string label;
-    string kind;
+    string access;
     string aim;
     string flight;
-    kind = write ? "write" : "read";
+    address = kind_address(kind);
+    data = write ? kind_write_data(kind) : 32'h0;
+    access = write ? $sformatf("write of 0x%0h to %s", data, kind_name(kind)) : {"read of ", kind_name(kind)};
     aim = offset < 0 ? "the last cycle in reset" : offset == 0 ? "the first cycle out of reset"
                      : "the second cycle out of reset";
     flight = traffic ? " with a tile in flight" : "";
-    label = $sformatf("%s, %s aimed at %s of a core reset%s", round_label, kind, aim, flight);
+    label = $sformatf("%s, %s aimed at %s of a core reset%s", round_label, access, aim, flight);
     queue_write(ADDR_MAG_THRESHOLD, 32'h0AAA, "MAG_THRESHOLD before an aimed core reset");
+    drain_queue();
+
+    // Count a result, or hold one, before the reset
+    if (kind == KIND_TILES || kind == KIND_EVENTS) begin
+      queue_write(ADDR_CTRL, 32'h1, "CTRL.ENABLE before a short tile");
+      drain_queue();
+      short_tile(kind == KIND_TILES, label);
+      queue_read(ADDR_FRAMING_ERRORS, 32'hFFFF_FFFF, 32'h1, {label, ": FRAMING_ERRORS before the reset"});
+      queue_read(ADDR_STATUS, 32'hFFFF_FFFF, {30'h0, kind == KIND_EVENTS, 1'b1},
+                 {label, ": STATUS after a short tile"});
+    end
     queue_write(ADDR_CTRL, 32'h1, "CTRL.ENABLE before an aimed core reset");
     drain_queue();
     port_take();
@@ -1762,10 +1898,21 @@ module aln_tb;
     if (traffic) begin
       edge_feed_last = 1'b0;
       edge_feed = TRAFFIC_RECORDS;
-      feed_pixels(TRAFFIC_BEATS, label);
+      feed_pixels(TRAFFIC_BEATS, 1'b0, label);
       while (edge_feed != 0)
         @(core_sampled);
     end
+
+    // Show the value that the reset must clear
+    case (kind)
+      KIND_MAG_THRESHOLD: expected = 32'h0AAA;
+      KIND_CTRL: expected = 32'h1;
+      KIND_TILES: expected = 32'h1;
+      KIND_STATUS: expected = 32'h2;
+      default: expected = EVENT_SINK_WAIT;
+    endcase
+    port_access(1'b0, address, '0, value, done);
+    check_read({label, ": before the reset"}, address, 32'hFFFF_FFFF, expected, value);
 
     // Edge 0 is two cfg_clk edges after the planning edge, edge 1 three
     plan_edge_one(3, offset < 0 ? 1 : 0, edge_one_cycle, ack_time);
@@ -1780,6 +1927,9 @@ module aln_tb;
     model_out = 1'b0;
     first_offers = 1'b0;
     aimed_ack_seen = 0.0;
+    received = results_received;
+    if (kind == KIND_EVENTS)
+      sink_ready_from = release_edge;
     fork
       begin
         // Reset around the access, with the offers in the first cycle out of it
@@ -1806,14 +1956,16 @@ module aln_tb;
         w_pix_valid <= 1'b0;
         if (cycle != first_cycle || !model_in_reset || !model_out || !first_offers)
           abort_run($sformatf("%s: the bench's reset plan missed, first cycle %0d planned %0d", label, cycle, first_cycle));
+        if (e_res_valid_s)
+          report_error($sformatf("%s: e_res_valid high in the first cycle out of reset", label));
       end
       begin
         // Raise the request before edge 0, as the clear trials do
         @(posedge cfg_clk);
         @(negedge cfg_clk);
         s_cfg_write <= write;
-        s_cfg_addr <= ADDR_MAG_THRESHOLD;
-        s_cfg_wdata <= write ? 32'h0555 : 32'h0;
+        s_cfg_addr <= address;
+        s_cfg_wdata <= data;
         s_cfg_req <= 1'b1;
         @(posedge cfg_clk);
         fork
@@ -1828,7 +1980,7 @@ module aln_tb;
             aimed_ack_seen = $realtime;
           end
         join_none
-        port_access(write, ADDR_MAG_THRESHOLD, 32'h0555, value, done);
+        port_access(write, address, data, value, done);
       end
     join
     if (aimed_edge_one != edge_one_cycle)
@@ -1839,7 +1991,7 @@ module aln_tb;
       report_error($sformatf("%s: s_cfg_ack first seen high at %0.3f ns, planned to rise at %0.3f ns", label,
                              aimed_ack_seen, ack_time));
     @(posedge cfg_clk);
-    port_access(1'b0, ADDR_MAG_THRESHOLD, '0, after, done);
+    port_access(1'b0, address, '0, after, done);
     port_give();
     if (write)
       $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, acknowledged as planned, read back 0x%03h",
@@ -1848,48 +2000,45 @@ module aln_tb;
       $display("[%0d] %s: access cycle %0d, core_rst_n raised after cycle %0d, acknowledged as planned, read 0x%03h",
                cycle, label, access_cycle, release_edge, value);
     if (write)
-      check_read(label, ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, 32'h0555, after);
+      check_read(label, address, 32'hFFFF_FFFF, kind_written_value(kind), after);
     else begin
-      check_read(label, ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, RESET_MAG_THRESHOLD, value);
-      check_read({label, ", read again"}, ADDR_MAG_THRESHOLD, 32'hFFFF_FFFF, RESET_MAG_THRESHOLD, after);
+      check_read(label, address, 32'hFFFF_FFFF, kind_reset_value(kind), value);
+      check_read({label, ", read again"}, address, 32'hFFFF_FFFF, kind_reset_value(kind), after);
     end
 
     // A beat kept from the first cycle would start a tile once ENABLE is set
-    queue_read(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, {label, ": CTRL"});
+    queue_read(ADDR_CTRL, 32'hFFFF_FFFF, {31'h0, write && kind == KIND_CTRL}, {label, ": CTRL"});
     queue_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {label, ": STATUS"});
     queue_write(ADDR_CTRL, 32'h1, {label, ": CTRL.ENABLE"});
     queue_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {label, ": no tile from the refused beat"});
     queue_read(ADDR_TILES, 32'hFFFF_FFFF, 32'h0, {label, ": TILES"});
+    if (kind == KIND_TILES || kind == KIND_EVENTS) begin
+      queue_read(ADDR_FRAMING_ERRORS, 32'hFFFF_FFFF, 32'h0, {label, ": FRAMING_ERRORS"});
+      queue_read(ADDR_EVENTS, 32'hFFFF_FFFF, 32'h0, {label, ": EVENTS"});
+    end
     queue_write(ADDR_CTRL, 32'h0, {label, ": CTRL cleared"});
     drain_queue();
+    if (results_received != received)
+      report_error($sformatf("%s: a result transferred after the reset", label));
+    sink_planned = 1'b0;
+    ready_pct = 100;
     pixel_quiet = 1'b0;
     edge_quiet = 1'b0;
   endtask
 
   // A result offered and held when a core reset starts is withdrawn, and
   // the first cycle out of reset offers nothing while e_res_ready is high
-  localparam int RESULT_WAIT = 20000;
 
   task automatic core_reset_result_held();
     longint unsigned release_edge;
-    int waited;
+    int received;
     $display("[%0d] core reset with a result held", cycle);
     queue_write(ADDR_CTRL, 32'h1, "CTRL.ENABLE before a held result");
     drain_queue();
-    sink_ready_from = '1;
-    sink_low_cycle = 0;
-    sink_planned = 1'b1;
+    received = results_received;
 
-    // Give one flat tile and a one-record edge set
-    edge_feed_last = 1'b1;
-    edge_feed = 1;
-    feed_pixels(TILE_BEATS, "tile before a held result");
-    waited = 0;
-    while (!e_res_valid_s) begin
-      @(core_sampled);
-      if (++waited > RESULT_WAIT)
-        abort_run($sformatf("no result %0d cycles after the flat tile", RESULT_WAIT));
-    end
+    // Give a short tile and a one-record edge set, and hold its result
+    short_tile(1'b0, "tile before a held result");
     $display("[%0d] result offered and held", cycle);
 
     // Reset with the result held, and raise e_res_ready from the release on
@@ -1905,7 +2054,7 @@ module aln_tb;
       report_error($sformatf("first cycle out of a core reset with a result held: e_res_valid %0b, e_res_ready %0b",
                              e_res_valid_s, e_res_ready_s));
     repeat (200) @(core_sampled);
-    if (results_received != 0)
+    if (results_received != received)
       report_error("a result held over a core reset transferred after it");
     sink_planned = 1'b0;
     ready_pct = 100;
@@ -1920,6 +2069,7 @@ module aln_tb;
     logic [31:0] after;
     bit done;
     phase_t phase;
+    register_kind_t kind;
     int delay;
     $display("[%0d] core reset port test", cycle);
     for (int round = 0; round < 14; round++) begin
@@ -1970,8 +2120,9 @@ module aln_tb;
         end
 
         // Accesses aimed at the release of a core reset
+        kind = register_kind_t'(round % KIND_COUNT);
         for (int offset = -1; offset <= 1; offset++)
-          core_reset_aimed(write[0], offset, offset == 0, $sformatf("round %0d", round));
+          core_reset_aimed(kind, write[0], offset, offset == 0 || kind == KIND_STATUS, $sformatf("round %0d", round));
       end
     end
 
@@ -2190,12 +2341,79 @@ module aln_tb;
     read_events(expected, label, value);
   endtask
 
+  // Access one register at a start after a cfg reset. A read must return
+  // `expected`, and so must a read that follows a write.
+  task automatic cfg_reset_check(input int start, input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    bit done;
+    string label;
+    label = write ? $sformatf("write of 0x%0h to %s %s", data, name, cfg_start_name(start))
+                  : $sformatf("read of %s %s", name, cfg_start_name(start));
+    port_take();
+    cfg_reset_then_access(start, write, address, data, value, done);
+    if (done && write) begin
+      @(posedge cfg_clk);
+      port_access(1'b0, address, '0, value, done);
+    end
+    port_give();
+    $display("[%0d] %s: 0x%08h", cycle, label, value);
+    if (!done)
+      report_error({label, ": access abandoned"});
+    else
+      check_read(label, address, 32'hFFFF_FFFF, expected, value);
+  endtask
+
+  // Read and write every kind of register at each start after a cfg reset,
+  // with both EVENTS bits set, a tile in flight and no result offered, then
+  // clear SINK_WAIT alone in the first cycle out of one
+  task automatic cfg_reset_registers();
+    logic [31:0] value;
+    logic [31:0] saved;
+    logic [31:0] current;
+    logic [31:0] pattern;
+    logic [31:0] tiles;
+    bit done;
+    int ended;
+    int start;
+    tiles = 32'(results_received);
+    ended = tile_end_cycle.size();
+    port_take();
+    port_access(1'b0, ADDR_MAG_THRESHOLD, '0, saved, done);
+    port_give();
+    current = saved;
+    for (int index = 0; index < 3; index++) begin
+      start = index == 0 ? 0 : index + 1;
+      pattern = 32'h0A5A ^ 32'(index);
+      cfg_reset_check(start, 1'b0, ADDR_EVENTS, '0, EVENT_SINK_WAIT | EVENT_BACKLOG, "EVENTS");
+      cfg_reset_check(start, 1'b0, ADDR_CTRL, '0, 32'h1, "CTRL");
+      cfg_reset_check(start, 1'b0, ADDR_TILES, '0, tiles, "TILES");
+      cfg_reset_check(start, 1'b0, ADDR_STATUS, '0, 32'h2, "STATUS");
+      cfg_reset_check(start, 1'b0, ADDR_MAG_THRESHOLD, '0, current, "MAG_THRESHOLD");
+      cfg_reset_check(start, 1'b1, ADDR_MAG_THRESHOLD, pattern, pattern, "MAG_THRESHOLD");
+      current = pattern;
+      cfg_reset_check(start, 1'b1, ADDR_CTRL, 32'h1, 32'h1, "CTRL");
+      cfg_reset_check(start, 1'b1, ADDR_TILES, 32'hFFFF_FFFF, tiles, "TILES");
+      cfg_reset_check(start, 1'b1, ADDR_STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS");
+    end
+
+    // Put the threshold back before the next tile copies it
+    port_take();
+    port_access(1'b1, ADDR_MAG_THRESHOLD, saved, value, done);
+    port_give();
+    if (tile_end_cycle.size() != ended)
+      report_error("a tile ended while MAG_THRESHOLD held a trial value");
+    cfg_reset_check(2, 1'b1, ADDR_EVENTS, EVENT_SINK_WAIT, EVENT_BACKLOG, "EVENTS");
+  endtask
+
   // Keep both bits over a cfg reset, with an access in the first cycle after it
   task automatic cfg_reset_events();
     logic [31:0] value;
     bit done;
     string access;
     for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        cfg_reset_registers();
       access = round == 0 ? "read" : "clear";
       port_take();
       $display("[%0d] cfg reset with both EVENTS bits set, then a %s", cycle, access);
@@ -2274,6 +2492,7 @@ module aln_tb;
     // Hold result 1 behind result 2, then clear just after an event
     hold_for_backlog(1);
     clear_trial(1, -1);
+    cfg_reset_check(3, 1'b1, ADDR_EVENTS, EVENT_BACKLOG, 32'h0, "EVENTS");
     write_events(EVENT_SINK_WAIT | EVENT_BACKLOG, "clear both");
     read_events(32'h0, "both clear", value);
 
