@@ -113,13 +113,25 @@ of reset is the cycle that ends at R3. For the core reset these are
        access whose access cycle falls in the last cycle of reset waits and
        is performed in the same first cycle; one a cycle later is performed
        a cycle later. ``s_cfg_ack`` rises at the third ``cfg_clk`` edge after
-       the cycle in which the access is performed.
+       the cycle in which the access is performed. A read of ``CTRL``,
+       ``STATUS`` or a counter performed in that cycle returns 0, whatever
+       the register held before the reset (``STATUS.BUSY`` included, since
+       the reset leaves no tile in the block). A write to a read-only
+       register does nothing, as in any other cycle.
+   * - Core
+     - ``EVENTS``
+     - A read returns 0, because the reset clears both bits and no event
+       can occur in that cycle or the one after (``e_res_valid`` is low and
+       the refit engine holds no result). A write of 1 clears nothing, and
+       both bits read 0 after it until the next event.
    * - Core
      - ``w_pix``
      - A beat offered in that cycle is refused, even where ``CTRL.ENABLE``
        was set and a tile was in progress when the reset started: the reset
        clears both. The block keeps nothing of the beat, so no tile starts
-       when ``ENABLE`` is set later without a new beat.
+       when ``ENABLE`` is set later without a new beat. The beat is refused
+       also where a write of 1 to ``CTRL.ENABLE`` is performed in that
+       cycle, because ``ENABLE`` is 1 only from R3 on.
    * - Core
      - ``n_edge``
      - A record offered in that cycle is refused, even where an edge set was
@@ -136,7 +148,16 @@ of reset is the cycle that ends at R3. For the core reset these are
        reset) starts a new access, performed as usual: a read returns the
        value that the configuration reset left, and a write takes effect. A
        request held through the reset is also first sampled at R3 and taken
-       the same way; one raised a cycle later is taken a cycle later.
+       the same way; one raised a cycle later is taken a cycle later. The
+       reset leaves every register as it was, so a read of ``CTRL``,
+       ``STATUS`` or a counter returns the value before the reset, and a
+       write to a read-only register does nothing.
+   * - Configuration
+     - ``EVENTS``
+     - A read returns both bits as they were before the reset. A write of
+       1 clears its bit and leaves the other, and an event in its access
+       cycle wins, as in any other cycle (Event against a clear of
+       ``EVENTS``).
    * - Configuration
      - ``w_pix``, ``n_edge``, ``e_res``
      - Not affected: beats, records and results go on through the reset and
@@ -145,11 +166,32 @@ of reset is the cycle that ends at R3. For the core reset these are
 The testbench applies each row. Its port-reset run aims, in each of its
 14 phase rounds, a read and a write at the last cycle of a core reset, the
 first cycle out of it (with a tile and an edge set in flight) and the one
-after, and holds a result over one more core reset. Every case run applies
-configuration resets halfway through its first tile, with a write and a
-read for a request held through the reset, one first sampled at R3 and one
-a cycle later, and then one after another from the end of the first tile
-until a result transfers while one is in progress, each with a read.
+after. The rounds take ``MAG_THRESHOLD``, ``CTRL``, ``TILES``, ``STATUS``
+and ``EVENTS`` in turn, and the register holds a value other than its reset
+value when the reset starts:
+
+=================  =========================================================
+Register           Value before the core reset
+=================  =========================================================
+``MAG_THRESHOLD``  0x0AAA
+``CTRL``           ``ENABLE`` set, as in every round
+``TILES``          1, from the result of a short tile
+``STATUS``         ``BUSY`` set, with a tile in flight at each of the three aims
+``EVENTS``         ``SINK_WAIT`` set, with the result of a short tile held
+=================  =========================================================
+
+A short tile is one that ``w_pix_last`` ends at its eighth beat, with an
+edge set of one record, so its result comes within a few hundred cycles.
+The run also holds such a result over one more core reset. Every case run
+applies configuration resets halfway through its first tile, with a write
+and a read of ``MAG_THRESHOLD``, a read and a write of ``STATUS`` and a read
+of ``CTRL`` for a request held through the reset, one first sampled at R3
+and one a cycle later. It then applies one after another from the end of
+the first tile until a result transfers while one is in progress, each
+with a read. The events run reads and writes ``CTRL``, ``TILES``,
+``STATUS``, ``EVENTS`` and ``MAG_THRESHOLD`` at each of the three starts
+after a configuration reset, with both ``EVENTS`` bits set and a tile in
+flight, and at each start it clears an ``EVENTS`` bit that is set.
 
 Registers
 ~~~~~~~~~

@@ -714,20 +714,28 @@ write. In each of those rounds it aims three more reads and writes at a
 core reset of its own, with ``CTRL.ENABLE`` set before it: the access cycle
 falls in the last cycle of the reset, in the first cycle out of it (with
 eight pixel beats and three edge records taken before the reset) or in the
-one after. The bench checks that ``s_cfg_ack`` rises at the third
-``cfg_clk`` edge after the cycle in which the access is performed, which
-it also keeps clear of ``cfg_clk`` edges. In the first cycle out of reset
-it offers a pixel beat and an edge record, which must be refused, with
-``e_res_ready`` high, and it then sets ``CTRL.ENABLE`` to show that no
-tile starts from the refused beat. Last, it holds the result of a flat
-tile over one more core reset and checks that the result is not offered
-again. Every case run applies configuration resets halfway through its
-first tile, with a write and a read for a request held through the reset,
-one first sampled at the edge that ends the first cycle out of it and one
-a cycle later. From the end of the first tile it repeats configuration
-resets, each with a read of ``ID``, until a result transfers during one.
-The outcomes are in the interface document's table (First access after a
-reset).
+one after. The rounds aim at ``MAG_THRESHOLD``, ``CTRL``, ``TILES``,
+``STATUS`` and ``EVENTS`` in turn, and the bench reads the register before
+the reset to show a value that the reset must clear. ``TILES`` and
+``EVENTS.SINK_WAIT`` get theirs from a short tile, which ``w_pix_last``
+ends at its eighth beat, so that its result, flagged as a framing error,
+comes within a few hundred cycles. The bench checks that ``s_cfg_ack``
+rises at the third ``cfg_clk`` edge after the cycle in which the access is
+performed, which it also keeps clear of ``cfg_clk`` edges. In the first
+cycle out of reset it offers a pixel beat and an edge record, which must be
+refused, with ``e_res_ready`` high, and it then sets ``CTRL.ENABLE`` to
+show that no tile starts from the refused beat. Last, it holds the result
+of a short tile over one more core reset and checks that the result is not
+offered again. Every case run applies configuration resets halfway through
+its first tile, with a write and a read of ``MAG_THRESHOLD``, a read and a
+write of ``STATUS`` and a read of ``CTRL`` for a request held through the
+reset, one first sampled at the edge that ends the first cycle out of it
+and one a cycle later. From the end of the first tile it repeats
+configuration resets, each with a read of ``ID``, until a result transfers
+during one. The events run reads and writes every kind of register at the
+three starts after a configuration reset, with both ``EVENTS`` bits set,
+and clears a set ``EVENTS`` bit at each start. The outcomes are in the
+interface document's table (First access after a reset).
 
 ``make bench-periods-broken`` shows the bench failing on a copy of the RTL
 whose acknowledge to ``cfg_clk`` is a pulse of four ``core_clk`` cycles.
