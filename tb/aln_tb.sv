@@ -1779,9 +1779,14 @@ module aln_tb;
     sink_ready_from = take ? 64'd0 : '1;
     sink_low_cycle = 0;
     sink_planned = 1'b1;
+    // Expect FRAMING_ERROR in tile 0, no dropped edge, and no other field
     if (take) begin
-      expect_words[2 * received] = 64'h0100_0000_0000_0000;
-      expect_words[2 * received + 1] = 64'hFF80_0000_0000_0000;
+      expect_words[2 * received] = '0;
+      expect_words[2 * received][BIT_FRAMING_ERROR] = 1'b1;
+      expect_words[2 * received + 1] = '0;
+      expect_words[2 * received + 1][63:57] = '1;
+      expect_words[2 * received + 1][BIT_FRAMING_ERROR] = 1'b1;
+      expect_words[2 * received + 1][BIT_EDGES_DROPPED] = 1'b1;
       expect_count = received + 1;
     end
     edge_feed_last = 1'b1;
@@ -1879,7 +1884,6 @@ module aln_tb;
     flight = traffic ? " with a tile in flight" : "";
     label = $sformatf("%s, %s aimed at %s of a core reset%s", round_label, access, aim, flight);
     queue_write(ADDR_MAG_THRESHOLD, 32'h0AAA, "MAG_THRESHOLD before an aimed core reset");
-    drain_queue();
 
     // Count a result, or hold one, before the reset
     if (kind == KIND_TILES || kind == KIND_EVENTS) begin
