@@ -181,7 +181,7 @@ Register           Value before the core reset
 =================  =========================================================
 
 A short tile is one that ``w_pix_last`` ends at its eighth beat, with an
-edge set of one record, so its result comes within a few hundred cycles.
+edge set of one record, so its result comes within 50 cycles.
 The run also holds such a result over one more core reset. Every case run
 applies configuration resets halfway through its first tile, with a write
 and a read of ``MAG_THRESHOLD``, a read and a write of ``STATUS`` and a read

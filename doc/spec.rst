@@ -719,7 +719,7 @@ one after. The rounds aim at ``MAG_THRESHOLD``, ``CTRL``, ``TILES``,
 the reset to show a value that the reset must clear. ``TILES`` and
 ``EVENTS.SINK_WAIT`` get theirs from a short tile, which ``w_pix_last``
 ends at its eighth beat, so that its result, flagged as a framing error,
-comes within a few hundred cycles. The bench checks that ``s_cfg_ack``
+comes within 50 cycles. The bench checks that ``s_cfg_ack``
 rises at the third ``cfg_clk`` edge after the cycle in which the access is
 performed, which it also keeps clear of ``cfg_clk`` edges. In the first
 cycle out of reset it offers a pixel beat and an edge record, which must be

@@ -107,5 +107,5 @@ the end, because the long clock wire to each macro left hold at the macro
 inputs at 6.8 ps in the routed stage.
 
 Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), release-1.3.1 (the 1.3 layout signed off), release-1.4 (clock gating, with its builds), release-1.4.1 (the bench at every clock phase and at shorter core_clk periods), release-1.5 (the 1.2 GHz grade, the 1.4 layout at 833 ps and the runs above), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
-the RTL), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
+the RTL), first-access (first-cycle accesses on every kind of register), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.

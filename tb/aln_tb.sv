@@ -1768,7 +1768,7 @@ module aln_tb;
   endtask
 
   // A tile that w_pix_last ends at its eighth beat, with a one-record edge
-  // set, gives its result within a few hundred cycles. The result carries
+  // set, gives its result within 50 cycles. The result carries
   // FRAMING_ERROR, counts in FRAMING_ERRORS, and the block clears
   // CTRL.ENABLE and sets STATUS.FRAMING_HALT. With `take` the sink takes
   // the result, so TILES counts it; otherwise the sink holds it, which sets
