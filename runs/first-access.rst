@@ -51,26 +51,34 @@ The bench was built in the simulator's compiled mode, and the port-reset
 run (``+test=port_reset +events +cfg_ppm=280 +period_ns=1``) was run on
 each copy. Every run ends in ``BENCH FAIL``.
 
-==============================  ======================================================================
-Fault                           First failing lines
-==============================  ======================================================================
-``TILES`` cleared by the        ``[15479] ERROR round 2, read of TILES aimed at the last cycle in
-configuration reset, not by     reset of a core reset: register 0x09 read 0x00000001, expected
-the core reset                  0x00000000``
-``CTRL.ENABLE`` held in reset   ``[13244] ERROR round 1, write of 0x1 to CTRL aimed at the last cycle
-one cycle after the core reset  in reset of a core reset: register 0x00 read 0x00000000, expected
-                                0x00000001``, and the same in the first cycle out of reset
-``STATUS.BUSY`` read from a     ``[19922] ERROR round 3, read of STATUS aimed at the last cycle in
-copy that the core reset does   reset of a core reset with a tile in flight: register 0x08 read
-not load                        0x00000002, expected 0x00000000``
-A clear of ``EVENTS`` lost in   ``[171499] ERROR write of 0x2 to EVENTS in the second cycle after a
-the first access after a        cfg reset: register 0x0d read 0x00000002, expected 0x00000000``, then
-configuration reset             ``[239212] ERROR write of 0x1 to EVENTS in the first cycle after a cfg
-                                reset: register 0x0d read 0x00000003, expected 0x00000002``
-``CTRL.ENABLE`` cleared by the  ``+case=r2``: ``[17064] ERROR CTRL held through the cfg reset in
-configuration reset too         mid-tile: register 0x00 read 0x00000000, expected 0x00000001``, and
-                                the same at the two other starts
-==============================  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - First failing lines
+   * - ``TILES`` cleared by the configuration reset, not by the core reset
+     - ``[15479] ERROR round 2, read of TILES aimed at the last cycle in
+       reset of a core reset: register 0x09 read 0x00000001, expected
+       0x00000000``
+   * - ``CTRL.ENABLE`` held in reset one cycle after the core reset
+     - ``[13244] ERROR round 1, write of 0x1 to CTRL aimed at the last cycle
+       in reset of a core reset: register 0x00 read 0x00000000, expected
+       0x00000001``, and the same in the first cycle out of reset
+   * - ``STATUS.BUSY`` read from a copy that the core reset does not load
+     - ``[19922] ERROR round 3, read of STATUS aimed at the last cycle in
+       reset of a core reset with a tile in flight: register 0x08 read
+       0x00000002, expected 0x00000000``
+   * - A clear of ``EVENTS`` lost in the first access after a configuration
+       reset
+     - ``[171499] ERROR write of 0x2 to EVENTS in the second cycle after a
+       cfg reset: register 0x0d read 0x00000002, expected 0x00000000``, then
+       ``[239212] ERROR write of 0x1 to EVENTS in the first cycle after a
+       cfg reset: register 0x0d read 0x00000003, expected 0x00000002``
+   * - ``CTRL.ENABLE`` cleared by the configuration reset too
+     - ``+case=r2``: ``[17064] ERROR CTRL held through the cfg reset in
+       mid-tile: register 0x00 read 0x00000000, expected 0x00000001``, and
+       the same at the two other starts
 
 On the last copy the port-reset run stops on the watchdog (``no transfer
 for 200001 cycles (results 3 of 7)``), because the configuration reset
