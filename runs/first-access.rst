@@ -38,8 +38,11 @@ The events run reads and writes ``EVENTS``, ``CTRL``, ``TILES``,
 reset, one first sampled at R3 and one a cycle later. Both ``EVENTS`` bits
 are set, a tile is in flight and five results have transferred, so the
 reads must give 3, 1, 5, 2 and the threshold as it was. A clear of
-``SINK_WAIT`` at R3 must leave ``BACKLOG``, and a clear of ``BACKLOG`` a
-cycle later (with ``BACKLOG`` alone set) must leave 0. Every case run also
+``SINK_WAIT`` at R3 must leave ``BACKLOG``, and so must a write of 1 to
+``SINK_WAIT`` a cycle later with ``BACKLOG`` alone set, which leaves the
+bit for the clear of both that follows. A first version cleared ``BACKLOG``
+there, so that the clear of both after it found nothing to clear and proved
+nothing. Every case run also
 reads ``STATUS`` (2) and ``CTRL`` (1) and writes ``STATUS`` at each of the
 three starts in its first tile.
 
@@ -71,10 +74,11 @@ each copy. Every run ends in ``BENCH FAIL``.
        0x00000002, expected 0x00000000``
    * - A clear of ``EVENTS`` lost in the first access after a configuration
        reset
-     - ``[171499] ERROR write of 0x2 to EVENTS in the second cycle after a
-       cfg reset: register 0x0d read 0x00000002, expected 0x00000000``, then
-       ``[239212] ERROR write of 0x1 to EVENTS in the first cycle after a
-       cfg reset: register 0x0d read 0x00000003, expected 0x00000002``
+     - ``[239212] ERROR write of 0x1 to EVENTS in the first cycle after a
+       cfg reset: register 0x0d read 0x00000003, expected 0x00000002``, then
+       ``[239316] ERROR cleared by a write in the first cycle after a cfg
+       reset: register 0x0d read 0x00000003, expected 0x00000000`` (run
+       again on the bench whose write a cycle later leaves ``BACKLOG``)
    * - ``CTRL.ENABLE`` cleared by the configuration reset too
      - ``+case=r2``: ``[17064] ERROR CTRL held through the cfg reset in
        mid-tile: register 0x00 read 0x00000000, expected 0x00000001``, and

@@ -2737,7 +2737,7 @@ module aln_tb;
     // Hold result 1 behind result 2, then clear just after an event
     hold_for_backlog(1);
     clear_trial(1, -1);
-    cfg_reset_check(3, 1'b1, ADDR_EVENTS, EVENT_BACKLOG, 32'h0, "EVENTS");
+    cfg_reset_check(3, 1'b1, ADDR_EVENTS, EVENT_SINK_WAIT, EVENT_BACKLOG, "EVENTS");
     write_events(EVENT_SINK_WAIT | EVENT_BACKLOG, "clear both");
     read_events(32'h0, "both clear", value);
 
