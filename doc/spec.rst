@@ -737,6 +737,17 @@ three starts after a configuration reset, with both ``EVENTS`` bits set,
 and clears a set ``EVENTS`` bit at each start. The outcomes are in the
 interface document's table (First access after a reset).
 
+The ``restart`` case, which runs with ``r2``, clears and sets
+``CTRL.ENABLE`` while the edge-bin loader holds a partly loaded edge set,
+in both banks: with records of a set that no started tile owns, sent ahead
+of the pixels before the sources are restarted at a later tile, and with
+the set of a tile in progress, whose first records alone have transferred.
+The first must be discarded and the second kept (section Tiles, banks and
+flow control). The bench checks from the transfers and acknowledges that
+the loader is in the planned state when ``ENABLE`` rises. The model applies
+the rule on its own, and the generator stops if keeping or dropping the
+wrong set would leave a result unchanged.
+
 ``make bench-periods-broken`` shows the bench failing on a copy of the RTL
 whose acknowledge to ``cfg_clk`` is a pulse of four ``core_clk`` cycles.
 The whole list passes on it at the nominal relation, and runs at the

@@ -33,18 +33,17 @@ STATUS            2 (``BUSY``)           0                         0 (read only)
 EVENTS            1 (``SINK_WAIT``)      0                         0 (nothing left to clear)
 ================  =====================  ========================  ==========================
 
-The events run reads and writes ``EVENTS``, ``CTRL``, ``TILES``,
-``STATUS`` and ``MAG_THRESHOLD`` for a request held through a configuration
-reset, one first sampled at R3 and one a cycle later. Both ``EVENTS`` bits
-are set, a tile is in flight and five results have transferred, so the
-reads must give 3, 1, 5, 2 and the threshold as it was. A clear of
-``SINK_WAIT`` at R3 must leave ``BACKLOG``, and so must a write of 1 to
-``SINK_WAIT`` a cycle later with ``BACKLOG`` alone set, which leaves the
-bit for the clear of both that follows. A first version cleared ``BACKLOG``
-there, so that the clear of both after it found nothing to clear and proved
-nothing. Every case run also
-reads ``STATUS`` (2) and ``CTRL`` (1) and writes ``STATUS`` at each of the
-three starts in its first tile.
+The events run reads and writes ``EVENTS``, ``CTRL``, ``TILES``, ``STATUS``
+and ``MAG_THRESHOLD`` for a request held through a configuration reset, one
+first sampled at R3 and one a cycle later. Both ``EVENTS`` bits are set, a
+tile is in flight and five results have transferred, so the reads must give
+3, 1, 5, 2 and the threshold as it was. A clear of ``SINK_WAIT`` at R3 must
+leave ``BACKLOG``, and so must a write of 1 to ``SINK_WAIT`` a cycle later
+with ``BACKLOG`` alone set, which leaves the bit for the clear of both that
+follows. A first version cleared ``BACKLOG`` there, so that the clear of
+both after it found nothing to clear and proved nothing. Every case run
+also reads ``STATUS`` (2) and ``CTRL`` (1) and writes ``STATUS`` at each of
+the three starts in its first tile.
 
 Broken copies
 -------------
