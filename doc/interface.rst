@@ -191,7 +191,9 @@ the first tile until a result transfers while one is in progress, each
 with a read. The events run reads and writes ``CTRL``, ``TILES``,
 ``STATUS``, ``EVENTS`` and ``MAG_THRESHOLD`` at each of the three starts
 after a configuration reset, with both ``EVENTS`` bits set and a tile in
-flight, and at each start it clears an ``EVENTS`` bit that is set.
+flight. At the first two starts it clears an ``EVENTS`` bit that is set,
+and at the third it writes 1 to the bit that is clear, which must leave the
+other set.
 
 Registers
 ~~~~~~~~~

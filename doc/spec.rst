@@ -734,7 +734,8 @@ and one a cycle later. From the end of the first tile it repeats
 configuration resets, each with a read of ``ID``, until a result transfers
 during one. The events run reads and writes every kind of register at the
 three starts after a configuration reset, with both ``EVENTS`` bits set,
-and clears a set ``EVENTS`` bit at each start. The outcomes are in the
+clears a set ``EVENTS`` bit at the first two starts and writes 1 to the
+clear bit at the third, which must leave the other set. The outcomes are in the
 interface document's table (First access after a reset).
 
 The ``restart`` case, which runs with ``r2``, clears and sets

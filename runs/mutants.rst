@@ -169,3 +169,68 @@ with a test. A restart of the sources in the middle of an edge set, with
 the enable raised while the set is partly loaded, is the test that it
 needs. The run is at the bar of 14 of 20, so any further survivor in
 control logic fails the check.
+
+Release 1.5.1
+-------------
+
+The RTL of release 1.5.1 is that of release 1.5, so the draw is the same.
+The bench gained the ``restart`` case, in which ``CTRL.ENABLE`` is cleared
+and set while the loader holds part of an edge set, owned by a started tile
+or not, in both banks. On the same draw the CI run of 76f0a22 (``signoff
+run signoff/aln.toml --only lock,design,bench,coverage,mutants -j 6``,
+alone on the machine) caught 29 of 30 in the all draw and 15 of 20 in
+control logic::
+
+  PASS  mutants      2 of 2 items passed, 617 s
+  all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+  control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Survivor 106 is caught. Before the case it survived every run. Its effect
+was first shown on copies of ``rtl/aln_edge_loader.sv`` with the discard
+term edited by hand, each run with ``+case=r2,restart +cfg_ppm=450``: the
+mutant's inversion fails all three results of the case, a copy that always
+drops the partial set fails the two owned trials, and one that never drops
+it fails the two unowned ones::
+
+  [77814] result 0: tile 0 offset (16, -23) inliers 203 rms 8 passes 4 status 01001 MISMATCH
+  [114474] result 1: tile 1 offset (-15, 7) inliers 216 rms 7 passes 3 status 01001 MISMATCH
+
+The first line is the mutant's and the never-drop copy's first failure (the
+three stale records in bank 0 were kept, so tile 0 paired points with them
+and had a fifth record in one bin), the second the never-drop copy's second.
+
+The other survivors were each looked at again for a case that the ports
+could show, and each was checked with ``make equiv-mutant`` (mode strict,
+two threads, a wall of 300 s) on the mutant netlist of a CI run of
+1a7a878, whose RTL is that of release 1.5. Exit 0 is a proof, 1 a difference that the checker
+names at a register, 2 no answer.
+
+=======  ======================================  ====  ==========================================
+Mutant   Change                                  Exit  Case at the ports
+=======  ======================================  ====  ==========================================
+24       ``step_q[1]`` stuck at 1 in the Abs     0     None: proved equal; the decode takes the
+         decode (all draw)                                ``StepNumXA`` item first
+93       ``busy_q`` start stuck at 1             2     None found: the extra edges of the loop's
+                                                       clock gate reach registers that carry
+                                                       valid flags or are cleared before use
+94       extractor gate activity stuck at 1      2     None found: every extractor register has
+                                                       its own enable or is reloaded with the
+                                                       gate open before it is read
+100      ``new_y_q`` loaded at every misc step   1     None found: loads before ``StepOffset``
+                                                       are overwritten, later ones repeat the
+                                                       value, a singular pass keeps the offset
+104      ``extra_q`` stuck at 1 in the gate      2     As 94
+         activity
+108      bit 2 of the first surplus entry        1     None found: it acts only for a tile with
+         inverted                                      no point, whose entry 256 becomes 260 and
+                                                       still ends the read loop at once
+=======  ======================================  ====  ==========================================
+
+Exit 1 for 100 and 108 names registers whose next state differs in some
+state that the block does not reach, as the arguments above say. 94 and
+104 ended with exit 2 here, where the 1.4.1 checks of the same changes
+(94 and 103 then) ended with 1: the checker stops at the enable input of
+the extractor's clock gate, which it compares at its pins. No new test was
+added for these five, so their arguments stand as written, argued and not
+proved. The corner case already holds a tile with no point, which is the
+only state in which 108 acts.
