@@ -49,6 +49,8 @@ record 1.5, aln        0d895a3  sign-off      +50.1 ps  0       +19.1 ps   0    
 record 1.5, aln_1g2    0d895a3  sign-off      +21.8 ps  0       +19.1 ps   0         0 (deck)            72,137, 11,111 um2
 release-1.5, aln       3427ce6  release       +50.1 ps  0       +19.1 ps   0         0 (deck)            68,039, 10,797 um2
 release-1.5, aln_1g2   3427ce6  release       +21.8 ps  0       +19.1 ps   0         0 (deck)            72,137, 11,111 um2
+release-1.5.1 aln      76f0a22  release       +50.1 ps  0       +19.1 ps   0         0 (deck)            68,039, 10,797 um2
+release-1.5.1 aln_1g2  76f0a22  release       +21.8 ps  0       +19.1 ps   0         0 (deck)            72,137, 11,111 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 Rows a1 to g6 and the 1.5 sign-off rows are the builds of release 1.5 (its record gives each
@@ -106,6 +108,6 @@ macro clock pin one level up the tree gave 3,841 at the tree but 7,980 in
 the end, because the long clock wire to each macro left hold at the macro
 inputs at 6.8 ps in the routed stage.
 
-Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), release-1.3.1 (the 1.3 layout signed off), release-1.4 (clock gating, with its builds), release-1.4.1 (the bench at every clock phase and at shorter core_clk periods), release-1.5 (the 1.2 GHz grade, the 1.4 layout at 833 ps and the runs above), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
+Records: release, release-1.1, release-1.2 (spare cells and their trials), release-1.3 (the metal fix and its trials), release-1.3.1 (the 1.3 layout signed off), release-1.4 (clock gating, with its builds), release-1.4.1 (the bench at every clock phase and at shorter core_clk periods), release-1.5 (the 1.2 GHz grade, the 1.4 layout at 833 ps and the runs above), release-1.5.1 (the bench and CI of 1.5.1, on the layouts of 1.5), hold-classes, compactor-closure, hold-ff (with the scan-hold trial), trial-placement, first-route, bench-integration (testbench against
 the RTL), bench-speed (the testbench's run time), first-access (first-cycle accesses on every kind of register), mutants, signoff-first, signoff-pass, views-check. The bench, mutant and views
 runs change no layout and have no row here.

@@ -14,15 +14,25 @@ grades laid out from one RTL: `aln` at 1.0 GHz and `aln_1g2` at 1.2 GHz
 
 ## Status
 
-Release 1.5 adds the 1.2 GHz grade `aln_1g2` beside `aln`. The two levels
+Release 1.5.1 changes the testbench and CI only. The RTL, constraints and
+layout scripts are those of release 1.5, and a clean build gives the same
+final DEFs. The bench restarts the sources while the edge-bin loader holds
+part of an edge set (the `restart` case), which catches the control mutant
+that survived release 1.5, so 15 of 20 are caught. It aims its first-cycle
+accesses after each reset at every kind of register, and it renders each
+pixel row once, so its twelve runs take 31 s in the sign-off command
+instead of 44 s. CI runs its parts side by side and took 10.4 minutes
+alone, against 38.5 minutes with its parts one after the other
+([runs/release-1.5.1.rst](runs/release-1.5.1.rst)).
+
+Release 1.5 added the 1.2 GHz grade `aln_1g2` beside `aln`. The two levels
 share the function, pins, outline, floorplan, power grid, spare-cell plan,
 `cfg_clk`, scan shift and port budgets, and differ in the `core_clk` period
 and the crossing bound (one variable each in both modes' constraints), in
 their sign-off configuration (`signoff/LEVEL.toml`, which includes the
 locked `signoff/LEVEL.limits.toml`) and in their build folder
 (`build/LEVEL`). The grade's configuration names `design_aln_1g2.json`, so
-the testbench runs at 0.833 ns there. The testbench and cases are those of
-release 1.4.1, unchanged. The layout of the grade is in
+the testbench runs at 0.833 ns there. The layout of the grade is in
 [runs/layout-aln_1g2.png](runs/layout-aln_1g2.png).
 
 The 1.4 layout timed at 833 ps missed by 129.3 ps on 2,345 endpoints. Laid
@@ -35,24 +45,22 @@ each pairing multiplier has its own copy of its factors. The runs that
 decided them, failed ones too, are in
 [runs/release-1.5.rst](runs/release-1.5.rst).
 
-Release 1.5 is commit 3427ce6. From a clean checkout of it with an empty
-build folder, `make signoff` built both levels and gave SIGNOFF PASS for
-`aln` and for `aln_1g2` (29 checks each) with every own check passed, and
-`signoff run signoff/LEVEL.toml --release` gave SIGNOFF PASS for both
-levels. The figures below are those release runs'; they equal, to the
-digits kept, the figures of the development builds at 0d895a3 that
-`runs/signoff.csv` records, and a `--record` run of each level on the
-release build rewrote that file unchanged
-([runs/release-1.5.rst](runs/release-1.5.rst)).
+Release 1.5.1 is commit 76f0a22. From a clean checkout of it with an
+empty build folder, `make signoff` built both levels and gave SIGNOFF PASS
+for `aln` and for `aln_1g2` (29 checks each) with every own check passed,
+and `signoff run signoff/LEVEL.toml --release` gave SIGNOFF PASS for both
+levels. The final DEFs have the SHA-256 of release 1.5, and every figure
+below equals that of the 1.5 release runs (3427ce6) to the digits kept
+([runs/release-1.5.1.rst](runs/release-1.5.1.rst),
+[runs/release-1.5.rst](runs/release-1.5.rst)).
 
 Open items and known weaknesses:
 
-- Control mutants are 14 of 20 on the draw of 1.5, at the bar, against 15
-  of 20 in 1.4.1. The new survivor (106) inverts a term of the loader's
-  discard on a rise of `CTRL.ENABLE`, which the equivalence check shows to
-  be a real change; no case restarts the sources in the middle of an edge
-  set. The bench stays as released, so the item stands in
-  `tb/pending` and [runs/mutants.rst](runs/mutants.rst).
+- Control mutants 93, 94, 100, 104 and 108 survive and are argued, not
+  proved; the equivalence check of each gives a difference at a register
+  that the block does not reach (exit 1) or no answer (exit 2). Mutant 24
+  of the all draw is proved equal but still counts as a survivor
+  ([runs/mutants.rst](runs/mutants.rst)).
 - Hold at FF is met by 0.1 ps in both levels (+19.1 ps against 19.0), held
   by the ECO's margin of 19 ps on scan links.
 - The grade's setup at SS (+21.8 ps) rests on the ECO on OpenROAD's
@@ -65,19 +73,26 @@ Open items and known weaknesses:
   points rest on 20000 random cycles" for `aln` (44,567 for the grade); the
   rest is proved, and the final netlists are proved equal to the
   synthesized ones register by register (own check).
-- The CI run (`make ci`) takes both levels through placement and ran 37
-  minutes beside a release build, over its 20-minute aim; it was not timed
-  alone.
-- Carried from earlier releases: mutants 93, 94, 100, 104 and 108 argued,
-  not proved (93, 94, 99, 103 and 106 of 1.4.1); the line buffer's read
-  word must stay on the macro outputs while no read is issued; the shorter
-  `core_clk` periods of `make bench-periods` run on the RTL alone; a bench
-  request raised at a rising `cfg_clk` edge is taken a cycle apart by the
-  two simulators.
+- The bench does not set up a restart with a complete edge set that no
+  started tile owns (the last row of the interface document's restart
+  table), nor an event in the access cycle of a clear made in the first
+  cycle after a configuration reset, nor a first-cycle access to
+  `POINTS_DROPPED`, `EDGES_DROPPED` or `FRAMING_ERRORS`, nor a core reset
+  with `STATUS.FRAMING_HALT` set. The configuration resets that repeat
+  until a result transfers read `ID` only.
+- `make bench-periods` runs the list at 0.9, 0.833 and 0.8 ns on the RTL
+  alone, so 0.9 and 0.8 ns are tried on no netlist, and the netlists of
+  `aln` only at 1.0 ns. The grade's sign-off runs the whole list at
+  0.833 ns on the grade's synthesized and final netlists (gate-level
+  simulation without delays).
+- Carried from earlier releases: the line buffer's read word must stay on
+  the macro outputs while no read is issued; a bench request raised at a
+  rising `cfg_clk` edge is taken a cycle apart by the two simulators.
 
 ## Targets and results
 
-Figures of the release runs of 1.5 (3427ce6, from a clean checkout) against
+Figures of the release runs of 1.5 (3427ce6, from a clean checkout), which
+the release runs of 1.5.1 (76f0a22) gave again on the same layouts, against
 release 1.4.1 (80d4fbf, the layout of 1.4). The sign-off command measures the rows
 without a note; "own" marks the project's own scripts. The grade's targets
 are those of the architecture's revision 1.5.
@@ -108,7 +123,7 @@ are those of the architecture's revision 1.5.
 | Scan (own) | full scan, shift at 100 MHz | 16 chains | 16 chains of up to 950 flops, shifted through every chain | 16 chains of up to 950 flops, shifted through every chain |
 | Four-state reset check (own) | no control output unknown after reset | pass | pass | pass |
 | Equivalence | final netlist equal to the RTL | pass | pass (`equiv`, `rtl`; own proofs) | pass (`equiv`, `rtl`; own proofs) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8%, 98.0%; 29 of 30, 15 of 20 | 99.8%, 98.0%; 29 of 30, 14 of 20 | same RTL and draw |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8%, 98.0%; 29 of 30, 15 of 20 | 99.8%, 98.0%; 29 of 30, 14 of 20 (1.5); 15 of 20 (1.5.1) | same RTL and draw |
 | Bench at other core_clk periods (own) | whole list at 0.9, 0.833 and 0.8 ns | 36 of 36 | 36 of 36 | same RTL and list |
 | Views check (own) | models within the bounds of the flat block | pass | pass at SS and FF | pass at SS and FF |
 
@@ -124,6 +139,7 @@ are those of the architecture's revision 1.5.
 | 1.4 | 0a0aaaa | all layers: 60 clock gates on the macros and rarely loaded register banks, `EVENTS` as RTL, metal-fix flow retired | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.rst](runs/release-1.4.rst)) |
 | 1.4.1 | 80d4fbf | bench only: `cfg_clk` offset in eleven runs, exact cycles from the edges seen, accesses in the first cycle out of each reset, the list at 0.9, 0.833 and 0.8 ns; layout of 1.4 | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.1.rst](runs/release-1.4.1.rst)) |
 | 1.5 | 3427ce6 | all layers, two levels: the 1.2 GHz grade `aln_1g2` beside `aln`, the north port registered at its pins, the comparators' factor copies | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_1g2` from a clean checkout ([runs/release-1.5.rst](runs/release-1.5.rst)) |
+| 1.5.1 | 76f0a22 | bench and CI only: the restart case, first-cycle accesses on every kind of register, rows rendered once, CI parts side by side; layouts of 1.5 | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_1g2` from a clean checkout ([runs/release-1.5.1.rst](runs/release-1.5.1.rst)) |
 
 Each release builds from its own commit. Beside today's lock, releases
 before 1.5 miss only the grade's limits file, which they predate.
@@ -142,7 +158,7 @@ platform is read where it is installed (`PLATFORM_DIR`, default
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and script unit tests, the testbench with coverage and mutants (and the grade's bench at 0.833 ns), its list at three shorter `core_clk` periods and the broken copy that fails there, the four-state reset check, the clock-gate duty check and its broken copy, and for each level the flow through placement with its floorplan and spare check, the failure demonstrations, the equivalence proof and early sign-off |
+| `make ci` | The test command, whose parts run side by side with their logs in `build/ci/`: model and script unit tests, the testbench with coverage and mutants (and the grade's bench at 0.833 ns), its list at three shorter `core_clk` periods and the broken copy that fails there, the four-state reset check, the clock-gate duty check and its broken copy, and for each level the flow through placement with its floorplan and spare check, the failure demonstrations, the equivalence proof and early sign-off |
 | `make` | The hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, spare list |
 | `make LEVEL=aln_1g2 TARGET` | Any target below for one level (`aln` by default), in `build/LEVEL/` |
 | `make signoff` | For each level, the whole build, the sign-off command on `signoff/LEVEL.toml`, the project's own checks, the duty check and the power by class; then the bench at the shorter periods with its broken copy |
@@ -155,7 +171,9 @@ platform is read where it is installed (`PLATFORM_DIR`, default
 
 Each stage reruns only when the content of its inputs changes. Make
 `build/` a link to a folder outside the checkout; nothing under it is
-committed. Use `THREADS=8` to repeat the recorded figures.
+committed. The layout stages run on `THREADS` cores (8 by default), and
+the recorded figures come from 8; CI's mutant check takes `MUTANT_JOBS`
+(6). CI used up to 9 GB and kept 15 cores busy for its 10 minutes.
 
 ## Documents
 
