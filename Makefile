@@ -2,12 +2,14 @@
 
 DESIGN := aln
 
-# Levels: the 1.0 GHz block (aln) and its 1.2 GHz grade (aln_1g2), laid out
-# from one RTL in folders of their own
+# Levels: the 1.0 GHz block (aln), its 1.2 GHz grade (aln_1g2) and the
+# 1.0 GHz block in an outline at most 160 um tall (aln_wide), laid out from
+# one RTL in folders of their own
 LEVEL ?= aln
-LEVELS := aln aln_1g2
+LEVELS := aln aln_1g2 aln_wide
 core_period_aln := 1000
 core_period_aln_1g2 := 833
+core_period_aln_wide := 1000
 CORE_PERIOD_PS := $(core_period_$(LEVEL))
 CROSSING_BOUND_PS := $(CORE_PERIOD_PS)
 $(if $(CORE_PERIOD_PS),,$(error LEVEL $(LEVEL) is none of $(LEVELS)))

@@ -42,31 +42,73 @@ if {[dict size $line_buffers] != 6 || [dict size $candidate_banks] != 2 || [dict
     [dict size $line_buffers], [dict size $candidate_banks], [dict size $edge_banks]"
 }
 
-# Stack the line buffers at the west edge, LB0 lowest, pins east
+lassign [macro_size fakeregfile_64x64] lb_width lb_height
+lassign [macro_size fakeram7_256x256] eb_width eb_height
+lassign [macro_size fakeram_256x64] cand_width cand_height
 # Abutting macros break the M4 spacing between their obstructions, and a pin
 # next to the shared edge has no legal access, so every stack keeps a gap.
-lassign [macro_size fakeregfile_64x64] lb_width lb_height
 set lb_pitch [expr {ceil(($lb_height + $macro_gap) / $track_pitch_m4 - 1e-6) * $track_pitch_m4}]
-set top_y [expr {$core_top - $lb_height}]
-for {set index 5} {$index >= 0} {incr index -1} {
-  put_macro [dict get $line_buffers $index] $core_left [expr {$top_y - (5 - $index) * $lb_pitch}] MY
+
+if {$macro_arrangement eq "column"} {
+  # Stack the line buffers at the west edge, LB0 lowest, pins east
+  set top_y [expr {$core_top - $lb_height}]
+  for {set index 5} {$index >= 0} {incr index -1} {
+    put_macro [dict get $line_buffers $index] $core_left [expr {$top_y - (5 - $index) * $lb_pitch}] MY
+  }
+
+  # Put EB1 at the east edge with pins west, and EB0 across the pairing channel with pins east
+  set eb1_x [expr {$core_right - $eb_width}]
+  set eb0_x [expr {$eb1_x - $pairing_channel - $eb_width}]
+  set eb_y [expr {$core_top - $eb_height}]
+  put_macro [dict get $edge_banks 1] $eb1_x $eb_y R0
+  put_macro [dict get $edge_banks 0] $eb0_x $eb_y MY
+
+  # Hang the candidate banks under EB0, east edges aligned, pins east
+  set eb0_inst [dict get $edge_banks 0]
+  set eb0_box [$eb0_inst getBBox]
+  set cand_x [expr {[$eb0_box xMax] / double($dbu) - $cand_width}]
+  set cand0_y [expr {[$eb0_box yMin] / double($dbu) - $macro_gap - $cand_height}]
+  put_macro [dict get $candidate_banks 0] $cand_x $cand0_y MY
+  set cand0_box [[dict get $candidate_banks 0] getBBox]
+  set cand1_y [expr {[$cand0_box yMin] / double($dbu) - $macro_gap - $cand_height}]
+  put_macro [dict get $candidate_banks 1] $cand_x $cand1_y MY
+} elseif {$macro_arrangement eq "ring"} {
+  # Two columns of three line buffers, centred on the core. Lane j reads
+  # bits 48j to 48j+47 and bank m holds bits 64m to 64m+63, so the split
+  # between LB2 and LB3 is the boundary between lanes 3 and 4. The first
+  # column stands at the west edge, LB0 lowest, pins east and bits rising
+  # northward (MY). The second faces it across the lane channel, LB3 at the
+  # top, pins west and bits running southward (MX), so that the lanes lie
+  # between the columns in ring order: 0 to 3 northward, 4 to 7 southward.
+  set core_bottom [expr {[$core yMin] / double($dbu)}]
+  set column_height [expr {2 * $lb_pitch + $lb_height}]
+  set column_y [expr {$core_bottom + ([$core dy] / double($dbu) - $column_height) / 2.0}]
+  set column_y [expr {ceil($column_y / $track_pitch_m4 - 1e-6) * $track_pitch_m4}]
+  for {set index 0} {$index < 3} {incr index} {
+    put_macro [dict get $line_buffers $index] $core_left [expr {$column_y + $index * $lb_pitch}] MY
+  }
+  set first_box [[dict get $line_buffers 0] getBBox]
+  set second_x [expr {[$first_box xMax] / double($dbu) + $lane_channel}]
+  for {set index 3} {$index < 6} {incr index} {
+    put_macro [dict get $line_buffers $index] $second_x [expr {$column_y + (5 - $index) * $lb_pitch}] MX
+  }
+
+  # EB1 at the east edge with pins west, EB0 across the pairing channel
+  # with pins east, both at the north edge under the edge-record pins
+  set eb1_x [expr {$core_right - $eb_width}]
+  set eb0_x [expr {$eb1_x - $pairing_channel - $eb_width}]
+  set eb_y [expr {$core_top - $eb_height}]
+  put_macro [dict get $edge_banks 1] $eb1_x $eb_y R0
+  put_macro [dict get $edge_banks 0] $eb0_x $eb_y MY
+
+  # CAND0 under EB0 on its east edge, pins east, and CAND1 under EB1 on its
+  # west edge, pins west, so that the pairing channel runs on south as the
+  # refit channel between their pins
+  set eb0_box [[dict get $edge_banks 0] getBBox]
+  set eb1_box [[dict get $edge_banks 1] getBBox]
+  set cand_y [expr {[$eb0_box yMin] / double($dbu) - $macro_gap - $cand_height}]
+  put_macro [dict get $candidate_banks 0] [expr {[$eb0_box xMax] / double($dbu) - $cand_width}] $cand_y MY
+  put_macro [dict get $candidate_banks 1] [expr {[$eb1_box xMin] / double($dbu)}] $cand_y R0
+} else {
+  error "macros: unknown arrangement $macro_arrangement"
 }
-
-# Put EB1 at the east edge with pins west, and EB0 across the pairing channel with pins east
-lassign [macro_size fakeram7_256x256] eb_width eb_height
-set eb1_x [expr {$core_right - $eb_width}]
-set eb0_x [expr {$eb1_x - $pairing_channel - $eb_width}]
-set eb_y [expr {$core_top - $eb_height}]
-put_macro [dict get $edge_banks 1] $eb1_x $eb_y R0
-put_macro [dict get $edge_banks 0] $eb0_x $eb_y MY
-
-# Hang the candidate banks under EB0, east edges aligned, pins east
-lassign [macro_size fakeram_256x64] cand_width cand_height
-set eb0_inst [dict get $edge_banks 0]
-set eb0_box [$eb0_inst getBBox]
-set cand_x [expr {[$eb0_box xMax] / double($dbu) - $cand_width}]
-set cand0_y [expr {[$eb0_box yMin] / double($dbu) - $macro_gap - $cand_height}]
-put_macro [dict get $candidate_banks 0] $cand_x $cand0_y MY
-set cand0_box [[dict get $candidate_banks 0] getBBox]
-set cand1_y [expr {[$cand0_box yMin] / double($dbu) - $macro_gap - $cand_height}]
-put_macro [dict get $candidate_banks 1] $cand_x $cand1_y MY

@@ -18,15 +18,28 @@ foreach name $clock_pins {
 }
 
 # Pixel stream on the west edge, beside the lanes
-set lb_bottom [expr {$core_margin + 8.0}]
-set_io_pin_constraint -pin_names [get_ports {w_pix_*}] \
-  -region left:[format %.2f $lb_bottom]-[format %.2f [expr {$die_height - $core_margin}]]
-
-# Edge records on the north edge, over the pairing channel and the loader
 set eb0_box [[dict get $edge_banks 0] getBBox]
 set eb1_box [[dict get $edge_banks 1] getBBox]
-set north_left [expr {[$eb0_box xMin] / double($dbu)}]
-set north_right [expr {[$eb1_box xMax] / double($dbu)}]
+if {$macro_arrangement eq "column"} {
+  set lb_bottom [expr {$core_margin + 8.0}]
+  set west_top [expr {$die_height - $core_margin}]
+
+  # Edge records over both edge banks and the pairing channel between them
+  set north_left [expr {[$eb0_box xMin] / double($dbu)}]
+  set north_right [expr {[$eb1_box xMax] / double($dbu)}]
+} else {
+  # The span of the first line-buffer column, which the lanes face
+  set lb_bottom [expr {[[[dict get $line_buffers 0] getBBox] yMin] / double($dbu)}]
+  set west_top [expr {[[[dict get $line_buffers 2] getBBox] yMax] / double($dbu)}]
+
+  # Edge records over the pairing channel, where the loader stands
+  set north_left [expr {[$eb0_box xMax] / double($dbu)}]
+  set north_right [expr {[$eb1_box xMin] / double($dbu)}]
+}
+set_io_pin_constraint -pin_names [get_ports {w_pix_*}] \
+  -region left:[format %.2f $lb_bottom]-[format %.2f $west_top]
+
+# Edge records on the north edge
 set_io_pin_constraint -pin_names [get_ports {n_edge_*}] \
   -region top:[format %.2f $north_left]-[format %.2f $north_right]
 

@@ -1,11 +1,12 @@
 # Layout settings by stage
 
 # Level
-# aln is the 1.0 GHz block and aln_1g2 its 1.2 GHz grade. The settings that
-# differ between them are chosen by level at their stage below.
+# aln is the 1.0 GHz block, aln_1g2 its 1.2 GHz grade and aln_wide the
+# 1.0 GHz block in an outline at most 160 um tall. The settings that differ
+# between them are chosen by level at their stage below.
 set level $::env(LEVEL)
 set core_period $::env(CORE_PERIOD_PS)
-if {$level ni {aln aln_1g2}} {
+if {$level ni {aln aln_1g2 aln_wide}} {
   error "settings: unknown level $level"
 }
 
@@ -48,12 +49,36 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set core_margin 2.160
-set core_width 175.068
-set core_height 178.200
 set track_pitch_m4 0.048
 set macro_halo 2.000
 set macro_gap 1.500
-set pairing_channel 30.000
+
+# Outline and macro arrangement by level, the only place where they differ
+# (floorplan document, sections Outline and Outline of aln_wide).
+# column: the line buffer in one column at the west edge, both candidate
+#   banks under EB0 (aln and aln_1g2, the outline of release 1.0).
+# ring: the line buffer in two facing columns with the lanes between them in
+#   ring order, EB0 and EB1 across the pairing channel, CAND0 under EB0 and
+#   CAND1 under EB1 across the refit channel (aln_wide).
+# lane_channel is the width between the two line-buffer columns.
+switch $level {
+  aln - aln_1g2 {
+    set core_rows 660
+    set core_sites 3242
+    set macro_arrangement column
+    set pairing_channel 30.000
+    set lane_channel 0
+  }
+  aln_wide {
+    set core_rows 573
+    set core_sites 3734
+    set macro_arrangement ring
+    set pairing_channel 40.000
+    set lane_channel 48.000
+  }
+}
+set core_width [format %.3f [expr {$core_sites * $site_width}]]
+set core_height [format %.3f [expr {$core_rows * $row_height}]]
 
 # Pins
 set pin_layer_horizontal M4
