@@ -19,13 +19,42 @@ proc find_macro {master unit} {
 }
 
 # Place on the site grid in x and on the M4 tracks in y
+# A bank mirrored in y has its pins off the tracks, because its height is no
+# multiple of the M4 pitch, so it moves up onto the next track. Moved down,
+# LB3 of the ring arrangement ends 1 nm into a core M6 strap, whose sliver
+# gets no via.
 proc put_macro {inst x y orient} {
   global core_left site_width track_pitch_m4
   set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
   set y [expr {floor($y / $track_pitch_m4 + 1e-6) * $track_pitch_m4}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set shift [pin_track_offset $inst]
+  if {$shift > 0} {
+    set y [expr {$y + $track_pitch_m4 - $shift}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    if {[pin_track_offset $inst] > 0} {
+      error "macros: [$inst getName] has pins off the M4 tracks"
+    }
+  }
   $inst setPlacementStatus FIRM
   puts [format "macros: %-28s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+# Distance in um from an M4 track up to the first M4 signal pin's centre
+proc pin_track_offset {inst} {
+  global track_pitch_m4
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {($centre - round(0.012 * $dbu)) % round($track_pitch_m4 * $dbu)}]
+    return [expr {$offset / double($dbu)}]
+  }
+  error "macros: [$inst getName] has no signal pin"
 }
 
 proc macro_size {master} {
