@@ -60,7 +60,8 @@ set macro_gap 1.500
 # ring: the line buffer in two facing columns with the lanes between them in
 #   ring order, EB0 and EB1 across the pairing channel, CAND0 under EB0 and
 #   CAND1 under EB1 across the refit channel (aln_wide).
-# lane_channel is the width between the two line-buffer columns.
+# lane_channel is the width between the two line-buffer columns, and the
+# output-side registers are placed with the slices, west of CAND0.
 switch $level {
   aln - aln_1g2 {
     set core_rows 660
@@ -68,6 +69,7 @@ switch $level {
     set macro_arrangement column
     set pairing_channel 30.000
     set lane_channel 0
+    set output_side_registers {}
   }
   aln_wide {
     set core_rows 573
@@ -75,6 +77,7 @@ switch $level {
     set macro_arrangement ring
     set pairing_channel 40.000
     set lane_channel 48.000
+    set output_side_registers {u_compactor.out_entry_q u_compactor.class_record_q}
   }
 }
 set core_width [format %.3f [expr {$core_sites * $site_width}]]

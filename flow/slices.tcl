@@ -184,4 +184,68 @@ foreach family [lsort [dict keys $registers]] {
   }
   puts [format "slices: %-40s %4d registers at %s pins" $family $placed [join [dict keys $units] ", "]]
 }
+
+# Place the compactor's output side toward the candidate banks
+# The registers stand in a block of rows just west of CAND0's keep-out, at
+# the height of the candidate write data, filled westward in bit order, so
+# that the queue head and the classified record lie on the way to the refit
+# channel.
+if {[llength $output_side_registers] > 0} {
+  set compactor_slice [dict get $registers u_compactor.cand_wdata_q]
+  set target_y 0
+  foreach member $compactor_slice {
+    set target_y [expr {$target_y + [lindex [[lindex $member 1] getLocation] 1]}]
+  }
+  set target_y [expr {$target_y / [llength $compactor_slice]}]
+  set cand0 ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_cand_ram0[./]} [$inst getName]]} {
+      set cand0 $inst
+    }
+  }
+  if {$cand0 eq ""} {
+    error "slices: no CAND0 for the compactor's output side"
+  }
+  set side_x [expr {[[$cand0 getBBox] xMin] - $offset_dbu}]
+  set side_x [expr {$core_left + ($side_x - $core_left) / $site_dbu * $site_dbu}]
+  set members {}
+  foreach register $output_side_registers {
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[[$inst getMaster] isSequential] && [regexp "^${register}(_reg)?\\\[(\[0-9\]+)\\\]" $name -> - bit]} {
+        lappend members [list $register $bit $inst]
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    error "slices: no register of $output_side_registers"
+  }
+  set per_row 8
+  set row_count [expr {([llength $members] + $per_row - 1) / $per_row}]
+  set row_y [expr {$core_bottom + int(($target_y - $core_bottom) / $row_pitch - $row_count / 2) * $row_pitch}]
+  set in_row 0
+  set x $side_x
+  foreach register $output_side_registers {
+    foreach member [lsort -integer -index 1 [lsearch -all -inline -index 0 -exact $members $register]] {
+      lassign $member - bit inst
+      set cell_width [[$inst getMaster] getWidth]
+      if {$in_row == $per_row} {
+        set row_y [expr {$row_y + $row_pitch}]
+        set x $side_x
+        set in_row 0
+      }
+      set x [free_x $row_y [expr {$x - $cell_width}] $cell_width [expr {-$site_dbu}]]
+      if {$x < 0} {
+        error "slices: no room for [$inst getName] near row [um $row_y]"
+      }
+      $inst setOrient [lindex [dict get $rows $row_y] 0 2]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus LOCKED
+      dict lappend taken $row_y [list $x [expr {$x + $cell_width}]]
+      puts $slice_file [format "%s %d %s %.3f %.3f %d" $register $bit [$inst getName] [um $x] [um $row_y] -1]
+      incr in_row
+    }
+  }
+  puts [format "slices: %-40s %4d registers west of %s" [join $output_side_registers ", "] [llength $members] [$cand0 getName]]
+}
 close $slice_file
