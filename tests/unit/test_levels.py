@@ -9,7 +9,8 @@ import subprocess
 import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-LEVELS = {"aln": ("design.json", 1.0), "aln_1g2": ("design_aln_1g2.json", 0.833)}
+LEVELS = {"aln": ("design.json", 1.0), "aln_1g2": ("design_aln_1g2.json", 0.833),
+          "aln_wide": ("design.json", 1.0)}
 
 
 def design_differences(base, grade, period_ns):
@@ -104,6 +105,34 @@ def test_configurations_name_their_level():
         limits = tomllib.loads((ROOT / config["include"]).read_text())
         assert limits["timing"]["max_delay_ns"] == period
         assert limits["timing"]["clock"][0]["period_ns"] == period
+
+
+def configuration_differences(base, derivative):
+    """List the keys in which a derivative's configuration differs from the base's, besides its level's files."""
+    problems = []
+    if derivative.get("include") != "signoff/aln_wide.limits.toml":
+        problems.append("include is not the derivative's limits")
+    files = {key: value.replace("build/aln_wide/", "build/aln/") for key, value in derivative.get("files", {}).items()}
+    if files != base.get("files"):
+        problems.append("files differ")
+    for key in sorted(set(base) | set(derivative)):
+        if key not in ("include", "files") and base.get(key) != derivative.get(key):
+            problems.append(f"key {key} differs")
+    return problems
+
+
+def test_derivative_configuration_is_the_base_one():
+    base = tomllib.loads((ROOT / "signoff" / "aln.toml").read_text())
+    derivative = tomllib.loads((ROOT / "signoff" / "aln_wide.toml").read_text())
+    assert configuration_differences(base, derivative) == []
+
+
+def test_configuration_check_fails_on_a_changed_mode():
+    base = tomllib.loads((ROOT / "signoff" / "aln.toml").read_text())
+    derivative = tomllib.loads((ROOT / "signoff" / "aln_wide.toml").read_text())
+    derivative["mode"][0]["sdc"] = ["constraints/other.sdc"]
+    derivative["files"]["def"] = "build/aln_1g2/final/aln.def"
+    assert configuration_differences(base, derivative) == ["files differ", "key mode differs"]
 
 
 def floorplan_netlist(level, environment):
