@@ -123,8 +123,17 @@ proc free_x {y x width step} {
   return -1
 }
 
+# Bits rise northward at an R0 or MY bank and run southward at MX or R180
+proc bit_direction {macro} {
+  switch [$macro getOrient] {
+    R0 - MY { return 1 }
+    MX - R180 { return -1 }
+  }
+  return 0
+}
+
 set slice_file [open $build_dir/slices.txt w]
-puts $slice_file "# slice bit instance site_x site_y direction"
+puts $slice_file "# slice bit instance site_x site_y fill_direction bit_direction banks"
 
 foreach family [lsort [dict keys $registers]] {
   set members [lsort -integer -index 0 [dict get $registers $family]]
@@ -137,10 +146,12 @@ foreach family [lsort [dict keys $registers]] {
     lassign $member bit inst pins
     set pin_y 0
     set pin_xs {}
+    set banks {}
     foreach iterm $pins {
       set box [$iterm getBBox]
       set macro [$iterm getInst]
       dict set units [regsub {[0-9]*[./]u_macro$} [string map {\\ {}} [$macro getName]] {}] 1
+      dict set banks [$macro getName] [bit_direction $macro]
       set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0}]
       set macro_box [$macro getBBox]
       if {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
@@ -179,7 +190,14 @@ foreach family [lsort [dict keys $registers]] {
     $inst setPlacementStatus LOCKED
     dict lappend taken $row_y [list $x [expr {$x + $cell_width}]]
     dict set cursor $key [expr {$direction > 0 ? $x + $cell_width : $x - $cell_width}]
-    puts $slice_file [format "%s %d %s %.3f %.3f %d" $family $bit [$inst getName] [um $x] [um $row_y] $direction]
+
+    # Give 0 for the bit direction when the banks disagree, which the check fails
+    set bit_step [lsort -unique [dict values $banks]]
+    if {[llength $bit_step] != 1} {
+      set bit_step 0
+    }
+    puts $slice_file [format "%s %d %s %.3f %.3f %d %d %s" $family $bit [$inst getName] [um $x] [um $row_y] $direction \
+      $bit_step [join [lsort [dict keys $banks]] ,]]
     incr placed
   }
   puts [format "slices: %-40s %4d registers at %s pins" $family $placed [join [dict keys $units] ", "]]

@@ -404,16 +404,18 @@ set before $failures
 set row_pitch [expr {round($row_height * $dbu)}]
 set tolerance_x [expr {round($slice_tolerance_x * $dbu)}]
 set slices {}
+set bank_steps {}
+set direction_problems {}
 set stream [open $slice_list]
 while {[gets $stream line] >= 0} {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 6} {
+  if {[llength $line] != 8} {
     fail "unparsed slice line: $line"
     continue
   }
-  lassign $line register bit name site_x site_y direction
+  lassign $line register bit name site_x site_y fill listed_step banks
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     fail "slice register $name is missing"
@@ -425,7 +427,35 @@ while {[gets $stream line] >= 0} {
   if {abs($y - $site_y) > $row_pitch || abs($x - $site_x) > $tolerance_x} {
     fail [format "%s bit %d at (%.3f, %.3f), site (%.3f, %.3f)" $register $bit [um $x] [um $y] [um $site_x] [um $site_y]]
   }
-  dict lappend slices $register [list $bit $x $y $direction]
+
+  # Take the direction of the bits from the banks in the layout
+  set steps {}
+  foreach bank [split $banks ,] {
+    if {![dict exists $bank_steps $bank]} {
+      set macro [$block findInst $bank]
+      if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} {
+        fail "$register bit $bit: no bank $bank in the layout"
+        dict set bank_steps $bank 0
+      } else {
+        switch [$macro getOrient] {
+          R0 - MY { dict set bank_steps $bank 1 }
+          MX - R180 { dict set bank_steps $bank -1 }
+          default { dict set bank_steps $bank 0 }
+        }
+      }
+    }
+    lappend steps [dict get $bank_steps $bank]
+  }
+  set steps [lsort -unique $steps]
+  set step [expr {[llength $steps] == 1 ? [lindex $steps 0] : 0}]
+  if {$step == 0 && ![dict exists $direction_problems $register]} {
+    dict set direction_problems $register 1
+    fail "$register bit $bit: its banks $banks give no single direction for the bits"
+  } elseif {$step != $listed_step && ![dict exists $direction_problems $register]} {
+    dict set direction_problems $register 1
+    fail "$register bit $bit: listed with bit direction $listed_step, its banks $banks give $step"
+  }
+  dict lappend slices $register [list $bit $x $y $fill $step $banks]
 }
 close $stream
 set families {lb_rdata_q lb_wdata_q bin_word_q bin_wdata_q cand_rdata_q cand_wdata_q}
@@ -435,18 +465,27 @@ foreach register $families {
     fail "no $register slice"
   }
 }
+
+# Hold each bit after the one below it in the direction of its bank's bits,
+# and in the fill direction within a row
+set northward 0
+set southward 0
 dict for {family entries} $slices {
   set previous {}
   foreach entry [lsort -integer -index 0 $entries] {
-    lassign $entry bit x y direction
+    lassign $entry bit x y fill step
     incr registers
+    if {$step > 0} { incr northward }
+    if {$step < 0} { incr southward }
     if {$previous ne ""} {
-      lassign $previous last_bit last_x last_y
-      if {$y < $last_y || ($y == $last_y && ($x - $last_x) * $direction <= 0)} {
-        fail "$family bit $bit out of order after bit $last_bit"
+      lassign $previous last_bit last_x last_y last_step
+      if {$step != $last_step} {
+        fail "$family bit $bit faces a bank whose bits run the other way from bit $last_bit"
+      } elseif {$step != 0 && (($y - $last_y) * $step < 0 || ($y == $last_y && ($x - $last_x) * $fill <= 0))} {
+        fail "$family bit $bit out of order after bit $last_bit, bits running [expr {$step > 0 ? "northward" : "southward"}]"
       }
     }
-    set previous [list $bit $x $y]
+    set previous [list $bit $x $y $step]
   }
 }
 set pattern_count 0
@@ -464,7 +503,7 @@ if {$pattern_count != $registers} {
   fail "$pattern_count slice registers in the design, $registers in the slice list"
 }
 if {$failures == $before} {
-  pass "$registers slice registers within one row of their sites, in bit order"
+  pass "$registers slice registers within one row of their sites, in bit order along their pins ($northward northward, $southward southward)"
 }
 
 # Report a spare rule's problems, the first ten in full
