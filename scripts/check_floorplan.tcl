@@ -74,29 +74,64 @@ if {$utilization < $low || $utilization > $high || $aspect > $aspect_limit} {
 }
 
 # Macro count, orientation, pin side and grid
+# Expect each bank's orientation and pin side by the arrangement of the level
 set before $failures
-set expected {fakeregfile_64x64 {6 MY east} fakeram_256x64 {2 MY east}}
+set bank_rules {}
+switch $macro_arrangement {
+  column {
+    for {set index 0} {$index < 6} {incr index} {
+      dict set bank_rules u_lb_ram$index {MY east}
+    }
+    dict set bank_rules u_cand_ram0 {MY east}
+    dict set bank_rules u_cand_ram1 {MY east}
+    set west_column {u_lb_ram0 u_lb_ram1 u_lb_ram2 u_lb_ram3 u_lb_ram4 u_lb_ram5}
+    set candidate_edges {u_cand_ram0 {east u_bin_ram0} u_cand_ram1 {east u_bin_ram0}}
+  }
+  ring {
+    for {set index 0} {$index < 3} {incr index} {
+      dict set bank_rules u_lb_ram$index {MY east}
+      dict set bank_rules u_lb_ram[expr {$index + 3}] {MX west}
+    }
+    dict set bank_rules u_cand_ram0 {MY east}
+    dict set bank_rules u_cand_ram1 {R0 west}
+    set west_column {u_lb_ram0 u_lb_ram1 u_lb_ram2}
+    set candidate_edges {u_cand_ram0 {east u_bin_ram0} u_cand_ram1 {west u_bin_ram1}}
+  }
+  default {
+    fail "no macro rules for the arrangement $macro_arrangement"
+    set west_column {}
+    set candidate_edges {}
+  }
+}
+dict set bank_rules u_bin_ram0 {MY east}
+dict set bank_rules u_bin_ram1 {R0 west}
+
 set counts {}
+set banks {}
 set core_left [$core xMin]
+set site_dbu [expr {round($site_width * $dbu)}]
 foreach inst $macros {
   set name [plain [$inst getName]]
   set master [[$inst getMaster] getName]
   dict incr counts $master
   set orient [$inst getOrient]
   set box [$inst getBBox]
-  if {$orient ni {R0 MY}} {
-    fail "$name orientation $orient"
-  }
+  set bank [regsub {[./]u_macro$} $name {}]
+  dict set banks $bank $inst
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "$name is not fixed"
   }
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     fail "$name lies outside the core"
   }
-  switch -glob $name {
-    u_lb_ram* - u_cand_ram* - u_bin_ram0* { set side east }
-    u_bin_ram1* { set side west }
-    default { set side unknown; fail "$name is not a known bank" }
+  if {[dict exists $bank_rules $bank]} {
+    lassign [dict get $bank_rules $bank] wanted_orient side
+    if {$orient ne $wanted_orient} {
+      fail "$name orientation $orient, not $wanted_orient"
+    }
+  } else {
+    set side unknown
+    fail "$name is not a known bank"
   }
   set pin_x 0
   set pins 0
@@ -120,7 +155,7 @@ foreach inst $macros {
   if {$off_track > 0} {
     fail "$name has $off_track pins off the M4 tracks"
   }
-  if {[string match u_lb_ram* $name] && [$box xMin] != $core_left} {
+  if {$bank in $west_column && [$box xMin] != $core_left} {
     fail "$name is not flush with the west core edge"
   }
 }
@@ -129,8 +164,31 @@ foreach {master count} {fakeregfile_64x64 6 fakeram_256x64 2 fakeram7_256x256 2}
     fail "expected $count of $master"
   }
 }
+
+# Hold EB1 to the east core edge and each candidate bank under its edge bank
+# The macros are placed on the site grid, so an edge that is not a whole
+# number of sites from the core edge stands up to one site inside it.
+if {[dict exists $banks u_bin_ram1]} {
+  set box [[dict get $banks u_bin_ram1] getBBox]
+  set gap [expr {[$core xMax] - [$box xMax]}]
+  if {$gap < 0 || $gap >= $site_dbu} {
+    fail "[plain [[dict get $banks u_bin_ram1] getName]] is not flush with the east core edge ([format %.3f [um $gap]] um inside)"
+  }
+}
+foreach {bank edge} $candidate_edges {
+  lassign $edge side above
+  if {![dict exists $banks $bank] || ![dict exists $banks $above]} {
+    continue
+  }
+  set box [[dict get $banks $bank] getBBox]
+  set above_box [[dict get $banks $above] getBBox]
+  set gap [expr {$side eq "east" ? [$above_box xMax] - [$box xMax] : [$box xMin] - [$above_box xMin]}]
+  if {$gap < 0 || $gap >= $site_dbu || [$box yMax] > [$above_box yMin]} {
+    fail "[plain [[dict get $banks $bank] getName]] does not stand under [plain [[dict get $banks $above] getName]] with its $side edge on it"
+  }
+}
 if {$failures == $before} {
-  pass "[llength $macros] macros checked for orientation, pin side, tracks and core edge"
+  pass "[llength $macros] macros of the $macro_arrangement arrangement checked for orientation, pin side, tracks and edges"
 }
 
 # Keep-outs around the macros
