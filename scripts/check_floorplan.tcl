@@ -64,9 +64,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
+
+# Take the aspect ratio of the die, as the outline goals do
+set die_width [um [[$block getDieArea] dx]]
+set die_height [um [[$block getDieArea] dy]]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 lassign $utilization_range low high
-set text [format "utilization %.1f%% of a %.2f x %.2f um core (aspect %.2f)" [expr {100 * $utilization}] $core_width $core_height $aspect]
+set text [format "utilization %.1f%% of a %.2f x %.2f um core, die %.2f x %.2f um (aspect %.3f)" [expr {100 * $utilization}] \
+  $core_width $core_height $die_width $die_height $aspect]
 if {$utilization < $low || $utilization > $high || $aspect > $aspect_limit} {
   fail $text
 } else {
