@@ -569,6 +569,108 @@ if {$failures == $before} {
   pass "$registers slice registers within one row of their sites, in bit order along their pins ($northward northward, $southward southward)"
 }
 
+# Lanes in order along each line-buffer column
+# Lane j reads and writes bits 48j to 48j+47 of the line-buffer word, so the
+# lanes must follow each other in the direction of the bits, and a lane that
+# spans two banks must be in one piece at each.
+set before $failures
+set layouts {}
+foreach register {lb_rdata_q lb_wdata_q} {
+  set columns {}
+  set lane_columns {}
+  dict for {family entries} $slices {
+    if {![regexp "g_lane\\\[(\[0-9\]+)\\\]\[./\]u_lane\[./\]${register}\$" $family -> lane]} {
+      continue
+    }
+    foreach entry $entries {
+      lassign $entry bit x y fill step banks
+      if {[llength [split $banks ,]] != 1} {
+        fail "$register lane $lane bit $bit faces [llength [split $banks ,]] line buffers"
+        continue
+      }
+      set macro [$block findInst $banks]
+      if {$macro eq "NULL"} {
+        continue
+      }
+      set column [[$macro getBBox] xMin]
+      dict lappend columns $column [list [expr {$y * $step}] [expr {$x * $fill}] $lane $banks $x $y $step]
+      dict set lane_columns $lane $column 1
+    }
+  }
+
+  # Find every lane from 0 up, each facing one column
+  set lanes [lsort -integer [dict keys $lane_columns]]
+  if {[llength $lanes] == 0} {
+    fail "$register: no lane slices in the list"
+    continue
+  }
+  for {set lane 0} {$lane <= [lindex $lanes end]} {incr lane} {
+    if {![dict exists $lane_columns $lane]} {
+      fail "$register has no slice of lane $lane"
+    } elseif {[dict size [dict get $lane_columns $lane]] > 1} {
+      fail "$register lane $lane faces [dict size [dict get $lane_columns $lane]] line-buffer columns"
+    }
+  }
+
+  foreach column [lsort -integer [dict keys $columns]] {
+    set members [dict get $columns $column]
+    set steps [lsort -unique [lmap member $members {lindex $member 6}]]
+    if {[llength $steps] != 1 || $steps == 0} {
+      fail [format "%s bits run both ways along the line-buffer column at x %.3f um" $register [um $column]]
+      continue
+    }
+    set way [expr {$steps > 0 ? "northward" : "southward"}]
+
+    # Sort the column in the direction of its bits, then outward from the pins
+    set members [lsort -real -index 0 [lsort -real -index 1 $members]]
+
+    # Check that each lane follows a lower one
+    set previous {}
+    set order {}
+    foreach member $members {
+      lassign $member - - lane bank x y
+      if {$previous ne "" && $lane < $previous} {
+        fail [format "%s lane %d follows lane %d %s along the line-buffer column at x %.3f um, at (%.3f, %.3f)" \
+          $register $lane $previous $way [um $column] [um $x] [um $y]]
+      }
+      if {$lane != $previous} {
+        lappend order $lane
+      }
+      set previous $lane
+    }
+
+    # Check that no other lane lies between two registers of a lane at one bank
+    set spans {}
+    set index 0
+    foreach member $members {
+      lassign $member - - lane bank
+      if {[dict exists $spans "$lane $bank"]} {
+        dict set spans "$lane $bank" [list [lindex [dict get $spans "$lane $bank"] 0] $index]
+      } else {
+        dict set spans "$lane $bank" [list $index $index]
+      }
+      incr index
+    }
+    dict for {key span} $spans {
+      lassign $key lane bank
+      lassign $span first last
+      foreach member [lrange $members $first $last] {
+        lassign $member - - other - x y
+        if {$other != $lane} {
+          fail [format "%s lane %d at %s is split by lane %d at (%.3f, %.3f)" $register $lane $bank $other [um $x] [um $y]]
+          break
+        }
+      }
+    }
+    if {$register eq "lb_rdata_q"} {
+      lappend layouts [format "%s %s at x %.3f um" [join $order ,] $way [um $column]]
+    }
+  }
+}
+if {$failures == $before} {
+  pass "lb_rdata_q and lb_wdata_q lanes in order, each in one piece at each bank: [join $layouts {; }]"
+}
+
 # Report a spare rule's problems, the first ten in full
 proc rule_result {problems text} {
   if {[llength $problems] == 0} {
