@@ -72,7 +72,7 @@ define stage
 	fi
 endef
 
-.PHONY: $(CI_PARTS) power-classes all signoff-level ci-layout setup-groups floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: $(CI_PARTS) power-classes all signoff-level ci-layout setup-groups floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken check-floorplan-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
 
 # The hand-off views of both levels
 all:
@@ -142,6 +142,13 @@ check-final: eco
 check-spares-broken: place
 	$(need_pnr)
 	sh tests/spares/run.sh $(BUILD)/scratch/spares_broken $(PNR)
+
+# Break copies of the placed floorplan (the second line-buffer column turned,
+# a slice register moved, two bits swapped, a lane split) and show that the
+# check fails each
+check-floorplan-broken: place
+	$(need_pnr)
+	sh tests/floorplan/run.sh $(BUILD)/scratch/floorplan_broken $(PNR)
 
 # Show that the endpoint check stops on a functional flop clocked by a spare tie
 endpoints-broken: place
@@ -241,7 +248,7 @@ spare-picture: eco
 	$(PYTHON) scripts/spare_picture.py --def $(FINAL_DIR)/$(DESIGN).def --spares $(BUILD)/spares.txt $(BUILD)/spares.png
 
 # The project's own measurements beside the sign-off command
-own-checks: check check-final check-spares-broken endpoints-broken vt-share scan-shift reset-x equiv-final
+own-checks: check check-final check-spares-broken check-floorplan-broken endpoints-broken vt-share scan-shift reset-x equiv-final
 	$(MAKE) clock-report STAGE=7_eco
 	$(MAKE) hold-classes
 	$(MAKE) port-nets
@@ -274,7 +281,7 @@ bench-check:
 	signoff run signoff/aln.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/ci
 	signoff run signoff/aln_1g2.toml --only design,bench --out build/signoff/ci_aln_1g2
 
-ci-layout: check check-spares-broken endpoints-broken equiv-placed early
+ci-layout: check check-spares-broken check-floorplan-broken endpoints-broken equiv-placed early
 
 # The parts of CI run side by side, each with its output in build/ci/PART.log
 # and one line when it ends. The mutants take the longest, so they get the
