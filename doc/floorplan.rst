@@ -34,35 +34,37 @@ is built in a folder of its own, ``build/LEVEL/``. The two share every
 script and every setting but the few that ``flow/settings.tcl`` chooses by
 level at their stage:
 
-========================  ====================================================
-Target                    Result in ``build/LEVEL/``
-========================  ====================================================
-``floorplan``             ``2_floorplan.odb`` and ``.def``: outline, macros,
-                          pins, taps, power grid, scan flip-flops
-``place``                 ``3_place.odb``, ``.def`` and ``.v``: slices, scan
-                          chains, global and detailed placement, repair
-``check``                 the floorplan check on the placed design, spare
-                          groups included
-``check-spares-broken``   broken copies of the placed spare groups, each of
-                          which the check must fail
-``endpoints-broken``      the endpoint check on a flip-flop clocked by a spare
-                          tie, which it must stop on
-``picture``               ``place.png``, drawn from ``3_place.def``
-``early``                 the early sign-off run on ``3_place.def``
-``ci``                    ``check``, the two demonstrations above and
-                          ``early``
-``cts``                   ``4_cts.odb``: clock trees, setup and hold repair
-``route``                 ``5_route.odb``: global route, repair, detailed route
-``finish``                ``6_final.odb`` and ``.spef``: extracted timing
-``eco``                   ``7_eco.odb``: timing repair on the extracted design,
-                          and the final views in ``final/``
-``gds``                   ``final/aln.gds``, merged with the cell layouts
-``final-picture``         ``final.png`` and ``final_small.png``
-``spare-join``            ``spare_join.log``: a spare flip-flop of five groups
-                          joined to a leaf and a chain in memory, and timed
-``spare-picture``         ``spares.png``: the spare groups over the core
-``signoff``               the sign-off run on ``final/``, then the own checks
-========================  ====================================================
+==========================  ====================================================
+Target                      Result in ``build/LEVEL/``
+==========================  ====================================================
+``floorplan``               ``2_floorplan.odb`` and ``.def``: outline, macros,
+                            pins, taps, power grid, scan flip-flops
+``place``                   ``3_place.odb``, ``.def`` and ``.v``: slices, scan
+                            chains, global and detailed placement, repair
+``check``                   the floorplan check on the placed design, spare
+                            groups included
+``check-spares-broken``     broken copies of the placed spare groups, each of
+                            which the check must fail
+``check-floorplan-broken``  broken copies of the placed macros and slices, each
+                            of which the check must fail
+``endpoints-broken``        the endpoint check on a flip-flop clocked by a spare
+                            tie, which it must stop on
+``picture``                 ``place.png``, drawn from ``3_place.def``
+``early``                   the early sign-off run on ``3_place.def``
+``ci``                      ``check``, the three demonstrations above and
+                            ``early``
+``cts``                     ``4_cts.odb``: clock trees, setup and hold repair
+``route``                   ``5_route.odb``: global route, repair, detailed route
+``finish``                  ``6_final.odb`` and ``.spef``: extracted timing
+``eco``                     ``7_eco.odb``: timing repair on the extracted design,
+                            and the final views in ``final/``
+``gds``                     ``final/aln.gds``, merged with the cell layouts
+``final-picture``           ``final.png`` and ``final_small.png``
+``spare-join``              ``spare_join.log``: a spare flip-flop of five groups
+                            joined to a leaf and a chain in memory, and timed
+``spare-picture``           ``spares.png``: the spare groups over the core
+``signoff``                 the sign-off run on ``final/``, then the own checks
+==========================  ====================================================
 
 ``make`` alone builds the hand-off views of both levels, and ``make
 signoff`` signs off both. A target for one level takes ``LEVEL``, as in
@@ -306,7 +308,23 @@ of ``bin_word_q`` reach ``rd_out`` bits ``64i`` to ``64i + 62``. A bit that
 reaches both banks of a pair is placed at the mean height of its two pins.
 Each bit goes on the row of its pin, 2.5 um from the macro edge (clear of
 the keep-out), and bits that share a row fill it outward in bit order. The
-sites are written to ``build/aln/slices.txt``.
+sites are written to ``build/LEVEL/slices.txt``, one line a register:
+
+===================  ==========================================================
+Field                Content
+===================  ==========================================================
+``slice``            unit and register, as ``u_extractor.g_lane[5].u_lane.lb_rdata_q``
+``bit``              bit of the register
+``instance``         the flip-flop
+``site_x``,          the site, in um
+``site_y``
+``fill_direction``   1 when the row fills eastward from the pins, -1 westward
+``bit_direction``    1 when the bits of the banks rise northward (R0 or MY),
+                     -1 when they run southward (MX or R180), 0 when the banks
+                     disagree or stand on their side
+``banks``            the macros that the bit reads or writes, separated by
+                     commas
+===================  ==========================================================
 
 Placement
 ---------
@@ -688,10 +706,10 @@ chains of ``scan_chains.txt``. Fill and decap cells do not count towards
 utilization.
 
 * the utilization of cells and macros is between 45% and 70% of the core,
-  and the aspect ratio is at most 1.3,
-* there are ten macros, each in R0 or MY, fixed, inside the core, with its
-  pins on the M4 tracks and facing its side, and the line buffers flush
-  with the west core edge,
+  and the die's aspect ratio is at most 1.3, as in the outline goals,
+* there are ten macros, fixed, inside the core, with their pins on the M4
+  tracks, each in the orientation and with the pin side that the level's
+  arrangement (``macro_arrangement``) gives in the table below,
 * no standard cell lies within 2 um of a macro,
 * every port is on its interface edge and on M7 or below, ``core_clk`` is
   within 5% of the die width of the south centre, and the supply pins are
@@ -702,8 +720,16 @@ utilization.
   ``cfg_clk`` (by tracing each clock pin), each linked from ``scan_in`` to
   ``scan_out`` through every listed flip-flop, no chain ends on a
   synchroniser's first stage, and every scan flip-flop is on a chain,
-* every slice register is within one row and 2 um of its site, in bit order,
-  and every flip-flop that matches a slice pattern is in the list,
+* every slice register is within one row and 2 um of its site, and every
+  flip-flop that matches a slice pattern is in the list,
+* each bit of a slice follows the bit below it in the direction of its
+  bank's bits (northward at R0 and MY, southward at MX and R180), and
+  outward from the pins within a row. The direction is taken from the banks
+  in the layout, and the list's ``bit_direction`` must agree with it,
+* along each line-buffer column, in the direction of its bits, the lanes of
+  ``lb_rdata_q`` and of ``lb_wdata_q`` come in rising order, every lane
+  faces one column, and no register of another lane lies between two
+  registers of a lane at one bank,
 * ``scan_en`` drives at most 64 pins directly, so it has a buffer tree,
 * every group of ``spares.txt`` is in the layout with exactly its cells,
   at its listed site and orientation and FIRM, and no other spare is,
@@ -717,6 +743,33 @@ utilization.
   so the worst figure is within 0.5 um of the exact one,
 * the spare cells are between 1% and 2% of the placed cells (taps, fill
   and decap aside).
+
+The macro rules by arrangement are these:
+
+==============  ===============================  ===============================
+Bank            ``column`` (aln, aln_1g2)        ``ring`` (aln_wide)
+==============  ===============================  ===============================
+LB0 to LB2      MY, pins east, flush west        MY, pins east, flush west
+LB3 to LB5      MY, pins east, flush west        MX, pins west
+CAND0           MY, pins east, under EB0         MY, pins east, under EB0
+CAND1           MY, pins east, under EB0         R0, pins west, under EB1
+EB0             MY, pins east                    MY, pins east
+EB1             R0, pins west, flush east        R0, pins west, flush east
+==============  ===============================  ===============================
+
+Under EB0 means below it with the east edges together, and under EB1 below
+it with the west edges together. The macros are placed on the site grid, so
+an edge that should meet EB1, EB0 or the east core edge may stand up to one
+site (0.054 um) inside it.
+
+Lane ``j`` reads and writes bits ``48j`` to ``48j + 47`` of the line-buffer
+word, so the lane order is 0 to 7 northward in the column arrangement, and
+0 to 3 northward along the first column and 4 to 7 southward along the
+second in the ring. A column is the set of line buffers with the same west
+edge. Within a column the registers are sorted by height in the direction
+of the bits and then outward from the pins. A second column turned R0 keeps
+every register at its pin and in bit order at each bank, but puts lane 4
+above lane 6 and lane 5 above lane 7, which the lane order fails.
 
 ``make check-eco`` runs the same check on the fix's final layout with the
 used list (``CHECK_SPARES_USED``). A used cell must be in the spare list,
@@ -734,9 +787,38 @@ failing on a used cell missing from the list, an unused cell in the list,
 an unused spare with a load, a used flip-flop moved to a gated leaf, and a
 share range of 2% to 3%, which the 1.42% share misses.
 
-To try it on a bad input, copy ``3_place.odb``, move one slice register by
-a few rows in the copy, and run the check on it with ``CHECK_DB`` set to
-the copy. It then reports the register and the bit after it.
+``make check-floorplan-broken`` (in ``make ci``) writes broken copies of
+the placed design and its slice list with ``tests/floorplan/break.tcl`` into
+``build/LEVEL/scratch/floorplan_broken/``, runs the check on each with
+``CHECK_DB`` and ``CHECK_SLICES``, and passes only when each copy fails with
+its expected lines and without the lines of the other rules:
+
+====================  ==========  ==========================================  ==============================
+Copy                  Levels      Change                                      Expected lines
+====================  ==========  ==========================================  ==============================
+``second-column-r0``  ring        LB3 to LB5 turned R0 on the same outline,   ``u_lb_ram3.u_macro
+                                  and their slices placed again by            orientation R0, not MX``,
+                                  ``flow/slices.tcl`` on a turned copy of     ``lane 4 follows lane 6`` and
+                                  the floorplan, so each register is at the   ``lane 5 follows lane 7`` for
+                                  row of its pin and listed with its new      both registers, ``bit 16 out
+                                  site and direction                          of order after bit 15`` of
+                                                                              lane 5
+``slice-moved``       all         bit 17 of ``cand_rdata_q`` moved three      ``cand_rdata_q bit 17 at
+                                  rows north, the list unchanged              (...), site (...)``
+``bits-swapped``      all         bits 20 and 21 of lane 5's ``lb_rdata_q``   ``bit 21 out of order after
+                                  swapped in the layout and in the list       bit 20``, alone
+``lane-split``        all         the last bit of lane 5's ``lb_rdata_q``     ``lane 5 follows lane 6`` and
+                                  moved, with its site, beside the middle     ``lane 6 at u_lb_ram4.u_macro
+                                  bit of lane 6 at LB4                        is split by lane 5``, with no
+                                                                              site or bit-order line
+====================  ==========  ==========================================  ==============================
+
+On the turned copy, lanes 5 and 6 each span two banks and run south from
+the first to the second, so the bit order fails them at that step (bit 16
+of lane 5 and bit 32 of lane 6). Lanes 4 and 7 lie within one bank and
+only the lane order fails them. No slice site line and no bit order line
+of another lane may appear. ``tests/floorplan/run.sh`` takes the
+arrangement from ``LEVEL`` and stops on a level that it does not know.
 
 ``make check-spares-broken`` (in ``make ci``) writes five broken copies of
 the placed design with ``tests/spares/break.tcl`` and passes only when the
