@@ -64,9 +64,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
+
+# Take the aspect ratio of the die, as the outline goals do
+set die_width [um [[$block getDieArea] dx]]
+set die_height [um [[$block getDieArea] dy]]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 lassign $utilization_range low high
-set text [format "utilization %.1f%% of a %.2f x %.2f um core (aspect %.2f)" [expr {100 * $utilization}] $core_width $core_height $aspect]
+set text [format "utilization %.1f%% of a %.2f x %.2f um core, die %.2f x %.2f um (aspect %.3f)" [expr {100 * $utilization}] \
+  $core_width $core_height $die_width $die_height $aspect]
 if {$utilization < $low || $utilization > $high || $aspect > $aspect_limit} {
   fail $text
 } else {
@@ -74,29 +79,64 @@ if {$utilization < $low || $utilization > $high || $aspect > $aspect_limit} {
 }
 
 # Macro count, orientation, pin side and grid
+# Expect each bank's orientation and pin side by the arrangement of the level
 set before $failures
-set expected {fakeregfile_64x64 {6 MY east} fakeram_256x64 {2 MY east}}
+set bank_rules {}
+switch $macro_arrangement {
+  column {
+    for {set index 0} {$index < 6} {incr index} {
+      dict set bank_rules u_lb_ram$index {MY east}
+    }
+    dict set bank_rules u_cand_ram0 {MY east}
+    dict set bank_rules u_cand_ram1 {MY east}
+    set west_column {u_lb_ram0 u_lb_ram1 u_lb_ram2 u_lb_ram3 u_lb_ram4 u_lb_ram5}
+    set candidate_edges {u_cand_ram0 {east u_bin_ram0} u_cand_ram1 {east u_bin_ram0}}
+  }
+  ring {
+    for {set index 0} {$index < 3} {incr index} {
+      dict set bank_rules u_lb_ram$index {MY east}
+      dict set bank_rules u_lb_ram[expr {$index + 3}] {MX west}
+    }
+    dict set bank_rules u_cand_ram0 {MY east}
+    dict set bank_rules u_cand_ram1 {R0 west}
+    set west_column {u_lb_ram0 u_lb_ram1 u_lb_ram2}
+    set candidate_edges {u_cand_ram0 {east u_bin_ram0} u_cand_ram1 {west u_bin_ram1}}
+  }
+  default {
+    fail "no macro rules for the arrangement $macro_arrangement"
+    set west_column {}
+    set candidate_edges {}
+  }
+}
+dict set bank_rules u_bin_ram0 {MY east}
+dict set bank_rules u_bin_ram1 {R0 west}
+
 set counts {}
+set banks {}
 set core_left [$core xMin]
+set site_dbu [expr {round($site_width * $dbu)}]
 foreach inst $macros {
   set name [plain [$inst getName]]
   set master [[$inst getMaster] getName]
   dict incr counts $master
   set orient [$inst getOrient]
   set box [$inst getBBox]
-  if {$orient ni {R0 MY}} {
-    fail "$name orientation $orient"
-  }
+  set bank [regsub {[./]u_macro$} $name {}]
+  dict set banks $bank $inst
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "$name is not fixed"
   }
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     fail "$name lies outside the core"
   }
-  switch -glob $name {
-    u_lb_ram* - u_cand_ram* - u_bin_ram0* { set side east }
-    u_bin_ram1* { set side west }
-    default { set side unknown; fail "$name is not a known bank" }
+  if {[dict exists $bank_rules $bank]} {
+    lassign [dict get $bank_rules $bank] wanted_orient side
+    if {$orient ne $wanted_orient} {
+      fail "$name orientation $orient, not $wanted_orient"
+    }
+  } else {
+    set side unknown
+    fail "$name is not a known bank"
   }
   set pin_x 0
   set pins 0
@@ -120,7 +160,7 @@ foreach inst $macros {
   if {$off_track > 0} {
     fail "$name has $off_track pins off the M4 tracks"
   }
-  if {[string match u_lb_ram* $name] && [$box xMin] != $core_left} {
+  if {$bank in $west_column && [$box xMin] != $core_left} {
     fail "$name is not flush with the west core edge"
   }
 }
@@ -129,8 +169,31 @@ foreach {master count} {fakeregfile_64x64 6 fakeram_256x64 2 fakeram7_256x256 2}
     fail "expected $count of $master"
   }
 }
+
+# Hold EB1 to the east core edge and each candidate bank under its edge bank
+# The macros are placed on the site grid, so an edge that is not a whole
+# number of sites from the core edge stands up to one site inside it.
+if {[dict exists $banks u_bin_ram1]} {
+  set box [[dict get $banks u_bin_ram1] getBBox]
+  set gap [expr {[$core xMax] - [$box xMax]}]
+  if {$gap < 0 || $gap >= $site_dbu} {
+    fail "[plain [[dict get $banks u_bin_ram1] getName]] is not flush with the east core edge ([format %.3f [um $gap]] um inside)"
+  }
+}
+foreach {bank edge} $candidate_edges {
+  lassign $edge side above
+  if {![dict exists $banks $bank] || ![dict exists $banks $above]} {
+    continue
+  }
+  set box [[dict get $banks $bank] getBBox]
+  set above_box [[dict get $banks $above] getBBox]
+  set gap [expr {$side eq "east" ? [$above_box xMax] - [$box xMax] : [$box xMin] - [$above_box xMin]}]
+  if {$gap < 0 || $gap >= $site_dbu || [$box yMax] > [$above_box yMin]} {
+    fail "[plain [[dict get $banks $bank] getName]] does not stand under [plain [[dict get $banks $above] getName]] with its $side edge on it"
+  }
+}
 if {$failures == $before} {
-  pass "[llength $macros] macros checked for orientation, pin side, tracks and core edge"
+  pass "[llength $macros] macros of the $macro_arrangement arrangement checked for orientation, pin side, tracks and edges"
 }
 
 # Keep-outs around the macros
@@ -404,16 +467,18 @@ set before $failures
 set row_pitch [expr {round($row_height * $dbu)}]
 set tolerance_x [expr {round($slice_tolerance_x * $dbu)}]
 set slices {}
+set bank_steps {}
+set direction_problems {}
 set stream [open $slice_list]
 while {[gets $stream line] >= 0} {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 6} {
+  if {[llength $line] != 8} {
     fail "unparsed slice line: $line"
     continue
   }
-  lassign $line register bit name site_x site_y direction
+  lassign $line register bit name site_x site_y fill listed_step banks
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     fail "slice register $name is missing"
@@ -425,7 +490,35 @@ while {[gets $stream line] >= 0} {
   if {abs($y - $site_y) > $row_pitch || abs($x - $site_x) > $tolerance_x} {
     fail [format "%s bit %d at (%.3f, %.3f), site (%.3f, %.3f)" $register $bit [um $x] [um $y] [um $site_x] [um $site_y]]
   }
-  dict lappend slices $register [list $bit $x $y $direction]
+
+  # Take the direction of the bits from the banks in the layout
+  set steps {}
+  foreach bank [split $banks ,] {
+    if {![dict exists $bank_steps $bank]} {
+      set macro [$block findInst $bank]
+      if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} {
+        fail "$register bit $bit: no bank $bank in the layout"
+        dict set bank_steps $bank 0
+      } else {
+        switch [$macro getOrient] {
+          R0 - MY { dict set bank_steps $bank 1 }
+          MX - R180 { dict set bank_steps $bank -1 }
+          default { dict set bank_steps $bank 0 }
+        }
+      }
+    }
+    lappend steps [dict get $bank_steps $bank]
+  }
+  set steps [lsort -unique $steps]
+  set step [expr {[llength $steps] == 1 ? [lindex $steps 0] : 0}]
+  if {$step == 0 && ![dict exists $direction_problems $register]} {
+    dict set direction_problems $register 1
+    fail "$register bit $bit: its banks $banks give no single direction for the bits"
+  } elseif {$step != $listed_step && ![dict exists $direction_problems $register]} {
+    dict set direction_problems $register 1
+    fail "$register bit $bit: listed with bit direction $listed_step, its banks $banks give $step"
+  }
+  dict lappend slices $register [list $bit $x $y $fill $step $banks]
 }
 close $stream
 set families {lb_rdata_q lb_wdata_q bin_word_q bin_wdata_q cand_rdata_q cand_wdata_q}
@@ -435,18 +528,27 @@ foreach register $families {
     fail "no $register slice"
   }
 }
+
+# Hold each bit after the one below it in the direction of its bank's bits,
+# and in the fill direction within a row
+set northward 0
+set southward 0
 dict for {family entries} $slices {
   set previous {}
   foreach entry [lsort -integer -index 0 $entries] {
-    lassign $entry bit x y direction
+    lassign $entry bit x y fill step
     incr registers
+    if {$step > 0} { incr northward }
+    if {$step < 0} { incr southward }
     if {$previous ne ""} {
-      lassign $previous last_bit last_x last_y
-      if {$y < $last_y || ($y == $last_y && ($x - $last_x) * $direction <= 0)} {
-        fail "$family bit $bit out of order after bit $last_bit"
+      lassign $previous last_bit last_x last_y last_step
+      if {$step != $last_step} {
+        fail "$family bit $bit faces a bank whose bits run the other way from bit $last_bit"
+      } elseif {$step != 0 && (($y - $last_y) * $step < 0 || ($y == $last_y && ($x - $last_x) * $fill <= 0))} {
+        fail "$family bit $bit out of order after bit $last_bit, bits running [expr {$step > 0 ? "northward" : "southward"}]"
       }
     }
-    set previous [list $bit $x $y]
+    set previous [list $bit $x $y $step]
   }
 }
 set pattern_count 0
@@ -464,7 +566,109 @@ if {$pattern_count != $registers} {
   fail "$pattern_count slice registers in the design, $registers in the slice list"
 }
 if {$failures == $before} {
-  pass "$registers slice registers within one row of their sites, in bit order"
+  pass "$registers slice registers within one row of their sites, in bit order along their pins ($northward northward, $southward southward)"
+}
+
+# Lanes in order along each line-buffer column
+# Lane j reads and writes bits 48j to 48j+47 of the line-buffer word, so the
+# lanes must follow each other in the direction of the bits, and a lane that
+# spans two banks must be in one piece at each.
+set before $failures
+set layouts {}
+foreach register {lb_rdata_q lb_wdata_q} {
+  set columns {}
+  set lane_columns {}
+  dict for {family entries} $slices {
+    if {![regexp "g_lane\\\[(\[0-9\]+)\\\]\[./\]u_lane\[./\]${register}\$" $family -> lane]} {
+      continue
+    }
+    foreach entry $entries {
+      lassign $entry bit x y fill step banks
+      if {[llength [split $banks ,]] != 1} {
+        fail "$register lane $lane bit $bit faces [llength [split $banks ,]] line buffers"
+        continue
+      }
+      set macro [$block findInst $banks]
+      if {$macro eq "NULL"} {
+        continue
+      }
+      set column [[$macro getBBox] xMin]
+      dict lappend columns $column [list [expr {$y * $step}] [expr {$x * $fill}] $lane $banks $x $y $step]
+      dict set lane_columns $lane $column 1
+    }
+  }
+
+  # Find every lane from 0 up, each facing one column
+  set lanes [lsort -integer [dict keys $lane_columns]]
+  if {[llength $lanes] == 0} {
+    fail "$register: no lane slices in the list"
+    continue
+  }
+  for {set lane 0} {$lane <= [lindex $lanes end]} {incr lane} {
+    if {![dict exists $lane_columns $lane]} {
+      fail "$register has no slice of lane $lane"
+    } elseif {[dict size [dict get $lane_columns $lane]] > 1} {
+      fail "$register lane $lane faces [dict size [dict get $lane_columns $lane]] line-buffer columns"
+    }
+  }
+
+  foreach column [lsort -integer [dict keys $columns]] {
+    set members [dict get $columns $column]
+    set steps [lsort -unique [lmap member $members {lindex $member 6}]]
+    if {[llength $steps] != 1 || $steps == 0} {
+      fail [format "%s bits run both ways along the line-buffer column at x %.3f um" $register [um $column]]
+      continue
+    }
+    set way [expr {$steps > 0 ? "northward" : "southward"}]
+
+    # Sort the column in the direction of its bits, then outward from the pins
+    set members [lsort -real -index 0 [lsort -real -index 1 $members]]
+
+    # Check that each lane follows a lower one
+    set previous {}
+    set order {}
+    foreach member $members {
+      lassign $member - - lane bank x y
+      if {$previous ne "" && $lane < $previous} {
+        fail [format "%s lane %d follows lane %d %s along the line-buffer column at x %.3f um, at (%.3f, %.3f)" \
+          $register $lane $previous $way [um $column] [um $x] [um $y]]
+      }
+      if {$lane != $previous} {
+        lappend order $lane
+      }
+      set previous $lane
+    }
+
+    # Check that no other lane lies between two registers of a lane at one bank
+    set spans {}
+    set index 0
+    foreach member $members {
+      lassign $member - - lane bank
+      if {[dict exists $spans "$lane $bank"]} {
+        dict set spans "$lane $bank" [list [lindex [dict get $spans "$lane $bank"] 0] $index]
+      } else {
+        dict set spans "$lane $bank" [list $index $index]
+      }
+      incr index
+    }
+    dict for {key span} $spans {
+      lassign $key lane bank
+      lassign $span first last
+      foreach member [lrange $members $first $last] {
+        lassign $member - - other - x y
+        if {$other != $lane} {
+          fail [format "%s lane %d at %s is split by lane %d at (%.3f, %.3f)" $register $lane $bank $other [um $x] [um $y]]
+          break
+        }
+      }
+    }
+    if {$register eq "lb_rdata_q"} {
+      lappend layouts [format "%s %s at x %.3f um" [join $order ,] $way [um $column]]
+    }
+  }
+}
+if {$failures == $before} {
+  pass "lb_rdata_q and lb_wdata_q lanes in order, each in one piece at each bank: [join $layouts {; }]"
 }
 
 # Report a spare rule's problems, the first ten in full
