@@ -260,7 +260,8 @@ if {[llength $output_side_registers] > 0} {
       $inst setLocation $x $row_y
       $inst setPlacementStatus LOCKED
       dict lappend taken $row_y [list $x [expr {$x + $cell_width}]]
-      puts $slice_file [format "%s %d %s %.3f %.3f %d" $register $bit [$inst getName] [um $x] [um $row_y] -1]
+      puts $slice_file [format "%s %d %s %.3f %.3f %d %d %s" $register $bit [$inst getName] [um $x] [um $row_y] -1 \
+        [bit_direction $cand0] [$cand0 getName]]
       incr in_row
     }
   }

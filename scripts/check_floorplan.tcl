@@ -521,7 +521,7 @@ while {[gets $stream line] >= 0} {
   dict lappend slices $register [list $bit $x $y $fill $step $banks]
 }
 close $stream
-set families {lb_rdata_q lb_wdata_q bin_word_q bin_wdata_q cand_rdata_q cand_wdata_q}
+set families [concat {lb_rdata_q lb_wdata_q bin_word_q bin_wdata_q cand_rdata_q cand_wdata_q} $output_side_registers]
 set registers 0
 foreach register $families {
   if {[llength [dict keys $slices *$register]] == 0} {
