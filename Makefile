@@ -256,13 +256,22 @@ own-checks: check check-final check-spares-broken check-floorplan-broken endpoin
 	$(MAKE) views-spares-broken
 	$(MAKE) spare-picture
 
-# Both levels, then the bench at the shorter periods, which has no layout
+# Every level, then the bench at the shorter periods, which has no layout.
+# The levels run in two lanes side by side, aln and aln_1g2 one after the
+# other beside aln_wide, and each sign-off run takes SIGNOFF_JOBS cores, so
+# that two runs fit the machine's cores and memory.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LANES := aln+aln_1g2 aln_wide
+
 signoff:
-	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) signoff-level &&) true
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 	$(MAKE) bench-periods bench-periods-broken
 
+signoff-lane-%:
+	$(foreach level,$(subst +, ,$*),$(MAKE) LEVEL=$(level) signoff-level &&) true
+
 signoff-level: gds views
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
 	$(MAKE) gate-duty gate-duty-broken
 	$(MAKE) power-classes
@@ -284,12 +293,13 @@ bench-check:
 ci-layout: check check-spares-broken check-floorplan-broken endpoints-broken equiv-placed early
 
 # The parts of CI run side by side, each with its output in build/ci/PART.log
-# and one line when it ends. The mutants take the longest, so they get the
-# most cores; each level's placement keeps the THREADS of make signoff, since
-# its result depends on the thread count.
+# and one line when it ends. The mutants take six cores and each level's
+# layout part three, which fills the machine's 15; the placements at 3, 4
+# and 8 threads gave the same DEF.
 CI_DIR := build/ci
 comma := ,
 MUTANT_JOBS ?= 6
+CI_LAYOUT_THREADS ?= 3
 CI_PARTS := ci-unit ci-bench ci-bench-grade ci-periods ci-periods-broken ci-reset-duty \
   $(addprefix ci-layout-,$(LEVELS))
 
@@ -337,7 +347,7 @@ ci-reset-duty:
 	$(call ci_part,$(MAKE) LEVEL=aln reset-x gate-duty gate-duty-broken DUTY_NETLIST=)
 
 $(addprefix ci-layout-,$(LEVELS)): ci-layout-%:
-	$(call ci_part,$(MAKE) LEVEL=$* ci-layout)
+	$(call ci_part,$(MAKE) LEVEL=$* THREADS=$(CI_LAYOUT_THREADS) SYNTH_THREADS=$(CI_LAYOUT_THREADS) ci-layout)
 
 clean:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(BUILD)/7_* \
