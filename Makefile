@@ -72,7 +72,7 @@ define stage
 	fi
 endef
 
-.PHONY: $(CI_PARTS) power-classes all signoff-level ci-layout setup-groups floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views views-spares-broken spare-picture own-checks unit-tests bench-check
+.PHONY: $(CI_PARTS) power-classes all signoff-level ci-layout setup-groups floorplan place cts route finish finish-rc eco eco-rc gds final-picture signoff ci check check-final check-spares-broken endpoints-broken hold-classes spare-join port-nets picture early clean views check-views channel-tracks views-spares-broken spare-picture own-checks unit-tests bench-check
 
 # The hand-off views of both levels
 all:
@@ -229,6 +229,16 @@ check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --clock-report $(BUILD)/clock_report.log --limits signoff/$(LEVEL).limits.toml \
 	  --sta $(STA) --threads 3 --work $(VIEWS_DIR)/check
+
+# Count the abstract's pins by edge, and the tracks that one row's north pins
+# and the next row's south pins need in the channel between stacked rows
+CHANNEL_UM ?= 10
+CHANNEL_PINS ?= north=75,south=112,west=83,east=66
+TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+channel-tracks:
+	$(PYTHON) scripts/channel_tracks.py --lef $(VIEWS_DIR)/$(DESIGN).lef --tech-lef $(TECH_LEF) \
+	  --channel-um $(CHANNEL_UM) --expect $(CHANNEL_PINS) --out $(BUILD)/channel_tracks.txt
 
 # Show that the spare check fails on a list with a line dropped, on a moved
 # cell and on a netlist with a loaded spare output
