@@ -26,8 +26,11 @@ OPENERS = {
     "NONDEFAULTRULE": {"LAYER": None, "VIA": None, "SPACING": "SPACING"},
 }
 
-# Statements read inside the abstract's macro, pins and ports; any other
-# word there fails the read rather than being passed over.
+# Statements allowed outside any block, and inside the abstract's macro, pins
+# and ports; any other word there fails the read rather than being passed over.
+LIBRARY_WORDS = {"VERSION", "NAMESCASESENSITIVE", "BUSBITCHARS", "DIVIDERCHAR", "MANUFACTURINGGRID",
+                 "USEMINSPACING", "CLEARANCEMEASURE", "NOWIREEXTENSIONATPIN", "FIXEDMASK", "MAXVIASTACK",
+                 "PROPERTY"}
 MACRO_WORDS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "SOURCE", "EEQ", "FIXEDMASK",
                "PROPERTY"}
 PIN_WORDS = {"DIRECTION", "USE", "SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
@@ -189,7 +192,11 @@ def parse_lef(path):
     words = tokenize(path)
     if not words:
         raise LefError("the file is empty")
-    return Reader(words).block("LIBRARY", "LIBRARY", 1, "LIBRARY")
+    library = Reader(words).block("LIBRARY", "LIBRARY", 1, "LIBRARY")
+    for item in library.items:
+        if isinstance(item, Statement) and item.words[0] not in LIBRARY_WORDS:
+            raise LefError(f"line {item.line}: cannot read '{describe(item)}'")
+    return library
 
 
 def number(statement, position):
@@ -572,4 +579,8 @@ def main(argv=None):
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"{NAME}: FAIL stopped by {type(error).__name__}: {error}", flush=True)
+        raise

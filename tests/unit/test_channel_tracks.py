@@ -262,6 +262,7 @@ def test_truncated_technology_fails(tmp_path):
     ("  SIZE 40 BY 30 ;\n", "", "macro blk has no SIZE"),
     ("  CLASS BLOCK ;\n", "  CLASS BLOCK ;\n  OUTLINE 40 30 ;\n", "cannot read 'OUTLINE 40 30' in macro blk"),
     ("MACRO blk", "MACRO", "MACRO without a name"),
+    ("MACRO blk\n", "SIZE 40 BY 30 ;\nMACRO blk\n", "line 4: cannot read 'SIZE 40 BY 30'"),
 ])
 def test_unread_abstract_line_fails(tmp_path, old, new, message):
     text = abstract()
