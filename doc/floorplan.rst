@@ -7,6 +7,9 @@ the extractor lanes lie beside them, and the edge banks face each other
 across the pairing channel in the north-east. The candidate banks hang
 under EB0 and face the refit datapath. The register port, the
 synchronisers and the clock entry take the strip along the south edge.
+This is the ``column`` arrangement of ``aln`` and ``aln_1g2``. The
+derivative ``aln_wide`` stands the line buffer in two facing columns
+(section Floorplan of aln_wide).
 
 ::
 
@@ -28,11 +31,25 @@ Running the flow
 
 The layout scripts are in ``flow/``, one for each step, and their settings
 are in ``flow/settings.tcl``, grouped by stage. The Makefile runs them
-through the router named in ``tools/``. ``LEVEL`` picks the level, ``aln``
-(the default, 1.0 GHz) or its 1.2 GHz grade ``aln_1g2``, and each level
-is built in a folder of its own, ``build/LEVEL/``. The two share every
+through the router named in ``tools/``. ``LEVEL`` picks one of three
+levels, and each level is built in a folder of its own, ``build/LEVEL/``:
+
+============  ========  ===================  ===================  ==========
+Level         core_clk  Core, rows x sites   Die (um)             Macros
+============  ========  ===================  ===================  ==========
+``aln``       1.0 GHz   660 x 3,242          179.388 x 182.520    ``column``
+``aln_1g2``   1.2 GHz   660 x 3,242          179.388 x 182.520    ``column``
+``aln_wide``  1.0 GHz   573 x 3,734          205.956 x 159.030    ``ring``
+============  ========  ===================  ===================  ==========
+
+``aln`` is the default. The 1.2 GHz grade ``aln_1g2`` shares the base's
+outline and floorplan, and ``aln_wide`` is the 1.0 GHz block in an outline
+at most 160 um tall (section Floorplan of aln_wide). The levels share every
 script and every setting but the few that ``flow/settings.tcl`` chooses by
-level at their stage:
+level at their stage: the outline, the macro arrangement
+(``macro_arrangement``) with its channel widths, and the compactor
+registers that the slice step places on ``aln_wide`` alone. The Makefile gives each level its ``core_clk`` period. The
+targets are these:
 
 ==========================  ====================================================
 Target                      Result in ``build/LEVEL/``
@@ -66,9 +83,10 @@ Target                      Result in ``build/LEVEL/``
 ``signoff``                 the sign-off run on ``final/``, then the own checks
 ==========================  ====================================================
 
-``make`` alone builds the hand-off views of both levels, and ``make
-signoff`` signs off both. A target for one level takes ``LEVEL``, as in
-``make LEVEL=aln_1g2 place``. The sign-off
+``make`` alone builds the hand-off views of all three levels, and ``make
+signoff`` signs off all three, ``aln`` and ``aln_1g2`` one after the other
+beside ``aln_wide``. A target for one level takes ``LEVEL``, as in
+``make LEVEL=aln_wide place``. The sign-off
 reads ``final/aln.def``, ``final/aln.gds`` and the synthesized netlist,
 and ``final/`` also holds the routed netlist, its SDC and its SPEF.
 
@@ -76,7 +94,7 @@ A stage runs again only when the content of one of its inputs changed.
 Each stage writes the SHA-256 of its inputs, of the stage before it and of
 the level's period to ``STAGE.sha256``, so an edit to ``flow/pins.tcl`` reruns the floorplan and
 everything after it, while a second ``make place`` does nothing. Every
-stage takes its thread count from ``THREADS`` (6 by default).
+stage takes its thread count from ``THREADS`` (8 by default).
 
 Outline
 -------
@@ -127,7 +145,8 @@ instance name (``u_lb_ram0`` to ``u_lb_ram5``, ``u_cand_ram0`` and
 ``u_macro``). Every macro has all its pins on the west edge of its LEF, on
 M4, so R0 puts the pins west and MY puts them east. Each macro is placed
 with its x on the site grid and its y on a multiple of 48 nm, which puts
-every pin on an M4 track. The macros are placed FIRM.
+every pin of an R0 or MY bank on an M4 track (a bank mirrored in y moves
+up by 8 nm, section Floorplan of aln_wide). The macros are placed FIRM.
 
 =============  ==================  ========  ========  ======
 Instance       Master              x (um)    y (um)    Orient
