@@ -583,6 +583,282 @@ flip-flop. A fix that joins a chain should therefore take the group's
 patched layout on a new extraction. The trial does not route the new
 wires and uses no extraction for them, so the figures are estimates.
 
+Floorplan of aln_wide
+---------------------
+
+The derivative ``aln_wide`` is the 1.0 GHz block for a processor floorplan
+in which the rows of blocks stand at a pitch of 170 um, 160 um for the
+blocks and a 10 um routing channel between rows for their north and south
+wires. It has the RTL, the pins by edge and their order, and the port
+budgets of ``aln``. Its outline, macros, slice sites, pins, power grid,
+spare groups and clock tree are laid out anew by the same scripts, which
+``flow/settings.tcl`` sets to the ``ring`` arrangement:
+
+::
+
+   north: n_edge_* over the pairing channel
+   +-----+--------+--------+-----+-----------+-----------+---------+-----------+
+   | LB2 | lane 3 | lane 4 | LB3 |           | EB0 (MY)  | pairing | EB1 (R0)  |
+   | LB1 | lane 2 | lane 5 | LB4 | compactor | pins east | channel | pins west |
+   | LB0 | lane 1 | lane 6 | LB5 |           +-----+-----+---------+-----+-----+
+   | MY  | lane 0 | lane 7 | MX  |    output |     |CAND0| refit   |CAND1|     |-> e_res_*
+   |     |        |        |     |    side   |     |(MY) | channel |(R0) |     |
+   +-----+--------+--------+-----+-----------+-----+-----+---------+-----+-----+
+   | register port, synchronisers, clock entry, refit engine                   |
+   +---------------------------------------------------------------------------+
+   west: w_pix_*    south: s_cfg_*, core_clk, cfg_clk, resets, scan_*
+
+The figures below come from the flow's own logs and reports of three runs
+of ``aln_wide``. Run w0 (commit 15b857e) is the first placement, with the
+MX banks' pins off the M4 tracks. Run w1 (commit 85a81c0) has the pins on
+the tracks, and run w2 (commits 0b77c99 and 09e70d4) adds the placement of
+the compactor's output side. The floorplans of w1 and w2 are the same.
+
+Outline of aln_wide
+~~~~~~~~~~~~~~~~~~~
+
+The outline must meet three goals, which ``signoff/aln_wide.limits.toml``
+holds:
+
+* the die is at most 160.0 um tall,
+* the die's width over its height is at most 1.30,
+* the core area is 31,040 to 31,360 um2, the base's 31,197 um2 within
+  0.5%, so that the starting utilization stays at 53%.
+
+The die keeps the base's margin of 2.16 um on every side, and the core is
+a whole number of rows of 0.270 um and sites of 0.054 um. With ``R`` rows
+and ``S`` sites the die is ``0.270 R + 4.32`` um tall and
+``0.054 S + 4.32`` um wide. The height goal allows at most 576 rows. The
+area and the aspect ratio together need at least 571, because a core of
+31,040 um2 that is 154.02 um tall or less gives a die more than 1.30
+times as wide as it is tall. Every count from 571 to 576 has a range of
+sites that meets all three goals:
+
+=====  ===========  ==========  ==============  ================================
+Rows   Core height  Die height  Sites           Sites nearest the base's area
+       (um)         (um)                        (core area, die aspect)
+=====  ===========  ==========  ==============  ================================
+571    154.170      158.490     3,729 to 3,735  3,735 (31,095 um2, 1.2998)
+572    154.440      158.760     3,722 to 3,742  3,741 (31,199 um2, 1.2997)
+573    154.710      159.030     3,716 to 3,748  3,734 (31,195 um2, 1.2951)
+574    154.980      159.300     3,709 to 3,747  3,728 (31,199 um2, 1.2908)
+575    155.250      159.570     3,703 to 3,740  3,721 (31,195 um2, 1.2863)
+576    155.520      159.840     3,697 to 3,734  3,715 (31,199 um2, 1.2821)
+=====  ===========  ==========  ==============  ================================
+
+The block takes 573 rows of 3,734 sites (``core_rows`` and ``core_sites``).
+The core is 201.636 x 154.710 um (31,195 um2, 2 um2 under the base) and the
+die 205.956 x 159.030 um, with an aspect ratio of 1.295. 571 rows cannot
+hold the base's area. 572 rows hold it at 3,741 sites, but the die then
+stands at 1.2997, and one more site would put it exactly on the limit. 573
+is the fewest rows that keep the base's area with room on the aspect
+ratio. More rows also meet the goals, but bring the die nearer to
+160 um. Note that the goal applies to the die. The core alone is 1.303
+times as wide as it is tall, and the floorplan check takes the die's
+ratio, as the goals do.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The base's two stacks are too tall for a core of 154.710 um, since the
+line-buffer column is 175.60 um and EB0 over the two candidate banks is
+171.07 um. The ``ring`` arrangement of ``flow/macros.tcl`` places the banks
+as follows in runs w1 and w2 (``2_floorplan.log``). The position is the
+lower-left corner of the bank, and each instance has its macro at
+``u_macro``:
+
+=====  ===============  ========  =======  ======  ====  =========
+Bank   Instance         x (um)    y (um)   Orient  Pins  Bits
+=====  ===============  ========  =======  ======  ====  =========
+LB0    ``u_lb_ram0``    2.160     36.000   MY      east  northward
+LB1    ``u_lb_ram1``    2.160     65.520   MY      east  northward
+LB2    ``u_lb_ram2``    2.160     95.040   MY      east  northward
+LB3    ``u_lb_ram3``    58.482    95.048   MX      west  southward
+LB4    ``u_lb_ram4``    58.482    65.528   MX      west  southward
+LB5    ``u_lb_ram5``    58.482    36.008   MX      west  southward
+EB0    ``u_bin_ram0``   97.254    72.864   MY      east  northward
+EB1    ``u_bin_ram1``   170.532   72.864   R0      west  northward
+CAND0  ``u_cand_ram0``  113.778   29.328   MY      east  northward
+CAND1  ``u_cand_ram1``  170.532   29.328   R0      west  northward
+=====  ===============  ========  =======  ======  ====  =========
+
+The arrangement follows the data from the pixel pins in the west to the
+result pins in the east:
+
+* The line buffer stands in two columns of three, split at bit 192 of the
+  384-bit word. Lane ``j`` reads bits ``48j`` to ``48j + 47`` and bank
+  ``m`` holds bits ``64m`` to ``64m + 63``, so bit 192 is also the boundary
+  between lanes 3 and 4. LB0 to LB2 stand flush with the west core edge,
+  LB0 at the south, with their pins east and their bits rising northward.
+* LB3 to LB5 face them across the lane channel, LB3 at the north, with
+  their pins west. They are turned MX, so that their bits run southward
+  and lanes 4 to 7 follow each other southward. The lanes then lie between
+  the columns in order around a ring, 0 to 3 northward and 4 to 7
+  southward. Lanes 3 and 4 meet at the north, and lanes 7 and 0, which
+  exchange the previous and next group through registers, meet at the
+  south. In R0 the second column would keep its bits rising northward and
+  split lanes 5 and 6 across two banks each, with other lanes between
+  their halves, although every register would still sit at its pin
+  (the design review's W3). The floorplan check fails that layout (section Floorplan
+  check).
+* Each column is 2 x 29.520 + 28.000 = 87.040 um tall and is centred on the
+  core, from 36.000 to 123.040 um. The lane channel between the columns is
+  48 um wide (``lane_channel``), 47.962 um as built, because the second
+  column's x is rounded down to the site grid. Beside the two columns the
+  west part is 78.4 um wide, and the compactor keeps the 30.4 um between
+  the second column and EB0.
+* EB0 and EB1 face each other across the pairing channel at the north
+  edge, and EB1 stands flush with the east core edge. The channel is 40 um
+  wide (``pairing_channel``), 40.028 um as built. That is 10 um more than
+  in the base, because the part under the edge banks is 70.7 um tall here
+  against 94.2 um there. With 30 um the loader, the pairing unit, the
+  refit engine and the solver, about 4,000 um2 of cells, would need 117%
+  of the pairing and refit channels (the design review's W2).
+* CAND0 stands under EB0 with its east edge on EB0's and its pins east,
+  and CAND1 under EB1 with its west edge on EB1's and its pins west, both
+  1.536 um under their edge banks. The pairing channel thus continues south
+  as the refit channel (40.034 um), and each candidate bank stands on the
+  pin line of its edge bank, so the loop's candidate read is as short as
+  in the base. The slice step puts ``cand_rdata_q`` and ``cand_wdata_q``,
+  which reach both candidate banks, in the middle of the refit channel at
+  the height of their pins, as it puts ``bin_word_q`` in the pairing
+  channel.
+* The south strip under the candidate banks is 27.17 um tall, 25.17 um of
+  it clear of the keep-out. It holds the register port, the synchronisers
+  and the clock entry. The refit engine, which is not on the loop's
+  11-cycle path, may take its east part.
+
+The compactor lies east of the second column, and its points cross that
+column on M5 to M7. Its write to the candidate banks runs east over CAND0
+to the write data in the middle of the refit channel, a path that the
+base does not have (the design review's W4). ``flow/slices.tcl`` therefore
+places the compactor's output side after the slices: the queue head
+``u_compactor.out_entry_q`` (31 bits) and the classified record
+``u_compactor.class_record_q`` (34 bits), which ``output_side_registers``
+lists for ``aln_wide`` alone. The 65 registers fill a block of nine rows,
+eight to a row, westward in bit order from 2.5 um west of CAND0, and the
+middle row of the block lies at the mean height of the compactor's
+candidate write data ``u_compactor.cand_wdata_q`` (57.4 um). In run w2
+they stand at x 100.39 to 109.89 um and y 56.16 to 58.32 um, about 40 um
+west of that write data. They are listed in ``slices.txt`` with CAND0 as
+their bank, and the floorplan check holds them to their sites like every
+slice. At placement the compactor's worst setup slack was 74.2 ps in run
+w0, with 60 endpoints under 167 ps, and 123.6 ps in run w2, with 9
+(``setup_groups_3_place.txt``).
+
+Macros mirrored in y
+~~~~~~~~~~~~~~~~~~~~
+
+A bank that stands on a multiple of 48 nm in R0 or MY has its pins on the
+M4 tracks. Mirrored in y, its pins are measured from its north edge, and
+its height of 28.000 um is 16 nm short of a whole number of 0.048 um
+pitches, so the pins come 8 nm under the tracks. ``flow/macros.tcl``
+measures the offset of the first signal pin after placing each bank and
+moves a bank that has one up to the next track. LB3 to LB5 therefore stand
+8 nm higher than LB0 to LB2. Moved 40 nm down instead, LB3 would end 1 nm
+into a core M6 strap (94.713 to 95.001 um), and the grid gets no via on
+that sliver. In run w0 the pins of the three MX banks were off the tracks,
+and the router found no access to 620 of them and stopped.
+
+Pins of aln_wide
+~~~~~~~~~~~~~~~~
+
+``flow/pins.tcl`` keeps the base's edges, layers and spacing, and takes
+the spans from the banks of the ring arrangement. A span is measured along
+its edge from the die's south-west corner, and the placed pins are those of
+runs w1 and w2 (``2_floorplan.def``):
+
+=======================  ======  ===================  ================  ==============================
+Ports                    Edge    Span (um)            Placed (um)       Reason
+=======================  ======  ===================  ================  ==============================
+``w_pix_*`` (83)         west    36.00 to 123.04      36.06 to 114.49   the first column, which lanes
+                                                                        0 to 3 face
+``n_edge_*`` (75)        north   130.50 to 170.53     130.52 to 160.86  the pairing channel between
+                                                                        EB0 and EB1, with the loader's
+                                                                        write data
+``e_res_*`` (66)         east    2.16 to 70.86        18.88 to 70.81    under EB1, beside the back of
+                                                                        CAND1
+``s_cfg_*`` (75)         south   2.16 to 98.98        2.17 to 98.94     west of the clocks
+clocks and resets (4)    south   centre               101.48 to 104.51  ``core_clk`` at 102.49
+``scan_*`` (33)          south   106.98 to 203.80     107.00 to 203.77  east of the clocks
+=======================  ======  ===================  ================  ==============================
+
+The north pins stand over the pairing channel alone, not over both edge
+banks as in the base. The chip top reaches them, and the south pins of the
+row above, through the 10 um channel between the rows of blocks, and the
+integration notes give the tracks that they need there.
+
+Power grid and spare cells of aln_wide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pdn.tcl`` has no setting by level, so the grid keeps the base's
+layers, widths and pitches over the new outline. Its M9 straps give 19
+block pins on each rail (16 in the base), each running the full height of
+the core. The line-buffer grid is defined by master, so both columns get
+M5 straps of their own at a pitch of 1.08 um, joined to the M6 straps of
+the core. In runs w1 and w2 the floorplan stage placed every via of the
+grid, and the placement stage found every supply shape joined to its net.
+The static IR drop of ``aln_wide`` is measured only by its sign-off run,
+and this document gives no figure for it.
+
+``flow/spares.tcl`` places the spare groups by the steps of section Spare
+cells. Over the derivative's core the grid has 8 x 6 squares of 25.2 x
+25.8 um, and 42 of them get a group. Seven more go among the control units
+and six are added for reach, which gives 55 groups of 935 cells
+(117.88 um2), every sample within 25.00 um of a group centre, in run w2
+(``3_place.log``). The spares are 1.46% of the 64,115 cells placed there.
+
+First placement of aln_wide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/placement_map.py`` reads a placed DEF and gives the area of each
+unit, the cell area in each region of the ring arrangement, cut at the
+banks' keep-outs, and the density in bins of 10 um. The width of the
+pairing channel was left to this map. Runs w0 and w2 give
+(``placement_map.txt``):
+
+========================  ========  ==============  ==============  ===============================
+Region                    Free um2  w0 cells um2    w2 cells um2    Largest units in w2 (um2)
+========================  ========  ==============  ==============  ===============================
+lane channel              3,826     2,058 (53.8%)   2,039 (53.3%)   extractor 1,856
+north of the columns      2,963     1,408 (47.5%)   1,412 (47.6%)   loader 843, extractor 235
+south of the columns      621       303 (48.8%)     303 (48.9%)     extractor 170, compactor 114
+compactor, beside EB0     1,431     676 (47.2%)     675 (47.2%)     extractor 464, loader 80
+compactor, beside CAND0   1,869     909 (48.6%)     929 (49.7%)     compactor 520, register file 150
+pairing channel           3,099     1,599 (51.6%)   1,609 (51.9%)   pairing unit 1,280, loader 225
+refit channel             1,569     806 (51.4%)     794 (50.6%)     pairing unit 538, refit 130
+behind CAND1              633       295 (46.7%)     296 (46.7%)     refit 182
+south strip, west         2,343     1,125 (48.0%)   1,109 (47.3%)   extractor 616, compactor 441
+south strip, east         2,732     1,325 (48.5%)   1,335 (48.9%)   refit 1,273
+========================  ========  ==============  ==============  ===============================
+
+Every region lies between 46.7% and 53.8%, near the placer's target
+density of 0.50, so no region needed more room than the target gives. No
+bin of 10 um reaches 80% (the highest is 63% in w0 and 64% in w2). In both
+runs the busiest bins lie at the line-buffer pins and in the middle of the
+pairing and refit channels, where the slice registers stand. The pairing
+channel stays at 40 um for that reason. Between the runs the units moved. In w0 the
+edge-bin loader filled the pairing channel (1,103 um2) and the refit
+engine the region beside CAND0 (820 um2). In w2 the compactor takes that
+region around its output side, the pairing unit fills the pairing channel
+and the refit engine the east part of the south strip.
+
+The area by unit in run w2, against the estimate that the arrangement was
+planned with:
+
+==============================================  =========  ===========
+Unit                                            Estimated  Placed, w2
+==============================================  =========  ===========
+Extractor                                       4,900      3,462
+Point compactor                                 900        1,044
+Edge-bin loader and pairing unit                2,200      3,143
+Refit engine, solver and loop control           1,800      1,747
+Register file, tile control, port, result       600        329
+Port and repair buffers, bank wrappers                     537
+Taps and spares                                            243
+All placed cells                                10,800     10,503
+==============================================  =========  ===========
+
 Metal fix of release 1.3
 ------------------------
 
