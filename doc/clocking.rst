@@ -130,6 +130,7 @@ q3           ``7_eco``    extracted                 275.5 ps         30.5 ps    
 1.4          ``7_eco``    extracted, OpenROAD       285.6 ps         32.7 ps     29.3 ps
 1.5 aln      ``7_eco``    extracted, OpenROAD       288.5 ps         29.2 ps     29.3 ps
 1.5 aln_1g2  ``7_eco``    extracted, OpenROAD       293.2 ps         35.6 ps     21.7 ps
+w2 aln_wide  ``7_eco``    extracted, OpenROAD       276.0 ps         36.5 ps     34.5 ps
 ===========  ===========  ========================  ===============  ==========  ==========
 
 Both levels of release 1.5 build the tree with the same settings. The
@@ -164,3 +165,53 @@ placement of release 1.2 (18d7455), with the spare groups, the tree
 builder made one more level (8 against 7) and the insertion rose to
 286.1 ps, with a register mean of 272.7 ps and the macro clock pins at
 257.7 to 262.7 ps. That keeps 63.9 ps against the limit.
+
+Tree of aln_wide
+----------------
+
+The derivative ``aln_wide`` builds its tree with the settings above from
+the same pin at the south centre. Its die is 205.956 x 159.030 um, and
+``core_clk`` enters at about (103, 0) um, so the far corners lie about
+262 um from it in Manhattan distance. In the base's die of 179.388 x
+182.520 um, with the pin at about (89, 0) um, they lie about 272 um away.
+The targets stand: at most 350 ps of insertion at SS and at most 80 ps of
+skew at every corner. In both levels the latest clock pin is a register of
+the pairing unit's comparators.
+
+The tree builder's figures (``4_cts.log``) of run w2 against those of the
+release 1.5.1 build of ``aln``:
+
+========================  ===================  ===================
+Item                      ``aln_wide``, w2     ``aln``, 1.5.1
+========================  ===================  ===================
+Clock buffers             777                  792
+Leaf buffers              697                  711
+Levels from the root      5 to 7               6 to 8
+Trunk nets on M5 and M6   143                  144
+Clock wire                23,169 um            24,451 um
+Latency, estimated        240.5 to 266.7 ps    249.2 to 274.4 ps
+========================  ===================  ===================
+
+``scripts/clock_report.tcl`` on the final layout (``7_eco``, extracted
+with OpenROAD, ``clock_report.log``) gives, at SS and FF:
+
+===========================  ========================  ========================
+Clock pins, SS / FF          ``aln_wide``, w2          ``aln``, 1.5.1
+===========================  ========================  ========================
+Register clock pins          14,248                    14,248
+Register mean                259.3 / 155.6 ps          274.3 / 169.4 ps
+Macro clock pins (SS)        239.5 to 253.5 ps         259.2 to 266.8 ps
+Macro clock pins (FF)        137.8 to 154.2 ps         156.1 to 164.4 ps
+Insertion                    276.0 / 172.4 ps          288.5 / 185.4 ps
+Skew                         36.5 / 34.5 ps            29.2 / 29.3 ps
+===========================  ========================  ========================
+
+The shorter reach takes one level out of the tree and 12.5 ps out of the
+insertion at SS, which leaves 74.0 ps against the limit. The skew grows by
+7.3 ps at SS and 5.2 ps at FF, because the earliest clock pin at both
+corners is a macro's (``u_lb_ram5.u_macro/wclk`` at SS and
+``u_cand_ram0.u_macro/clk`` at FF). The macros arrive 5.8 to 19.8 ps
+before the register mean at SS, against 7.5 to 15.1 ps in the base. The
+skew still keeps 43.5 ps against its limit at SS. These are the flow's
+own figures for run w2. The sign-off run of ``aln_wide`` measures them
+again on its own extraction, and this document does not give its figures.
