@@ -6,7 +6,10 @@ design. It extracts subpixel edge points from the pixel stream, pairs each
 point with the nearest design edge of its bin, and solves a weighted
 least-squares offset with outlier rejection. The block is hardened flat as
 the level ``aln`` on ASAP7 at 1.0 GHz, with ten SRAM macros. It abuts the
-image deskew block on the west and the defect classifier on the east.
+image deskew block on the west and the defect classifier on the east. The
+same RTL is also laid out as ``aln_1g2``, a 1.2 GHz grade, and as
+``aln_wide``, the 1.0 GHz block in an outline at most 160 um tall (section
+Release).
 
 The ports, registers and result fields are listed in the Franeker-ALN
 interface document. This specification gives the function, every number
@@ -584,10 +587,11 @@ A gate must give no more edges than its reference enable's high cycles, no
 edge in a cycle in which that enable is low, and a duty no higher than the
 expected one by more than 0.5 percentage points or a tenth of it, whichever
 is larger. ``make gate-duty`` checks this on the workload run. The
-flip-flop counts are those of the synthesized netlist. Where the two levels
+flip-flop counts are those of the synthesized netlist. Where the levels
 differ, the cell gives a count for each (the grade keeps two low product
-bits of one lane's subpixel stage that the 1.0 GHz synthesis drops), and
-``make gate-duty LEVEL=NAME`` compares the level's own netlist.
+bits of one lane's subpixel stage that the 1.0 GHz synthesis drops, and
+``aln_wide`` has the counts of ``aln``), and ``make gate-duty LEVEL=NAME``
+compares the level's own netlist.
 
 .. csv-table:: Clock gates and their duty on the workload run
    :file: clock_gates.csv
@@ -601,7 +605,8 @@ Sizing
 gives 58,811 in release 1.4, with 60 clock gates and the ``EVENTS``
 logic. Release 1.5 gives 59,305 cells with 14,299 registers for ``aln``
 and 63,585 with 14,301 registers for the grade, mapped for 833 ps; the
-comparators' factor copies add 216 registers. The point compactor
+comparators' factor copies add 216 registers. ``aln_wide`` is synthesized
+as ``aln`` and gives the same netlist. The point compactor
 takes 5,968 of them, 4,356 more than the one-point-a-group compactor that it
 replaced, which gave 54,541 cells in all (46,354 at 4 lanes). Placement,
 scan, the port buffers, taps and the clock tree bring the block to 64,000
@@ -629,7 +634,24 @@ macro columns (168 um of macros with gaps and halos) at 178.2 um, and the
 width by 53% starting utilization of cells and macros at 175.1 um, so the
 core is 175.1 x 178.2 um and the die 179.4 x 182.5 um. The derivation and
 the flow's steps are in the Franeker-ALN floorplan document (Floorplan and
-placement).
+placement). ``aln_1g2`` has the same floorplan.
+
+The derivative ``aln_wide`` must fit a die at most 160.0 um tall and at
+most 1.30 times as wide as it is tall, with a core area of 31,040 to
+31,360 um2 (the base's within 0.5%, so 53% starting utilization). Its core
+is 573 rows of 3,734 sites, 201.636 x 154.710 um (31,195 um2), and its die
+205.956 x 159.030 um (1.295:1). The base's columns do not fit that height,
+so the line buffer stands in two facing columns of three, split at bit 192
+between lanes 3 and 4. The second column is mirrored in y (MX, pins west),
+so that its bits run southward and the lanes lie between the columns in
+order around a ring, 0 to 3 northward and 4 to 7 southward. The edge banks
+face each other across a 40 um pairing channel in the north-east, CAND0
+stands under EB0 and CAND1 under EB1 across the refit channel, and the
+compactor east of the line buffer has its output side placed west of
+CAND0. The pixel pins span the first column, the edge-record pins the
+pairing channel, and the result pins the east edge under EB1. The
+derivation is in the Franeker-ALN floorplan document (Floorplan of
+aln_wide).
 
 Spare cells
 -----------
@@ -670,8 +692,9 @@ Clock insertion
 
 ``core_clk`` insertion must stay at or under 350 ps at SS and its skew
 within 80 ps, because the deskew block and the classifier are balanced to
-that latency at their interface flip-flops. The budget and the tree are
-derived in the Franeker-ALN clock tree document.
+that latency at their interface flip-flops. The same limits hold for every
+level. The budget and the tree are derived in the Franeker-ALN clock tree
+document, which gives the tree of ``aln_wide`` as well.
 
 Verification
 ------------
@@ -754,6 +777,32 @@ whose acknowledge to ``cfg_clk`` is a pulse of four ``core_clk`` cycles.
 The whole list passes on it at the nominal relation, and runs at the
 shorter periods fail on an acknowledge that no ``cfg_clk`` edge sampled.
 
+The placed and final layouts of every level are held to their floorplan
+by the floorplan check (``make check`` and ``make check-final``), whose
+rules are listed in the Franeker-ALN floorplan document (Floorplan check).
+Beside the rule that every slice register lies within one row of its site
+and in bit order, it holds the lane order of the line buffer. Along each
+line-buffer column, in the direction of its bits, the lanes of
+``lb_rdata_q`` and ``lb_wdata_q`` must come in rising order, each in one
+piece at each bank. This rule fails a second column of ``aln_wide``
+turned R0, in which every register still sits at its pin. ``make
+check-floorplan-broken`` runs the check on broken copies of the placed
+design and passes only when each copy fails with its own lines and no
+others:
+
+=====================  ============  ==========================================
+Copy                   Levels        Change
+=====================  ============  ==========================================
+``second-column-r0``   ``aln_wide``  LB3 to LB5 turned R0, their slices placed
+                                     again at the turned pins
+``slice-moved``        all           one bit of ``cand_rdata_q`` moved three
+                                     rows
+``bits-swapped``       all           two bits of lane 5's ``lb_rdata_q``
+                                     swapped
+``lane-split``         all           a register of lane 5 moved into lane 6 at
+                                     LB4
+=====================  ============  ==========================================
+
 RTL freeze
 ----------
 
@@ -763,6 +812,18 @@ change needs a reason from a report, a review finding or a failing test.
 
 Release
 -------
+
+Release 1.6 of the block adds a third level, ``aln_wide``, for a processor
+floorplan in which the rows of blocks stand at a pitch of 170 um, 160 um
+for the blocks and a 10 um routing channel between rows. It is the 1.0 GHz
+block from the same RTL, with the testbench and cases of release 1.5.1,
+the design file of ``aln`` and the same constraints, pins by edge and their
+order, port budgets and targets. Its limits differ from those of ``aln``
+only in the outline goals (section Floorplan). The outline, the macros,
+the slice sites, the pins, the power grid, the spare groups and the clock
+tree are laid out anew by the same scripts. It is built in
+``build/aln_wide`` and signed off by ``signoff/aln_wide.toml``. ``aln`` and
+``aln_1g2`` keep the outline and floorplan of release 1.5.1.
 
 Release 1.5 of the block adds a 1.2 GHz grade, ``aln_1g2``, laid out
 from the same RTL as the 1.0 GHz block ``aln``. The two levels share the
