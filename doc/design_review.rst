@@ -523,3 +523,98 @@ mode and reset changes. It found G1 to G5.
        registers, clock tree and other logic.
      - ``make power-classes LEVEL=aln_1g2`` on the grade's release run,
        at 1.2 GHz.
+
+Revision 1.6
+------------
+
+The plan for release 1.6 (a third level, ``aln_wide``, the 1.0 GHz block
+from the same RTL in an outline at most 160 um tall and at most 1.3:1) was
+read once against the requirements and the whole plan, across the outline
+and area budgets, the macro arrangement and its pins, the loop, the clock
+and grid, and the abutment at the chip top. It found W1 to W4, and the
+plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 36 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The outline goals need a die at least 158.35 um tall (571 rows), so
+       rows of blocks at a 160 um pitch leave at most 1.51 um between
+       them. In the 1.24 um that 572 rows leave, M2, M4 and M6 give about
+       78 horizontal tracks, while the gap must carry one row's 75 north
+       wires and the next row's 112 south wires, 187 in all. The blocks'
+       own M1 to M9 close every other way, so the chip top cannot connect
+       the block.
+     - Serious
+     - The rows of the derivative's floorplan stand at a pitch of 170 um,
+       160 um for the blocks and a 10 um routing channel between rows for
+       the north and south wires. The block stays at most 160 um tall and
+       at most 1.3:1 (159.03 um and 1.295 as built).
+     - ``scripts/channel_tracks.py`` (``make LEVEL=aln_wide
+       channel-tracks``) on the LEF abstract of ``aln_wide``, with the pin
+       counts and the tracks that they need in the channel given in the
+       integration notes.
+   * - W2
+     - With a 30 um pairing channel and 572 rows, the macros and halos of
+       the east part leave about 7,030 um2, 2,260 um2 of it in the south
+       strip. The pairing channel (2,288 um2), the refit channel
+       (1,131 um2) and the two pockets behind the candidate banks (719 and
+       632 um2) hold the loader, the pairing unit, the refit engine and
+       the solver, about 4,000 um2 of cells. That is 117% of the two
+       channels and 84% with the pockets, against 43% in the base.
+     - Moderate
+     - The channel is 40 um (EB0 and CAND0 10 um further west), which
+       gives the east logic about 6,100 um2 (66%) and leaves the west part
+       about 10,200 um2 for its 5,800 um2 (57%). The solver may take the
+       strip under the refit channel. The first placement's density map
+       sets the final width, and it kept 40 um (runs w0 and w2, every
+       region at 46.7% to 53.8% and no 10 um bin at 80%).
+     - The first placement's area by unit, density map and global-route
+       overflow (``scripts/placement_map.py``), in the run record of the
+       derivative (``runs/derivative.rst``).
+   * - W3
+     - R0 and MY keep a bank's bits rising northward, so both line-buffer
+       columns would too. With LB3 at the north of the second column, lane
+       5's bits lie at the top of LB3 (240 to 255) and at the bottom of
+       LB4 (256 to 287), with lane 4 between them, and lane 6 is split in
+       the same way. Each register still sits at its pin, so the slice
+       check passes and nothing flags it. The plan also gave each column
+       as 88.6 um, where it is 2 x 29.52 + 28 = 87.04 um.
+     - Moderate
+     - The second column is turned MX (pins west, bits running southward),
+       which the LEF's symmetry allows, so lanes 4 to 7 follow each other
+       southward. The floorplan check finds each lane's slice in lane
+       order along its column and fails on a broken copy with that column
+       in R0. In that copy the bit-order rule also fails lanes 5 and 6,
+       whose bits run south from one bank to the next, so the finding's
+       "nothing flags it" holds for lanes 4 and 7, which only the
+       lane-order rule catches.
+     - The floorplan check of ``aln_wide`` with its lane-order rule
+       (``make LEVEL=aln_wide check``), and its broken copy
+       ``second-column-r0`` (``make LEVEL=aln_wide
+       check-floorplan-broken``).
+   * - W4
+     - The plan let "the queue's write network" take a second stage for
+       the longer write to CAND1. That network lies upstream of the queue,
+       from the extractor step into it. The path that grows is the queue
+       head to the candidate write data, about 52 um from the compactor to
+       the middle of the refit channel, and a stage there is an RTL
+       change, which the revision excludes, so a miss there had no remedy
+       within the plan.
+     - Moderate
+     - The sentence is removed. The compactor's output side (the queue
+       head ``out_entry_q`` and the classified record ``class_record_q``)
+       is placed by the slice step west of CAND0 at the height of the
+       candidate write data, and the path is timed at the first placement.
+       A floorplan change comes first. An RTL change needs a report that
+       shows the path, keeps every exact cycle at the ports and the loop's
+       11 cycles, and gets its own review.
+     - ``scripts/named_paths.tcl`` at placement and at global route, with
+       the compactor-to-candidate paths named in the run record of the
+       derivative (``runs/derivative.rst``).
