@@ -698,9 +698,9 @@ result pins in the east:
   exchange the previous and next group through registers, meet at the
   south. In R0 the second column would keep its bits rising northward and
   split lanes 5 and 6 across two banks each, with other lanes between
-  their halves, although every register would still sit at its pin
-  (the design review's W3). The floorplan check fails that layout (section Floorplan
-  check).
+  their halves, although every register would still sit at its pin (the
+  design review's W3). The floorplan check fails that layout (section
+  Floorplan check).
 * Each column is 2 x 29.520 + 28.000 = 87.040 um tall and is centred on the
   core, from 36.000 to 123.040 um. The lane channel between the columns is
   48 um wide (``lane_channel``), 47.962 um as built, because the second
