@@ -29,3 +29,19 @@ aln_1g2,setup_slack_ns,0.021798
 aln_1g2,synth_cells,63585
 aln_1g2,timed_endpoints,59780
 aln_1g2,wire_length_um,462180
+aln_wide,bench_cycles,139891
+aln_wide,bench_tile_cycles,32864
+aln_wide,cell_area_um2,10775.3
+aln_wide,core_area_um2,31195.1
+aln_wide,die_area_um2,32753.2
+aln_wide,die_aspect,1.29508
+aln_wide,excepted_endpoints,236
+aln_wide,exceptions,14
+aln_wide,hold_slack_ns,0.019097
+aln_wide,max_delays_ns,1
+aln_wide,period_ns,1
+aln_wide,power_mw,71.9691
+aln_wide,setup_slack_ns,0.046815
+aln_wide,synth_cells,59305
+aln_wide,timed_endpoints,59772
+aln_wide,wire_length_um,476752
