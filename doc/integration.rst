@@ -57,6 +57,115 @@ neighbours' interface flops are balanced to the latency that the views
 check reports for the grade you drop in. All power, drop and macro timing
 figures are estimates, because the macros have typical views only.
 
+The derivative aln_wide
+-----------------------
+
+``aln_wide`` is the 1.0 GHz block laid out in an outline at most 160 um
+tall, for a processor floorplan that stacks its rows of deskew block,
+aligner and classifier at a pitch of 170 um: 160 um for the blocks and a
+routing channel of 10 um between rows. Its top module, ports, pin edges,
+pin layers and spacing, clocks, modes and port budgets are those of
+``aln``, so the sections below apply unchanged, and so do its netlist's
+function and timing views' arcs. The outline, the pin positions and the
+clock latency are its own. Place it in orientation N (R0), west side to
+the deskew block and east side to the classifier, as ``aln``.
+
+========================================  ==============================  ====================
+Figure                                    ``aln_wide``                    ``aln``
+========================================  ==============================  ====================
+Die                                       205.956 x 159.030 um (1.295:1)  179.388 x 182.520 um
+Core                                      201.636 x 154.710 um            175.068 x 178.200 um
+Views                                     ``build/aln_wide/views/``       ``build/aln/views/``
+Insertion carried by the SS model         278.3 ps                        288.7 ps
+Insertion carried by the FF model         174.6 ps                        185.6 ps
+Latency for your interface flops, SS      246.6 ps (214.9 to 278.3)       see Clocks
+Latency for your interface flops, FF      150.7 ps (126.8 to 174.6)       see Clocks
+Power on the workload, typical            72.0 mW                         72.1 mW
+Registers, clock tree and logic           20.1 mW                         20.2 mW
+Static IR drop, VDD and VSS               1.42% and 1.25%                 1.25% and 1.16%
+Supply pins on M9, each rail              19                              16
+Placed cells                              67,786                          68,039
+========================================  ==============================  ====================
+
+The ``aln_wide`` figures come from the sign-off run of its layout that
+recorded them (commit 5ce872a) and its views check.
+The latency for your interface flops is the midpoint of the model's early
+and late latency at the top, as described under Clocks. The highest drop lies
+at the second line-buffer column (VDD at 55.7, 38.6 um beside LB5, VSS at
+LB4), and the line buffers draw 31.0 of the macros' 31.9 mW. All power, drop and
+macro timing figures are estimates, because the macros have typical views
+only.
+
+The table gives the pins on each edge as ``scripts/channel_tracks.py``
+reads them from the LEF abstract. Positions are pin centres in um from the
+die's lower left corner, along the edge. Neighbouring pins of every edge
+are at least 0.096 um (two M4 or M5 tracks) apart in both levels.
+
+=====  =====  ====  ========================  ========================
+Edge   Layer  Pins  ``aln_wide``              ``aln``, release 1.5.1
+=====  =====  ====  ========================  ========================
+North  M5     75    x 130.524 to 160.860      x 80.700 to 133.404
+South  M5     112   x 2.172 to 203.772        x 2.172 to 177.180
+West   M4     83    y 36.060 to 114.492       y 19.356 to 151.644
+East   M4     66    y 18.876 to 70.812        y 9.948 to 82.236
+=====  =====  ====  ========================  ========================
+
+The ``aln_wide`` column was read from ``build/aln_wide/views/aln.lef``
+(SHA-256 ``47bf2a59b8d8...``), and the ``aln`` column from
+``build/aln/views/aln.lef`` of release 1.5.1 (die 179.388 x 182.520 um).
+The supply pins ``VDD`` and ``VSS`` are straps on M9 inside the outline
+and are not counted on any edge.
+
+Channel between rows
+~~~~~~~~~~~~~~~~~~~~
+
+Each channel carries the 75 north wires (``n_edge_*``) of the row below it
+and the 112 south wires (``s_cfg_*``, ``scan_*``, ``core_clk``,
+``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``) of the row above it, 187
+wires in all. The blocks obstruct M1 to M9 over their whole outline, so no
+wire can leave the channel through a neighbour. The count below takes one
+horizontal track for every wire, as if each ran along the channel, on the
+horizontal layers from M2 to M7 of the ASAP7 technology LEF.
+
+A wire keeps one spacing from the outline of the block on each side, so
+its centre line lies within the channel width less two spacings and one
+wire width. The chip's track grid is not tied to the row pitch, so each
+layer is given the tracks that this window holds wherever the grid falls,
+which is the window divided by the pitch, rounded down.
+
+=====  ==========  ==========  ============  ==================  ======
+Layer  Pitch (um)  Width (um)  Spacing (um)  Centre window (um)  Tracks
+=====  ==========  ==========  ============  ==================  ======
+M2     0.036       0.018       0.018         9.946               276
+M4     0.048       0.024       0.024         9.928               206
+M6     0.064       0.032       0.032         9.904               154
+All                                                              636
+=====  ==========  ==========  ============  ==================  ======
+
+The 187 wires take 29% of the 636 tracks of a 10 um channel, and the
+10.97 um between blocks holds 699. By the same rule, 187 wires need a
+channel of about 3 um. Rows at a 160 um pitch would leave 1.24 to 1.51 um
+between blocks, which holds 73 to 91 tracks, so the block could not be
+connected there. The LEF of ``aln`` gives the same pin counts
+and the same tracks.
+
+The count does not include any top-level power strap or blockage in the
+channel on M2 to M7. It takes the even M2 pitch of 0.036 um, while the
+platform's track setup puts seven M2 tracks in each 0.270 um cell row (a
+first and last pitch of 0.045 um). On that grid M2 holds 257 rather than
+276 tracks in 10 um, which leaves 617 in all and does not change the
+result. The count does not check the vertical layers on which each wire
+leaves its M5 pin and crosses the others, because every pin stands on a
+track of its own.
+
+You rerun the count on a build with ``make LEVEL=aln_wide channel-tracks``,
+which reads ``build/aln_wide/views/aln.lef`` and writes
+``build/aln_wide/channel_tracks.txt``. It fails when a pin lies on no edge
+of the die, when an edge holds other than 75 (north), 112 (south), 83
+(west) or 66 (east) pins, when the channel holds fewer tracks than the
+north and south pins need, and when it cannot read a LEF file.
+``CHANNEL_UM`` sets the channel width (10 um unless given).
+
 Hand-off views
 --------------
 

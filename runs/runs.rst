@@ -51,12 +51,19 @@ release-1.5, aln       3427ce6  release       +50.1 ps  0       +19.1 ps   0    
 release-1.5, aln_1g2   3427ce6  release       +21.8 ps  0       +19.1 ps   0         0 (deck)            72,137, 11,111 um2
 release-1.5.1 aln      76f0a22  release       +50.1 ps  0       +19.1 ps   0         0 (deck)            68,039, 10,797 um2
 release-1.5.1 aln_1g2  76f0a22  release       +21.8 ps  0       +19.1 ps   0         0 (deck)            72,137, 11,111 um2
+w0, aln_wide           15b857e  global route  +30.4 ps  n/a     +20.0 ps   0         stopped (DRT-0073)  n/a
+w1, aln_wide           85a81c0  final (ECO)   +40.7 ps  0       +19.0 ps   0         0 (router)          n/a
+w2, aln_wide           0b77c99  final (ECO)   +30.4 ps  0       +19.1 ps   0         0 (router)          n/a
+record 1.6, aln_wide   5ce872a  sign-off      +46.8 ps  0       +19.1 ps   0         0 (deck)            67,786, 10,775 um2
 =====================  =======  ============  ========  ======  =========  ========  ==================  =====================
 
 Rows a1 to g6 and the 1.5 sign-off rows are the builds of release 1.5 (its record gives each
 change); a row marked * was built from uncommitted edits that the record
 describes, and g0 from the RTL of release 1.4.1 with the grade's
-constraints. Their cell counts are in the sign-off rows.
+constraints. Their cell counts are in the sign-off rows. Rows w0 to w2 are
+the floorplan runs of release 1.6 (runs/derivative.rst), and the record
+row of ``aln_wide`` is the sign-off run of w2's layout, whose figures
+commit 5ce872a recorded.
 
 The scan-hold trial (*) was built from 638b06b with the margin split that
 its record describes, which was not committed. The first whole sign-off

@@ -6,13 +6,37 @@ from the pixel stream (eight lanes of Sobel, non-maximum suppression and a
 parabolic peak), pairs each point with the nearest design edge of its bin, and
 solves a weighted least-squares offset with outlier rejection in up to four
 passes. The block is hardened flat on ASAP7 with ten SRAM macros, between
-the image deskew block (west) and the defect classifier (east), in two
-grades laid out from one RTL: `aln` at 1.0 GHz and `aln_1g2` at 1.2 GHz
-(833 ps).
+the image deskew block (west) and the defect classifier (east), in three
+levels laid out from one RTL: `aln` at 1.0 GHz, `aln_1g2` at 1.2 GHz
+(833 ps), and `aln_wide`, the 1.0 GHz block in an outline of
+205.96 x 159.03 um for rows stacked at a 170 um pitch.
 
 ![Routed layout of aln](runs/layout.png)
 
 ## Status
+
+Release 1.6 adds `aln_wide`, a derivative of the 1.0 GHz block for a
+processor floorplan whose rows stand at a 170 um pitch: the same RTL,
+bench, clocks, modes, pins by edge and port budgets as `aln`, laid out
+anew in 573 rows of 3,734 sites (core 201.64 x 154.71 um, 31,195 um2; die
+205.96 x 159.03 um, 1.295:1). The line buffer stands in two facing
+columns of three, the second turned MX so that the eight lanes lie between
+them in ring order, and EB0 and EB1 face each other across a 40 um
+pairing channel that runs on south between CAND0 and CAND1 as the refit
+channel. The compactor's queue head and classified record are placed by
+script west of CAND0. The outline and arrangement are chosen by level in
+`flow/settings.tcl`, and every other coordinate is found by query. The
+floorplan check holds the lanes in order along each column and fails on a
+copy with the second column turned R0. No path that the new distances
+lengthen came within 100 ps of the clock at placement or global route, so
+the RTL is unchanged, and `aln` and `aln_1g2` keep the final DEFs of
+release 1.5. The runs that decided the floorplan, failed ones too, are in
+[runs/derivative.rst](runs/derivative.rst), and the layout is in
+[runs/layout-aln_wide.png](runs/layout-aln_wide.png).
+
+The sign-off run of the `aln_wide` layout (commit 09e70d4's flow, recorded
+by a whole `--record` run at 5ce872a) gave SIGNOFF PASS with 28 checks,
+setup +46.8 ps at SS and hold +19.1 ps at FF.
 
 Release 1.5.1 changes the testbench and CI only. The RTL, constraints and
 layout scripts are those of release 1.5, and a clean build gives the same
@@ -61,8 +85,15 @@ Open items and known weaknesses:
   that the block does not reach (exit 1) or no answer (exit 2). Mutant 24
   of the all draw is proved equal but still counts as a survivor
   ([runs/mutants.rst](runs/mutants.rst)).
-- Hold at FF is met by 0.1 ps in both levels (+19.1 ps against 19.0), held
-  by the ECO's margin of 19 ps on scan links.
+- Hold at FF is met by 0.1 ps in all three levels (+19.1 ps against 19.0),
+  held by the ECO's margin of 19 ps on scan links.
+- The channel count of `aln_wide` (187 of 636 tracks in 10 um) takes one
+  horizontal track a wire on M2, M4 and M6 and leaves out any top-level
+  strap or blockage in the channel; on the platform's M2 track grid the
+  channel holds 617 tracks (doc/integration.rst, The derivative aln_wide).
+- In the floorplan check's copy with the second column turned R0, the
+  bit-order rule also fails lanes 5 and 6, so only lanes 4 and 7 rest on
+  the lane-order rule alone (doc/design_review.rst, W3).
 - The grade's setup at SS (+21.8 ps) rests on the ECO on OpenROAD's
   extraction, which gained 34 ps over global routing in the run that set
   the global-route floor back to 20 ps.
@@ -93,39 +124,41 @@ Open items and known weaknesses:
 
 Figures of the release runs of 1.5 (3427ce6, from a clean checkout), which
 the release runs of 1.5.1 (76f0a22) gave again on the same layouts, against
-release 1.4.1 (80d4fbf, the layout of 1.4). The sign-off command measures the rows
+release 1.4.1 (80d4fbf, the layout of 1.4). The `aln_wide` column comes
+from the `--record` run of its layout at 5ce872a and its own checks. The sign-off command measures the rows
 without a note; "own" marks the project's own scripts. The grade's targets
 are those of the architecture's revision 1.5.
 
-| Target | Specification (aln; aln_1g2) | 1.4.1, aln | 1.5, aln | 1.5, aln_1g2 |
-|---|---|---|---|---|
-| core_clk | 1.0 GHz; 833 ps | 1.0 GHz | 1.0 GHz | 833 ps |
-| Setup at SS (func, scan) | 30 ps uncertainty, 5% OCV; at least +25.0 ps; at least +10.0 ps | +39.6, +735.7 ps | +50.1, +771.0 ps | +21.8, +602.4 ps |
-| Setup at TT and FF (func) | | +161.8, +229.7 ps | +213.0, +261.8 ps | +100.8, +135.3 ps |
-| Hold at SS, TT, FF (func and scan alike) | 10 ps uncertainty; FF at least +19.0 ps | +45.3, +28.9, +19.2 ps | +43.5, +27.3, +19.1 ps | +44.9, +28.9, +19.1 ps |
-| cfg_clk and crossings | 250 MHz, crossings bounded at the core_clk period | met | met (1.0 ns) | met (0.833 ns) |
-| Port budgets and port skew | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met; 12.5 ps | met; 14.5 ps | met; 8.7 ps |
-| core_clk insertion (own) | at most 350 ps | 285.6 ps SS, 184.4 ps FF | 288.5 ps SS, 185.4 ps FF | 293.2 ps SS, 178.9 ps FF |
-| core_clk skew (own) | at most 80 ps | 32.7 ps SS, 29.3 ps FF | 29.2 ps SS, 29.3 ps FF | 35.6 ps SS, 21.7 ps FF |
-| Macro clock pins (own) | reported | 252.9 to 274.2 ps SS | 259.2 to 266.8 ps SS, 156.1 to 164.4 ps FF | 257.6 to 272.0 ps SS, 157.2 to 169.8 ps FF |
-| Power (typical, workload, at the level's clock) | at most 78.0 mW; 89.6 mW | 72.2 mW | 72.1 mW, estimate | 82.4 mW, estimate |
-| Registers, clock tree and logic (own split) | at most 22.5 mW; 27.0 mW | 20.3 mW (11.8, 5.2, 3.4) | 20.2 mW (11.7, 5.2, 3.3) | 24.4 mW (14.1, 6.1, 4.2) |
-| Macros (own split) | upper bound, views | 31.9 mW + 20.0 allowance | 31.9 mW + 20.0 allowance | 38.0 mW + 20.0 allowance |
-| Static IR drop | at most 3% per rail | VDD 1.25%, VSS 1.16% | VDD 1.25% (8.72 mV), VSS 1.16% (8.15 mV) | VDD 1.43% (10.0 mV), VSS 1.33% (9.3 mV) |
-| Clock gates (own) | every gated clock within its enable and duty | 60 gates, PASS | 60 gates, PASS, broken copy fails | 60 gates, PASS |
-| Hold buffers and delay cells (own) | at most 3,388; 3,480 | 3,162 (1,301 on macro pins) | 3,169 (1,235 on macro pins) | 3,309 (1,288 on macro pins) |
-| SLVT share (own) | at most 35% of cells | 8.7% | 6.6% (4,469 of 68,039) | 10.3% (7,457 of 72,137) |
-| Throughput (bench_tile_cycles) | 32,864 (goal at most 32,896) | 32,864 | 32,864 | 32,864 at 0.833 ns |
-| Result latency | at most 5,200 cycles | 5,044 seen | no cycle added | no cycle added |
-| Cells | about 50,000 placed; 100,000 ceiling | 67,758 placed, 58,811 synthesized | 68,039 placed, 59,305 synthesized, 14,299 registers | 72,137 placed, 63,585 synthesized, 14,301 registers |
-| Spare cells (own) | 1% to 2%, every site within 30 um of a complete group | 969, worst 27.43 um | 935 (1.37%), worst 27.54 um | 952 (1.32%), worst 27.54 um |
-| DRC, LVS, routing | no error beyond a stock block's | clean | clean, 0 router violations | clean, 0 router violations |
-| Scan (own) | full scan, shift at 100 MHz | 16 chains | 16 chains of up to 950 flops, shifted through every chain | 16 chains of up to 950 flops, shifted through every chain |
-| Four-state reset check (own) | no control output unknown after reset | pass | pass | pass |
-| Equivalence | final netlist equal to the RTL | pass | pass (`equiv`, `rtl`; own proofs) | pass (`equiv`, `rtl`; own proofs) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8%, 98.0%; 29 of 30, 15 of 20 | 99.8%, 98.0%; 29 of 30, 14 of 20 (1.5); 15 of 20 (1.5.1) | same RTL and draw |
-| Bench at other core_clk periods (own) | whole list at 0.9, 0.833 and 0.8 ns | 36 of 36 | 36 of 36 | same RTL and list |
-| Views check (own) | models within the bounds of the flat block | pass | pass at SS and FF | pass at SS and FF |
+| Target | Specification (aln and aln_wide; aln_1g2) | 1.4.1, aln | 1.5, aln | 1.5, aln_1g2 | 1.6, aln_wide |
+|---|---|---|---|---|---|
+| core_clk | 1.0 GHz; 833 ps | 1.0 GHz | 1.0 GHz | 833 ps | 1.0 GHz |
+| Setup at SS (func, scan) | 30 ps uncertainty, 5% OCV; at least +25.0 ps; at least +10.0 ps | +39.6, +735.7 ps | +50.1, +771.0 ps | +21.8, +602.4 ps | +46.8, +710.0 ps |
+| Setup at TT and FF (func) | | +161.8, +229.7 ps | +213.0, +261.8 ps | +100.8, +135.3 ps | +199.0, +248.3 ps |
+| Hold at SS, TT, FF (func and scan alike) | 10 ps uncertainty; FF at least +19.0 ps | +45.3, +28.9, +19.2 ps | +43.5, +27.3, +19.1 ps | +44.9, +28.9, +19.1 ps | +45.5, +28.8, +19.1 ps |
+| cfg_clk and crossings | 250 MHz, crossings bounded at the core_clk period | met | met (1.0 ns) | met (0.833 ns) | met (1.0 ns) |
+| Port budgets and port skew | pixels 400 ps, edges 550 ps, results 450 ps, register port 40% | met; 12.5 ps | met; 14.5 ps | met; 8.7 ps | met; 15.3 ps |
+| core_clk insertion (own) | at most 350 ps | 285.6 ps SS, 184.4 ps FF | 288.5 ps SS, 185.4 ps FF | 293.2 ps SS, 178.9 ps FF | 276.0 ps SS, 172.4 ps FF |
+| core_clk skew (own) | at most 80 ps | 32.7 ps SS, 29.3 ps FF | 29.2 ps SS, 29.3 ps FF | 35.6 ps SS, 21.7 ps FF | 36.5 ps SS, 34.5 ps FF |
+| Macro clock pins (own) | reported | 252.9 to 274.2 ps SS | 259.2 to 266.8 ps SS, 156.1 to 164.4 ps FF | 257.6 to 272.0 ps SS, 157.2 to 169.8 ps FF | 239.5 to 253.5 ps SS, 137.8 to 154.2 ps FF |
+| Power (typical, workload, at the level's clock) | at most 78.0 mW; 89.6 mW | 72.2 mW | 72.1 mW, estimate | 82.4 mW, estimate | 72.0 mW, estimate |
+| Registers, clock tree and logic (own split) | at most 22.5 mW; 27.0 mW | 20.3 mW (11.8, 5.2, 3.4) | 20.2 mW (11.7, 5.2, 3.3) | 24.4 mW (14.1, 6.1, 4.2) | 20.1 mW (11.7, 5.1, 3.3) |
+| Macros (own split) | upper bound, views | 31.9 mW + 20.0 allowance | 31.9 mW + 20.0 allowance | 38.0 mW + 20.0 allowance | 31.9 mW + 20.0 allowance |
+| Static IR drop | at most 3% per rail | VDD 1.25%, VSS 1.16% | VDD 1.25% (8.72 mV), VSS 1.16% (8.15 mV) | VDD 1.43% (10.0 mV), VSS 1.33% (9.3 mV) | VDD 1.42% (9.96 mV), VSS 1.25% (8.72 mV) |
+| Clock gates (own) | every gated clock within its enable and duty | 60 gates, PASS | 60 gates, PASS, broken copy fails | 60 gates, PASS | 60 gates, PASS |
+| Hold buffers and delay cells (own) | at most 3,388; 3,480 | 3,162 (1,301 on macro pins) | 3,169 (1,235 on macro pins) | 3,309 (1,288 on macro pins) | 3,034 (1,233 on macro pins) |
+| SLVT share (own) | at most 35% of cells | 8.7% | 6.6% (4,469 of 68,039) | 10.3% (7,457 of 72,137) | 6.9% (4,648 of 67,786) |
+| Throughput (bench_tile_cycles) | 32,864 (goal at most 32,896) | 32,864 | 32,864 | 32,864 at 0.833 ns | 32,864 |
+| Result latency | at most 5,200 cycles | 5,044 seen | no cycle added | no cycle added | no cycle added |
+| Cells | about 50,000 placed; 100,000 ceiling | 67,758 placed, 58,811 synthesized | 68,039 placed, 59,305 synthesized, 14,299 registers | 72,137 placed, 63,585 synthesized, 14,301 registers | 67,786 placed, 59,305 synthesized, 14,299 registers |
+| Outline | aln: die at most 32,742 um2; aln_wide: die at most 160.0 um tall and 1.30:1, core 31,040 to 31,360 um2 | 179.39 x 182.52 um | 179.39 x 182.52 um (32,742 um2) | same as aln | 205.96 x 159.03 um (1.295:1), core 31,195 um2 |
+| Spare cells (own) | 1% to 2%, every site within 30 um of a complete group | 969, worst 27.43 um | 935 (1.37%), worst 27.54 um | 952 (1.32%), worst 27.54 um | 935 (1.38%), worst 27.38 um |
+| DRC, LVS, routing | no error beyond a stock block's | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
+| Scan (own) | full scan, shift at 100 MHz | 16 chains | 16 chains of up to 950 flops, shifted through every chain | 16 chains of up to 950 flops, shifted through every chain | 16 chains of up to 950 flops, shifted through every chain |
+| Four-state reset check (own) | no control output unknown after reset | pass | pass | pass | pass |
+| Equivalence | final netlist equal to the RTL | pass | pass (`equiv`, `rtl`; own proofs) | pass (`equiv`, `rtl`; own proofs) | pass (`equiv`, `rtl`; own proofs) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8%, 98.0%; 29 of 30, 15 of 20 | 99.8%, 98.0%; 29 of 30, 14 of 20 (1.5); 15 of 20 (1.5.1) | same RTL and draw | same RTL and draw: 99.8%, 98.0%; 29 of 30, 15 of 20 |
+| Bench at other core_clk periods (own) | whole list at 0.9, 0.833 and 0.8 ns | 36 of 36 | 36 of 36 | same RTL and list | same RTL and list |
+| Views check (own) | models within the bounds of the flat block | pass | pass at SS and FF | pass at SS and FF | pass at SS and FF |
 
 ## Releases
 
@@ -158,22 +191,27 @@ platform is read where it is installed (`PLATFORM_DIR`, default
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, whose parts run side by side with their logs in `build/ci/`: model and script unit tests, the testbench with coverage and mutants (and the grade's bench at 0.833 ns), its list at three shorter `core_clk` periods and the broken copy that fails there, the four-state reset check, the clock-gate duty check and its broken copy, and for each level the flow through placement with its floorplan and spare check, the failure demonstrations, the equivalence proof and early sign-off |
-| `make` | The hand-off views of both levels in `build/LEVEL/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, spare list |
-| `make LEVEL=aln_1g2 TARGET` | Any target below for one level (`aln` by default), in `build/LEVEL/` |
-| `make signoff` | For each level, the whole build, the sign-off command on `signoff/LEVEL.toml`, the project's own checks, the duty check and the power by class; then the bench at the shorter periods with its broken copy |
+| `make ci` | The test command, whose parts run side by side with their logs in `build/ci/`: model and script unit tests, the testbench with coverage and mutants (and the grade's bench at 0.833 ns), its list at three shorter `core_clk` periods and the broken copy that fails there, the four-state reset check, the clock-gate duty check and its broken copy, and for each of the three levels the flow through placement with its floorplan and spare check, the failure demonstrations (broken spare groups, broken floorplan copies, an unclocked endpoint), the equivalence proof of the placed netlist and early sign-off |
+| `make` | The hand-off views of the three levels in `build/LEVEL/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, spare list |
+| `make LEVEL=aln_1g2 TARGET` | Any target below for one level (`aln` by default, or `aln_1g2` or `aln_wide`), in `build/LEVEL/` |
+| `make signoff` | For each level, the whole build, the sign-off command on `signoff/LEVEL.toml` (on `SIGNOFF_JOBS`, 7, cores), the project's own checks, the duty check and the power by class, with `aln` and `aln_1g2` one after the other beside `aln_wide`; then the bench at the shorter periods with its broken copy |
 | `make bench-periods`, `make bench-periods-broken` | The testbench built once and its whole list run at `core_clk` periods of 0.9, 0.833 and 0.8 ns (`BENCH_PERIODS`); the list on a copy whose acknowledge is a four-cycle pulse, passing at the nominal relation and failing at the shorter periods |
 | `make gate-duty`, `make gate-duty-broken` | Each gated clock's edges on the workload run against its reference enable and expected duty; the same check failing on a copy with the candidate gates enabled by bank ownership |
 | `make power-classes` | The workload power by class and unit from the sign-off power report, with the macro part and the allowance apart |
-| `make check-final`, `make check-spares-broken`, `make endpoints-broken` | Checks of the final and placed layout and their failure demonstrations |
+| `make check-final`, `make check-spares-broken`, `make check-floorplan-broken`, `make endpoints-broken` | Checks of the final and placed layout and their failure demonstrations |
+| `make LEVEL=aln_wide channel-tracks` | The pins on each edge of the LEF abstract and the tracks that the north and south pins need in a 10 um channel between rows (`CHANNEL_UM`) |
 | `make clock-report`, `make hold-classes`, `make port-nets`, `make spare-join`, `make spare-picture` | Clock insertion and skew with the macro pins, hold buffers by class, port nets, the spare join trial, the spare groups |
 | `make LEVEL=NAME setup-groups` | Setup endpoints of a stage by unit under steps of slack (`STAGE`, default `7_eco`) |
+| `scripts/named_paths.tcl`, `scripts/placement_map.py` | The worst setup path of each group that the derivative's distances lengthen, and the area by unit in each region of the ring arrangement with a density map, as used in [runs/derivative.rst](runs/derivative.rst) |
 
 Each stage reruns only when the content of its inputs changes. Make
 `build/` a link to a folder outside the checkout; nothing under it is
 committed. The layout stages run on `THREADS` cores (8 by default), and
-the recorded figures come from 8; CI's mutant check takes `MUTANT_JOBS`
-(6). CI used up to 9 GB and kept 15 cores busy for its 10 minutes.
+the recorded figures come from 8; placement gives the same DEF at 3, 4
+and 8. CI's mutant check takes `MUTANT_JOBS` (6) and each level's layout
+part `CI_LAYOUT_THREADS` (3). `HOME= .ci/run` on a clean clone
+of 5ce872a, alone on the machine, took 695 s (11.6 minutes) and up to
+15 GB: the mutants part 684 s and each layout part 669 to 692 s.
 
 ## Documents
 
