@@ -105,7 +105,17 @@ The refit engine sat west of CAND0 and much of the pairing unit in the
 south strip, so the loop's wires between them and the banks crossed that
 mouth. The ECO ended at +40.7 ps setup at SS and +19.0 ps hold at FF.
 A repeat of w1 at 4 threads gave the same placement slack, global-route
-slack and congestion counts.
+slack and congestion counts. The congestion report's edges of w1 by
+10 um bin (lower left corner of the bin, in um), against w2's::
+
+   bin (x, y)    w1 edges   w2 edges
+   140, 80         14          -
+   140, 90          4          -
+   140, 130         1          -
+   150, 70          4          -
+   150, 80         15          -
+   150, 90          3          1
+   150, 100         4          1
 
 Run w2 places the compactor's output side by script, as the plan's W4
 asks: the queue head (``out_entry_q``, 31 registers) and the classified
