@@ -87,8 +87,9 @@ Supply pins on M9, each rail              19                              16
 Placed cells                              67,786                          68,039
 ========================================  ==============================  ====================
 
-The ``aln_wide`` figures come from the sign-off run of its layout that
-recorded them (commit 5ce872a) and its views check.
+The ``aln_wide`` figures come from its release run of 1.6 (commit
+36104a9) and the views check of that build, which gave the same final DEF
+and figures as the run that recorded them (commit 5ce872a).
 The latency for your interface flops is the midpoint of the model's early
 and late latency at the top, as described under Clocks. The highest drop lies
 at the second line-buffer column (VDD at 55.7, 38.6 um beside LB5, VSS at

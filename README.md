@@ -34,9 +34,13 @@ release 1.5. The runs that decided the floorplan, failed ones too, are in
 [runs/derivative.rst](runs/derivative.rst), and the layout is in
 [runs/layout-aln_wide.png](runs/layout-aln_wide.png).
 
-The sign-off run of the `aln_wide` layout (commit 09e70d4's flow, recorded
-by a whole `--record` run at 5ce872a) gave SIGNOFF PASS with 28 checks,
-setup +46.8 ps at SS and hold +19.1 ps at FF.
+Release 1.6 is commit 36104a9. From a clean checkout of it with an empty
+build folder, `make signoff` built all three levels and gave SIGNOFF PASS
+for each (29 checks) with every own check passed, and `signoff run
+signoff/LEVEL.toml --release` gave SIGNOFF PASS for all three levels. The
+final DEFs of `aln` and `aln_1g2` have the SHA-256 of release 1.5, and
+that of `aln_wide` is the DEF on which a whole `--record` run recorded its
+figures (5ce872a) ([runs/release-1.6.rst](runs/release-1.6.rst)).
 
 Release 1.5.1 changes the testbench and CI only. The RTL, constraints and
 layout scripts are those of release 1.5, and a clean build gives the same
@@ -125,7 +129,8 @@ Open items and known weaknesses:
 Figures of the release runs of 1.5 (3427ce6, from a clean checkout), which
 the release runs of 1.5.1 (76f0a22) gave again on the same layouts, against
 release 1.4.1 (80d4fbf, the layout of 1.4). The `aln_wide` column comes
-from the `--record` run of its layout at 5ce872a and its own checks. The sign-off command measures the rows
+from its release run of 1.6 (36104a9) and the own checks of that build,
+which equal those of the `--record` run at 5ce872a. The sign-off command measures the rows
 without a note; "own" marks the project's own scripts. The grade's targets
 are those of the architecture's revision 1.5.
 
@@ -173,9 +178,11 @@ are those of the architecture's revision 1.5.
 | 1.4.1 | 80d4fbf | bench only: `cfg_clk` offset in eleven runs, exact cycles from the edges seen, accesses in the first cycle out of each reset, the list at 0.9, 0.833 and 0.8 ns; layout of 1.4 | `make signoff` and `--release` SIGNOFF PASS from a clean checkout ([runs/release-1.4.1.rst](runs/release-1.4.1.rst)) |
 | 1.5 | 3427ce6 | all layers, two levels: the 1.2 GHz grade `aln_1g2` beside `aln`, the north port registered at its pins, the comparators' factor copies | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_1g2` from a clean checkout ([runs/release-1.5.rst](runs/release-1.5.rst)) |
 | 1.5.1 | 76f0a22 | bench and CI only: the restart case, first-cycle accesses on every kind of register, rows rendered once, CI parts side by side; layouts of 1.5 | `make signoff` and `--release` SIGNOFF PASS for `aln` and `aln_1g2` from a clean checkout ([runs/release-1.5.1.rst](runs/release-1.5.1.rst)) |
+| 1.6 | 36104a9 | a third level: `aln_wide`, the 1.0 GHz block in a 205.96 x 159.03 um outline with the line buffer in two facing columns; `aln` and `aln_1g2` rebuilt unchanged | `make signoff` and `--release` SIGNOFF PASS for all three levels from a clean checkout ([runs/release-1.6.rst](runs/release-1.6.rst)) |
 
 Each release builds from its own commit. Beside today's lock, releases
-before 1.5 miss only the grade's limits file, which they predate.
+before 1.6 miss the derivative's limits file, and those before 1.5 the
+grade's as well, which they predate.
 
 ## Using the repository
 
