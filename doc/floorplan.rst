@@ -263,8 +263,8 @@ launch clock:
 * The gates are taken from the latest mean clock arrival at FF to the
   earliest, and the leaves of a gate follow a Hilbert curve over their
   middle flip-flop.
-* The sequence is cut into 15 ``core_clk`` chains of equal length (934 or
-  935 flip-flops) and one ``cfg_clk`` chain of 61.
+* The sequence is cut into 15 ``core_clk`` chains of equal length (949 or
+  950 flip-flops in the delivered netlists) and one ``cfg_clk`` chain of 61.
 * Within a chain the leaves run from the latest mean arrival to the
   earliest, and within a leaf the flip-flops run from the latest arrival to
   the earliest in steps of 0.5 ps (``scan_arrival_step``), nearest first

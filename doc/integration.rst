@@ -78,8 +78,6 @@ Core                                      201.636 x 154.710 um            175.06
 Views                                     ``build/aln_wide/views/``       ``build/aln/views/``
 Insertion carried by the SS model         278.3 ps                        288.7 ps
 Insertion carried by the FF model         174.6 ps                        185.6 ps
-Latency for your interface flops, SS      246.6 ps (214.9 to 278.3)       see Clocks
-Latency for your interface flops, FF      150.7 ps (126.8 to 174.6)       see Clocks
 Power on the workload, typical            72.0 mW                         72.1 mW
 Registers, clock tree and logic           20.1 mW                         20.2 mW
 Static IR drop, VDD and VSS               1.42% and 1.25%                 1.25% and 1.16%
@@ -90,8 +88,8 @@ Placed cells                              67,786                          68,039
 The ``aln_wide`` figures come from its release run of 1.6 (commit
 36104a9) and the views check of that build, which gave the same final DEF
 and figures as the run that recorded them (commit 5ce872a).
-The latency for your interface flops is the midpoint of the model's early
-and late latency at the top, as described under Clocks. The highest drop lies
+The latency for your interface flops of each level is given under Clocks.
+The highest drop lies
 at the second line-buffer column (VDD at 55.7, 38.6 um beside LB5, VSS at
 LB4), and the line buffers draw 31.0 of the macros' 31.9 mW. All power, drop and
 macro timing figures are estimates, because the macros have typical views
@@ -314,39 +312,48 @@ those arcs as internal clock latency and does not derate them, so the
 carried insertion is the latency at the pin plus the
 ``max_clock_tree_path`` value times 1.05.
 
-===============================================  ===============  ===============
-core_clk, release 1.1                            SS               FF
-===============================================  ===============  ===============
-Insertion, latest register (clock report)        267.8 ps         168.5 ps
-Insertion carried by the model                   268.0 ps         168.7 ps
-Earliest sink (clock report)                     241.0 ps         146.4 ps
-Mean of the registers (clock report)             257.2 ps         158.2 ps
-Skew (clock report)                              26.8 ps          22.2 ps
-Latency at the top, early to late (model)        217.3 to 268.0   130.8 to 168.7
-Latency for your interface flops                 242.7 ps         149.8 ps
-===============================================  ===============  ===============
+The latency at the top that each level's models carry, and the latency
+for your interface flops, its midpoint, are those that the views check
+(``scripts/check_views.py``) reports for the delivered layouts. They come
+from ``make LEVEL=NAME views`` on commit 4854011, whose final DEFs have the
+SHA-256 of the release builds (release 1.5 for ``aln`` and ``aln_1g2``,
+release 1.6 for ``aln_wide``).
+
+==================================  =================  =================  =================
+Latency at the top                  ``aln``            ``aln_1g2``        ``aln_wide``
+==================================  =================  =================  =================
+core_clk, SS, early to late         228.4 to 288.7 ps  229.5 to 293.5 ps  214.9 to 278.3 ps
+core_clk for your flops, SS         258.5 ps           261.5 ps           246.6 ps
+core_clk, FF, early to late         138.9 to 185.6 ps  140.3 to 179.1 ps  126.8 to 174.6 ps
+core_clk for your flops, FF         162.3 ps           159.7 ps           150.7 ps
+cfg_clk, SS, early to late          58.3 to 67.0 ps    56.8 to 66.0 ps    72.6 to 83.6 ps
+cfg_clk for your requester, SS      62.6 ps            61.4 ps            78.1 ps
+cfg_clk, FF, early to late          34.1 to 39.2 ps    33.3 to 39.0 ps    42.8 to 49.7 ps
+cfg_clk for your requester, FF      36.7 ps            36.1 ps            46.2 ps
+==================================  =================  =================  =================
 
 The port budgets count from the register nearest to the mean arrival,
 midway between its early and late arrival. Balance the interface flops of
-the deskew block and the classifier to that latency, which is the midpoint
-of the model's early and late latency at the top (242.7 ps at SS and
-149.8 ps at FF in release 1.1, against 248.9 ps and 153.8 ps in release
-1.0). The views check times the neighbours at this latency. A flop
-balanced to the latest insertion instead arrives 25 ps late at SS, which your inputs to the block lose from their setup budget and
-your captures of its outputs lose from their hold margin. The requester of
-the register port is timed the same way against ``cfg_clk``, whose latency
-at the top is 54.4 to 63.2 ps at SS (midpoint 58.8 ps) and 32.2 to 37.5 ps
-at FF (midpoint 34.9 ps).
+the deskew block and the classifier to the latency for your flops of the
+level that you drop in. The views check times the neighbours at this
+latency. A flop balanced to the latest insertion instead arrives 30 to
+32 ps late at SS, which your inputs to the block lose from their setup
+budget and your captures of its outputs lose from their hold margin. Time
+the requester of the register port the same way against ``cfg_clk``.
 
-Keep the slew at the ``core_clk`` pin low. The model's
-``max_clock_tree_path`` at SS grows from 243.9 ps at an ideal edge to
-281.4 ps at the pin's limit of 319 ps transition (underated).
+Keep the slew at the ``core_clk`` pin low. The SS model's
+``max_clock_tree_path`` (underated) grows from 263.0 ps at an ideal edge to
+300.1 ps at the pin's limit of 319 ps transition in ``aln``, from 268.3 to
+305.5 ps at 319 ps in ``aln_1g2`` and from 237.5 to 270.7 ps at 303 ps in
+``aln_wide``.
 
 In scan shift both clocks are driven at 100 MHz from their own ports.
-Chains 0 to 14 hold 934 or 935 core_clk registers each and chain 15 holds
-the 61 cfg_clk registers, and no chain crosses between the clocks. The
+Chains 0 to 14 hold 949 or 950 core_clk registers each and chain 15 holds
+the 61 cfg_clk registers, and no chain crosses between the clocks. In
+``aln`` and ``aln_wide`` (14,299 registers) three chains hold 950, and in
+``aln_1g2`` (14,301) five do. The
 chains are ordered along the leaves of the built clock tree, so the order
-can change with any rebuild. Take it from ``build/aln/scan_chains.txt`` of
+can change with any rebuild. Take it from ``build/NAME/scan_chains.txt`` of
 the build that you integrate (one register a line, in shift order from
 ``scan_in``). Each stage shifts QN into the next SI, so every stage
 inverts. ``scan_en`` drives the
@@ -483,10 +490,11 @@ specification, section Resets).
 ==============  ==================================  ===================================
 Reset           Clears                              Lost
 ==============  ==================================  ===================================
-``core_rst_n``  Tiles in flight, bank ownership,    Beats accepted in the two cycles
-                edge counts, status counters and    after ``core_rst_n`` falls, every
-                all registers (``CTRL.ENABLE``      tile in flight and any result not
-                becomes 0)                          yet taken
+``core_rst_n``  Tiles in flight, bank ownership,    Beats and records that transfer at
+                edge counts, status counters and    the first two ``core_clk`` edges
+                all registers (``CTRL.ENABLE``      that sample ``core_rst_n`` low,
+                becomes 0)                          every tile in flight and any
+                                                    result not yet taken
 ``cfg_rst_n``   The register-port handshake in      An access in progress
                 both domains (``s_cfg_ack`` low)
 ==============  ==================================  ===================================
@@ -495,12 +503,14 @@ While the synchronised core reset is asserted, ``w_pix_ready``,
 ``n_edge_ready`` and ``e_res_valid`` are held low, and the ready outputs
 rise no earlier than two cycles after ``core_rst_n`` is released. Note that
 this withdraws a result beat that the classifier has not yet taken. A core
-reset does not reset the core half of the register port, so a request
-pending when the reset starts is performed after it ends, and an
-acknowledge already on its way still arrives. A configuration reset leaves
-the registers and the tile traffic alone, and a request still held when it
-is released is taken as a new access. You cannot tell whether an abandoned
-write reached the core, so repeat any access that was in progress.
+reset does not reset the core half of the register port, so an access is
+performed in its access cycle at those two edges, or waits for the first
+cycle out of reset, and an acknowledge already on its way still arrives
+(Franeker-ALN interface, First access after a reset). A configuration reset
+leaves the registers and the tile traffic alone, and a request still held
+when it is released is taken as a new access. A write that was in progress
+is performed or not, and which of the two is free, so read the register
+back.
 
 Bring-up
 --------
@@ -571,8 +581,10 @@ A core reset also leaves ``CTRL.ENABLE`` at 0, with no tile in flight.
 
 To restart, follow these steps:
 
-1. Stop the deskew block and the rasterizer, and restart both at the same
-   tile.
+1. Stop the deskew block and the rasterizer. After a framing error the
+   failed tile keeps its edge set, so the rasterizer first completes that
+   set, and both sources then restart at the next tile. After a core
+   reset, restart both at the same tile.
 2. After a core reset, write the configuration again.
 3. Set ``CTRL.ENABLE``. This discards every edge set, complete or partial,
    that no started tile owns, and clears ``STATUS.FRAMING_HALT``.

@@ -81,13 +81,20 @@ clocks, while the core is out of reset.
 Counting the ``cfg_clk`` rising edges after the ``core_clk`` edge that
 ends the cycle in which the core performs the access from 1, ``s_cfg_ack``
 rises at edge 3, with the read data. Edges count at their times at the
-flip-flops. A rising edge of one clock that falls within the setup and
-hold window of a synchroniser's first flip-flop around a rising edge of
-the other can be counted either way, so both counts are exact only where
-the edges lie apart. A testbench computes them from the times of the two
-clocks' edges, and aims at an access cycle only where edge 1 lies clear of
-every ``core_clk`` rising edge; the Franeker-ALN testbench keeps 100 ps (the
-specification's section Verification). During a core reset the access
+flip-flops. The request reaches the first ``core_clk`` synchroniser stage
+from a ``cfg_clk`` flip-flop through that flip-flop's clock-to-output delay
+and the wire, and the acknowledge reaches the first ``cfg_clk`` stage the
+same way from a ``core_clk`` flip-flop. A count can therefore move by one
+edge wherever edge 1 (or, for the acknowledge, the ``core_clk`` edge that
+ends the access cycle) lies within a window around a rising edge of the
+other clock: from that crossing path's delay plus the setup time before
+the edge to the hold time after it. The constraints bound each crossing
+path's delay at the ``core_clk`` period. Both counts are exact wherever
+the edges lie outside that window, as in a simulation without delays. A
+testbench computes them from the times of the two clocks' edges, and aims
+at an access cycle only where edge 1 lies clear of every ``core_clk``
+rising edge; the Franeker-ALN testbench keeps 100 ps (the specification's
+section Verification). During a core reset the access
 waits, as the specification's section on resets says.
 
 First access after a reset
@@ -97,16 +104,37 @@ Each reset pin passes through a two-stage synchroniser in its domain. Call
 the first rising edge of the domain's clock that samples the pin high R1.
 The synchronised reset ends at the next edge, R2, and the first cycle out
 of reset is the cycle that ends at R3. For the core reset these are
-``core_clk`` edges and for the configuration reset ``cfg_clk`` edges.
+``core_clk`` edges and for the configuration reset ``cfg_clk`` edges. At
+the start of a core reset, call the first ``core_clk`` rising edge that
+samples ``core_rst_n`` low S1. The synchronised reset starts at the next
+edge, S1 + 1, so the first cycle of reset is the cycle that ends at
+S1 + 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 20 16 64
 
    * - Reset
      - Port
-     - What an access or beat in the first cycle out of reset gets
-   * - Core
+     - What an access or beat gets
+   * - Core, cycles that end at S1 and S1 + 1
+     - Register port
+     - An access whose access cycle is one of them is performed in it: a
+       read returns the value held before the reset, and a write takes
+       effect at its edge and is then cleared by the reset at S1 + 2.
+       ``s_cfg_ack`` rises at its usual edge.
+   * - Core, cycles that end at S1 and S1 + 1
+     - ``w_pix``, ``n_edge``, ``e_res``
+     - Beats, records and results still transfer. The beats and records
+       are lost with every tile in flight.
+   * - Core, from the cycle that ends at S1 + 2 to the last cycle of reset
+     - Register port
+     - An access whose access cycle falls there waits for the first cycle
+       out of reset (row below).
+   * - Core, from the cycle that ends at S1 + 2 to the last cycle of reset
+     - ``w_pix``, ``n_edge``, ``e_res``
+     - ``w_pix_ready``, ``n_edge_ready`` and ``e_res_valid`` are low.
+   * - Core, first cycle out of reset
      - Register port
      - An access whose access cycle is that cycle is performed in it: a read
        returns the reset value, and a write holds its value from R3 on. An
@@ -118,13 +146,13 @@ of reset is the cycle that ends at R3. For the core reset these are
        the register held before the reset (``STATUS.BUSY`` included, since
        the reset leaves no tile in the block). A write to a read-only
        register does nothing, as in any other cycle.
-   * - Core
+   * - Core, first cycle out of reset
      - ``EVENTS``
      - A read returns 0, because the reset clears both bits and no event
        can occur in that cycle or the one after (``e_res_valid`` is low and
        the refit engine holds no result). A write of 1 clears nothing, and
        both bits read 0 after it until the next event.
-   * - Core
+   * - Core, first cycle out of reset
      - ``w_pix``
      - A beat offered in that cycle is refused, even where ``CTRL.ENABLE``
        was set and a tile was in progress when the reset started: the reset
@@ -132,17 +160,17 @@ of reset is the cycle that ends at R3. For the core reset these are
        when ``ENABLE`` is set later without a new beat. The beat is refused
        also where a write of 1 to ``CTRL.ENABLE`` is performed in that
        cycle, because ``ENABLE`` is 1 only from R3 on.
-   * - Core
+   * - Core, first cycle out of reset
      - ``n_edge``
      - A record offered in that cycle is refused, even where an edge set was
        being loaded when the reset started, as no started tile owns an edge
        set.
-   * - Core
+   * - Core, first cycle out of reset
      - ``e_res``
      - ``e_res_valid`` is low, with ``e_res_ready`` high or low. A result
        that was offered and held when the reset started is withdrawn and is
        not offered again.
-   * - Configuration
+   * - Configuration, first cycle out of reset
      - Register port
      - A request first sampled at R3 (raised in the first cycle out of
        reset) starts a new access, performed as usual: a read returns the
@@ -152,13 +180,13 @@ of reset is the cycle that ends at R3. For the core reset these are
        reset leaves every register as it was, so a read of ``CTRL``,
        ``STATUS`` or a counter returns the value before the reset, and a
        write to a read-only register does nothing.
-   * - Configuration
+   * - Configuration, first cycle out of reset
      - ``EVENTS``
      - A read returns both bits as they were before the reset. A write of
        1 clears its bit and leaves the other, and an event in its access
        cycle wins, as in any other cycle (Event against a clear of
        ``EVENTS``).
-   * - Configuration
+   * - Configuration, any cycle
      - ``w_pix``, ``n_edge``, ``e_res``
      - Not affected: beats, records and results go on through the reset and
        its first cycle.
@@ -211,8 +239,8 @@ Address  Name            Bits  Reset       Function
 0x02     WEIGHT_SCALE    7:0   16          Weight = min(255, (magnitude * scale) >> 8)
 0x03     CAPTURE         8:0   128         Capture range, 1/16 pixel; above 256 acts as 256
 0x04     K               4:0   12          Rejection factor k, in quarters (12 is k = 3)
-0x08     STATUS          0     0           FRAMING_HALT: ENABLE was cleared by a framing
-                                           error (read only; cleared when ENABLE is set)
+0x08     STATUS          0     0           FRAMING_HALT: set by every framing error
+                                           (read only; cleared when ENABLE is set)
                          1     0           BUSY: a tile is in the block, from its first
                                            beat to its result's transfer (read only)
 0x09     TILES           31:0  0           Result beats transferred (read only, wraps)
@@ -235,7 +263,22 @@ Address  Name            Bits  Reset       Function
 ``TILES`` counts a result beat at the ``core_clk`` edge that ends the
 cycle in which it transfers, so a read whose access cycle is that cycle
 returns the count without it, and a read whose access cycle is any later
-cycle returns it.
+cycle returns it. The other registers change at these edges, and a read
+whose access cycle ends at one returns the value before it:
+
+* ``FRAMING_ERRORS``, ``STATUS.FRAMING_HALT`` and the clear of
+  ``CTRL.ENABLE`` take effect at the ``core_clk`` edge that ends the cycle
+  in which the tile's last beat (``w_pix_last`` or beat 32,767) transfers.
+  Every framing error sets ``FRAMING_HALT``, also when ``ENABLE`` was
+  already 0. A write of ``CTRL`` whose access cycle is that cycle is
+  overridden, so ``ENABLE`` is 0 and ``FRAMING_HALT`` is 1 after it, and a
+  write of 1 there discards no edge set.
+* ``STATUS.BUSY`` is 1 from the edge that ends the cycle of a tile's first
+  beat to the edge that ends the cycle in which its result transfers.
+* ``EDGES_DROPPED`` counts a fifth record at the edge that ends the cycle
+  after the record's transfer.
+* ``POINTS_DROPPED`` holds every drop of a tile by the cycle in which that
+  tile's result is first offered. The cycle of each single drop is free.
 
 Unused bits read as 0. ``MAG_THRESHOLD``, ``WEIGHT_SCALE``, ``CAPTURE`` and
 ``K`` are copied for each tile at its first beat.
@@ -259,7 +302,8 @@ Bits       Field             Function
 40:32      INLIERS           Inliers of the last pass, 0 to 256
 48:41      RMS               Post-fit weighted RMS, 1/16 pixel, saturates at 255
 51:49      PASSES            Passes run, 1 to 4
-52         CONVERGED         The inlier set of the last pass equals the previous one
+52         CONVERGED         The last pass was not singular, and its inlier set
+                             equals the previous one
 53         SINGULAR          The last pass was singular (offset kept)
 54         POINTS_DROPPED    The compactor dropped a point of this tile, in the
                              queue or at the bank
@@ -335,5 +379,6 @@ CTRL.ENABLE against a tile in progress
 
 Reset against traffic
    See the specification's section on resets. In short, a core reset loses
-   every tile in flight and the beats accepted in its first two cycles; a
-   configuration reset loses only an access in progress.
+   every tile in flight and the beats and records that transfer at S1 and
+   S1 + 1 (First access after a reset); a configuration reset loses only an
+   access in progress.

@@ -148,10 +148,10 @@ Bank
 Points reach the bank in queue order. A point's *region* is
 ``(Y >> 9, X >> 10)``, taken on its position: 16 rows of 32 pixels by 8
 columns of 64 pixels. A point is *primary* if it is the first point of its
-``AXIS`` in its region in the tile (256 flags, 2 axes by 128 regions), and
-*surplus* otherwise. The bank is filled from both ends by two pointers,
-``p`` (next primary entry, starting at 0) and ``s`` (lowest surplus entry,
-starting at 256):
+``AXIS`` in its region to reach the bank in the tile (256 flags, 2 axes by
+128 regions), and *surplus* otherwise. The bank is filled from both ends by
+two pointers, ``p`` (next primary entry, starting at 0) and ``s`` (lowest
+surplus entry, starting at 256):
 
 * A primary point is written at entry ``p`` and ``p`` increments. If the
   bank was full (``p == s``) it overwrites the newest surplus entry, and
@@ -192,9 +192,11 @@ A longer burst spends the budget and then keeps one point a step. For
 example, a full-width edge gives 508 points in one row, of which 191 are
 kept (the first 146 whole) and 317 are dropped. The budget is shared by
 the tile, so a tile of fewer than 256 points loses points only when its
-row bursts together need more than 96 stall cycles. A 60 x 60 pixel square
-needs 56 (its top and bottom edges), two bursts of 100 points need 64 each
-and lose 21 to 24 points, and one burst of 200 points loses 46.
+row bursts together need more than 96 stall cycles. A burst of 60 points
+needs 28 or 29 stall cycles by its alignment to the groups, so a 60 x 60
+pixel square needs 56 or 58 (its top and bottom edges). A burst of 100
+points needs 63 or 64, two such bursts lose 22 to 24 points, and one burst
+of 200 points loses 47 or 48.
 
 Edge-bin loader
 ---------------
@@ -293,23 +295,22 @@ Accumulation
 
 Each inlier adds to eight exact sums, with ``w = W``::
 
-   Sxx = sum w*nx*nx      unsigned, < 2^37
-   Syy = sum w*ny*ny      unsigned, < 2^37
-   Sxy = sum w*nx*ny      signed,   abs < 2^36
+   Sxx = sum w*nx*nx      unsigned, < 2^38
+   Syy = sum w*ny*ny      unsigned, < 2^38
+   Sxy = sum w*nx*ny      signed,   abs < 2^38
    Bx  = sum w*nx*r       signed,   abs < 2^39
    By  = sum w*ny*r       signed,   abs < 2^39
    Rr  = sum w*r*r        unsigned, < 2^40
    Sw  = sum w            16 bits
    N   = count            9 bits
 
-The bounds follow from at most 256 inliers, ``w <= 255``,
-``abs(n) <= 1024`` and ``abs(r) <= 4096`` (a capture range of at most 16
-pixels), with the normal of unit length (``nx*nx + ny*ny <= 1024^2 + 2048``
-allows for its rounding). ``Rr`` is the widest: ``255 * 4096^2 * 256 =
-1.095e12``, under ``2^40 = 1.100e12``. Every sum is held in a 40-bit
-accumulator and takes one add a cycle. A record whose normal is longer than
-that can overflow ``Bx`` or ``By``; the accumulators then wrap modulo
-``2^40`` (two's complement), and the model does the same.
+The bounds hold for every record, whatever the length of its normal. They
+follow from at most 256 inliers, ``w <= 255``, the record's field limit of
+``abs(n) <= 2048`` and ``abs(r) <= 4096`` (a capture range of at most 16
+pixels). ``Bx`` is at most ``255 * 2048 * 4096 * 256 = 5.476e11`` in
+magnitude, under ``2^39 = 5.498e11``, and ``Rr`` at most ``255 * 4096^2 *
+256 = 1.095e12``, under ``2^40 = 1.100e12``. Every sum is held in a 40-bit
+accumulator and takes one add a cycle, and no sum can leave it.
 
 Solve
 ~~~~~
@@ -333,10 +334,16 @@ The weighted sum of squared residuals after the applied step, in units of
 (1/16384 pixel)^2, follows exactly from the same sums::
 
    E = 4096*Rr + 128*(ex*Bx + ey*By)
-     + ex*ex*Sxx + 2*ex*ey*Sxy + ey*ey*Syy        (unsigned, < 2^63)
+     + ex*ex*Sxx + 2*ex*ey*Sxy + ey*ey*Syy        (unsigned, < 2^65)
    F = floor(E / Sw)
    T = min((K*K*F) >> 16, 2^25 - 1)               (next pass's threshold)
    RMS = min(floor(sqrt(F >> 20)), 255)           (1/16 pixel)
+
+``E`` is the sum of ``w*(64*r + ex*nx + ey*ny)^2`` over the inliers. With
+``abs(64*r) <= 2^18``, ``abs(ex), abs(ey) <= 4095`` and ``abs(n) <= 2048``
+it is at most ``65,280 * (2^18 + 2 * 4095 * 2048)^2 = 1.89e19`` for every
+record, under ``2^65 = 3.69e19``, and the solver divides it as a 68-bit
+value.
 
 ``K`` is the tile's copy of the rejection factor, in quarters
 (``k = K / 4``). ``T`` is ``k^2`` times the mean square in the units of
@@ -408,11 +415,12 @@ its end, and ``w_pix_ready`` is 0 outside a tile), and the loader accepts
 only edge sets owed to tiles that have already started (``n_edge_ready`` is
 0 otherwise). A source that is restarted may withdraw a beat that has not
 transferred. Setting ``CTRL.ENABLE`` from 0 to 1 discards every edge set,
-complete or partial, that no started tile owns. After a framing error or a
-core reset, the sources are therefore restarted together at one tile and
-``CTRL.ENABLE`` is set, and tiles and edge sets are back in step. Without
-this rule one extra beat would pair every later tile with the next tile's
-edges.
+complete or partial, that no started tile owns. After a framing error the
+failed tile keeps its edge set, so the rasterizer first completes that set,
+and both sources then restart at the next tile. After a core reset the
+sources restart together at one tile. ``CTRL.ENABLE`` is then set, and
+tiles and edge sets are back in step. Without this rule one extra beat
+would pair every later tile with the next tile's edges.
 
 The compactor hands its bank to the pairing unit once the last point of the
 tile is written. The loader can fill edge bank ``N mod 2`` as soon as
@@ -460,21 +468,27 @@ Core reset alone
    while the synchronised reset is asserted, so a result that was offered
    and not taken is withdrawn. ``core_rst_n`` must be held low for at least
    four ``core_clk`` cycles with the clock running. The ready outputs rise
-   no earlier than two cycles after it is released. Because of the synchroniser,
-   beats can still be accepted in the two cycles after ``core_rst_n``
-   falls. They are lost, together with every tile in flight and any result
-   not yet taken. The core half of the register port is not reset by it: a
-   request pending when the reset starts is performed after it ends, and an
-   acknowledge already on its way is never withdrawn.
+   no earlier than two cycles after it is released. Because of the
+   synchroniser, beats, records and results still transfer at the first
+   two ``core_clk`` edges that sample ``core_rst_n`` low (S1 and S1 + 1 in
+   the Franeker-ALN interface, First access after a reset), and an access
+   whose access cycle ends at either edge is performed then. The beats and
+   records are lost, together with every tile in flight and any result not
+   yet taken. The core half of the register port is not reset by it: an
+   access whose access cycle falls later in the reset waits and is
+   performed in the first cycle out of it, and an acknowledge already on
+   its way is never withdrawn.
 
 Configuration reset alone
    ``cfg_rst_n`` returns the register-port handshake to idle with
    ``s_cfg_ack`` low, in both clock domains (the core half through its own
    synchroniser of ``cfg_rst_n``). The configuration and the tile traffic
-   are not affected. An access in progress is abandoned, and a write that
-   had not reached the core is not performed. ``cfg_rst_n`` must be held
-   low for at least four ``cfg_clk`` cycles with both clocks running. A
-   request still held when it is released is taken as a new access.
+   are not affected. An access in progress is abandoned. A write in
+   progress when ``cfg_rst_n`` falls is performed in its access cycle or
+   not at all. Which of the two is free, so read the register back.
+   ``cfg_rst_n`` must be held low for at least four ``cfg_clk`` cycles with
+   both clocks running. A request still held when it is released is taken
+   as a new access.
 
 Register port
 -------------
@@ -617,7 +631,10 @@ final layout, inside the frozen outline. Release 1.4 holds 67,758 placed
 cells, 3,162 of them hold buffers and delay cells. Four lanes would save about 8,000
 cells and come nearer the planned 50,000, but a beat would then take two
 cycles and a tile 65,536 cycles, twice the required throughput of one tile
-per 32,768 cycles plus line fill. The throughput is the
+per 32,768 cycles plus line fill. At four lanes the block holds
+``w_pix_ready`` low in the cycle after each accepted beat as well as in the
+stall cycles, so a tile takes 65,536 cycles plus its stall cycles (65,632
+for a workload tile). The throughput is the
 requirement, so the block keeps 8 lanes, well inside the ceiling of
 100,000 cells.
 

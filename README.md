@@ -120,6 +120,16 @@ Open items and known weaknesses:
   `aln` only at 1.0 ns. The grade's sign-off runs the whole list at
   0.833 ns on the grade's synthesized and final netlists (gate-level
   simulation without delays).
+- The interface's outcomes at the start of a core reset (the edges S1 and
+  S1 + 1) and the cycles at which `FRAMING_ERRORS`, `STATUS`,
+  `EDGES_DROPPED` and `POINTS_DROPPED` change, a write of `CTRL` against a
+  framing error included, were read from the RTL; the bench aims no access
+  at those cycles.
+- The reference model stops on a post-fit square sum `E` of 2^63 or more,
+  the bound for normals of unit length, while the block divides `E` as a
+  68-bit value and the specification bounds it below 2^65 for every
+  record. A case with longer normals would stop the model rather than
+  compare; the cases use unit normals.
 - Carried from earlier releases: the line buffer's read word must stay on
   the macro outputs while no read is issued; a bench request raised at a
   rising `cfg_clk` edge is taken a cycle apart by the two simulators.
